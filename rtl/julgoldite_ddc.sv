@@ -114,16 +114,10 @@ module julgoldite_ddc #(
 
   // resets seen by other domains
   // the reset synchronizers assert without a clock, so a running domain samples another
-  // domain's reset through two flops of its own before any of its logic uses it
-  logic       core_rst_seen_by_ctrl_n;
+  // domain's reset through two flops of its own before any of its logic uses it; the ctrl
+  // side needs no view of the core reset, because the bridge answers SLVERR from it
   logic       ctrl_rst_seen_by_core_n;
   logic [3:0] lane_rst_seen_by_core_n;
-
-  sync_bit #(.WIDTH(1)) u_core_reset_to_ctrl (
-    .clk      (ctrl_clk_int),
-    .async_in (core_rst_sync_n),
-    .sync_out (core_rst_seen_by_ctrl_n)
-  );
 
   sync_bit #(.WIDTH(1)) u_ctrl_reset_to_core (
     .clk      (core_clk),
@@ -175,7 +169,6 @@ module julgoldite_ddc #(
   regs u_regs (
     .ctrl_clk            (ctrl_clk_int),
     .ctrl_rst_n          (ctrl_rst_sync_n),
-    .core_rst_seen_n     (core_rst_seen_by_ctrl_n),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
     .ctrl_rst_seen_n     (ctrl_rst_seen_by_core_n),
