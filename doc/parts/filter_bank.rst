@@ -9,9 +9,9 @@ bins (bank_readout). One MAC and one butterfly serve both antennas, because ante
 a hop after antenna 0's. Everything runs on core_clk. Counts in this section are core cycles, and
 cycle 0 is the cycle in which sample_tick carries the data word that ends the hop.
 
-==============  =================================================================================
+=============== ================================================================================
 Module          Function
-==============  =================================================================================
+=============== ================================================================================
 filter_bank     subsystem top, FFT bank port wiring
 bank_schedule   data word count, hop boundaries, hop parity, read-out windows
 history         one antenna's 256x128 sample history, sample writes ahead of MAC reads
@@ -23,7 +23,7 @@ fft_butterfly   pipelined radix-2 butterfly with the halving of each stage
 twiddle_rom     quarter-wave twiddle table
 fft_bank        one antenna's 128x64 FFT bank with its fill, transform and read-out ports
 bank_readout    bin reads with bit-reversed addressing and the oversampling sign
-==============  =================================================================================
+=============== ================================================================================
 
 Hop schedule
 ------------

@@ -126,7 +126,7 @@ AGC. The gain G has a 4-bit exponent E (bits 11:8) and an 8-bit mantissa M, and 
 (1 + M/256) x 2^(E - 4), from 1/16 to just under 4096. Each output is
 z = saturate16(round(v x (256 + M) x 2^E, 12 bits)). At G = 0x400 the gain from bin sample to
 output is 0.6176. The gain is updated once a step from the last output of the step, in the
-log domain: the magnitude is estimated as max(|I|, |Q|) + min/4 + min/8, its piecewise-linear
+log domain: the magnitude is estimated as max(\|I\|, \|Q\|) + min/4 + min/8, its piecewise-linear
 log2 is L = 256p + f, with p the position of the leading one and f the next eight bits (L = 0 for a
 zero magnitude), and G becomes G + ((3328 - L) >> 4), held to 0 to 4095. The target level 3328 is
 a magnitude of 8192. Section 7.5 measures the magnitude with a CORDIC and updates a linear gain, so
@@ -160,7 +160,7 @@ window has opened. When this is at most one bin (1664) for both antennas, no win
 swap is pending, it pulses slot_strobe and sets the pending bit of all 64 contexts. The next window
 of each antenna then holds its switch bin, so every context swaps exactly in its own antenna's
 switch-bin window. The strobe comes in the gap after the later of the two antennas' last windows
-before their switch bins (about 920 cycles long in the filter bank's schedule). A boundary that has
+before their switch bins. A boundary that has
 already passed, after a large negative SLOT_ADJUST, swaps at the next window with d = 1663.
 
 A step of a pending context is its swap. It takes the context from the registers instead of the
@@ -185,49 +185,10 @@ the first output inside the swap step's interval. Outputs of a slot end at two b
 the next switch bin, so the last one to three output samples of every slot (1.35 to 2.7 samples,
 in the guard period) are not produced.
 
-The swap of a boundary lasts from its strobe to the dispatch of carrier 31 in the later switch
-window, that is the time to the opening of that window plus 2 + 12 x floor(31 / FE_ENGINES) +
-4 x (31 mod FE_ENGINES) cycles (374, 186 and 126 cycles for one, two and three engines). In the
-filter bank's schedule the later switch window opens about 2,250 cycles after the strobe, so the
-swap lasts about 2,624, 2,436 and 2,376 cycles.
-SWAP_STATUS reports the figure.
-
 A context produces no output until its first swap after the release. Every link restart
 (link_running low) clears all pending and active bits, drops the steps in flight, and ends the
 hold-off; the slot unit restarts from the next data_start, so all contexts swap at the first
 boundary after the next release.
-
-Registers
----------
-
-=====================  ======  ============================================================================
-Address                Access  Fields
-=====================  ======  ============================================================================
-0x0100 SLOT_LENGTH     RW      [15:0] slot length in thirteenths of a hop, 40 to 65535, reset 3000
-0x0104 SLOT_ADJUST     WO      [23:8] signed samples, [3:0] thirteenths (0 to 12); reads as zero
-0x0108 STREAM_STATUS   RO/W1C  [15:0] dropped samples, saturating; [16] overflow, sticky
-0x010C SWAP_STATUS     RO      [0] hold-off, [1] a context is active, [15:8] strobes since the release,
-                               [31:16] cycles from the last strobe to its last swap, saturating
-0x0200 + 4c HOP_TABLE  RW      [7:0] next bin of carrier c
-0x0400 + 4x CORRECTION RW      [11:0] frequency, signed, 2^-16 turn a bin sample (6.10 Hz);
-                               [23:12] timing, signed, thirteenths of an input sample;
-                               [31:24] gain, exponent [31:28] and mantissa [27:24]
-=====================  ======  ============================================================================
-
-A SLOT_LENGTH write applies from the next strobe: the boundary after it lies the new length later.
-A SLOT_ADJUST write moves the next boundary whose strobe has not yet pulsed, and every later one,
-by 13 x samples + thirteenths. A write before the release has no effect, because data_start sets
-the first boundary afresh. Writing 1 to STREAM_STATUS bit 16 clears the flag and the count; a drop
-in the cycle of that write is counted afresh.
-
-Requests follow the specification's register requests. The frontend answers two or more cycles
-after the request. A write to HOP_TABLE or CORRECTION that arrives between a slot_strobe and the
-last swap of that boundary waits for the end of that swap, so both antennas of a carrier take the
-same entries; a completed write applies at the first boundary whose swaps come after it. A read of
-either table waits at most one cycle for a cycle without a swap read. The frontend answers SLVERR,
-with no effect, for an unmapped or unaligned address in its region, a write to SWAP_STATUS, a
-SLOT_LENGTH below 40, and a SLOT_ADJUST thirteenths field above 12. All registers, tables and
-counters return to their reset values with rst_n.
 
 Output stream
 -------------
@@ -236,12 +197,6 @@ Each output sample is pushed into a 64-entry FIFO in the order of the steps, fir
 second, so the stream runs window by window in carrier order for any FE_ENGINES. A registered
 output stage follows the FIFO, and m_axis_tvalid falls with rst_n itself. A sample that finds the
 FIFO full is dropped and counted.
-
-A window gives at most two samples a context, 64 samples, and a swap adds none, so the largest
-burst at a swap is also 64 samples within one window. On average 43.3 samples leave every 1,328
-cycles (one every 30.6 cycles). The equalizer must accept on average at least one sample every 20
-cycles; then the FIFO never overflows, even when three engines push a window's 64 samples within
-130 cycles.
 
 Clock gates
 -----------

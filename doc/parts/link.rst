@@ -155,64 +155,16 @@ SoC that sends one SYSREF pulse for each restart can send it then.
 ==========================  =========================================================================
 Event                       Effect
 ==========================  =========================================================================
-core reset                  Every core-domain register of the link takes its reset value, including
-                            the registers below, and SYNC~ is low. The lanes see SYNC~ low and return
-                            to SEARCH. The link arms 512 cycles after the reset ends.
-lane reset alone            The lane's logic resets on its own clock and writes nothing. The core
-                            treats the lane as not in CGS and not ready, ignores its pointer and fill,
-                            and restarts the link. The guard runs from the end of the reset as the
-                            core sees it, which covers the two lane edges of the lane's own reset
-                            release, so a lane whose clock stopped during the reset is cleared before
-                            the link arms. The clock must run again before the reset ends.
 release error               RELEASE_ERROR is set and the link restarts. With a one-pulse SYSREF it
                             waits for the next pulse.
 loss of CGS                 CGS_LOST is set and the link restarts.
 ==========================  =========================================================================
 
-Errors that leave the link running (SYSREF_PHASE, ALIGN_ERROR, CODE_ERROR, FILL_ERROR) are only
-reported, and software decides whether to write LINK_CONTROL.
-
 Registers
 ---------
 
 The link answers every request of its address region in the cycle after creq_valid with
-resp_valid, and with resp_error for an address that it does not implement. A read of LINK_CONTROL
-returns zero, and a write to a read-only register is ignored, both without an error. A write to
-SYNC_POINT or RELEASE_COUNT takes effect at the next captured SYSREF edge.
-
-=======  ===============  =====================================================================
-Address  Register         Fields
-=======  ===============  =====================================================================
-0x0004   LINK_CONTROL     [0] writing 1 restarts the link
-0x0008   LINK_STATUS      see below
-0x0010   SYNC_POINT       [3:0] multiframe N (default 1), [25:16] offset in cycles (default 332)
-0x0014   RELEASE_COUNT    [15:0] count of the release (default 2545)
-0x0018   RELEASE_AT       [15:0] count of the last release (reset 0)
-0x001C   FIRST_DATA_AT    [15:0] count of the last first data write (reset 0)
-=======  ===============  =====================================================================
-
-The multiframe index of the SYNC~ point saturates at 15. An offset of 664 or more moves the point
-into the next multiframe. RELEASE_COUNT must leave the first data write below count 65536, and the
-count saturates there.
-
-LINK_STATUS. Sticky bits are set by their event and cleared by writing 1. An event in the cycle of
-its clearing write leaves the bit set.
-
-=======  ================  ======  ===========================================================
-Bits     Field             Access  Meaning
-=======  ================  ======  ===========================================================
-3:0      CGS               RO      lane n out of reset and reporting CGS
-4        WAIT_SYSREF       RO      armed with all lanes in CGS, waiting for a SYSREF edge
-5        SYNC_RELEASED     RO      SYNC~ is high
-6        RUNNING           RO      link_running
-8        RELEASE_ERROR     W1C     a lane was not ready or had no first word at the release
-9        CGS_LOST          W1C     a lane left CGS after the capture
-10       SYSREF_PHASE      W1C     a later SYSREF edge was more than one cycle off the grid
-11       ALIGN_ERROR       W1C     a read's markers did not match its position
-12       LANE_RESET        W1C     a lane was in reset
-19:16    CODE_ERROR        W1C     lane n delivered a word with its error flag set
-23:20    FILL_ERROR        W1C     lane n's fill was outside 2 to 29 words before a read
-=======  ================  ======  ===========================================================
+resp_valid, and with resp_error for an address that it does not implement.
 
 Verification
 ------------

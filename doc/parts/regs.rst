@@ -34,37 +34,10 @@ read or write of 0x0001 to 0x0003 or 0x2000 to 0xFFFF     slave          SLVERR 
 read or write of 0x0004 to 0x1FFF                         target         target's    the target's, see below
 ========================================================  =============  ==========  ============================
 
-A target answers an address within its region that it does not implement with SLVERR. RDATA carries
-no defined value with SLVERR.
-
-A write is accepted only after it has completed in the core domain. AWREADY and WREADY are high
-together for one cycle once the target has answered, and BVALID follows on the next ctrl edge. A target
-that holds off a write, such as the hop table and the corrections during a slot swap, therefore keeps
-WREADY low for as long as it holds the write off. A read is accepted at once, with ARREADY high for the
-cycle after the edge that takes it, and RVALID follows when the answer is known.
-
-When a read and a write both wait at the edge that takes an access, the kind that was not taken last
-goes first. After a read, the waiting write goes first, and after a write, the waiting read. The first
-such choice after a ctrl reset goes to the read. An access that waits is not taken until the response
-of the access before it has been accepted by the master, so neither kind can be held back by more than
-one access of the other kind.
+A target answers an address within its region that it does not implement with SLVERR.
 
 Every AXI4-Lite output is driven by a register. AWREADY and WREADY come from the same register, and
 BRESP and RRESP from another.
-
-=====================================================  =======================================================
-Access                                                 Cycles of ctrl_clk from the edge that takes it
-=====================================================  =======================================================
-read answered by the slave                             RVALID rises 1 edge later
-write answered by the slave                            AWREADY and WREADY high for the next cycle, BVALID rises 1 edge later
-read of a core register                                RVALID rises 2 + ceil(n / 2) edges later
-write of a core register                               AWREADY and WREADY rise 2 + ceil(n / 2) edges later, BVALID 1 edge after that
-=====================================================  =======================================================
-
-Here n is the number of core cycles by which the target's resp_valid comes later than the cycle after
-creq_valid. With a master that holds BREADY and RREADY high and presents the next access at once, the
-slave takes a new access every third ctrl cycle for accesses that it answers itself, every fourth for
-core reads and every fifth for core writes.
 
 Request bridge
 --------------
@@ -112,54 +85,9 @@ Resets
 
 Each domain leaves reset through its own reset synchronizer. The slave is reset by the synchronized
 ctrl reset and the bridge by the synchronized core reset. The bridge sees the ctrl reset through the
-two-flop view that the top provides. The master on the register bus must be reset with ctrl_rst_n as its
-interface reset, because a ctrl reset discards the access in flight without a response.
+two-flop view that the top provides.
 
-While the ctrl domain is in reset, from the first ctrl edge at which its synchronized reset is asserted,
-AWREADY, WREADY, ARREADY, BVALID and RVALID are low.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Ctrl reset alone
-     - Outcome
-   * - access in flight
-     - Discarded without a response. A request already launched is completed by its target, so a write
-       may take effect, and its answer is dropped.
-   * - access presented during the reset
-     - Taken on the first ctrl edge after the reset ends.
-   * - access presented in the first cycle after the reset
-     - Carried out normally. A core-register access waits until the target of a dropped request has
-       answered.
-   * - access answered by the slave, after the reset
-     - Answered at once, even while a dropped request is still at its target.
-
-A dropped request can delay the first core-register access after a ctrl reset by as long as its target
-takes. For a write held off by a slot swap that is the rest of the swap.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Core reset alone
-     - Outcome
-   * - access answered by the slave
-     - Answered as usual.
-   * - core-register access taken at a ctrl edge at which the synchronized core reset is asserted
-     - SLVERR, no effect.
-   * - core-register access taken at the first ctrl edge at which the synchronized core reset is
-       deasserted
-     - Carried out normally.
-   * - core reset asserted after the edge that takes the access and before the ctrl edge that takes
-       its response
-     - SLVERR. The access has no effect if the reset acts on the core edge that follows the taking
-       edge, and otherwise the target may or may not have acted on it.
-   * - core reset acting first on the ctrl edge that takes the response
-     - The response taken at that edge stands.
-
-These outcomes hold for a core reset of any length, including one shorter than a ctrl cycle that the
-ctrl domain never sees. A core reset discards the request in the targets, which are reset with the
+A core reset discards the request in the targets, which are reset with the
 bridge.
 
 Timing

@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete
+cases through it. Each finding below has its failing case, its severity, the fix now in the design
+(or the reason for none), and the test or run that covers it. R1 to R12 come from the review of the
+plan. R13 to R17 come from a second reading of the plan and requirements, with nothing run at the
+time; each was then checked against the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A swap done in free engine slots races a step. With one engine, a strobe at hop phase 11/13
+       is followed by swaps that finish before antenna 1's window, so antenna-1 contexts step their
+       old bin with the new hop entry. With two engines, one engine's swap write of a context is
+       overwritten by the other's write-back of a step.
+     - high
+     - The swap is part of the step: a pending bit for each context and a switch bin for each
+       antenna. A step of a pending context takes the new entries and clears the bit.
+     - bench run slots
+   * - R2
+     - During CGS every code group is K28.5, so comma alignment locks to any of four octet
+       positions. Lanes that lock differently pair I and Q of different frames, and the landing
+       cycle of the first sample moves by 41 cycles between restarts.
+     - high
+     - lane_rx shifts its word extraction so that the ILAS /R/ lands in octet 0 of word 0.
+     - bench run restart (random octet offset per lane)
+   * - R3
+     - A slot is 3000/13 hops, so boundaries fall at 13 phases within a hop. Restarting the
+       interpolator on the hop grid puts the first output of a slot up to 2.31 us late.
+     - high
+     - Slot boundaries are counted in input samples; the swap takes the switch bin and the
+       remainder in thirteenths.
+     - bench run slots (13 consecutive slots)
+   * - R4
+     - A lane with nearly one multiframe of skew completes CGS after the first boundary after
+       SYSREF, so SYNC~ waits for the next one and the late lane misses the release.
+     - medium
+     - SYNC~ is released at a programmed multiframe after the captured SYSREF edge, and capture
+       is armed only once all lanes report CGS.
+     - bench run restart (one lane skewed by a full multiframe)
+   * - R5
+     - A periodic SYSREF every two multiframes restarts the counter before the release count, so
+       the link never releases. A one-shot SYSREF leaves the link waiting after a core reset.
+     - high
+     - Capture is armed at each restart; later edges are only phase-checked; the integration notes
+       state the SoC's SYSREF duty.
+     - bench run restart (periodic and one-shot SYSREF), bench run reset_core
+   * - R6
+     - A lane's recovered clock stops when its PHY loses lock, so none of its registers reset and
+       the core keeps reading stale words.
+     - high
+     - Each lane reset is seen by the core through its own core-clocked flops; the release unit
+       treats the lane as not in CGS and not ready and ignores its pointer.
+     - bench runs reset_lane with the lane clock running and stopped
+   * - R7
+     - With one engine the swap sweep spans about 810 cycles; a hop-table write during it is
+       taken by one antenna now and the other at the next slot.
+     - high
+     - One 32-bit correction register for each context; writes to the hop table and corrections
+       are held off from slot_strobe to the last swap.
+     - bench run axi
+   * - R8
+     - An AXI write accepted before a core reset never gets BVALID, or a stale core-side response
+       answers the first read after a ctrl reset.
+     - medium
+     - The request and response pair is cleared by either reset, a core reset answers SLVERR, and
+       a request tag drops stale responses.
+     - bench runs reset_core and reset_ctrl
+   * - R9
+     - SYNC~ reaching the transmitter within a cycle or two of its multiframe boundary makes the
+       ILAS start a coin toss between two multiframes.
+     - medium
+     - SYNC~ is released at a programmed offset within the multiframe, mid-multiframe by default.
+     - bench run restart (transmitter phase swept across the tolerated range)
+   * - R10
+     - The coefficient RAM cannot sit north of the history channel without breaking the macro
+       spacing rule, and its pins face only west or east.
+     - high
+     - The coefficient RAM is placed flush north outside the history pair's x span, with a
+       register stage on its address and on its read data.
+     - floorplan check in CI
+   * - R11
+     - The history RAM has no write mask, so writing a history word only when complete lands
+       samples about 43 cycles after their read.
+     - medium
+     - Each data word is written at once with the held pair; the dead-sample argument is stated
+       in the specification.
+     - RTL assertion on the read-to-history latency, active in every bench run
+   * - R12
+     - West-edge port registers clocked 70 ps after the east ones, within the 80 ps domain skew,
+       miss sign-off's 30 ps window about the mean.
+     - medium
+     - Port registers of each clock within 30 ps of their mean; the clock script balances the
+       west and east groups.
+     - sign-off clocks check and the clock-tree script (after clock tree synthesis)
+   * - R13
+     - A reset synchronizer asserts without a clock. A running domain that uses another domain's
+       synchronized reset directly sees it part-way through a cycle, so one register of an access
+       returns to idle while another misses it, and the bus hangs.
+     - high
+     - Every reset that another domain observes passes through two flops of that domain, with no
+       asynchronous clear, before its logic uses it.
+     - bench runs reset_core, reset_ctrl and reset_lane
+   * - R14
+     - Pending bits set at the slot boundary itself make an antenna swap in a window before its
+       switch bin, one hop early.
+     - high
+     - slot_strobe and the pending bits come after both antennas' last windows before their switch
+       bins have closed and before either switch-bin window opens.
+     - bench run slots
+   * - R15
+     - A link loss during a swap hold-off blocks AXI4-Lite writes until the link returns, which
+       may never happen if software must request the one-shot SYSREF.
+     - high
+     - Every link restart ends the hold-off and cancels the pending swaps; every context then
+       swaps at the first slot boundary after the release.
+     - bench run reset_lane
+   * - R16
+     - The slot counter restarts at the first data sample after each release, at an arbitrary
+       phase against the air interface.
+     - medium
+     - SLOT_ADJUST moves the next slot boundary by a signed number of samples and thirteenths.
+     - bench run slots
+   * - R17
+     - At a swap all contexts of an antenna can emit two samples in the same hop, 64 samples in
+       about 406 cycles, which overflows a 16-entry FIFO at an equalizer taking one sample every
+       10 cycles.
+     - medium
+     - The output FIFO holds 64 entries; the interface states the burst size and the minimum
+       equalizer rate.
+     - bench run stream
