@@ -127,9 +127,4 @@ module cordic (
       return value[15:0];
   endfunction
 
-  // one sample at a time in the ring
-  always_comb begin
-    assert (!(iteration_at[0] && (iteration_at[STAGES] || iteration_at[2 * STAGES])));
-  end
-
 endmodule

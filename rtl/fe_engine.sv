@@ -62,6 +62,10 @@ module fe_engine (
       step_at <= {step_at[CYCLE_WRITE-1:1], start};
   end
 
+  // one sample at a time in the cordic ring
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(step_at[CYCLE_ROTATE] && (step_at[CYCLE_ROTATE+5] || step_at[CYCLE_ROTATE+10])));
+
   // context fields
   typedef struct packed {
     logic [15:0] real_part;

@@ -422,8 +422,6 @@ module frontend #(
   end
 
   // a window must not open while the other antenna's window is still being dispatched
-  always_comb begin
-    assert (!(window_start != 2'b00 && dispatching));
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !(window_start != 2'b00 && dispatching));
 
 endmodule

@@ -1,0 +1,142 @@
+Verification
+============
+
+The top-level testbench (tb/julgoldite_ddc_tb.sv) drives julgoldite_ddc only at its ports and
+checks only what the ports and the registers show. It was written from the specification and the
+interface document, and its expected outputs come from the reference model, not from the RTL. It
+runs under Verilator, once for each run below, with the core clock period taken from the plusarg
+period_ns.
+
+Testbench
+---------
+
+===================  ==========================================================================================
+Module               Function
+===================  ==========================================================================================
+julgoldite_ddc_tb    clocks, resets, SYSREF, the runs and their checks
+jesd_transmitter     the JESD204B transmitter: CGS while SYNC~ is low, ILAS of four multiframes from its first
+                     multiframe boundary after SYNC~ rises (link configuration in the second), then data with
+                     character replacement, scrambling off
+jesd_lane            one lane: delay of a whole number of code groups, 8b/10b encoding with running disparity,
+                     40-bit words on the lane's own clock, phase changes and a clock that can stop
+axil_master          AXI4-Lite write and read with handshake time-outs
+stream_sink          TREADY patterns, the AXI4-Stream stability rule, and each context's samples in order
+                     against the model
+===================  ==========================================================================================
+
+core_clk has the period of the plusarg, rounded to whole picoseconds, and ctrl_clk toggles at each
+rising edge of core_clk, so its rising edges coincide with every second one. The transmitter's word
+clock and the four lane clocks run at exactly 10625/256 core periods. Each lane clock has its own
+phase against the transmitter's word clock. The delay of a lane, in code groups, is its skew, and
+the delay modulo four is the position of the transmitter's octet 0 in the lane word, so one setting
+gives both the skew and the octet offset of the lane. The encoder sits after the delay, so a change
+of delay or phase while the transmitter sends /K/ keeps the running disparity valid.
+
+SYSREF rises on a fixed grid of the link's multiframe boundaries (floor(k x 10625/16) cycles),
+either every second multiframe or as one pulse when LINK_STATUS shows WAIT_SYSREF. The transmitter's
+multiframe boundaries lie a set number of words after that grid. The bench drives every input half a
+core cycle away from the rising edges and reads every output between edges, so no value depends on
+the order in which the simulator runs the processes of one edge.
+
+Vectors
+-------
+
+tests/gen_cases.py writes the vectors into tests/cases/ with the reference chain model/ddc.py, which
+joins model/link.py, model/bank.py and model/frontend.py. Each case has the lane samples (ten
+tones near bin centres and noise on each antenna, with a run of equal samples that makes the
+transmitter send /F/ and /A/), the register writes made before the release (SLOT_LENGTH, the 512
+coefficients of a 1024-tap Blackman-windowed prototype, the hop table and the corrections), the
+writes made after each slot strobe, and every context's model samples.
+
+========  ===========  ==================================================================================
+Case      SLOT_LENGTH  Content
+========  ===========  ==================================================================================
+hopping   41           new hop table and corrections at every boundary from 2 to 14, SLOT_ADJUST moves
+                       of +37 5/13 samples after strobe 4 and -20 3/13 samples after strobe 8,
+                       SLOT_LENGTH 3000 written after strobe 13, so boundary 15 lies far beyond the
+                       run; 56 hops
+steady    40           one hop table and one set of corrections for every boundary; 24 hops
+========  ===========  ==================================================================================
+
+The generator also checks the model itself. Over boundaries 2 to 14 of hopping, every context has
+a first output in every slot and it lies exactly at the boundary plus its timing correction, so both
+antennas of a carrier switch at the same boundary. Within the long slot, consecutive outputs of a
+context are exactly one output period (48/65 of a bin sample) apart and their count over the
+measured window is within two of 2 x 270.833 ksym/s times the window.
+
+Runs
+----
+
+Every run starts from all resets, with random lane phases and delays of up to 60 code groups, and
+fails on a stream sample that differs from the model, a TVALID that falls or a payload that changes
+before TREADY, TVALID high in core reset, an AXI4-Lite READY high in ctrl reset, a handshake that
+does not come within 40,000 ctrl cycles, a start of the link with other than one ILAS from the
+transmitter, and the watchdog (800 us of simulated time).
+
+=============  ================================================================================  ============
+Run            Checks                                                                            Review item
+=============  ================================================================================  ============
+workload       Hopping case with TREADY high: every output sample against the model; exactly     R1, R3, R7
+               the model's 14 strobes, each within 4 cycles of the grid of bank windows
+               (1328.125 cycles) on which the model places it; the entries for each boundary
+               written right after the strobe before it and complete before the next strobe;
+               every context's samples of the measured window (inside the long slot) delivered;
+               no sticky error in LINK_STATUS and no drop. Prints FIGURE carriers_per_antenna.
+restart        Eight restarts by LINK_CONTROL, with new lane phases and delays and the           R2, R4, R5,
+               transmitter's boundary at -4 to +3 words (-166 to +124 cycles) from the link's    R9, R11
+               boundary; restarts 2 and 5 have one lane 60 to 63 code groups late and the next
+               0 to 3, a full multiframe of skew. Periodic SYSREF for restarts 0 to 3, one
+               pulse each for 4 to 7. After each: no sticky error in LINK_STATUS, FIRST_DATA_AT
+               minus RELEASE_AT unchanged, and the stream against the model after restarts 0,
+               3 and 6. Prints FIGURE release_spread_cycles.
+core_reset     Core reset in mid-traffic while a coefficient read is in flight (SLVERR, or OKAY   R5, R8
+               with the right value); SYNC~ low; SLVERR for a core register and OKAY for ID
+               during the reset; a SLOT_LENGTH write in the first cycle after the reset (OKAY
+               with effect, or SLVERR without); reset values; a new start with one SYSREF pulse
+               and the stream against the model; then a core reset of a quarter core cycle
+               between edges, which must still reset the core domain.
+ctrl_reset     Ctrl reset while a RELEASE_AT read is in flight; a SLOT_LENGTH read in the first   R8
+               cycle after the reset returns SLOT_LENGTH, not the dropped answer; the stream
+               continues against the model across the reset with no restart.
+lane_reset     Lane 2 reset alone in mid-traffic with its clock running: SYNC~ low within 16      R6
+               cycles, LANE_RESET set, a LINK_STATUS read in the first cycle after the reset, a
+               new start and the stream against the model.
+lane_stopped   Lane 1's clock stopped, then its reset: SYNC~ falls within 16 cycles although     R6
+               the lane has no clock; the clock restarts at a new phase before the reset ends;
+               recovery as in lane_reset.
+registers      ID; SLVERR with no effect for unmapped addresses and partial strobes; SYNC_POINT   R7
+               and RELEASE_COUNT written, read back and restored; all 512 coefficients read
+               while the MAC runs, and 32 pairs rewritten with their own values, the even one
+               first with another value that a read must not return; the stream unchanged;
+               hop-table writes right after three strobes held until the swap time
+               that SWAP_STATUS reports and accepted within 16 cycles of it; hop-table reads
+               during the swaps answered within 40 cycles.
+backpressure   TREADY high 40% of cycles at random for 10,000 cycles with no drop; then a         \-
+               6,000-cycle stall: the overflow flag set, the drop counter equal to the number
+               of model samples missing from the stream, the W1C clear, and the stream against
+               the model before and after.
+lane_drift     After the release the transmitter and all lanes run 1.5% fast: FILL_ERROR and     \-
+               then CODE_ERROR (words dropped at a full buffer) set on every lane, while the
+               link keeps running with SYNC~ high.
+=============  ================================================================================  ============
+
+R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
+assertion in the sample path checks the latency of every sample, and the restart run checks that
+FIRST_DATA_AT minus RELEASE_AT never changes.
+
+Figures
+-------
+
+carriers_per_antenna is the smaller of the two antennas' counts of carriers whose every model sample
+up to the end of the measured window arrived and matched. The window lies inside the long slot of
+the hopping case, from six bank windows after its start to hop 53, because the specification leaves
+out the last one to three output samples of every slot. release_spread_cycles is the larger of the
+spreads (largest minus smallest) of RELEASE_AT and of FIRST_DATA_AT over the eight restarts.
+
+Not covered
+-----------
+
+The testbench cannot override FE_ENGINES, so the swap behaviour of R1 is checked here only for the
+top's value; one and three engines are covered by the frontend's unit testbench. A SYNC_POINT or
+RELEASE_COUNT other than the default at a capture, a boundary that has already passed when SLOT_ADJUST
+moves it, scan shift and test_mode are not exercised by this testbench.

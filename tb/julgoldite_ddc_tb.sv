@@ -1,0 +1,1168 @@
+module julgoldite_ddc_tb;
+
+  localparam int INPUT_SAMPLES = 8192;
+  localparam int DEPTH = 512;
+  localparam int SETUP_ENTRIES = 1024;
+  localparam int SCHEDULE_ENTRIES = 4096;
+  localparam int SYSREF_WIDTH = 16;
+
+  // register map
+  localparam logic [15:0] ID            = 16'h0000;
+  localparam logic [15:0] LINK_CONTROL  = 16'h0004;
+  localparam logic [15:0] LINK_STATUS   = 16'h0008;
+  localparam logic [15:0] SYNC_POINT    = 16'h0010;
+  localparam logic [15:0] RELEASE_COUNT = 16'h0014;
+  localparam logic [15:0] RELEASE_AT    = 16'h0018;
+  localparam logic [15:0] FIRST_DATA_AT = 16'h001C;
+  localparam logic [15:0] SLOT_LENGTH   = 16'h0100;
+  localparam logic [15:0] STREAM_STATUS = 16'h0108;
+  localparam logic [15:0] SWAP_STATUS   = 16'h010C;
+  localparam logic [15:0] HOP_TABLE     = 16'h0200;
+  localparam logic [15:0] CORRECTION    = 16'h0400;
+  localparam logic [15:0] COEFFICIENT   = 16'h1000;
+  localparam logic [31:0] ID_VALUE      = 32'h4A444443;
+
+  // LINK_STATUS fields
+  localparam int STATUS_WAITING   = 4;
+  localparam int STATUS_RUNNING   = 6;
+  localparam int STATUS_ERRORS    = 8;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // clocks and counters
+  logic   core_clk;
+  logic   ctrl_clk;
+  logic   tx_clk;
+  real    period_ns;
+  real    core_half_ns;
+  real    core_period_ns;
+  real    lane_period_ns;
+  real    tx_edge_ns;
+  longint core_cycle;
+
+  // resets and ports
+  logic        core_rst_n;
+  logic        ctrl_rst_n;
+  logic [3:0]  lane_rst_n;
+  logic [3:0]  lane_clk;
+  logic [39:0] lane_data [4];
+  logic        sysref;
+  logic        sync_n;
+  logic [7:0]  scan_out;
+
+  logic [15:0] awaddr;
+  logic        awvalid;
+  logic        awready;
+  logic [31:0] wdata;
+  logic [3:0]  wstrb;
+  logic        wvalid;
+  logic        wready;
+  logic [1:0]  bresp;
+  logic        bvalid;
+  logic        bready;
+  logic [15:0] araddr;
+  logic        arvalid;
+  logic        arready;
+  logic [31:0] rdata;
+  logic [1:0]  rresp;
+  logic        rvalid;
+  logic        rready;
+
+  logic [31:0] tdata;
+  logic [5:0]  tuser;
+  logic        tvalid;
+  logic        tready;
+  logic        slot_strobe;
+
+  julgoldite_ddc dut (
+    .core_clk       (core_clk),
+    .ctrl_clk       (ctrl_clk),
+    .core_rst_n     (core_rst_n),
+    .ctrl_rst_n     (ctrl_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out),
+    .lane_clk_0     (lane_clk[0]),
+    .lane_rst_n_0   (lane_rst_n[0]),
+    .lane_data_0    (lane_data[0]),
+    .lane_clk_1     (lane_clk[1]),
+    .lane_rst_n_1   (lane_rst_n[1]),
+    .lane_data_1    (lane_data[1]),
+    .lane_clk_2     (lane_clk[2]),
+    .lane_rst_n_2   (lane_rst_n[2]),
+    .lane_data_2    (lane_data[2]),
+    .lane_clk_3     (lane_clk[3]),
+    .lane_rst_n_3   (lane_rst_n[3]),
+    .lane_data_3    (lane_data[3]),
+    .sysref         (sysref),
+    .sync_n         (sync_n),
+    .s_axil_awaddr  (awaddr),
+    .s_axil_awvalid (awvalid),
+    .s_axil_awready (awready),
+    .s_axil_wdata   (wdata),
+    .s_axil_wstrb   (wstrb),
+    .s_axil_wvalid  (wvalid),
+    .s_axil_wready  (wready),
+    .s_axil_bresp   (bresp),
+    .s_axil_bvalid  (bvalid),
+    .s_axil_bready  (bready),
+    .s_axil_araddr  (araddr),
+    .s_axil_arvalid (arvalid),
+    .s_axil_arready (arready),
+    .s_axil_rdata   (rdata),
+    .s_axil_rresp   (rresp),
+    .s_axil_rvalid  (rvalid),
+    .s_axil_rready  (rready),
+    .m_axis_tdata   (tdata),
+    .m_axis_tuser   (tuser),
+    .m_axis_tvalid  (tvalid),
+    .m_axis_tready  (tready),
+    .slot_strobe    (slot_strobe)
+  );
+
+  // transmitter and lanes
+  logic [3:0][31:0] tx_octets;
+  logic [3:0][3:0]  tx_control;
+  int               tx_word_count;
+  int               tx_ilas_starts;
+
+  jesd_transmitter #(.SAMPLES(INPUT_SAMPLES)) u_transmitter (
+    .tx_clk       (tx_clk),
+    .sync_n       (sync_n),
+    .lane_octets  (tx_octets),
+    .lane_control (tx_control),
+    .word_count   (tx_word_count),
+    .ilas_starts  (tx_ilas_starts)
+  );
+
+  jesd_lane u_lane_0 (
+    .tx_clk         (tx_clk),
+    .tx_edge_ns     (tx_edge_ns),
+    .tx_octets      (tx_octets[0]),
+    .tx_control     (tx_control[0]),
+    .tx_word_count  (tx_word_count),
+    .lane_period_ns (lane_period_ns),
+    .lane_clk       (lane_clk[0]),
+    .lane_data      (lane_data[0])
+  );
+
+  jesd_lane u_lane_1 (
+    .tx_clk         (tx_clk),
+    .tx_edge_ns     (tx_edge_ns),
+    .tx_octets      (tx_octets[1]),
+    .tx_control     (tx_control[1]),
+    .tx_word_count  (tx_word_count),
+    .lane_period_ns (lane_period_ns),
+    .lane_clk       (lane_clk[1]),
+    .lane_data      (lane_data[1])
+  );
+
+  jesd_lane u_lane_2 (
+    .tx_clk         (tx_clk),
+    .tx_edge_ns     (tx_edge_ns),
+    .tx_octets      (tx_octets[2]),
+    .tx_control     (tx_control[2]),
+    .tx_word_count  (tx_word_count),
+    .lane_period_ns (lane_period_ns),
+    .lane_clk       (lane_clk[2]),
+    .lane_data      (lane_data[2])
+  );
+
+  jesd_lane u_lane_3 (
+    .tx_clk         (tx_clk),
+    .tx_edge_ns     (tx_edge_ns),
+    .tx_octets      (tx_octets[3]),
+    .tx_control     (tx_control[3]),
+    .tx_word_count  (tx_word_count),
+    .lane_period_ns (lane_period_ns),
+    .lane_clk       (lane_clk[3]),
+    .lane_data      (lane_data[3])
+  );
+
+  axil_master u_axil (
+    .clk             (ctrl_clk),
+    .core_cycle      (core_cycle),
+    .drive_delay_ns  (core_half_ns),
+    .sample_delay_ns (core_period_ns),
+    .awaddr     (awaddr),
+    .awvalid    (awvalid),
+    .awready    (awready),
+    .wdata      (wdata),
+    .wstrb      (wstrb),
+    .wvalid     (wvalid),
+    .wready     (wready),
+    .bresp      (bresp),
+    .bvalid     (bvalid),
+    .bready     (bready),
+    .araddr     (araddr),
+    .arvalid    (arvalid),
+    .arready    (arready),
+    .rdata      (rdata),
+    .rresp      (rresp),
+    .rvalid     (rvalid),
+    .rready     (rready)
+  );
+
+  stream_sink #(.DEPTH(DEPTH)) u_sink (
+    .clk        (core_clk),
+    .core_cycle (core_cycle),
+    .tdata      (tdata),
+    .tuser      (tuser),
+    .tvalid     (tvalid),
+    .tready     (tready)
+  );
+
+  // test state
+  string  test_name;
+  int     errors;
+  int     seed;
+  logic [47:0] setup_entries [SETUP_ENTRIES];
+  logic [63:0] schedule_entries [SCHEDULE_ENTRIES];
+  logic [31:0] window_bounds [64];
+  logic [15:0] strobe_windows [64];
+  logic [31:0] case_facts [16];
+
+  // clocks: ctrl_clk is core_clk divided by two with rising edges together
+  initial begin
+    core_clk = 1'b0;
+    ctrl_clk = 1'b0;
+    tx_clk = 1'b0;
+    tx_edge_ns = 0.0;
+    core_cycle = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941176;
+    core_half_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_period_ns = 2.0 * core_half_ns;
+    lane_period_ns = core_period_ns * 10625.0 / 256.0;
+    fork
+      forever begin
+        #(core_half_ns);
+        core_clk = 1'b1;
+        ctrl_clk = !ctrl_clk;
+        #(core_half_ns);
+        core_clk = 1'b0;
+      end
+      // a change of lane_period_ns takes effect from the next rising edge
+      begin
+        longint word;
+        real origin;
+        real used;
+        word = 1;
+        origin = 0.0;
+        used = lane_period_ns;
+        forever begin
+          #(origin + word * used - $realtime);
+          tx_clk = 1'b1;
+          tx_edge_ns = $realtime;
+          #(origin + (word + 0.5) * used - $realtime);
+          tx_clk = 1'b0;
+          if (lane_period_ns != used) begin
+            origin += word * used;
+            used = lane_period_ns;
+            word = 1;
+          end else begin
+            word++;
+          end
+        end
+      end
+    join_none
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // sysref, periodic or one pulse at a time, always on the link's multiframe grid
+  bit     sysref_periodic;
+  int     sysref_period_multiframes;
+  int     transmitter_offset;
+  longint sysref_next;
+  longint sysref_last;
+  int     sysref_left;
+
+  initial begin
+    sysref = 1'b0;
+    sysref_periodic = 1'b0;
+    sysref_period_multiframes = 2;
+    transmitter_offset = 0;
+    sysref_next = -1;
+    sysref_last = -1;
+    sysref_left = 0;
+  end
+
+  // falling edge (counted in rising edges before it) that raises sysref for multiframe m; SYSREF
+  // keeps one grid, and the transmitter's boundaries lie transmitter_offset words after it
+  function automatic longint sysref_cycle(input longint multiframe);
+    real boundary;
+    boundary = real'(16 * multiframe) * 10625.0 / 256.0;
+    return longint'($floor(boundary));
+  endfunction
+
+  task automatic set_transmitter_offset(input int words);
+    transmitter_offset = words;
+    u_transmitter.set_lmfc_phase(words);
+  endtask
+
+  function automatic longint next_sysref_after(input longint cycle);
+    longint multiframe;
+    multiframe = longint'($floor(real'(cycle) * 256.0 / 10625.0 / 16.0)) + 1;
+    if (sysref_periodic)
+      multiframe = ((multiframe + sysref_period_multiframes - 1) / sysref_period_multiframes) * sysref_period_multiframes;
+    while (sysref_cycle(multiframe) <= cycle)
+      multiframe += sysref_periodic ? sysref_period_multiframes : 1;
+    return multiframe;
+  endfunction
+
+  // bench logic of the core domain runs on falling edges, where no output of the design moves
+  always @(negedge core_clk) begin
+    if (sysref_next >= 0 && core_cycle == sysref_cycle(sysref_next)) begin
+      sysref_left = SYSREF_WIDTH;
+      sysref_last = core_cycle + 1;
+      if (sysref_periodic)
+        sysref_next = sysref_next + sysref_period_multiframes;
+      else
+        sysref_next = -1;
+    end
+    if (sysref_left > 0) begin
+      sysref = 1'b1;
+      sysref_left--;
+    end else begin
+      sysref = 1'b0;
+    end
+  end
+
+  task automatic start_periodic_sysref();
+    sysref_periodic = 1'b1;
+    sysref_next = next_sysref_after(core_cycle + 4);
+  endtask
+
+  task automatic stop_periodic_sysref();
+    sysref_periodic = 1'b0;
+    sysref_next = -1;
+  endtask
+
+  task automatic one_sysref();
+    sysref_periodic = 1'b0;
+    sysref_next = next_sysref_after(core_cycle + 4);
+  endtask
+
+  // checks at the ports
+  int  reset_output_errors;
+  int  strobe_count;
+  longint strobe_cycles [256];
+
+  initial begin
+    reset_output_errors = 0;
+    strobe_count = 0;
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b0 && tvalid === 1'b1 && u_sink.monitoring) begin
+      reset_output_errors++;
+      if (reset_output_errors <= 2)
+        $display("ERROR m_axis_tvalid high during core reset at cycle %0d", core_cycle);
+    end
+    if (slot_strobe === 1'b1 && u_sink.monitoring) begin
+      if (strobe_count < 256)
+        strobe_cycles[strobe_count] = core_cycle;
+      strobe_count++;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (ctrl_rst_n === 1'b0 && u_sink.monitoring && (awready === 1'b1 || wready === 1'b1 || arready === 1'b1)) begin
+      reset_output_errors++;
+      if (reset_output_errors <= 2)
+        $display("ERROR AXI4-Lite ready high during ctrl reset at cycle %0d", core_cycle);
+    end
+  end
+
+  logic sync_seen;
+  initial sync_seen = 1'b0;
+  always @(negedge core_clk) begin
+    if (u_sink.monitoring && sync_n !== sync_seen)
+      $display("sync_n %b at cycle %0d, last SYSREF at %0d", sync_n, core_cycle, sysref_last);
+    sync_seen = sync_n;
+  end
+
+  // helpers
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %s (cycle %0d)", message, core_cycle);
+  endtask
+
+  task automatic core_wait(input longint cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    u_axil.write(address, data, 4'hF, response);
+    if (response !== OKAY)
+      fail($sformatf("write 0x%04h = 0x%08h answered %0d", address, data, response));
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    u_axil.read(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("read 0x%04h answered %0d", address, response));
+  endtask
+
+  task automatic register_expect(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    register_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("read 0x%04h gave 0x%08h, expected 0x%08h under mask 0x%08h", address, data, value, mask));
+  endtask
+
+  // case files
+  task automatic load_case(input string name);
+    string base;
+    base = {"tests/cases/", name};
+    for (int index = 0; index < SETUP_ENTRIES; index++)
+      setup_entries[index] = {16'hFFFF, 32'h0};
+    for (int index = 0; index < SCHEDULE_ENTRIES; index++)
+      schedule_entries[index] = {16'hFFFF, 48'h0};
+    for (int index = 0; index < 16; index++)
+      case_facts[index] = '0;
+    u_transmitter.load({base, ".input.hex"});
+    $readmemh({base, ".setup.hex"}, setup_entries);
+    $readmemh({base, ".schedule.hex"}, schedule_entries);
+    $readmemh({base, ".window.hex"}, window_bounds);
+    $readmemh({base, ".strobes.hex"}, strobe_windows);
+    $readmemh({base, ".facts.hex"}, case_facts);
+    u_sink.load({base, ".expected.hex"}, {base, ".counts.hex"});
+  endtask
+
+  task automatic configure();
+    for (int index = 0; index < SETUP_ENTRIES; index++) begin
+      if (setup_entries[index][47:32] == 16'hFFFF)
+        break;
+      register_write(setup_entries[index][47:32], setup_entries[index][31:0]);
+    end
+  endtask
+
+  // the writes that take effect at boundary s, after the strobe of boundary s - 1
+  task automatic schedule_writes(input int boundary, output int count, output longint last_data_cycle);
+    count = 0;
+    last_data_cycle = 0;
+    for (int index = 0; index < SCHEDULE_ENTRIES; index++) begin
+      if (schedule_entries[index][63:48] == 16'hFFFF)
+        break;
+      if (int'(schedule_entries[index][63:48]) == boundary) begin
+        register_write(schedule_entries[index][47:32], schedule_entries[index][31:0]);
+        last_data_cycle = u_axil.write_data_cycle;
+        count++;
+      end
+    end
+  endtask
+
+  // lanes
+  real lane_phase [4];
+  int  lane_delay [4];
+
+  function automatic real random_phase();
+    real phase;
+    // keep clear of the transmitter's word clock edges
+    do
+      phase = 1.0 + (lane_period_ns - 2.0) * real'($urandom_range(1000000)) / 1000000.0;
+    while (phase > lane_period_ns / 2.0 - 1.0 && phase < lane_period_ns / 2.0 + 1.0);
+    return phase;
+  endfunction
+
+  task automatic set_lane(input int lane, input real phase, input int delay);
+    lane_phase[lane] = phase;
+    lane_delay[lane] = delay;
+    case (lane)
+      0: begin u_lane_0.set_delay(delay); u_lane_0.shift_phase(phase); end
+      1: begin u_lane_1.set_delay(delay); u_lane_1.shift_phase(phase); end
+      2: begin u_lane_2.set_delay(delay); u_lane_2.shift_phase(phase); end
+      default: begin u_lane_3.set_delay(delay); u_lane_3.shift_phase(phase); end
+    endcase
+  endtask
+
+  task automatic start_lane_clocks();
+    u_lane_0.start_clock(lane_phase[0]);
+    u_lane_1.start_clock(lane_phase[1]);
+    u_lane_2.start_clock(lane_phase[2]);
+    u_lane_3.start_clock(lane_phase[3]);
+  endtask
+
+  // skew in code groups up to one multiframe (64), octet offset random; a late lane has the
+  // next lane early, so the skew is a whole multiframe
+  task automatic random_lanes(input int late_lane);
+    for (int lane = 0; lane < 4; lane++) begin
+      int delay;
+      delay = $urandom_range(60);
+      if (lane == late_lane)
+        delay = 60 + $urandom_range(3);
+      else if (late_lane >= 0 && lane == (late_lane + 1) % 4)
+        delay = $urandom_range(3);
+      lane_phase[lane] = random_phase();
+      lane_delay[lane] = delay;
+    end
+  endtask
+
+  task automatic apply_lanes();
+    for (int lane = 0; lane < 4; lane++)
+      set_lane(lane, lane_phase[lane], lane_delay[lane]);
+  endtask
+
+  task automatic show_lanes();
+    $display("lanes: phase %.2f %.2f %.2f %.2f ns, delay %0d %0d %0d %0d code groups, transmitter boundary %0d words after SYSREF",
+             lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3],
+             lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3], transmitter_offset);
+  endtask
+
+  // link bring-up
+  logic [31:0] release_at;
+  logic [31:0] first_data_at;
+  longint      running_cycle;
+
+  function automatic logic [31:0] status_errors(input logic [31:0] status);
+    return status >> STATUS_ERRORS;
+  endfunction
+
+  task automatic wait_waiting_for_sysref();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      register_read(LINK_STATUS, status);
+      polls++;
+    end while (!status[STATUS_WAITING] && polls < 2000);
+    if (!status[STATUS_WAITING])
+      fail($sformatf("link never waited for SYSREF, LINK_STATUS 0x%08h", status));
+  endtask
+
+  task automatic wait_running(input int limit);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      register_read(LINK_STATUS, status);
+      polls++;
+    end while (!status[STATUS_RUNNING] && polls < limit);
+    if (!status[STATUS_RUNNING])
+      fail($sformatf("link not running, LINK_STATUS 0x%08h", status));
+  endtask
+
+  // after a restart: SYSREF by the chosen scheme, then the release and the first data sample
+  task automatic link_up(input bit periodic);
+    int ilas_before;
+    ilas_before = tx_ilas_starts;
+    if (periodic) begin
+      if (!sysref_periodic)
+        start_periodic_sysref();
+    end else begin
+      stop_periodic_sysref();
+      wait_waiting_for_sysref();
+      one_sysref();
+    end
+    wait_running(4000);
+    running_cycle = core_cycle;
+    if (tx_ilas_starts != ilas_before + 1)
+      fail($sformatf("%0d ILAS sequences for one start", tx_ilas_starts - ilas_before));
+    core_wait(3000);
+    register_read(RELEASE_AT, release_at);
+    register_read(FIRST_DATA_AT, first_data_at);
+  endtask
+
+  task automatic reset_everything();
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    lane_rst_n = 4'b0000;
+    start_lane_clocks();
+    core_wait(200);
+    lane_rst_n = 4'b1111;
+    core_wait(3);
+    @(posedge ctrl_clk);
+    @(negedge core_clk);
+    ctrl_rst_n = 1'b1;
+    core_wait(5);
+    core_rst_n = 1'b1;
+    core_wait(10);
+    u_sink.monitoring = 1'b1;
+  endtask
+
+  // the sink checks each context from the model's first sample after this
+  task automatic start_checking();
+    u_sink.rewind();
+    u_sink.checking = 1'b1;
+  endtask
+
+  task automatic report_sink(input string label);
+    $display("%s: %0d samples, %0d mismatches, %0d skipped, %0d beyond the model, %0d protocol errors",
+             label, u_sink.total, u_sink.mismatches, u_sink.skipped, u_sink.overruns, u_sink.protocol_errors);
+  endtask
+
+  // every context has delivered the model's samples up to the end of the measured window
+  task automatic expect_delivered(input string label, output int carriers_0, output int carriers_1);
+    carriers_0 = 0;
+    carriers_1 = 0;
+    for (int context_index = 0; context_index < 64; context_index++) begin
+      int low;
+      int high;
+      low = int'(window_bounds[context_index][31:16]);
+      high = int'(window_bounds[context_index][15:0]);
+      if (high <= low) begin
+        fail($sformatf("%s: empty measured window for context %0d", label, context_index));
+      end else if (u_sink.position[context_index] >= high && u_sink.context_errors[context_index] == 0) begin
+        if (context_index < 32)
+          carriers_0++;
+        else
+          carriers_1++;
+      end else begin
+        fail($sformatf("%s: antenna %0d carrier %0d delivered %0d of the model's first %0d samples",
+                       label, context_index / 32, context_index % 32, u_sink.position[context_index], high));
+      end
+    end
+  endtask
+
+  // the traffic after a release: the measured window of the case must come out whole
+  task automatic traffic(input string label);
+    int carriers_0;
+    int carriers_1;
+    longint end_cycle;
+    end_cycle = running_cycle + longint'(case_facts[0]);
+    while (core_cycle < end_cycle)
+      core_wait(64);
+    expect_delivered(label, carriers_0, carriers_1);
+  endtask
+
+  // stops checking across a link restart and takes it up again from the model's first sample
+  task automatic hold_checking();
+    u_sink.checking = 1'b0;
+  endtask
+
+  task automatic expect_sync_low(input string label, input int limit);
+    int waited;
+    waited = 0;
+    while (sync_n !== 1'b0 && waited < limit) begin
+      core_wait(1);
+      waited++;
+    end
+    if (sync_n !== 1'b0)
+      fail($sformatf("%s: SYNC~ still high %0d cycles later", label, limit));
+  endtask
+
+  task automatic expect_sticky(input string label, input int bit_index, input bit value);
+    logic [31:0] status;
+    register_read(LINK_STATUS, status);
+    if (status[bit_index] !== value)
+      fail($sformatf("%s: LINK_STATUS bit %0d is %0d in 0x%08h", label, bit_index, status[bit_index], status));
+  endtask
+
+  task automatic clear_link_status();
+    register_write(LINK_STATUS, 32'hFFFF_FF00);
+  endtask
+
+  task automatic bring_up(input string name);
+    load_case(name);
+    random_lanes(-1);
+    apply_lanes();
+    show_lanes();
+    reset_everything();
+    configure();
+    start_checking();
+    link_up(1'b1);
+    $display("released: RELEASE_AT %0d, FIRST_DATA_AT %0d", release_at, first_data_at);
+  endtask
+
+  // bank windows are 64 input samples (1328.125 cycles) apart, and each strobe sits at the same
+  // place before its window, so the strobes keep the read cadence of the link
+  task automatic check_strobe_times();
+    int worst;
+    worst = 0;
+    for (int index = 1; index < strobe_count && index < 64; index++) begin
+      real expected;
+      int difference;
+      expected = real'(strobe_windows[index] - strobe_windows[0]) * 10625.0 / 8.0;
+      difference = int'(real'(strobe_cycles[index] - strobe_cycles[0]) - expected);
+      if (difference < 0)
+        difference = -difference;
+      if (difference > worst)
+        worst = difference;
+    end
+    $display("slot strobes lie within %0d cycles of their windows' grid", worst);
+    if (worst > 4)
+      fail($sformatf("slot strobes up to %0d cycles off the grid of bank windows", worst));
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int carriers_0;
+    int carriers_1;
+    int boundary;
+    int count;
+    longint last_data_cycle;
+    longint end_cycle;
+    longint holdoff_low;
+    longint holdoff_high;
+
+    bring_up("hopping");
+
+    // each boundary's entries are written right after the strobe before it, so the first of
+    // them meets the swap hold-off
+    end_cycle = running_cycle + longint'(case_facts[0]);
+    boundary = 2;
+    holdoff_low = -1;
+    holdoff_high = -1;
+    while (core_cycle < end_cycle) begin
+      int seen;
+      longint strobe_at;
+      longint holdoff;
+      seen = strobe_count;
+      while (strobe_count == seen && core_cycle < end_cycle)
+        core_wait(1);
+      if (core_cycle >= end_cycle)
+        break;
+      strobe_at = strobe_cycles[strobe_count - 1];
+      u_axil.write_data_cycle = 0;
+      schedule_writes(boundary, count, last_data_cycle);
+      if (count > 0) begin
+        if (strobe_count > seen + 1)
+          fail($sformatf("writes for boundary %0d completed after it", boundary));
+        holdoff = last_data_cycle - strobe_at;
+        if (holdoff_low < 0 || holdoff < holdoff_low)
+          holdoff_low = holdoff;
+        if (holdoff > holdoff_high)
+          holdoff_high = holdoff;
+      end
+      boundary++;
+    end
+
+    report_sink("workload");
+    expect_delivered("workload", carriers_0, carriers_1);
+    register_expect(LINK_STATUS, 32'hFFFF_FF7F, 32'h0000_006F);
+    register_expect(STREAM_STATUS, 32'h0001_FFFF, 32'h0);
+    if (strobe_count != int'(case_facts[2]))
+      fail($sformatf("%0d slot strobes, the model has %0d", strobe_count, case_facts[2]));
+    check_strobe_times();
+    $display("slot strobes %0d, last schedule write %0d to %0d cycles after its strobe", strobe_count, holdoff_low, holdoff_high);
+    $display("FIGURE carriers_per_antenna %0d", carriers_0 < carriers_1 ? carriers_0 : carriers_1);
+  endtask
+
+  task automatic run_restart();
+    longint release_values [8];
+    longint first_values [8];
+    longint spread_release;
+    longint spread_first;
+    int offsets [8];
+    logic [31:0] status;
+
+    // transmitter boundary offsets across the tolerated range, in lane words after SYSREF
+    offsets = '{0, 2, -2, 3, 1, -4, -1, 2};
+
+    bring_up("steady");
+    traffic("first release");
+    clear_link_status();
+
+    for (int restart = 0; restart < 8; restart++) begin
+      bit periodic;
+      periodic = restart < 4;
+      hold_checking();
+      // no SYSREF while the lanes change, so that none is captured before they settle
+      stop_periodic_sysref();
+      register_write(LINK_CONTROL, 32'h1);
+      expect_sync_low("restart", 64);
+
+      // the lanes carry only /K/ once the transmitter's last data has passed the longest delay
+      core_wait(1200);
+      random_lanes(restart == 2 ? 1 : (restart == 5 ? 3 : -1));
+      set_transmitter_offset(offsets[restart]);
+      apply_lanes();
+      core_wait(200);
+      clear_link_status();
+      $display("restart %0d, %s SYSREF", restart, periodic ? "periodic" : "one-shot");
+      show_lanes();
+      start_checking();
+      link_up(periodic);
+      release_values[restart] = release_at;
+      first_values[restart] = first_data_at;
+      $display("restart %0d: RELEASE_AT %0d, FIRST_DATA_AT %0d", restart, release_at, first_data_at);
+      if (first_data_at - release_at != first_values[0] - release_values[0])
+        fail($sformatf("release to first data is %0d cycles, was %0d", first_data_at - release_at,
+                       first_values[0] - release_values[0]));
+      register_read(LINK_STATUS, status);
+      if (status_errors(status) != 0)
+        fail($sformatf("restart %0d: LINK_STATUS 0x%08h", restart, status));
+      if (restart % 3 == 0)
+        traffic($sformatf("restart %0d", restart));
+      else
+        core_wait(1000);
+    end
+
+    spread_release = 0;
+    spread_first = 0;
+    for (int restart = 0; restart < 8; restart++) begin
+      for (int other = 0; other < 8; other++) begin
+        if (release_values[restart] - release_values[other] > spread_release)
+          spread_release = release_values[restart] - release_values[other];
+        if (first_values[restart] - first_values[other] > spread_first)
+          spread_first = first_values[restart] - first_values[other];
+      end
+    end
+    report_sink("restart");
+    $display("spread of RELEASE_AT %0d, of FIRST_DATA_AT %0d", spread_release, spread_first);
+    $display("FIGURE release_spread_cycles %0d", spread_release > spread_first ? spread_release : spread_first);
+  endtask
+
+  // a coefficient read in flight, then core reset in mid-traffic
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] coefficient;
+
+    bring_up("steady");
+    traffic("before the reset");
+    coefficient = setup_entries[1 + 7][31:0];
+
+    // the new start after the reset takes one SYSREF pulse, sent when the link waits for it
+    stop_periodic_sysref();
+    fork
+      u_axil.read(COEFFICIENT + 16'd28, data, response);
+      begin
+        @(posedge ctrl_clk);
+        @(posedge ctrl_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+      end
+    join
+    if (!(response === SLVERR || (response === OKAY && data === coefficient)))
+      fail($sformatf("read in flight at core reset answered %0d with 0x%08h", response, data));
+    hold_checking();
+    expect_sync_low("core reset", 8);
+
+    // core-domain access during the reset
+    u_axil.read(SLOT_LENGTH, data, response);
+    if (response !== SLVERR)
+      fail($sformatf("SLOT_LENGTH read during core reset answered %0d", response));
+    register_expect(ID, 32'hFFFF_FFFF, ID_VALUE);
+    core_wait(300);
+
+    // an access in the first cycle after the reset ends; SLVERR must leave no effect
+    @(posedge ctrl_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    u_axil.write(SLOT_LENGTH, 32'd41, 4'hF, response);
+    $display("first access after core reset answered %0d", response);
+    if (response === OKAY)
+      register_expect(SLOT_LENGTH, 32'hFFFF_FFFF, 32'd41);
+    else if (response === SLVERR)
+      register_expect(SLOT_LENGTH, 32'hFFFF_FFFF, 32'd3000);
+    else
+      fail($sformatf("first access after core reset answered %0d", response));
+    register_expect(RELEASE_AT, 32'hFFFF_FFFF, 32'd0);
+    register_expect(RELEASE_COUNT, 32'hFFFF_FFFF, 32'd2545);
+
+    configure();
+    start_checking();
+    link_up(1'b0);
+    traffic("after the core reset");
+    report_sink("core reset");
+
+    // a core reset shorter than a core cycle still resets the core domain
+    hold_checking();
+    @(posedge core_clk);
+    #(core_half_ns / 4.0);
+    core_rst_n = 1'b0;
+    #(core_half_ns / 2.0);
+    core_rst_n = 1'b1;
+    expect_sync_low("short core reset", 8);
+    core_wait(20);
+    register_expect(SLOT_LENGTH, 32'hFFFF_FFFF, 32'd3000);
+  endtask
+
+  // a core-domain read in flight, then ctrl reset; the stream must not notice
+  task automatic run_ctrl_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] slot_length;
+
+    bring_up("steady");
+    core_wait(8000);
+    slot_length = case_facts[1];
+
+    fork
+      u_axil.read(RELEASE_AT, data, response);
+      begin
+        @(posedge ctrl_clk);
+        @(posedge ctrl_clk);
+        @(posedge ctrl_clk);
+        @(negedge core_clk);
+        ctrl_rst_n = 1'b0;
+        core_wait(40);
+        disable fork;
+      end
+    join_any
+    u_axil.abandon();
+    core_wait(200);
+
+    // an access in the first cycle after the reset ends: a stale answer would bring RELEASE_AT
+    @(posedge ctrl_clk);
+    @(negedge core_clk);
+    ctrl_rst_n = 1'b1;
+    u_axil.read(SLOT_LENGTH, data, response);
+    if (response !== OKAY || data !== slot_length)
+      fail($sformatf("first read after ctrl reset answered %0d with 0x%08h, SLOT_LENGTH is 0x%08h", response, data, slot_length));
+    register_expect(ID, 32'hFFFF_FFFF, ID_VALUE);
+    register_expect(RELEASE_AT, 32'hFFFF_FFFF, release_at);
+
+    traffic("across the ctrl reset");
+    report_sink("ctrl reset");
+  endtask
+
+  // one lane reset alone in mid-traffic, its clock running or stopped
+  task automatic run_lane_reset(input int lane, input bit stop_clock);
+    logic [31:0] data;
+    logic [1:0] response;
+
+    bring_up("steady");
+    core_wait(12000);
+    clear_link_status();
+    hold_checking();
+
+    if (stop_clock) begin
+      case (lane)
+        0: u_lane_0.stop_clock();
+        1: u_lane_1.stop_clock();
+        2: u_lane_2.stop_clock();
+        default: u_lane_3.stop_clock();
+      endcase
+      core_wait(100);
+    end
+    // SYNC~ must fall for the reset itself, even with the lane's clock stopped
+    if (sync_n !== 1'b1)
+      fail("SYNC~ low before the lane reset");
+    lane_rst_n[lane] = 1'b0;
+    expect_sync_low("lane reset", 16);
+    core_wait(stop_clock ? 3000 : 400);
+    expect_sticky("lane reset", STATUS_ERRORS + 4, 1'b1);
+    if (stop_clock) begin
+      lane_phase[lane] = random_phase();
+      case (lane)
+        0: u_lane_0.start_clock(lane_phase[lane]);
+        1: u_lane_1.start_clock(lane_phase[lane]);
+        2: u_lane_2.start_clock(lane_phase[lane]);
+        default: u_lane_3.start_clock(lane_phase[lane]);
+      endcase
+      core_wait(200);
+    end
+
+    // an access in the first cycle after the reset ends
+    @(posedge ctrl_clk);
+    @(negedge core_clk);
+    lane_rst_n[lane] = 1'b1;
+    u_axil.read(LINK_STATUS, data, response);
+    if (response !== OKAY)
+      fail($sformatf("LINK_STATUS read after lane reset answered %0d", response));
+    clear_link_status();
+
+    start_checking();
+    link_up(1'b1);
+    traffic("after the lane reset");
+    report_sink("lane reset");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    int mismatched;
+
+    bring_up("steady");
+
+    // register map
+    register_expect(ID, 32'hFFFF_FFFF, ID_VALUE);
+    register_expect(SLOT_LENGTH, 32'hFFFF_FFFF, case_facts[1]);
+    u_axil.read(16'h2000, data, response);
+    if (response !== SLVERR)
+      fail("unmapped read at 0x2000 not answered with SLVERR");
+    u_axil.read(16'h0020, data, response);
+    if (response !== SLVERR)
+      fail("unmapped link read at 0x0020 not answered with SLVERR");
+    u_axil.write(SLOT_LENGTH, 32'd77, 4'b0011, response);
+    if (response !== SLVERR)
+      fail("write with partial strobes not answered with SLVERR");
+    register_expect(SLOT_LENGTH, 32'hFFFF_FFFF, case_facts[1]);
+
+    // link settings apply at the next capture, so changing and restoring them leaves the stream alone
+    register_expect(SYNC_POINT, 32'hFFFF_FFFF, 32'h014C_0001);
+    register_write(SYNC_POINT, 32'h012C_0002);
+    register_expect(SYNC_POINT, 32'hFFFF_FFFF, 32'h012C_0002);
+    register_write(SYNC_POINT, 32'h014C_0001);
+    register_expect(RELEASE_COUNT, 32'hFFFF_FFFF, 32'd2545);
+    register_write(RELEASE_COUNT, 32'd2600);
+    register_expect(RELEASE_COUNT, 32'hFFFF_FFFF, 32'd2600);
+    register_write(RELEASE_COUNT, 32'd2545);
+    register_expect(LINK_CONTROL, 32'hFFFF_FFFF, 32'h0);
+
+    // coefficient reads and pair rewrites while the MAC runs; an even write only fills the holding
+    // register, which a read never returns, and the odd write stores the pair
+    mismatched = 0;
+    for (int k = 0; k < 512; k++) begin
+      register_read(COEFFICIENT + 16'(4 * k), data);
+      if (data[16:0] !== setup_entries[1 + k][16:0])
+        mismatched++;
+      if (k % 16 == 5) begin
+        register_write(COEFFICIENT + 16'(4 * (k - 1)), setup_entries[k][31:0] ^ 32'h0_5A5A);
+        register_expect(COEFFICIENT + 16'(4 * (k - 1)), 32'hFFFF_FFFF, setup_entries[k][31:0]);
+        register_write(COEFFICIENT + 16'(4 * (k - 1)), setup_entries[k][31:0]);
+        register_write(COEFFICIENT + 16'(4 * k), setup_entries[1 + k][31:0]);
+      end
+    end
+    if (mismatched != 0)
+      fail($sformatf("%0d coefficients read back wrong while the MAC ran", mismatched));
+
+    // table writes right after a strobe wait for the swaps; same values, so the stream is unchanged
+    for (int round = 0; round < 3; round++) begin
+      int seen;
+      longint strobe_at;
+      seen = strobe_count;
+      while (strobe_count == seen)
+        core_wait(1);
+      strobe_at = strobe_cycles[strobe_count - 1];
+      register_write(HOP_TABLE + 16'(4 * (round + 3)), setup_entries[513 + round + 3][31:0]);
+      register_read(SWAP_STATUS, data);
+      $display("hop table write data accepted %0d cycles after the strobe, SWAP_STATUS 0x%08h",
+               u_axil.write_data_cycle - strobe_at, data);
+      // WREADY rises once the last swap is done and the answer has crossed back
+      if (u_axil.write_data_cycle - strobe_at < longint'(data[31:16]) ||
+          u_axil.write_data_cycle - strobe_at > longint'(data[31:16]) + 16)
+        fail("hop table write not held off until the last swap of the boundary");
+      if (data[0] !== 1'b0 || data[1] !== 1'b1)
+        fail("SWAP_STATUS does not show the swaps done with contexts active");
+      register_write(CORRECTION + 16'(4 * (round + 40)), setup_entries[545 + round + 40][31:0]);
+
+      // table reads during the next swaps wait at most a cycle for the swap reads
+      seen = strobe_count;
+      while (strobe_count == seen)
+        core_wait(1);
+      core_wait(2200);
+      for (int carrier = 0; carrier < 32; carrier += 5) begin
+        longint issued;
+        issued = core_cycle;
+        register_expect(HOP_TABLE + 16'(4 * carrier), 32'hFFFF_FFFF, setup_entries[513 + carrier][31:0]);
+        if (core_cycle - issued > 40)
+          fail($sformatf("hop table read during a swap took %0d cycles", core_cycle - issued));
+      end
+      register_expect(HOP_TABLE + 16'(4 * (round + 3)), 32'hFFFF_FFFF, setup_entries[513 + round + 3][31:0]);
+      register_expect(CORRECTION + 16'(4 * (round + 40)), 32'hFFFF_FFFF, setup_entries[545 + round + 40][31:0]);
+    end
+    register_read(SWAP_STATUS, data);
+    $display("SWAP_STATUS 0x%08h", data);
+
+    traffic("register traffic");
+    report_sink("registers");
+  endtask
+
+  task automatic run_backpressure();
+    logic [31:0] data;
+
+    bring_up("steady");
+
+    // tready toggling must lose nothing
+    u_sink.ready_percent = 40;
+    core_wait(10000);
+    register_read(STREAM_STATUS, data);
+    if (data[16:0] !== 17'd0)
+      fail($sformatf("STREAM_STATUS 0x%08h with tready toggling", data));
+
+    // a long stall overflows the FIFO; the dropped samples are skipped by the checker
+    u_sink.allow_drops = 1'b1;
+    u_sink.stalled = 1'b1;
+    core_wait(6000);
+    u_sink.stalled = 1'b0;
+    u_sink.ready_percent = 100;
+    core_wait(3000);
+    register_read(STREAM_STATUS, data);
+    $display("after the stall: STREAM_STATUS 0x%08h, %0d samples skipped by the checker", data, u_sink.skipped);
+    if (data[16] !== 1'b1)
+      fail("overflow flag not set after the stall");
+    if (int'(data[15:0]) != u_sink.skipped)
+      fail($sformatf("drop counter %0d, the checker skipped %0d", data[15:0], u_sink.skipped));
+    if (u_sink.skipped == 0)
+      fail("the stall dropped nothing");
+    register_write(STREAM_STATUS, 32'h0001_0000);
+    register_expect(STREAM_STATUS, 32'h0001_FFFF, 32'h0);
+
+    traffic("after the stall");
+    report_sink("backpressure");
+  endtask
+
+  // transmitter and lanes 1.5% fast after the release: the buffers fill until the monitor flags
+  // them and the lanes drop words, while the link keeps running
+  task automatic run_lane_drift();
+    logic [31:0] status;
+    int polls;
+
+    bring_up("steady");
+    hold_checking();
+    clear_link_status();
+    register_expect(LINK_STATUS, 32'h00FF_FF00, 32'h0);
+    lane_period_ns = lane_period_ns / 1.015;
+    polls = 0;
+    do begin
+      core_wait(1000);
+      register_read(LINK_STATUS, status);
+      polls++;
+    end while (status[23:16] != 8'hFF && polls < 80);
+    $display("LINK_STATUS 0x%08h after %0d cycles of fast lanes", status, 1000 * polls);
+    if (status[23:20] != 4'hF)
+      fail("FILL_ERROR not set on every lane");
+    if (status[19:16] != 4'hF)
+      fail("CODE_ERROR not set on every lane after the buffers ran full");
+    if (status[6] !== 1'b1 || sync_n !== 1'b1)
+      fail("the link stopped for errors that leave it running");
+  endtask
+
+  // watchdog, about twice the longest run
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 800.0;
+    #(limit_us * 1000.0);
+    $display("ERROR watchdog: no verdict after %.0f us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    errors = 0;
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    lane_rst_n = 4'b0000;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    #1;
+    case (test_name)
+      "workload": run_workload();
+      "restart": run_restart();
+      "core_reset": run_core_reset();
+      "ctrl_reset": run_ctrl_reset();
+      "lane_reset": run_lane_reset(2, 1'b0);
+      "lane_stopped": run_lane_reset(1, 1'b1);
+      "registers": run_registers();
+      "backpressure": run_backpressure();
+      "lane_drift": run_lane_drift();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (case_facts[0] == 0)
+      fail("case files missing");
+    errors += u_sink.mismatches + u_sink.overruns + u_sink.protocol_errors + u_axil.errors + reset_output_errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: %0d", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

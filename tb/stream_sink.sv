@@ -1,0 +1,137 @@
+module stream_sink #(
+  parameter int DEPTH = 512
+) (
+  input  logic        clk,
+  input  longint      core_cycle,
+  input  logic [31:0] tdata,
+  input  logic [5:0]  tuser,
+  input  logic        tvalid,
+  output logic        tready
+);
+
+  localparam int LOOKAHEAD = 24;
+
+  // expected samples of each context, context-major
+  logic [31:0] expected [64*DEPTH];
+  logic [15:0] expected_count [64];
+
+  int     position [64];
+  int     context_errors [64];
+  int     mismatches;
+  int     skipped;
+  int     overruns;
+  int     protocol_errors;
+  int     total;
+  bit     checking;
+  bit     allow_drops;
+  int     ready_percent;
+  bit     stalled;
+  bit     monitoring;
+
+  logic        held_valid;
+  logic [31:0] held_data;
+  logic [5:0]  held_user;
+
+  initial begin
+    tready = 1'b1;
+    checking = 1'b0;
+    allow_drops = 1'b0;
+    ready_percent = 100;
+    stalled = 1'b0;
+    monitoring = 1'b0;
+    mismatches = 0;
+    skipped = 0;
+    overruns = 0;
+    protocol_errors = 0;
+    total = 0;
+    held_valid = 1'b0;
+    for (int context_index = 0; context_index < 64; context_index++) begin
+      position[context_index] = 0;
+      context_errors[context_index] = 0;
+      expected_count[context_index] = '0;
+    end
+  end
+
+  task automatic load(input string samples_file, input string counts_file);
+    $readmemh(samples_file, expected);
+    $readmemh(counts_file, expected_count);
+  endtask
+
+  // the next sample of every context is the model's first again
+  task automatic rewind();
+    for (int context_index = 0; context_index < 64; context_index++)
+      position[context_index] = 0;
+  endtask
+
+  function automatic string name_of(input int context_index);
+    return $sformatf("antenna %0d carrier %0d", context_index / 32, context_index % 32);
+  endfunction
+
+  // tready changes and the stream is read on falling edges, so a transfer seen here happens on
+  // the next rising edge
+  always @(negedge clk) begin
+    int context_index;
+
+    if (stalled)
+      tready = 1'b0;
+    else if (ready_percent >= 100)
+      tready = 1'b1;
+    else
+      tready = ($urandom_range(99) < ready_percent);
+
+    // a stalled transfer holds its payload
+    if (!monitoring) begin
+      held_valid = 1'b0;
+    end else if (held_valid && !tvalid) begin
+      protocol_errors++;
+      if (protocol_errors <= 4)
+        $display("ERROR stream: tvalid fell at cycle %0d before tready", core_cycle);
+    end else if (held_valid && (tdata !== held_data || tuser !== held_user)) begin
+      protocol_errors++;
+      if (protocol_errors <= 4)
+        $display("ERROR stream: payload changed at cycle %0d while stalled", core_cycle);
+    end
+
+    if (monitoring && tvalid && tready) begin
+      context_index = int'(tuser);
+      total++;
+      if (checking) begin
+        int  found;
+        int  limit;
+        found = -1;
+        limit = allow_drops ? LOOKAHEAD : 1;
+        for (int ahead = 0; ahead < limit; ahead++) begin
+          int index;
+          index = position[context_index] + ahead;
+          if (index < int'(expected_count[context_index]) &&
+              expected[context_index * DEPTH + index] === tdata) begin
+            found = ahead;
+            break;
+          end
+        end
+        if (position[context_index] >= int'(expected_count[context_index])) begin
+          overruns++;
+          if (overruns <= 4)
+            $display("ERROR stream: %s sample %0d at cycle %0d is beyond the model's %0d samples",
+                     name_of(context_index), position[context_index], core_cycle, expected_count[context_index]);
+        end else if (found < 0) begin
+          mismatches++;
+          context_errors[context_index]++;
+          if (mismatches <= 8)
+            $display("ERROR stream: %s sample %0d at cycle %0d is %08h, model %08h",
+                     name_of(context_index), position[context_index], core_cycle, tdata,
+                     expected[context_index * DEPTH + position[context_index]]);
+          position[context_index]++;
+        end else begin
+          skipped += found;
+          position[context_index] += found + 1;
+        end
+      end
+    end
+
+    held_valid = tvalid && !tready;
+    held_data = tdata;
+    held_user = tuser;
+  end
+
+endmodule
