@@ -1,0 +1,226 @@
+Implementation
+==============
+
+The block is implemented flat in ASAP7. OpenROAD-flow-scripts synthesizes it, and the project's own
+OpenROAD scripts take the netlist through the floorplan, the power grid and placement. Each stage
+reads the database of the stage before it and writes its own under ``build/``.
+
+============  ======================  ==========================================  ===============================
+Stage         Script                  Reads                                       Writes
+============  ======================  ==========================================  ===============================
+synthesis     flow/config.mk          the RTL files of design.json, in order      build/synth/julgoldite_ddc.v
+floorplan     flow/floorplan.tcl      the netlist                                 build/floorplan/julgoldite_ddc.odb
+power grid    flow/pdn.tcl            the floorplan                               build/pdn/julgoldite_ddc.odb
+placement     flow/place.tcl          the power grid, constraints/func.sdc        build/place/julgoldite_ddc.odb
+============  ======================  ==========================================  ===============================
+
+flow/kit.tcl names the kit's views and flow/settings.tcl holds every number that the stages share.
+A stage runs again only when the content of its inputs changes. Each stage keeps a hash of its input
+files, its settings and the tool versions in ``inputs`` beside its database, and the file is rewritten
+only when the hash differs. A fresh checkout with an old ``build/`` therefore rebuilds nothing, while
+an edited source, script or setting rebuilds that stage and every stage after it.
+
+==========================  =================================================================
+Make target                 Action
+==========================  =================================================================
+synth, floorplan, pdn,      build the stage and the stages before it
+place
+early                       ``signoff run --early`` on the placed database
+check-floorplan             holds the placed design and the settings to the floorplan targets
+check-floorplan-fault       shows that check-floorplan fails on a bad setting and a bad placement
+ci-flow                     place, then early, check-floorplan and check-floorplan-fault
+==========================  =================================================================
+
+BUILD_DIR moves the build, FE_ENGINES sets the engine count and NUM_CORES the threads of each tool.
+
+Synthesis
+---------
+
+Synthesis maps for the slow corner (CORNER = WC) with the delay script of ABC at 941 ps, no adder map
+and no ABC inside Yosys' own synth (SYNTH_ARGS = -noabc). The threshold voltages are LVT, RVT and
+SLVT, in that order, so flip-flops and clock buffers are LVT and SLVT is used only where ABC needs
+it. DFFHQx4 is not used, because it has no scan twin. FE_ENGINES reaches the top as a parameter.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core holds the synthesized cells and the ten macros at 53% utilization, with an aspect of
+1.3:1, wider east to west. initialize_floorplan computes it from the netlist, so the core follows the
+synthesized cell area A:
+
+.. math::
+
+   W = \sqrt{1.3\,(A + 5710.5)/0.53}, \qquad H = W / 1.3
+
+With one engine the synthesized cells take A = 8,159 um2, so the core is 184.4 x 141.8 um. The die
+adds 4.32 um (16 rows) on every side for the pin escape band. The floorplan records A in the
+database, so that the check can recompute the starting utilization after scan flops and repair
+buffers have grown the cells.
+
+Macros
+~~~~~~
+
+Every macro of the kit has its signal pins on one vertical edge (west in R0), so R0 and R180 face the
+pins west and MY and MX face them east. The macros stay on the 1 nm grid, flush with a core edge or
+at least 14 um from it, and at least 14 um from each other. Coordinates are lower-left corners in the
+core.
+
+==========================  =====  ===========================================================
+Macro                       Turn   Place
+==========================  =====  ===========================================================
+elastic buffer, lane N      MY     flush west, y = 32 (3 - N), lane 3 flush south
+coefficient RAM             MY     flush north, x = 6.08 + 14
+history, antenna 0          MY     flush south, x = 6.08 + 14 + 8.93 + 14
+history, antenna 1          R0     flush south, 20 um east of the antenna 0 history
+context RAM                 R0     flush with the south-east corner
+FFT bank, antenna 0         R0     flush north, midway in the free span of the FFT column
+FFT bank, antenna 1         R0     14 um below the antenna 0 bank
+==========================  =====  ===========================================================
+
+The buffers sit in PHY order at a 32 um pitch, which leaves 15.2 um between them. Lane 3 is flush
+south, so the group needs a core at least 3 x 32 + 16.8 + 14 = 126.8 um high to keep lane 0 14 um
+from the north edge. The release unit sits between lanes 1 and 2, where SYSREF and SYNC~ enter.
+
+The histories face each other across a 20 um channel that holds the history write path and the MAC.
+The coefficient RAM cannot sit over that channel, so it stands between the buffers and the histories,
+flush north, with its pins toward the MAC. The FFT banks stand east of the histories with their pins
+toward the butterfly, and the context RAM takes the south-east corner with its pins toward the
+engines. The bank column must keep 14 um from the antenna 1 history and leave the context RAM a
+15 um pin channel, so the macros need a core at least
+
+.. math::
+
+   6.08 + 14 + 8.93 + 14 + 16.72 + 20 + 16.72 + 14 + 8.36 + 15 + 33.25 = 167.06\ \mathrm{um}
+
+wide, and the floorplan stops when the core is narrower. What is left over is split evenly between
+the butterfly's channel and the context RAM's: at 184.4 um each gains 8.7 um, which gives the
+butterfly 22.7 um and the context RAM's 521 pins and their hold buffers 23.7 um.
+
+Each macro carries a 2 um halo. Rows stop at the halo (tapcell cuts them and puts an end cap, which
+is also a tap, at each cut), and a placement blockage over the halo keeps global placement out.
+
+Pins
+~~~~
+
+Pins are placed by script, one every four routing tracks (0.192 um), on M4 at the west and east
+edges and on M5 at the north and south edges.
+
+=========  ==================================================================================
+Edge       Pins
+=========  ==================================================================================
+west       each lane's clock, reset and 40 data bits centred on its elastic buffer, lane 0
+           north; sysref and sync_n midway between lanes 1 and 2
+east       m_axis_tdata, m_axis_tuser, m_axis_tvalid, m_axis_tready and slot_strobe, centred
+           on the east edge above the context RAM
+north      the AXI4-Lite bus, centred on the history channel
+south      core_clk, ctrl_clk, core_rst_n, ctrl_rst_n, test_mode, scan_en, scan_in and scan_out,
+           at the mouth of the history channel
+=========  ==================================================================================
+
+Tracks of the top
+~~~~~~~~~~~~~~~~~
+
+Every third M7 track, x = 0.016 + 0.192 k um from the die's west edge, belongs to the top. The
+floorplan puts a routing blockage on each of them over the full die height. The blockage is 16 nm
+wide, half a wire. That still stops any wire on the track, and pdngen, which keeps a wide-metal
+spacing from blockages, would otherwise drop the supply straps on the neighbouring tracks. Signal
+routing uses M2 to M7 and the clock M4 to M7.
+
+Power grid
+----------
+
+One grid serves the core. The M9 straps are the block's supply pins.
+
+=====  ==========  ========  ===========  ===========================================
+Layer  Direction   Width     Pitch        Role
+=====  ==========  ========  ===========  ===========================================
+M1/M2  horizontal  0.018     0.54         rails on the cell rows
+M5     vertical    0.12      5.4          straps; over the macros they take the M4 pins
+M6     horizontal  0.288     5.4          straps
+M7     vertical    0.032     3.84         one track wide, VDD and VSS on the two free tracks
+M8     horizontal  1.6       19.2         mesh
+M9     vertical    1.6       19.2         mesh and supply pins
+=====  ==========  ========  ===========  ===========================================
+
+M7 allows only widths of 0.032, 0.16 um and wider, and the free span between two reserved tracks
+takes 0.096 um of metal at most, so each M7 strap is one track wide. VDD sits on the first free
+track after a reserved one and VSS on the second, every twentieth period (3.84 um), which leaves 95%
+of the free M7 tracks to signals. The vias between M6 and M7 and between M7 and M8 have a cut pitch
+of 0.078 um, and those between M8 and M9 0.114 um, so that the cuts keep the deck's spacing. Each
+macro's M4 supply pins join the M5 straps that cross it, and check_power_grid finds each net in one
+piece.
+
+Clocks and constraints
+----------------------
+
+The constraints are in ps and fF, arranged by clock and then by interface, one file a mode.
+
+==========  ============  =============  ==============  ================================
+Clock       Source        Period (ps)    Setup margin    Modes
+==========  ============  =============  ==============  ================================
+core_clk    core_clk      941.176        28.24           func
+ctrl_clk    ctrl_clk      1882.352       56.48           func
+lane_clk_N  lane_clk_N    39062.5        1171.875        func
+scan_clk    core_clk      10000          300             scan_shift
+==========  ============  =============  ==============  ================================
+
+The setup uncertainty is 3% of each period and the hold uncertainty 8 ps. ctrl_clk is core_clk
+divided by two with rising edges aligned at the pins, so both clocks start at zero and every path
+between them is timed. The lane clocks are asynchronous to everything else. Cells and nets are
+derated by 5% early and late, and the kit macros, which have a typical view only, by 10%.
+
+Every port has a BUFx4 driver and a 5 fF load. The port delays count from the mean clock arrival at
+the registers (at_mean_arrival), which is the clock edge itself until the tree is built.
+
+===================================================  ==========  ======================
+Ports                                                Clock       Delay (ps), min / max
+===================================================  ==========  ======================
+lane_data_N                                          lane_clk_N  0 / 13671.875 (35%)
+sysref, sync_n, m_axis_*, slot_strobe                core_clk    0 / 425
+scan_in, scan_out (idle in func)                     core_clk    0 / 425
+s_axil_*                                             ctrl_clk    0 / 940
+every data port in scan_shift                        scan_clk    0 / 3000
+===================================================  ==========  ======================
+
+Exceptions
+~~~~~~~~~~
+
+In func, test_mode and scan_en are held at 0, so the clock muxes pass the functional clocks. In
+scan_shift both are 1, scan_clk reaches every register through the muxes, and the reset synchronizers
+pass the reset ports straight through, so the tester drives them like any other input.
+
+Every crossing between a lane clock and core_clk ends on the first stage (sync_stage1) of a
+synchronizer in the link: the Gray write pointers and CGS flags toward core_clk, and the Gray read
+pointers and SYNC~ toward the lanes. Each such path is bounded to 470 ps from the launching register's
+clock pin, without clock latency, and has no hold check. There are no clock groups and no full false
+paths, so a crossing that does not end on a synchronizer shows up as a failing path between
+unrelated clocks. The reset ports are asserted asynchronously and released through the reset
+synchronizers; their paths are bounded to 470 ps in the same way, with an input delay of zero on
+core_clk as the reference for the bound.
+
+Placement
+---------
+
+The placement script first puts scan flops in place of the plain ones: every DFFHQN and DFFLQN
+becomes the SDFH or SDFL of the same drive and threshold voltage under its own name, with SE on
+scan_en and, until the chains are stitched after placement, SI on its own QN. The asynchronous-reset
+flops of the reset synchronizers stay as they are. The design's clock gates come from the RTL.
+
+Global placement is timing driven at a target density of 0.60, with the slow and fast corners
+loaded. The flow stops when a constraint matches nothing, an endpoint is unconstrained, a macro is
+unfixed, turned, off the grid, outside the core or overlapping another, or an instance has an
+unconnected supply pin. The placed database is kept only when these checks pass.
+
+Floorplan check
+---------------
+
+scripts/check_floorplan.tcl holds the flow's settings and the placed database to the targets:
+utilization at the start, aspect, macro orientation, grid, edges and spacing, the history channel,
+the coefficient RAM outside the histories' span, the context RAM's channel, keep-outs free of rows
+and cells, the side and layer of every pin, the lane order, the reserved M7 tracks (each blocked,
+with no supply shape or pin on it), the routing layers, and scan flops on scan_en in place of every
+plain flop. ``make check-floorplan-fault`` runs it on the settings in tests/faults/bad_settings.tcl
+and on a placement damaged by tests/faults/misplace_macro.tcl, and passes only when both fail.

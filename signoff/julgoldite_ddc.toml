@@ -1,0 +1,56 @@
+include = "signoff/julgoldite_ddc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/julgoldite_ddc.v"
+odb = "build/final/julgoldite_ddc.odb"
+gds = "build/final/julgoldite_ddc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# the project's own models, written from the LEFs' pins
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["macros/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and the chains are stitched after it"
+
+# test port budgets, which the specification leaves to the project: the scan ports on core_clk like the
+# stream in func, and every port at 30% of the shift period in scan_shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
