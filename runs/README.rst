@@ -1,0 +1,14 @@
+Runs
+====
+
+One row a run that decided something; its record is the file named in the first column. Slack is at
+the slow corner with 5% OCV and the specification's uncertainty, hold at the fast corner.
+
+=====================  ========  =========  =========  ===========  =========  ========  =====================
+Run                    Commit    Stage      WNS ps     TNS ps       Hold ps    Overflow  Area um2
+=====================  ========  =========  =========  ===========  =========  ========  =====================
+001_engine_count       e9dbc52   synthesis  \-         \-           \-         \-        13,674 (FE_ENGINES 1)
+002_first_placement    e9dbc52   placement  -89.5      -5,561       -12.0      \-        14,946
+=====================  ========  =========  =========  ===========  =========  ========  =====================
+
+No run has been routed, so there is no DRC count yet. Hold is with ideal clocks before the tree.

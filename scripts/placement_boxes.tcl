@@ -1,0 +1,25 @@
+# writes one line an instance: x0 y0 x1 y1 (um) and its group, for scripts/placement_picture.py
+read_db $::env(PICTURE_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $::env(PICTURE_BOXES) w]
+
+set die [$block getDieArea]
+puts $out "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set group macro
+  } elseif {[$master getType] ne "CORE"} {
+    continue
+  } else {
+    set name [$inst getName]
+    if {![regexp {^u_(link|filter_bank|frontend|regs)} $name -> group]} {
+      set group other
+    }
+  }
+  set box [$inst getBBox]
+  puts $out "$group [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+}
+close $out

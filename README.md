@@ -1,0 +1,68 @@
+# Julgoldite-DDC
+
+Julgoldite-DDC is the channelizing receiver of a base-station radio SoC. It takes four JESD204B
+lanes from one antenna pair, channelizes each antenna with a 2x-oversampled 256-bin polyphase filter
+bank on the 200 kHz grid, and delivers 32 hopping GSM carriers per antenna at two samples per symbol
+on AXI4-Stream. Coefficients, hop tables and per-burst corrections come over AXI4-Lite. The block is
+one hardened level, `julgoldite_ddc`, taken from SystemVerilog to layout in ASAP7 at 1062.5 MHz, with
+four asynchronous lane clocks closed into the core clock.
+
+![Placed block: link red, filter bank blue, frontend green, register slave purple, unnamed logic grey, macros black](runs/placed.png)
+
+The picture is the placed block of run 002 (west edge left, data flowing west to east), drawn by
+`scripts/placement_picture.py`.
+
+## Status
+
+The design is not signed off. The RTL, the testbench, the constraints and the flow through placement
+are complete at full size. Clock trees, scan stitching, routing, GDS and a full sign-off run are not
+done yet, and placed timing misses the clock by more than the 5% that placement may leave for later
+stages. Open items stand in `signoff/pending` with their figures.
+
+| Target (specification) | Measured | Run, commit |
+|---|---|---|
+| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty | placed WNS -89.5 ps, TNS -5.56 ns, before repair | 002, e9dbc52 |
+| ctrl_clk 531.25 MHz | placed WNS +295 ps | 002, e9dbc52 |
+| lane clocks 25.6 MHz | placed WNS about +24 ns | 002, e9dbc52 |
+| Gray buses 470 ps launch to first synchronizer flop | worst +212 ps at placement (SYNC~ into lane 3) | 002, e9dbc52 |
+| Gray bus spread 120 ps | not measured (needs the routed design) | |
+| insertion delay 350 ps, skew 80 ps | not measured (no clock tree yet) | |
+| SLVT at most 28% of cells | 12.3% after synthesis | 001, e9dbc52 |
+| static IR drop 3% per rail | not measured | |
+| 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | bench, 1f88128 |
+| release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) | bench, 1f88128 |
+| about 51,000 instances, FE_ENGINES 1 to 3 | 58,230 with FE_ENGINES = 1 | 001, e9dbc52 |
+| 53% starting utilization, 1.3:1 | 53.1%, 184.41 x 141.75 um core | 002, e9dbc52 |
+
+## Building and testing
+
+The test command is `make ci`. It runs the sign-off command's lock, design, bench and mutant checks
+on the RTL, then synthesis, floorplan, power grid and placement, the early sign-off on the placed
+database, and the floorplan check with its two bad inputs. Stages rebuild only when their inputs'
+content changes.
+
+| Target | What it does |
+|---|---|
+| `make function` | `signoff run` with lock, design, bench and mutants |
+| `make synth floorplan pdn place` | the flow, one database a stage under `build/` |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | the floorplan and scan targets on the placed database |
+| `make ci-flow` | the flow, `early` and the floorplan check with its failing cases |
+
+The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
+signed off), OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
+read_slang, Verilator 5, KLayout and Python 3 with NumPy.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file; top `julgoldite_ddc` |
+| `macros/` | simulation models of the five kit memories, written from their LEF pins |
+| `model/` | bit-exact reference model from lane words to the output stream |
+| `tb/`, `tests/` | the top-level testbench, generated cases and their generator, unit benches |
+| `constraints/` | SDC for the modes func and scan_shift |
+| `flow/`, `scripts/` | synthesis settings, floorplan, power grid and placement stages, own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, integration notes, verification plan, design review |
+| `runs/` | run table and a record of each run that decided something |
