@@ -1,5 +1,5 @@
 module julgoldite_ddc #(
-  parameter int FE_ENGINES = 2
+  parameter int FE_ENGINES = 1
 ) (
   // clocks, resets, test
   input  logic        core_clk,

@@ -6,17 +6,17 @@ timing-driven global placement (`make ci-flow`), and timed at the slow corner wi
 uncertainty of the specification and placement parasitics, before any repair. Hold is at the fast
 corner with ideal clocks.
 
-==================  ==============
-Figure              Value
-==================  ==============
-instances           58,230 after synthesis, 59,377 placed with taps
-core                184.41 x 141.75 um, 53.1% at the start
-design area         14,946 um2, 57% after placement
-setup WNS           -89.5 ps
-setup TNS           -5,561 ps
-violating endpoints 144
-hold WNS            -12.0 ps (ideal clocks)
-==================  ==============
+=================  ================================================
+Figure             Value
+=================  ================================================
+instances          58,230 after synthesis, 59,377 placed with taps
+core               184.41 x 141.75 um, 53.1% at the start
+design area        14,946 um2, 57% after placement
+setup WNS          -89.5 ps
+setup TNS          -5,561 ps
+failing endpoints  144
+hold WNS           -12.0 ps (ideal clocks)
+=================  ================================================
 
 The placement report lists the worst endpoints as
 
