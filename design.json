@@ -121,7 +121,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 14,
+    "seconds": 18,
     "plusargs": [
       "+test=workload",
       "+test=restart",

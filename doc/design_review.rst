@@ -24,62 +24,69 @@ time; each was then checked against the design as built.
      - high
      - The swap is part of the step: a pending bit for each context and a switch bin for each
        antenna. A step of a pending context takes the new entries and clears the bit.
-     - bench run slots
+     - bench run test=workload (every sample of the hopping case against the model, strobes on
+       the model's window grid, window check); one and three engines in the frontend's unit
+       testbench
    * - R2
      - During CGS every code group is K28.5, so comma alignment locks to any of four octet
        positions. Lanes that lock differently pair I and Q of different frames, and the landing
        cycle of the first sample moves by 41 cycles between restarts.
      - high
      - lane_rx shifts its word extraction so that the ILAS /R/ lands in octet 0 of word 0.
-     - bench run restart (random octet offset per lane)
+     - bench run test=restart (random octet offset of every lane, and a new bit offset of every
+       lane at each restart)
    * - R3
      - A slot is 3000/13 hops, so boundaries fall at 13 phases within a hop. Restarting the
        interpolator on the hop grid puts the first output of a slot up to 2.31 us late.
      - high
      - Slot boundaries are counted in input samples; the swap takes the switch bin and the
        remainder in thirteenths.
-     - bench run slots (13 consecutive slots)
+     - bench run test=workload (13 consecutive slots of the hopping case against the model;
+       tests/gen_cases.py checks that each first output lies at its boundary plus TIMING)
    * - R4
      - A lane with nearly one multiframe of skew completes CGS after the first boundary after
        SYSREF, so SYNC~ waits for the next one and the late lane misses the release.
      - medium
      - SYNC~ is released at a programmed multiframe after the captured SYSREF edge, and capture
        is armed only once all lanes report CGS.
-     - bench run restart (one lane skewed by a full multiframe)
+     - bench run test=restart (restarts 2 and 5, one lane skewed by a full multiframe)
    * - R5
      - A periodic SYSREF every two multiframes restarts the counter before the release count, so
        the link never releases. A one-shot SYSREF leaves the link waiting after a core reset.
      - high
      - Capture is armed at each restart; later edges are only phase-checked; the integration notes
        state the SoC's SYSREF duty.
-     - bench run restart (periodic and one-shot SYSREF), bench run reset_core
+     - bench runs test=restart (periodic SYSREF for restarts 0 to 3, one-shot for 4 to 7) and
+       test=core_reset
    * - R6
      - A lane's recovered clock stops when its PHY loses lock, so none of its registers reset and
        the core keeps reading stale words.
      - high
      - Each lane reset is seen by the core through its own core-clocked flops; the release unit
        treats the lane as not in CGS and not ready and ignores its pointer.
-     - bench runs reset_lane with the lane clock running and stopped
+     - bench runs test=lane_reset (clock running) and test=lane_stopped (clock stopped)
    * - R7
      - With one engine the swap sweep spans about 810 cycles; a hop-table write during it is
        taken by one antenna now and the other at the next slot.
      - high
      - One 32-bit correction register for each context; writes to the hop table and corrections
        are held off from slot_strobe to the last swap.
-     - bench run axi
+     - bench runs test=workload (entries written right after every strobe) and test=registers
+       (writes held until the swap time that SWAP_STATUS reports)
    * - R8
      - An AXI write accepted before a core reset never gets BVALID, or a stale core-side response
        answers the first read after a ctrl reset.
      - medium
      - The request and response pair is cleared by either reset, a core reset answers SLVERR, and
        a request tag drops stale responses.
-     - bench runs reset_core and reset_ctrl
+     - bench runs test=core_reset and test=ctrl_reset (a held hop-table write dropped by a ctrl
+       reset, and the read in the first cycle after it)
    * - R9
      - SYNC~ reaching the transmitter within a cycle or two of its multiframe boundary makes the
        ILAS start a coin toss between two multiframes.
      - medium
      - SYNC~ is released at a programmed offset within the multiframe, mid-multiframe by default.
-     - bench run restart (transmitter phase swept across the tolerated range)
+     - bench run test=restart (transmitter boundary at -4 to +3 words)
    * - R10
      - The coefficient RAM cannot sit north of the history channel without breaking the macro
        spacing rule, and its pins face only west or east.
@@ -108,27 +115,33 @@ time; each was then checked against the design as built.
      - high
      - Every reset that another domain observes passes through two flops of that domain, with no
        asynchronous clear, before its logic uses it.
-     - bench runs reset_core, reset_ctrl and reset_lane
+     - bench runs test=core_reset (20 core resets across the life of a coefficient write, one
+       in mid-traffic), test=ctrl_reset and test=lane_stopped (coefficient write in flight)
    * - R14
      - Pending bits set at the slot boundary itself make an antenna swap in a window before its
        switch bin, one hop early.
      - high
      - slot_strobe and the pending bits come after both antennas' last windows before their switch
        bins have closed and before either switch-bin window opens.
-     - bench run slots
+     - bench run test=workload (boundaries 1/13 sample after a bin time of each antenna and
+       inside engine windows of both) with the window check, which every steady-case run
+       with TREADY high also applies
    * - R15
      - A link loss during a swap hold-off blocks AXI4-Lite writes until the link returns, which
        may never happen if software must request the one-shot SYSREF.
      - high
      - Every link restart ends the hold-off and cancels the pending swaps; every context then
        swaps at the first slot boundary after the release.
-     - bench run reset_lane
+     - bench run test=lane_reset (held hop-table write accepted within 64 cycles of a lane
+       reset 300 cycles after the strobe; every context swaps at the first boundary after the
+       release)
    * - R16
      - The slot counter restarts at the first data sample after each release, at an arbitrary
        phase against the air interface.
      - medium
      - SLOT_ADJUST moves the next slot boundary by a signed number of samples and thirteenths.
-     - bench run slots
+     - bench runs test=workload (moves after strobes 4 and 8) and test=restart (a move after
+       every release), both against the model with the window check
    * - R17
      - At a swap all contexts of an antenna can emit two samples in the same hop, 64 samples in
        about 406 cycles, which overflows a 16-entry FIFO at an equalizer taking one sample every
@@ -136,4 +149,5 @@ time; each was then checked against the design as built.
      - medium
      - The output FIFO holds 64 entries; the interface states the burst size and the minimum
        equalizer rate.
-     - bench run stream
+     - bench run test=backpressure (TREADY one cycle in ten through three swaps with windows
+       of 64 samples; about 26 samples held at once)

@@ -197,8 +197,9 @@ CORRECTION[x]     31:24   GAIN           RW      start gain, exponent in [31:28]
 Boundary s of a slot lies at 128 x LENGTH x s thirteenths of an input sample from data sample 0, plus
 every SLOT_ADJUST move written before its strobe. A LENGTH write applies from the next slot_strobe, so
 the boundary after that strobe lies the new length later. A SLOT_ADJUST write moves the next boundary
-whose strobe has not yet pulsed, and every later one, by 13 x SAMPLES + THIRTEENTHS. Before the
-release it has no effect, because the first data sample sets the first boundary afresh.
+whose strobe has not yet pulsed, and every later one, by 13 x SAMPLES + THIRTEENTHS. A write before
+the first data sample after a release has no effect, because that sample sets the first boundary
+afresh.
 
 At the swap of context x at its switch bin, the engine takes BIN from HOP_TABLE of its carrier and the
 three corrections from CORRECTION[x]. The frequency integral starts from FREQUENCY and the gain from

@@ -18,10 +18,13 @@ jesd_transmitter     the JESD204B transmitter: CGS while SYNC~ is low, ILAS of f
                      multiframe boundary after SYNC~ rises (link configuration in the second), then data with
                      character replacement, scrambling off
 jesd_lane            one lane: delay of a whole number of code groups, 8b/10b encoding with running disparity,
-                     40-bit words on the lane's own clock, phase changes and a clock that can stop
-axil_master          AXI4-Lite write and read with handshake time-outs
-stream_sink          TREADY patterns, the AXI4-Stream stability rule, and each context's samples in order
-                     against the model
+                     a serial offset of 0 to 9 bits within the word, the running disparity at which /K/ words
+                     start, words of invalid code groups, 40-bit words on the lane's own clock, phase changes
+                     and a clock that can stop
+axil_master          AXI4-Lite write and read with handshake time-outs, and abandoning an access cut off by a
+                     ctrl reset
+stream_sink          TREADY patterns (random, stalled, one cycle in ten), the AXI4-Stream stability rule, each
+                     context's samples in order against the model, and the arrival cycle of every model sample
 ===================  ==========================================================================================
 
 core_clk has the period of the plusarg, rounded to whole picoseconds, and ctrl_clk toggles at each
@@ -29,8 +32,11 @@ rising edge of core_clk, so its rising edges coincide with every second one. The
 clock and the four lane clocks run at exactly 10625/256 core periods. Each lane clock has its own
 phase against the transmitter's word clock. The delay of a lane, in code groups, is its skew, and
 the delay modulo four is the position of the transmitter's octet 0 in the lane word, so one setting
-gives both the skew and the octet offset of the lane. The encoder sits after the delay, so a change
-of delay or phase while the transmitter sends /K/ keeps the running disparity valid.
+gives both the skew and the octet offset of the lane. The bit offset moves the code groups within
+the word, so the comma search must find a phase other than zero. The encoder sits after the delay,
+so a change of delay or phase while the transmitter sends /K/ keeps the running disparity valid.
+Every /K/ word holds four K28.5, so the running disparity at the start of a word stays the same
+through CGS, and the bench sets it to choose which comma polarity the search sees.
 
 SYSREF rises on a fixed grid of the link's multiframe boundaries (floor(k x 10625/16) cycles),
 either every second multiframe or as one pulse when LINK_STATUS shows WAIT_SYSREF. The transmitter's
@@ -46,17 +52,28 @@ joins model/link.py, model/bank.py and model/frontend.py. Each case has the lane
 tones near bin centres and noise on each antenna, with a run of equal samples that makes the
 transmitter send /F/ and /A/), the register writes made before the release (SLOT_LENGTH, the 512
 coefficients of a 1024-tap Blackman-windowed prototype, the hop table and the corrections), the
-writes made after each slot strobe, and every context's model samples.
+writes made after the first data sample and after each slot strobe, every context's model samples
+and the bank window that produced each of them.
 
 ========  ===========  ==================================================================================
 Case      SLOT_LENGTH  Content
 ========  ===========  ==================================================================================
 hopping   41           new hop table and corrections at every boundary from 2 to 14, SLOT_ADJUST moves
-                       of +37 5/13 samples after strobe 4 and -20 3/13 samples after strobe 8,
+                       of +29 8/13 samples after strobe 4 and -14 10/13 samples after strobe 8,
                        SLOT_LENGTH 3000 written after strobe 13, so boundary 15 lies far beyond the
                        run; 56 hops
-steady    40           one hop table and one set of corrections for every boundary; 24 hops
+steady    40           one hop table and one set of corrections for every boundary, with one timing
+                       correction (-400) for all 64 contexts; SLOT_ADJUST +70 5/13 samples written
+                       after the first data sample of every start; 40 hops
 ========  ===========  ==================================================================================
+
+The moves of hopping put boundary 5 1/13 sample after an antenna-0 bin time and boundary 9 1/13
+sample after an antenna-1 bin time, each switch bin a full bin after its boundary. Boundaries 2, 3,
+7 and 8 fall while an antenna-1 engine window is open and boundaries 11 and 12 while an antenna-0
+window is open. The 13 boundaries from 2 to 14 lie at 13 different positions in the hop, two
+pairs of them 1/13 sample apart. In steady every context of an antenna keeps the
+same interpolator counter, so windows of 64 samples recur, and the move puts the first strobe one
+window later than without it.
 
 The generator also checks the model itself. Over boundaries 2 to 14 of hopping, every context has
 a first output in every slot and it lies exactly at the boundary plus its timing correction, so both
@@ -67,42 +84,74 @@ measured window is within two of 2 x 270.833 ksym/s times the window.
 Runs
 ----
 
-Every run starts from all resets, with random lane phases and delays of up to 60 code groups, and
-fails on a stream sample that differs from the model, a TVALID that falls or a payload that changes
-before TREADY, TVALID high in core reset, an AXI4-Lite READY high in ctrl reset, a handshake that
-does not come within 40,000 ctrl cycles, a start of the link with other than one ILAS from the
-transmitter, and the watchdog (800 us of simulated time).
+Every run starts from all resets, with random lane phases, delays of up to 60 code groups, bit
+offsets and comma polarities, and fails on a stream sample that differs from the model, a TVALID
+that falls or a payload that changes before TREADY, TVALID high in core reset, an AXI4-Lite READY
+high in ctrl reset, a handshake that does not come within 40,000 ctrl cycles, a start of the link
+with other than one ILAS from the transmitter, and the watchdog (800 us of simulated time). Every
+start writes the case's SLOT_ADJUST move once the first data sample is in history.
+
+Wherever the stream is checked with TREADY high, the window check follows the traffic. The samples
+of each model window must all leave before the first sample of the next one, and every slot_strobe
+since the release must come after the last sample of the window before the model's switch window
+and 760 to 1200 cycles before the first sample of the switch window, less 1328 cycles for each
+window without samples in between. The strobe comes two cycles after a window closes, the gap
+before the next window is about 762 cycles, and a window's first sample leaves 46 to about 420
+cycles after it opens, depending on the first carrier with an output. A strobe one window early or
+late breaks both bounds.
 
 =============  ================================================================================  ============
 Run            Checks                                                                            Review item
 =============  ================================================================================  ============
-workload       Hopping case with TREADY high: every output sample against the model; exactly     R1, R3, R7
-               the model's 14 strobes, each within 4 cycles of the grid of bank windows
-               (1328.125 cycles) on which the model places it; the entries for each boundary
-               written right after the strobe before it and complete before the next strobe;
-               every context's samples of the measured window (inside the long slot) delivered;
-               no sticky error in LINK_STATUS and no drop. Prints FIGURE carriers_per_antenna.
+workload       Hopping case with TREADY high: every output sample against the model; exactly     R1, R3, R7,
+               the model's 14 strobes, each within 4 cycles of the grid of bank windows          R14, R16
+               (1328.125 cycles) on which the model places it, and the window check; the
+               entries for each boundary written right after the strobe before it and complete
+               before the next strobe; every context's samples of the measured window (inside
+               the long slot) delivered; no sticky error in LINK_STATUS and no drop. Prints
+               FIGURE carriers_per_antenna.
 restart        Eight restarts by LINK_CONTROL, with new lane phases and delays and the           R2, R4, R5,
-               transmitter's boundary at -4 to +3 words (-166 to +124 cycles) from the link's    R9, R11
-               boundary; restarts 2 and 5 have one lane 60 to 63 code groups late and the next
-               0 to 3, a full multiframe of skew. Periodic SYSREF for restarts 0 to 3, one
-               pulse each for 4 to 7. After each: no sticky error in LINK_STATUS, FIRST_DATA_AT
-               minus RELEASE_AT unchanged, and the stream against the model after restarts 0,
-               3 and 6. Prints FIGURE release_spread_cycles.
-core_reset     Core reset in mid-traffic while a coefficient read is in flight (SLVERR, or OKAY   R5, R8
+               transmitter's boundary at -4 to +3 words (-166 to +124 cycles) from the link's    R9, R11,
+               boundary; restarts 2 and 5 have one lane 60 to 63 code groups late and the next   R16
+               0 to 3, a full multiframe of skew. Each restart gives every lane the bit offset
+               (3r + 7n + 1) mod 10 for restart r and lane n while it is synchronized, after
+               another offset for 600 cycles if the lane already has it, with the comma
+               polarity alternating. Each lane therefore counts its bad words, drops sync and
+               searches again (lane 2 at offset 5 with the positive comma at restart 0).
+               Periodic SYSREF for restarts 0 to 3, one pulse each for 4 to 7. After each:
+               no sticky error in LINK_STATUS, FIRST_DATA_AT minus RELEASE_AT unchanged, and
+               the stream against the model, with the window check, after restarts 0, 3 and 6.
+               Prints FIGURE release_spread_cycles.
+core_reset     Core reset in mid-traffic while a coefficient read is in flight (SLVERR, or OKAY   R5, R8, R13
                with the right value); SYNC~ low; SLVERR for a core register and OKAY for ID
                during the reset; a SLOT_LENGTH write in the first cycle after the reset (OKAY
                with effect, or SLVERR without); reset values; a new start with one SYSREF pulse
-               and the stream against the model; then a core reset of a quarter core cycle
-               between edges, which must still reset the core domain.
-ctrl_reset     Ctrl reset while a RELEASE_AT read is in flight; a SLOT_LENGTH read in the first   R8
-               cycle after the reset returns SLOT_LENGTH, not the dropped answer; the stream
-               continues against the model across the reset with no restart.
-lane_reset     Lane 2 reset alone in mid-traffic with its clock running: SYNC~ low within 16      R6
-               cycles, LANE_RESET set, a LINK_STATUS read in the first cycle after the reset, a
-               new start and the stream against the model.
-lane_stopped   Lane 1's clock stopped, then its reset: SYNC~ falls within 16 cycles although     R6
-               the lane has no clock; the clock restarts at a new phase before the reset ends;
+               and the stream against the model. Then a core reset in mid-traffic while an odd
+               coefficient write waits for the MAC, and 20 more core resets asserted 0.3 to
+               19.3 half core cycles after the ctrl edge that drives an odd coefficient write,
+               so that the reset meets every stage of the access at both ctrl_clk levels: each
+               write answered OKAY or SLVERR, then ID and SLOT_LENGTH read back. All registers
+               are written again, a new start and the stream against the model follow, and
+               last a core reset of a quarter core cycle between edges must still reset the
+               core domain.
+ctrl_reset     Ctrl reset while a RELEASE_AT read is in flight; a SLOT_LENGTH read in the first   R8, R13
+               cycle after the reset returns SLOT_LENGTH, not the dropped answer. Ctrl reset
+               while an odd coefficient write waits for the MAC; the pair read back in the
+               first cycles after the reset. A hop-table write made right after a strobe and
+               held off, dropped by a ctrl reset of four ctrl cycles; the SLOT_LENGTH read in
+               the first cycle after it returns SLOT_LENGTH, and only after the swap time that
+               SWAP_STATUS reports. The stream continues against the model across all three,
+               with no restart.
+lane_reset     Lane 2 reset alone in mid-traffic with its clock running, 300 cycles after a       R6, R15
+               strobe, while a hop-table write made right after the strobe is held off: SYNC~
+               low within 16 cycles, the held write accepted within 64 cycles of the reset with
+               OKAY, SWAP_STATUS zero, a coefficient read answered within 64 cycles although a
+               MAC pass had about 750 taps left, LANE_RESET set, a LINK_STATUS read in the
+               first cycle after the reset, a new start and the stream against the model, in
+               which every context swaps at the first boundary after the release.
+lane_stopped   Lane 1's clock stopped, then its reset while an odd coefficient write waits for   R6, R13
+               the MAC: SYNC~ falls within 16 cycles although the lane has no clock, and the
+               write is answered OKAY; the clock restarts at a new phase before the reset ends;
                recovery as in lane_reset.
 registers      ID; SLVERR with no effect for unmapped addresses and partial strobes; SYNC_POINT   R7
                and RELEASE_COUNT written, read back and restored; all 512 coefficients read
@@ -111,13 +160,19 @@ registers      ID; SLVERR with no effect for unmapped addresses and partial stro
                hop-table writes right after three strobes held until the swap time
                that SWAP_STATUS reports and accepted within 16 cycles of it; hop-table reads
                during the swaps answered within 40 cycles.
-backpressure   TREADY high 40% of cycles at random for 10,000 cycles with no drop; then a         \-
-               6,000-cycle stall: the overflow flag set, the drop counter equal to the number
-               of model samples missing from the stream, the W1C clear, and the stream against
-               the model before and after.
-lane_drift     After the release the transmitter and all lanes run 1.5% fast: FILL_ERROR and     \-
-               then CODE_ERROR (words dropped at a full buffer) set on every lane, while the
-               link keeps running with SYNC~ high.
+backpressure   TREADY high one cycle in ten through three strobes, with windows of 64 samples:    R17
+               no drop, every sample against the model, and the largest FIFO occupancy inferred
+               and printed. Then TREADY high 40% of cycles at random for 10,000 cycles with no
+               drop; then a 6,000-cycle stall: the overflow flag set, the drop counter at least
+               the number of model samples missing from the stream and at most that plus the
+               drops that runs of equal (saturated) samples can hide, and the W1C clear; a
+               second 6,000-cycle stall after the clear sets the flag and the counter again;
+               the stream against the model throughout.
+lane_drift     Three words of invalid code groups on every lane at once: CODE_ERROR set on       \-
+               every lane, the link running with SYNC~ high and no CGS_LOST. Four such words
+               on lane 0: SYNC~ low, CGS_LOST set and a new start. Then the transmitter and all
+               lanes run 1.5% fast: FILL_ERROR and then CODE_ERROR (words dropped at a full
+               buffer) set on every lane, while the link keeps running with SYNC~ high.
 =============  ================================================================================  ============
 
 R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
@@ -137,6 +192,9 @@ Not covered
 -----------
 
 The testbench cannot override FE_ENGINES, so the swap behaviour of R1 is checked here only for the
-top's value; one and three engines are covered by the frontend's unit testbench. A SYNC_POINT or
-RELEASE_COUNT other than the default at a capture, a boundary that has already passed when SLOT_ADJUST
-moves it, scan shift and test_mode are not exercised by this testbench.
+top's value; one and three engines are covered by the frontend's unit testbench. The window check's
+bound of 420 cycles to a window's first sample holds for one engine. A SYNC_POINT or RELEASE_COUNT
+other than the default at a capture, a boundary that has already passed when SLOT_ADJUST moves it,
+a SLOT_ADJUST write between the release and the first data sample, a buffer that runs low (the low
+side of the fill monitor), scan shift and test_mode are not exercised by this testbench. RDATA of
+an SLVERR read is not checked, because the interface leaves it undefined.

@@ -29,6 +29,7 @@ module axil_master (
   longint write_issue_cycle;
   int     errors;
   bit     busy;
+  int     generation;
 
   initial begin
     awaddr = '0;
@@ -42,10 +43,13 @@ module axil_master (
     rready = 1'b0;
     errors = 0;
     busy = 1'b0;
+    generation = 0;
   end
 
-  // drops a transfer that a reset cut off, so that the next one starts clean
+  // drops a transfer that a reset cut off, so that the next one starts clean, and makes the
+  // task that carried it return at its next step without a verdict
   task automatic abandon();
+    generation++;
     awvalid = 1'b0;
     wvalid = 1'b0;
     bready = 1'b0;
@@ -73,6 +77,8 @@ module axil_master (
     bit data_now;
     bit response_now;
     int waited;
+    int own;
+    own = ++generation;
     busy = 1'b1;
     drive_point();
     write_issue_cycle = core_cycle;
@@ -90,6 +96,10 @@ module axil_master (
       address_now = awvalid && awready;
       data_now = wvalid && wready;
       drive_point();
+      if (generation != own) begin
+        response = 2'b11;
+        return;
+      end
       if (address_now) begin
         address_done = 1'b1;
         awvalid = 1'b0;
@@ -115,6 +125,10 @@ module axil_master (
       response_now = bvalid;
       response = bresp;
       drive_point();
+      if (generation != own) begin
+        response = 2'b11;
+        return;
+      end
       if (++waited > TIMEOUT) begin
         $display("ERROR axil write 0x%04h: no response", address);
         errors++;
@@ -133,6 +147,8 @@ module axil_master (
     bit address_now;
     bit data_now;
     int waited;
+    int own;
+    own = ++generation;
     busy = 1'b1;
     drive_point();
     araddr = address;
@@ -147,6 +163,10 @@ module axil_master (
       data = rdata;
       response = rresp;
       drive_point();
+      if (generation != own) begin
+        response = 2'b11;
+        return;
+      end
       if (address_now) begin
         address_done = 1'b1;
         arvalid = 1'b0;

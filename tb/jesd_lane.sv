@@ -19,6 +19,11 @@ module jesd_lane (
   bit         restart;
   logic       disparity_positive;
   int         stored_words;
+  int         bit_offset;
+  logic [39:0] previous_coded;
+  bit         disparity_forced;
+  logic       disparity_next;
+  int         corrupt_left;
 
   initial begin
     lane_clk = 1'b0;
@@ -29,6 +34,11 @@ module jesd_lane (
     restart = 1'b1;
     disparity_positive = 1'b0;
     stored_words = 0;
+    bit_offset = 0;
+    previous_coded = '0;
+    disparity_forced = 1'b0;
+    disparity_next = 1'b0;
+    corrupt_left = 0;
     for (int index = 0; index < HISTORY; index++)
       history[index] = {1'b1, 8'hBC};
   end
@@ -36,6 +46,24 @@ module jesd_lane (
   // the whole delay from the transmitter, in code groups; the octet offset is delay modulo 4
   task automatic set_delay(input int groups);
     delay_groups = groups;
+  endtask
+
+  // serial bits by which the code groups lag the word grid, 0 to 9
+  task automatic set_bit_offset(input int bits);
+    bit_offset = bits;
+  endtask
+
+  // running disparity at the start of the next word, which fixes the comma polarity of the
+  // first code group of every /K/ word that follows
+  task automatic force_disparity(input logic positive);
+    disparity_next = positive;
+    disparity_forced = 1'b1;
+  endtask
+
+  // the next words carry all-zero code groups, which are invalid and leave the receiver at
+  // negative disparity, so the encoder resumes from negative disparity
+  task automatic corrupt(input int words);
+    corrupt_left = words;
   endtask
 
   task automatic stop_clock();
@@ -212,8 +240,13 @@ module jesd_lane (
   // the word changes half a period before the rising edge that takes it
   always @(negedge lane_clk) begin
     logic [39:0] word;
+    logic [79:0] both;
     int          first;
     first = 4 * (stored_words - 1) - delay_groups;
+    if (disparity_forced) begin
+      disparity_positive = disparity_next;
+      disparity_forced = 1'b0;
+    end
     for (int group = 0; group < 4; group++) begin
       logic [8:0]  entry;
       logic [10:0] coded;
@@ -222,7 +255,14 @@ module jesd_lane (
       word[10*group +: 10] = coded[9:0];
       disparity_positive = coded[10];
     end
-    lane_data = word;
+    if (corrupt_left > 0) begin
+      word = '0;
+      disparity_positive = 1'b0;
+      corrupt_left--;
+    end
+    both = {word, previous_coded};
+    previous_coded = word;
+    lane_data = both[40 - bit_offset +: 40];
   end
 
 endmodule

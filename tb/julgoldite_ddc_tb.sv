@@ -15,6 +15,7 @@ module julgoldite_ddc_tb;
   localparam logic [15:0] RELEASE_AT    = 16'h0018;
   localparam logic [15:0] FIRST_DATA_AT = 16'h001C;
   localparam logic [15:0] SLOT_LENGTH   = 16'h0100;
+  localparam logic [15:0] SLOT_ADJUST   = 16'h0104;
   localparam logic [15:0] STREAM_STATUS = 16'h0108;
   localparam logic [15:0] SWAP_STATUS   = 16'h010C;
   localparam logic [15:0] HOP_TABLE     = 16'h0200;
@@ -26,6 +27,7 @@ module julgoldite_ddc_tb;
   localparam int STATUS_WAITING   = 4;
   localparam int STATUS_RUNNING   = 6;
   localparam int STATUS_ERRORS    = 8;
+  localparam int STATUS_CGS_LOST  = 9;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -351,10 +353,13 @@ module julgoldite_ddc_tb;
   int  reset_output_errors;
   int  strobe_count;
   longint strobe_cycles [256];
+  int  release_strobes;
+  longint release_strobe_cycles [64];
 
   initial begin
     reset_output_errors = 0;
     strobe_count = 0;
+    release_strobes = 0;
   end
 
   always @(negedge core_clk) begin
@@ -367,6 +372,11 @@ module julgoldite_ddc_tb;
       if (strobe_count < 256)
         strobe_cycles[strobe_count] = core_cycle;
       strobe_count++;
+      if (u_sink.checking) begin
+        if (release_strobes < 64)
+          release_strobe_cycles[release_strobes] = core_cycle;
+        release_strobes++;
+      end
     end
   end
 
@@ -433,7 +443,7 @@ module julgoldite_ddc_tb;
     $readmemh({base, ".window.hex"}, window_bounds);
     $readmemh({base, ".strobes.hex"}, strobe_windows);
     $readmemh({base, ".facts.hex"}, case_facts);
-    u_sink.load({base, ".expected.hex"}, {base, ".counts.hex"});
+    u_sink.load({base, ".expected.hex"}, {base, ".counts.hex"}, {base, ".windows.hex"});
   endtask
 
   task automatic configure();
@@ -460,8 +470,10 @@ module julgoldite_ddc_tb;
   endtask
 
   // lanes
-  real lane_phase [4];
-  int  lane_delay [4];
+  real  lane_phase [4];
+  int   lane_delay [4];
+  int   lane_bits [4];
+  logic lane_polarity [4];
 
   function automatic real random_phase();
     real phase;
@@ -472,14 +484,27 @@ module julgoldite_ddc_tb;
     return phase;
   endfunction
 
-  task automatic set_lane(input int lane, input real phase, input int delay);
+  // bits is the serial offset of the code groups in the word and polarity the running disparity
+  // at the start of each /K/ word, so together they pick the comma that the search must find
+  task automatic set_lane(input int lane, input real phase, input int delay, input int bits, input logic polarity);
     lane_phase[lane] = phase;
     lane_delay[lane] = delay;
+    lane_bits[lane] = bits;
+    lane_polarity[lane] = polarity;
     case (lane)
-      0: begin u_lane_0.set_delay(delay); u_lane_0.shift_phase(phase); end
-      1: begin u_lane_1.set_delay(delay); u_lane_1.shift_phase(phase); end
-      2: begin u_lane_2.set_delay(delay); u_lane_2.shift_phase(phase); end
-      default: begin u_lane_3.set_delay(delay); u_lane_3.shift_phase(phase); end
+      0: begin u_lane_0.set_delay(delay); u_lane_0.set_bit_offset(bits); u_lane_0.force_disparity(polarity); u_lane_0.shift_phase(phase); end
+      1: begin u_lane_1.set_delay(delay); u_lane_1.set_bit_offset(bits); u_lane_1.force_disparity(polarity); u_lane_1.shift_phase(phase); end
+      2: begin u_lane_2.set_delay(delay); u_lane_2.set_bit_offset(bits); u_lane_2.force_disparity(polarity); u_lane_2.shift_phase(phase); end
+      default: begin u_lane_3.set_delay(delay); u_lane_3.set_bit_offset(bits); u_lane_3.force_disparity(polarity); u_lane_3.shift_phase(phase); end
+    endcase
+  endtask
+
+  task automatic corrupt_lane(input int lane, input int words);
+    case (lane)
+      0: u_lane_0.corrupt(words);
+      1: u_lane_1.corrupt(words);
+      2: u_lane_2.corrupt(words);
+      default: u_lane_3.corrupt(words);
     endcase
   endtask
 
@@ -502,18 +527,23 @@ module julgoldite_ddc_tb;
         delay = $urandom_range(3);
       lane_phase[lane] = random_phase();
       lane_delay[lane] = delay;
+      lane_bits[lane] = $urandom_range(9);
+      lane_polarity[lane] = 1'($urandom_range(1));
     end
   endtask
 
   task automatic apply_lanes();
     for (int lane = 0; lane < 4; lane++)
-      set_lane(lane, lane_phase[lane], lane_delay[lane]);
+      set_lane(lane, lane_phase[lane], lane_delay[lane], lane_bits[lane], lane_polarity[lane]);
   endtask
 
   task automatic show_lanes();
-    $display("lanes: phase %.2f %.2f %.2f %.2f ns, delay %0d %0d %0d %0d code groups, transmitter boundary %0d words after SYSREF",
+    $display("lanes: phase %.2f %.2f %.2f %.2f ns, delay %0d %0d %0d %0d code groups, bit offset %0d %0d %0d %0d, comma %s%s%s%s, transmitter boundary %0d words after SYSREF",
              lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3],
-             lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3], transmitter_offset);
+             lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3],
+             lane_bits[0], lane_bits[1], lane_bits[2], lane_bits[3],
+             lane_polarity[0] ? "+" : "-", lane_polarity[1] ? "+" : "-", lane_polarity[2] ? "+" : "-",
+             lane_polarity[3] ? "+" : "-", transmitter_offset);
   endtask
 
   // link bring-up
@@ -552,6 +582,8 @@ module julgoldite_ddc_tb;
   // after a restart: SYSREF by the chosen scheme, then the release and the first data sample
   task automatic link_up(input bit periodic);
     int ilas_before;
+    int count;
+    longint last_data_cycle;
     ilas_before = tx_ilas_starts;
     if (periodic) begin
       if (!sysref_periodic)
@@ -568,6 +600,9 @@ module julgoldite_ddc_tb;
     core_wait(3000);
     register_read(RELEASE_AT, release_at);
     register_read(FIRST_DATA_AT, first_data_at);
+
+    // moves of the first boundary, written once the first data sample has set it
+    schedule_writes(1, count, last_data_cycle);
   endtask
 
   task automatic reset_everything();
@@ -590,6 +625,7 @@ module julgoldite_ddc_tb;
   // the sink checks each context from the model's first sample after this
   task automatic start_checking();
     u_sink.rewind();
+    release_strobes = 0;
     u_sink.checking = 1'b1;
   endtask
 
@@ -621,6 +657,76 @@ module julgoldite_ddc_tb;
     end
   endtask
 
+  // Every window's samples must leave before the next window's, and each strobe since the
+  // release must lie in the gap before the model's window that holds its earlier switch bin,
+  // two cycles after a window closes. With TREADY high the first sample of a window leaves 46 to
+  // about 420 cycles after it opens, at the end of the 762-cycle gap. Windows follow each other
+  // every 1328.125 cycles, which lets the check skip a swap window without samples.
+  localparam int STROBE_TO_WINDOW_LOW  = 760;
+  localparam int STROBE_TO_WINDOW_HIGH = 1200;
+
+  task automatic check_windows(input string label);
+    longint nearest;
+    longint farthest;
+    int last_window;
+    if (u_sink.throttled) begin
+      $display("%s: TREADY was low, strobe positions not checked", label);
+      return;
+    end
+    last_window = -1;
+    for (int window = 0; window < 255; window++) begin
+      longint last;
+      longint next_first;
+      last = u_sink.window_last(window);
+      if (last < 0)
+        continue;
+      last_window = window;
+      next_first = u_sink.window_first(window + 1);
+      if (next_first >= 0 && next_first <= last)
+        fail($sformatf("%s: window %0d still sent a sample at cycle %0d after window %0d began at %0d",
+                       label, window, last, window + 1, next_first));
+    end
+    nearest = -1;
+    farthest = -1;
+    for (int index = 0; index < int'(case_facts[2]) && index < 64; index++) begin
+      int window;
+      longint strobe_at;
+      longint previous_last;
+      longint first;
+      window = int'(strobe_windows[index]);
+      if (window > last_window)
+        break;
+      if (index >= release_strobes) begin
+        fail($sformatf("%s: no slot strobe %0d before window %0d", label, index, window));
+        break;
+      end
+      strobe_at = release_strobe_cycles[index];
+      previous_last = (window > 0) ? u_sink.window_last(window - 1) : -1;
+      if (previous_last >= strobe_at)
+        fail($sformatf("%s: slot strobe %0d at cycle %0d before the last sample of window %0d at %0d",
+                       label, index, strobe_at, window - 1, previous_last));
+      first = -1;
+      for (int later = window; later <= last_window && first < 0; later++) begin
+        first = u_sink.window_first(later);
+        if (first >= 0)
+          first -= longint'((later - window) * 1328);
+      end
+      if (first >= 0) begin
+        if (nearest < 0 || first - strobe_at < nearest)
+          nearest = first - strobe_at;
+        if (first - strobe_at > farthest)
+          farthest = first - strobe_at;
+        if (first - strobe_at < STROBE_TO_WINDOW_LOW || first - strobe_at > STROBE_TO_WINDOW_HIGH)
+          fail($sformatf("%s: slot strobe %0d at cycle %0d, first sample of window %0d at %0d less the windows between",
+                         label, index, strobe_at, window, first));
+      end
+    end
+    if (release_strobes > int'(case_facts[2]))
+      fail($sformatf("%s: %0d slot strobes, the model has %0d", label, release_strobes, case_facts[2]));
+    $display("%s: %0d slot strobes, each %0d to %0d cycles ahead of the first sample of its switch window",
+             label, release_strobes, nearest, farthest);
+  endtask
+
   // the traffic after a release: the measured window of the case must come out whole
   task automatic traffic(input string label);
     int carriers_0;
@@ -630,6 +736,7 @@ module julgoldite_ddc_tb;
     while (core_cycle < end_cycle)
       core_wait(64);
     expect_delivered(label, carriers_0, carriers_1);
+    check_windows(label);
   endtask
 
   // stops checking across a link restart and takes it up again from the model's first sample
@@ -741,6 +848,7 @@ module julgoldite_ddc_tb;
     if (strobe_count != int'(case_facts[2]))
       fail($sformatf("%0d slot strobes, the model has %0d", strobe_count, case_facts[2]));
     check_strobe_times();
+    check_windows("workload");
     $display("slot strobes %0d, last schedule write %0d to %0d cycles after its strobe", strobe_count, holdoff_low, holdoff_high);
     $display("FIGURE carriers_per_antenna %0d", carriers_0 < carriers_1 ? carriers_0 : carriers_1);
   endtask
@@ -751,6 +859,7 @@ module julgoldite_ddc_tb;
     longint spread_release;
     longint spread_first;
     int offsets [8];
+    int bits_before [4];
     logic [31:0] status;
 
     // transmitter boundary offsets across the tolerated range, in lane words after SYSREF
@@ -771,10 +880,26 @@ module julgoldite_ddc_tb;
 
       // the lanes carry only /K/ once the transmitter's last data has passed the longest delay
       core_wait(1200);
+      for (int lane = 0; lane < 4; lane++)
+        bits_before[lane] = lane_bits[lane];
       random_lanes(restart == 2 ? 1 : (restart == 5 ? 3 : -1));
+      // a new bit offset on every lane and restart, with both comma polarities, so a lane that
+      // was synchronized must count its bad words, drop sync and search again; a lane that
+      // already has its offset takes another one first
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_bits[lane] = (3 * restart + 7 * lane + 1) % 10;
+        lane_polarity[lane] = 1'((restart + lane + 1) % 2);
+        if (lane_bits[lane] == bits_before[lane]) begin
+          int target;
+          target = lane_bits[lane];
+          set_lane(lane, lane_phase[lane], lane_delay[lane], (target + 5) % 10, lane_polarity[lane]);
+          lane_bits[lane] = target;
+          core_wait(600);
+        end
+      end
       set_transmitter_offset(offsets[restart]);
       apply_lanes();
-      core_wait(200);
+      core_wait(600);
       clear_link_status();
       $display("restart %0d, %s SYSREF", restart, periodic ? "periodic" : "one-shot");
       show_lanes();
@@ -864,6 +989,55 @@ module julgoldite_ddc_tb;
     traffic("after the core reset");
     report_sink("core reset");
 
+    // a coefficient write that waits for the MAC in mid-traffic, then core reset
+    hold_checking();
+    register_write(COEFFICIENT + 16'd48, setup_entries[1 + 12][31:0]);
+    fork
+      u_axil.write(COEFFICIENT + 16'd52, setup_entries[1 + 13][31:0], 4'hF, response);
+      begin
+        @(posedge ctrl_clk);
+        @(posedge ctrl_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+      end
+    join
+    if (response !== OKAY && response !== SLVERR)
+      fail($sformatf("coefficient write in flight at core reset answered %0d", response));
+    core_wait(100);
+    @(posedge ctrl_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_wait(40);
+
+    // core reset asserted at every half core cycle of a coefficient write's life, between
+    // edges of both clocks and with either ctrl_clk level; every write must be answered
+    for (int step = 0; step < 20; step++) begin
+      register_write(COEFFICIENT + 16'd48, setup_entries[1 + 12][31:0]);
+      fork
+        u_axil.write(COEFFICIENT + 16'd52, setup_entries[1 + 13][31:0], 4'hF, response);
+        begin
+          @(posedge ctrl_clk);
+          #(core_half_ns * (real'(step) + 0.3));
+          core_rst_n = 1'b0;
+        end
+      join
+      if (response !== OKAY && response !== SLVERR)
+        fail($sformatf("coefficient write with core reset %0d half cycles in answered %0d", step, response));
+      core_wait(10);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      register_expect(ID, 32'hFFFF_FFFF, ID_VALUE);
+      register_expect(SLOT_LENGTH, 32'hFFFF_FFFF, 32'd3000);
+      core_wait(20);
+    end
+
+    // the writes may have left a pair half written, so every register is written again
+    configure();
+    start_checking();
+    link_up(1'b0);
+    traffic("after the core reset sweep");
+    report_sink("core reset sweep");
+
     // a core reset shorter than a core cycle still resets the core domain
     hold_checking();
     @(posedge core_clk);
@@ -881,6 +1055,10 @@ module julgoldite_ddc_tb;
     logic [31:0] data;
     logic [1:0] response;
     logic [31:0] slot_length;
+    logic [31:0] swap_status;
+    longint strobe_at;
+    longint answered_at;
+    int seen;
 
     bring_up("steady");
     core_wait(8000);
@@ -911,6 +1089,60 @@ module julgoldite_ddc_tb;
     register_expect(ID, 32'hFFFF_FFFF, ID_VALUE);
     register_expect(RELEASE_AT, 32'hFFFF_FFFF, release_at);
 
+    // a coefficient write waiting for the MAC is dropped by a ctrl reset, the target still
+    // completes it, and the first access after the reset, a read of the same pair, is answered
+    register_write(COEFFICIENT + 16'd56, setup_entries[1 + 14][31:0]);
+    fork
+      u_axil.write(COEFFICIENT + 16'd60, setup_entries[1 + 15][31:0], 4'hF, response);
+      begin
+        @(posedge ctrl_clk);
+        @(posedge ctrl_clk);
+        @(negedge core_clk);
+        ctrl_rst_n = 1'b0;
+        core_wait(40);
+        disable fork;
+      end
+    join_any
+    u_axil.abandon();
+    core_wait(100);
+    @(posedge ctrl_clk);
+    @(negedge core_clk);
+    ctrl_rst_n = 1'b1;
+    register_expect(COEFFICIENT + 16'd60, 32'hFFFF_FFFF, setup_entries[1 + 15][31:0]);
+    register_expect(COEFFICIENT + 16'd56, 32'hFFFF_FFFF, setup_entries[1 + 14][31:0]);
+
+    // a hop-table write held off by the swaps is dropped by a short ctrl reset, and the read in
+    // the first cycle after it waits for the held write's answer and must not take it as its own
+    seen = strobe_count;
+    while (strobe_count == seen)
+      core_wait(1);
+    strobe_at = strobe_cycles[strobe_count - 1];
+    fork
+      u_axil.write(HOP_TABLE + 16'd24, setup_entries[513 + 6][31:0], 4'hF, response);
+      begin
+        core_wait(200);
+        @(posedge ctrl_clk);
+        @(negedge core_clk);
+        ctrl_rst_n = 1'b0;
+        core_wait(8);
+        disable fork;
+      end
+    join_any
+    u_axil.abandon();
+    @(posedge ctrl_clk);
+    @(negedge core_clk);
+    ctrl_rst_n = 1'b1;
+    u_axil.read(SLOT_LENGTH, data, response);
+    answered_at = core_cycle;
+    if (response !== OKAY || data !== slot_length)
+      fail($sformatf("read after a ctrl reset that dropped a held write answered %0d with 0x%08h", response, data));
+    register_read(SWAP_STATUS, swap_status);
+    $display("read after the dropped held write answered %0d cycles after the strobe, swaps took %0d",
+             answered_at - strobe_at, swap_status[31:16]);
+    if (answered_at - strobe_at < longint'(swap_status[31:16]))
+      fail("read after a ctrl reset answered before the held write it waited for");
+    register_expect(HOP_TABLE + 16'd24, 32'hFFFF_FFFF, setup_entries[513 + 6][31:0]);
+
     traffic("across the ctrl reset");
     report_sink("ctrl reset");
   endtask
@@ -933,12 +1165,62 @@ module julgoldite_ddc_tb;
         default: u_lane_3.stop_clock();
       endcase
       core_wait(100);
+
+      // SYNC~ must fall for the reset itself, even with the lane's clock stopped, and a
+      // coefficient write in flight is answered as usual
+      if (sync_n !== 1'b1)
+        fail("SYNC~ low before the lane reset");
+      register_write(COEFFICIENT + 16'd40, setup_entries[1 + 10][31:0]);
+      fork
+        register_write(COEFFICIENT + 16'd44, setup_entries[1 + 11][31:0]);
+        begin
+          @(posedge ctrl_clk);
+          @(posedge ctrl_clk);
+          @(negedge core_clk);
+          lane_rst_n[lane] = 1'b0;
+          expect_sync_low("lane reset", 16);
+        end
+      join
+    end else begin
+      longint strobe_at;
+      longint reset_at;
+      longint issued;
+      int seen;
+
+      // a hop-table write waits for the swaps of a boundary, and the lane reset before the last
+      // swap ends the hold-off, so the write completes while the link is down
+      seen = strobe_count;
+      while (strobe_count == seen)
+        core_wait(1);
+      strobe_at = strobe_cycles[strobe_count - 1];
+      reset_at = -1;
+      if (sync_n !== 1'b1)
+        fail("SYNC~ low before the lane reset");
+      fork
+        u_axil.write(HOP_TABLE + 16'd20, setup_entries[513 + 5][31:0], 4'hF, response);
+        begin
+          core_wait(300);
+          lane_rst_n[lane] = 1'b0;
+          reset_at = core_cycle;
+          expect_sync_low("lane reset", 16);
+        end
+      join
+      $display("hop table write issued %0d cycles after the strobe, lane reset at %0d, write accepted at %0d",
+               u_axil.write_issue_cycle - strobe_at, reset_at - strobe_at, u_axil.write_data_cycle - strobe_at);
+      if (response !== OKAY)
+        fail($sformatf("held hop table write answered %0d", response));
+      if (u_axil.write_data_cycle < reset_at)
+        fail("hop table write accepted before the lane reset, inside the hold-off");
+      else if (u_axil.write_data_cycle - reset_at > 64)
+        fail($sformatf("hop table write accepted %0d cycles after the lane reset", u_axil.write_data_cycle - reset_at));
+      register_expect(SWAP_STATUS, 32'hFFFF_FFFF, 32'h0);
+
+      // the filter bank drops its pass with the link, so a coefficient read finds the RAM free
+      issued = core_cycle;
+      register_expect(COEFFICIENT + 16'd36, 32'hFFFF_FFFF, setup_entries[1 + 9][31:0]);
+      if (core_cycle - issued > 64)
+        fail($sformatf("coefficient read after the link stopped took %0d cycles", core_cycle - issued));
     end
-    // SYNC~ must fall for the reset itself, even with the lane's clock stopped
-    if (sync_n !== 1'b1)
-      fail("SYNC~ low before the lane reset");
-    lane_rst_n[lane] = 1'b0;
-    expect_sync_low("lane reset", 16);
     core_wait(stop_clock ? 3000 : 400);
     expect_sticky("lane reset", STATUS_ERRORS + 4, 1'b1);
     if (stop_clock) begin
@@ -1058,10 +1340,64 @@ module julgoldite_ddc_tb;
     report_sink("registers");
   endtask
 
+  // With one engine a window's samples are produced within 374 cycles of its first one, so
+  // those not yet delivered by then were held in the FIFO and the output register together.
+  // The estimate assumes the window found the FIFO empty.
+  task automatic report_occupancy(input longint from_cycle, input longint to_cycle);
+    int largest;
+    int largest_window;
+    int windows;
+    largest = 0;
+    largest_window = 0;
+    windows = 0;
+    for (int window = 0; window < 255; window++) begin
+      longint first;
+      int produced;
+      int delivered;
+      first = u_sink.window_first(window);
+      if (first < from_cycle || first > to_cycle - 1400)
+        continue;
+      produced = 0;
+      delivered = 0;
+      for (int index = 0; index < 64 * DEPTH; index++) begin
+        if (u_sink.expected_window[index] == 8'(window)) begin
+          produced++;
+          if (u_sink.arrival[index] >= 0 && u_sink.arrival[index] <= first + 374)
+            delivered++;
+        end
+      end
+      windows++;
+      if (produced - delivered > largest)
+        largest = produced - delivered;
+      if (produced > largest_window)
+        largest_window = produced;
+    end
+    $display("one sample in ten cycles: %0d windows, up to %0d samples a window, about %0d samples held at once",
+             windows, largest_window, largest);
+    if (largest_window < 64)
+      fail($sformatf("no window of 64 samples while TREADY was high one cycle in ten, largest %0d", largest_window));
+  endtask
+
   task automatic run_backpressure();
     logic [31:0] data;
+    longint slow_from;
+    int seen;
 
     bring_up("steady");
+
+    // an equalizer that takes one sample every ten cycles, through three swaps with their
+    // bursts of 64 samples, loses nothing
+    slow_from = core_cycle;
+    u_sink.ready_every = 10;
+    seen = strobe_count;
+    while (strobe_count < seen + 3)
+      core_wait(64);
+    core_wait(4000);
+    u_sink.ready_every = 0;
+    register_read(STREAM_STATUS, data);
+    if (data[16:0] !== 17'd0)
+      fail($sformatf("STREAM_STATUS 0x%08h with one sample taken every ten cycles", data));
+    report_occupancy(slow_from, core_cycle);
 
     // tready toggling must lose nothing
     u_sink.ready_percent = 40;
@@ -1076,15 +1412,31 @@ module julgoldite_ddc_tb;
     core_wait(6000);
     u_sink.stalled = 1'b0;
     u_sink.ready_percent = 100;
-    core_wait(3000);
+    // a drop is seen by the checker only at the context's next sample, which a swap step
+    // without output can put two windows after the stall
+    core_wait(6000);
     register_read(STREAM_STATUS, data);
-    $display("after the stall: STREAM_STATUS 0x%08h, %0d samples skipped by the checker", data, u_sink.skipped);
+    $display("after the stall: STREAM_STATUS 0x%08h, %0d samples skipped by the checker, %0d more could hide in runs of equal samples",
+             data, u_sink.skipped, u_sink.ambiguous);
     if (data[16] !== 1'b1)
       fail("overflow flag not set after the stall");
-    if (int'(data[15:0]) != u_sink.skipped)
-      fail($sformatf("drop counter %0d, the checker skipped %0d", data[15:0], u_sink.skipped));
+    if (int'(data[15:0]) < u_sink.skipped || int'(data[15:0]) > u_sink.skipped + u_sink.ambiguous)
+      fail($sformatf("drop counter %0d, the checker skipped %0d and found %0d runs of equal samples",
+                     data[15:0], u_sink.skipped, u_sink.ambiguous));
     if (u_sink.skipped == 0)
       fail("the stall dropped nothing");
+    register_write(STREAM_STATUS, 32'h0001_0000);
+    register_expect(STREAM_STATUS, 32'h0001_FFFF, 32'h0);
+
+    // a second stall after the clear is counted afresh
+    u_sink.stalled = 1'b1;
+    core_wait(6000);
+    u_sink.stalled = 1'b0;
+    core_wait(6000);
+    register_read(STREAM_STATUS, data);
+    $display("after the second stall: STREAM_STATUS 0x%08h", data);
+    if (data[16] !== 1'b1 || data[15:0] == 16'd0)
+      fail($sformatf("second stall not counted after the clear, STREAM_STATUS 0x%08h", data));
     register_write(STREAM_STATUS, 32'h0001_0000);
     register_expect(STREAM_STATUS, 32'h0001_FFFF, 32'h0);
 
@@ -1100,6 +1452,25 @@ module julgoldite_ddc_tb;
 
     bring_up("steady");
     hold_checking();
+
+    // three bad words in a row on every lane are flagged and leave the link running
+    clear_link_status();
+    for (int lane = 0; lane < 4; lane++)
+      corrupt_lane(lane, 3);
+    core_wait(2000);
+    register_read(LINK_STATUS, status);
+    if (status[19:16] != 4'hF)
+      fail($sformatf("three bad words on every lane left LINK_STATUS 0x%08h", status));
+    if (status[STATUS_RUNNING] !== 1'b1 || status[STATUS_CGS_LOST] !== 1'b0 || sync_n !== 1'b1)
+      fail($sformatf("three bad words stopped the link, LINK_STATUS 0x%08h", status));
+
+    // a fourth loses code-group synchronization and restarts the link
+    clear_link_status();
+    corrupt_lane(0, 4);
+    expect_sync_low("four bad words on lane 0", 400);
+    expect_sticky("four bad words on lane 0", STATUS_CGS_LOST, 1'b1);
+    link_up(1'b1);
+
     clear_link_status();
     register_expect(LINK_STATUS, 32'h00FF_FF00, 32'h0);
     lane_period_ns = lane_period_ns / 1.015;

@@ -14,11 +14,18 @@ module stream_sink #(
   // expected samples of each context, context-major
   logic [31:0] expected [64*DEPTH];
   logic [15:0] expected_count [64];
+  logic [7:0]  expected_window [64*DEPTH];
+
+  // arrival of each model sample since the last rewind, -1 for none
+  longint arrival [64*DEPTH];
+  bit     throttled;
+  int     ready_every;
 
   int     position [64];
   int     context_errors [64];
   int     mismatches;
   int     skipped;
+  int     ambiguous;
   int     overruns;
   int     protocol_errors;
   int     total;
@@ -41,10 +48,15 @@ module stream_sink #(
     monitoring = 1'b0;
     mismatches = 0;
     skipped = 0;
+    ambiguous = 0;
     overruns = 0;
     protocol_errors = 0;
     total = 0;
     held_valid = 1'b0;
+    throttled = 1'b0;
+    ready_every = 0;
+    for (int index = 0; index < 64 * DEPTH; index++)
+      arrival[index] = -1;
     for (int context_index = 0; context_index < 64; context_index++) begin
       position[context_index] = 0;
       context_errors[context_index] = 0;
@@ -52,16 +64,39 @@ module stream_sink #(
     end
   end
 
-  task automatic load(input string samples_file, input string counts_file);
+  task automatic load(input string samples_file, input string counts_file, input string windows_file);
     $readmemh(samples_file, expected);
     $readmemh(counts_file, expected_count);
+    $readmemh(windows_file, expected_window);
   endtask
 
   // the next sample of every context is the model's first again
   task automatic rewind();
     for (int context_index = 0; context_index < 64; context_index++)
       position[context_index] = 0;
+    for (int index = 0; index < 64 * DEPTH; index++)
+      arrival[index] = -1;
+    throttled = 1'b0;
   endtask
+
+  // first and last arrival of the samples of one model window, -1 when none arrived
+  function automatic longint window_first(input int window);
+    longint first;
+    first = -1;
+    for (int index = 0; index < 64 * DEPTH; index++)
+      if (expected_window[index] == 8'(window) && arrival[index] >= 0 && (first < 0 || arrival[index] < first))
+        first = arrival[index];
+    return first;
+  endfunction
+
+  function automatic longint window_last(input int window);
+    longint last;
+    last = -1;
+    for (int index = 0; index < 64 * DEPTH; index++)
+      if (expected_window[index] == 8'(window) && arrival[index] > last)
+        last = arrival[index];
+    return last;
+  endfunction
 
   function automatic string name_of(input int context_index);
     return $sformatf("antenna %0d carrier %0d", context_index / 32, context_index % 32);
@@ -74,10 +109,14 @@ module stream_sink #(
 
     if (stalled)
       tready = 1'b0;
+    else if (ready_every > 0)
+      tready = (core_cycle % ready_every == 0);
     else if (ready_percent >= 100)
       tready = 1'b1;
     else
       tready = ($urandom_range(99) < ready_percent);
+    if (!tready)
+      throttled = 1'b1;
 
     // a stalled transfer holds its payload
     if (!monitoring) begin
@@ -123,8 +162,13 @@ module stream_sink #(
                      expected[context_index * DEPTH + position[context_index]]);
           position[context_index]++;
         end else begin
+          // a drop inside a run of equal samples (a saturated stretch) cannot be seen
+          if (allow_drops && position[context_index] + found + 1 < int'(expected_count[context_index]) &&
+              expected[context_index * DEPTH + position[context_index] + found + 1] === tdata)
+            ambiguous++;
           skipped += found;
           position[context_index] += found + 1;
+          arrival[context_index * DEPTH + position[context_index] - 1] = core_cycle + 1;
         end
       end
     end

@@ -33,7 +33,9 @@ SLOT_LENGTH = 0x0100
 SLOT_ADJUST = 0x0104
 END = 0xFFFF
 # SLOT_ADJUST moves of the hopping case: (boundary moved, samples, thirteenths)
-MOVES = [(5, 37, 5), (9, -21, 10)]
+MOVES = [(5, 29, 8), (9, -15, 3)]
+# SLOT_ADJUST move of the steady case, written after each release: (samples, thirteenths)
+FIRST_MOVE = (70, 5)
 
 
 def prototype_coefficients():
@@ -79,8 +81,9 @@ def random_table(generator):
     return [generator.randrange(256) for _ in range(32)]
 
 
-def random_corrections(generator):
-    return [correction_word(generator.randrange(-300, 301), generator.randrange(-1200, 301),
+def random_corrections(generator, timing=None):
+    return [correction_word(generator.randrange(-300, 301),
+                            generator.randrange(-1200, 301) if timing is None else timing,
                             generator.randrange(0, 200)) for _ in range(64)]
 
 
@@ -120,7 +123,7 @@ def first_output_check(outputs, trace, corrections, first_slot, slots):
     return worst
 
 
-def make_case(name, seed, slot_length, hops, window_end, changing, long_from, facts_note):
+def make_case(name, seed, slot_length, hops, window_end, changing, long_from, first_move, facts_note):
     generator = random.Random(seed)
     coefficients = prototype_coefficients()
     tones_0 = [(generator.randrange(256), generator.uniform(-30e3, 30e3), generator.uniform(800, 2500)) for _ in range(10)]
@@ -135,7 +138,9 @@ def make_case(name, seed, slot_length, hops, window_end, changing, long_from, fa
     # carriers sit on the tones' bins first, so the loops and the gain control have work to do
     first_table = [tones_0[c % 10][0] if c < 10 else generator.randrange(256) for c in range(32)]
     tables = [first_table]
-    corrections = [random_corrections(generator)]
+    # without boundary changes every context has one timing correction, so that each antenna's
+    # contexts share a counter phase and some windows carry the largest burst of 64 samples
+    corrections = [random_corrections(generator, None if changing else -400)]
     boundaries = 64
     for _ in range(boundaries - 1):
         if changing:
@@ -148,6 +153,8 @@ def make_case(name, seed, slot_length, hops, window_end, changing, long_from, fa
     # SLOT_LENGTH 3000 written after strobe long_from - 1 sets the step from boundary long_from on;
     # SLOT_ADJUST moves written after strobes 4 and 8 shift boundaries 5 and 9 and every later one
     adjustments = {}
+    if first_move:
+        adjustments[1] = 13 * first_move[0] + first_move[1]
     if long_from:
         adjustments[long_from + 1] = 128 * (3000 - slot_length)
         adjustments.update({boundary: 13 * samples + thirteenths for boundary, samples, thirteenths in MOVES})
@@ -201,6 +208,8 @@ def make_case(name, seed, slot_length, hops, window_end, changing, long_from, fa
               "register writes {address, data} before the release")
 
     schedule = []
+    if first_move:
+        schedule.append((1, SLOT_ADJUST, ((first_move[0] & 0xFFFF) << 8) | first_move[1]))
     if long_from:
         schedule.append((long_from, SLOT_LENGTH, 3000))
         for boundary, samples, thirteenths in MOVES:
@@ -214,31 +223,40 @@ def make_case(name, seed, slot_length, hops, window_end, changing, long_from, fa
                 if corrections[boundary - 1][x] != corrections[boundary - 2][x]:
                     schedule.append((boundary, CORRECTION + 4 * x, corrections[boundary - 1][x]))
     write_hex(base + ".schedule.hex", 16, [(b << 48) | (a << 32) | d for b, a, d in schedule] + [END << 48],
-              "register writes {boundary, address, data} made after the strobe before that boundary")
+              "register writes {boundary, address, data} made after the strobe before that boundary, "
+              "or after the first data sample for boundary 1")
 
     expected = []
     for samples in contexts:
         words = [ddc.stream_word(sample) for sample in samples]
         expected += words + [0] * (DEPTH - len(words))
     write_hex(base + ".expected.hex", 8, expected, "model output of each context, %d words a context" % DEPTH)
+    windows = []
+    for samples in contexts:
+        windows += [sample["window"] for sample in samples] + [255] * (DEPTH - len(samples))
+    write_hex(base + ".windows.hex", 2, windows, "bank window of each model output sample, from 0")
     write_hex(base + ".counts.hex", 4, [len(samples) for samples in contexts], "model samples of each context")
     write_hex(base + ".window.hex", 8, bounds, "model sample indices {first, end} of the measured window")
     write_hex(base + ".strobes.hex", 4, [entry[0] for entry in trace] + [0] * (64 - len(trace)),
               "bank window just after each slot strobe, from 0")
-    facts = [run_cycles, slot_length, strobes_in_window, slots_checked, worst, hops, long_from]
+    per_window = {}
+    for sample in outputs:
+        per_window[sample["window"]] = per_window.get(sample["window"], 0) + 1
+    facts = [run_cycles, slot_length, strobes_in_window, slots_checked, worst, hops, long_from, max(per_window.values())]
     write_hex(base + ".facts.hex", 8, facts + [0] * (16 - len(facts)), facts_note)
     print("%s: %d samples, %d to %d a context, window %d to %d samples, run %d cycles, %d strobes, "
-          "first slot outputs within %d/65 samples"
+          "first slot outputs within %d/65 samples, at most %d samples in a window"
           % (name, len(outputs), min(len(s) for s in contexts), max(len(s) for s in contexts),
-             min(b >> 16 for b in bounds), max(b & 65535 for b in bounds), run_cycles, strobes_in_window, worst))
+             min(b >> 16 for b in bounds), max(b & 65535 for b in bounds), run_cycles, strobes_in_window, worst,
+             max(per_window.values())))
 
 
 def main():
     os.makedirs(CASES, exist_ok=True)
     note = ("run cycles after the release, SLOT_LENGTH, strobes, slots checked, worst first-output lag, hops, "
-            "boundary whose schedule sets SLOT_LENGTH 3000")
-    make_case("hopping", 11, 41, 56, 54, True, 14, note)
-    make_case("steady", 12, 40, 24, 14, False, 0, note)
+            "boundary whose schedule sets SLOT_LENGTH 3000, most samples in one window")
+    make_case("hopping", 11, 41, 56, 54, True, 14, None, note)
+    make_case("steady", 12, 40, 40, 14, False, 0, FIRST_MOVE, note)
 
 
 if __name__ == "__main__":
