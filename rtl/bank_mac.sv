@@ -117,8 +117,6 @@ module bank_mac (
   logic [34:0]        partial_i_carry;
   logic [34:0]        partial_q_sum;
   logic [34:0]        partial_q_carry;
-  logic signed [34:0] sum_i;
-  logic signed [34:0] sum_q;
 
   bank_multiplier #(.WIDTH(35), .B_SIGNED(1'b1)) u_multiplier_i (
     .a     (coefficient_4),
@@ -141,27 +139,62 @@ module bank_mac (
     partial_q_carry <= product_q_carry;
   end
 
-  // accumulate the four taps of a branch; the sums wrap modulo 2^35 like the carry-save pairs
+  // accumulate the four taps of a branch, starting from the rounding constant 2^15; the sum is
+  // kept in four blocks of 9, 9, 9 and 8 bits (modulo 2^35 like the carry-save pairs), and each
+  // block's two carries out wait in registers for the next tap or the rounding stage, so no
+  // carry runs further than 9 bits in a cycle
+  localparam int Blocks = 4;
+  localparam int BlockWidth [Blocks] = '{9, 9, 9, 8};
+  localparam int BlockLow [Blocks] = '{0, 9, 18, 27};
+
+  logic              first_tap;
+  logic [8:0]        block_i [Blocks];
+  logic [8:0]        block_q [Blocks];
+  logic [Blocks-1:1] row_carry_i;
+  logic [Blocks-1:1] row_carry_q;
+  logic [Blocks-1:1] adder_carry_i;
+  logic [Blocks-1:1] adder_carry_q;
+  logic [10:0]       next_i [Blocks];
+  logic [10:0]       next_q [Blocks];
+
+  assign first_tap = accumulate_count == 2'd0;
+
+  always_comb begin
+    for (int block = 0; block < Blocks; block++) begin
+      next_i[block] = accumulate_block(first_tap, (block == 1) ? 9'd64 : 9'd0, block_i[block],
+                                       9'(partial_i_sum >> BlockLow[block]), 9'(partial_i_carry >> BlockLow[block]),
+                                       (block == 0) ? 1'b0 : row_carry_i[block], (block == 0) ? 1'b0 : adder_carry_i[block],
+                                       BlockWidth[block]);
+      next_q[block] = accumulate_block(first_tap, (block == 1) ? 9'd64 : 9'd0, block_q[block],
+                                       9'(partial_q_sum >> BlockLow[block]), 9'(partial_q_carry >> BlockLow[block]),
+                                       (block == 0) ? 1'b0 : row_carry_q[block], (block == 0) ? 1'b0 : adder_carry_q[block],
+                                       BlockWidth[block]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (valid[5]) begin
-      if (accumulate_count == 2'd0) begin
-        sum_i <= partial_i_sum + partial_i_carry;
-        sum_q <= partial_q_sum + partial_q_carry;
-      end else begin
-        sum_i <= sum_i + partial_i_sum + partial_i_carry;
-        sum_q <= sum_q + partial_q_sum + partial_q_carry;
+      for (int block = 0; block < Blocks; block++) begin
+        block_i[block] <= next_i[block][8:0];
+        block_q[block] <= next_q[block][8:0];
+      end
+      for (int block = 1; block < Blocks; block++) begin
+        row_carry_i[block]   <= next_i[block - 1][9];
+        row_carry_q[block]   <= next_q[block - 1][9];
+        adder_carry_i[block] <= next_i[block - 1][10];
+        adder_carry_q[block] <= next_q[block - 1][10];
       end
     end
   end
 
-  // round half up at bit 16, saturate to 16 bits
-  logic signed [34:0] rounded_i;
-  logic signed [34:0] rounded_q;
+  // the two waiting carries of each block go in, bits 34 to 16 of the sum are the rounded branch
+  logic signed [18:0] rounded_i;
+  logic signed [18:0] rounded_q;
   logic [31:0]        branch_value;
   logic [31:0]        even_value;
 
-  assign rounded_i = (sum_i + 35'sd32768) >>> 16;
-  assign rounded_q = (sum_q + 35'sd32768) >>> 16;
+  assign rounded_i = resolve(block_i, row_carry_i, adder_carry_i);
+  assign rounded_q = resolve(block_q, row_carry_q, adder_carry_q);
 
   always_ff @(posedge clk) begin
     if (valid[6])
@@ -188,10 +221,44 @@ module bank_mac (
 
   assign done_antenna = antenna;
 
-  function automatic logic [15:0] saturate(input logic signed [34:0] value);
-    if (value > 35'sd32767)
+  // one block: a full adder row takes the held block, the tap's pair and the carry kept from the
+  // adder row below, and the block adder takes the carry kept from the block adder below;
+  // returns {carry out of the block adder, carry out of the adder row, block value}
+  function automatic logic [10:0] accumulate_block(input logic first, input logic [8:0] start_value,
+                                                   input logic [8:0] held, input logic [8:0] tap_sum,
+                                                   input logic [8:0] tap_carry, input logic row_in,
+                                                   input logic adder_in, input int width);
+    logic [8:0] mask;
+    logic [8:0] base;
+    logic [8:0] row_sum;
+    logic [8:0] carries;
+    logic [9:0] shifted_carry;
+    logic [9:0] total;
+    mask          = 9'((10'd1 << width) - 10'd1);
+    base          = first ? start_value : held;
+    row_sum       = (base ^ tap_sum ^ tap_carry) & mask;
+    carries       = ((base & tap_sum) | (base & tap_carry) | (tap_sum & tap_carry)) & mask;
+    shifted_carry = {carries, row_in && !first} & {1'b0, mask};
+    total         = {1'b0, row_sum} + shifted_carry + 10'(adder_in && !first);
+    return {total[width], carries[width - 1], total[8:0] & mask};
+  endfunction
+
+  // blocks 1 to 3 hold bits 34 to 9; bits 15 to 9 only feed the carry into bit 16
+  function automatic logic [18:0] resolve(input logic [8:0] block [Blocks], input logic [Blocks-1:1] row_carry,
+                                          input logic [Blocks-1:1] adder_carry);
+    logic [9:0] bits_17_9;
+    logic [9:0] bits_26_18;
+    logic [7:0] bits_34_27;
+    bits_17_9  = {1'b0, block[1]} + 10'(row_carry[1]) + 10'(adder_carry[1]);
+    bits_26_18 = {1'b0, block[2]} + 10'(row_carry[2]) + 10'(adder_carry[2]) + 10'(bits_17_9[9]);
+    bits_34_27 = block[3][7:0] + 8'(row_carry[3]) + 8'(adder_carry[3]) + 8'(bits_26_18[9]);
+    return {bits_34_27, bits_26_18[8:0], bits_17_9[8:7]};
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic signed [18:0] value);
+    if (value > 19'sd32767)
       return 16'h7fff;
-    else if (value < -35'sd32768)
+    else if (value < -19'sd32768)
       return 16'h8000;
     else
       return value[15:0];

@@ -1,6 +1,7 @@
 module bank_multiplier #(
-  parameter int WIDTH    = 35,
-  parameter bit B_SIGNED = 1'b0
+  parameter int          WIDTH    = 35,
+  parameter bit          B_SIGNED = 1'b0,
+  parameter logic [63:0] ADDEND   = 64'd0
 ) (
   input  logic signed [16:0] a,
   input  logic [15:0]        b,
@@ -8,9 +9,10 @@ module bank_multiplier #(
   output logic [WIDTH-1:0]   carry
 );
 
-  // a x b in carry-save form: sum + carry equals the product modulo 2^WIDTH, so the
-  // caller adds the pair in the next cycle and the carry chain stays out of this one
-  localparam logic [WIDTH-1:0] Correction = WIDTH'(-(64'd65535 << 16)) + (B_SIGNED ? WIDTH'(32768) : '0);
+  // a x b + ADDEND in carry-save form: sum + carry equals it modulo 2^WIDTH, so the
+  // caller adds the pair in the next cycle and the carry chain stays out of this one;
+  // ADDEND costs nothing, because it is folded into the constant correction row
+  localparam logic [WIDTH-1:0] Correction = WIDTH'(-(64'd65535 << 16)) + (B_SIGNED ? WIDTH'(32768) : '0) + WIDTH'(ADDEND);
 
   logic [16:0]      chunks [16];
   logic [WIDTH-1:0] rows [17];

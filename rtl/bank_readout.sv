@@ -12,12 +12,16 @@ module bank_readout (
   output logic [31:0] bin_rd_data
 );
 
-  // request stage: bin k sits at transform position bitreverse(k)
-  logic       request_valid;
-  logic       request_antenna;
-  logic [6:0] request_address;
-  logic       request_half;
-  logic       request_negate;
+  // the bank reads at the request's own edge, bin k sitting at transform position bitreverse(k),
+  // so the half select and the sign get a cycle each
+  logic request_valid;
+  logic request_antenna;
+  logic request_half;
+  logic request_negate;
+
+  assign rd_en   = {bin_rd_valid && bin_rd_antenna, bin_rd_valid && !bin_rd_antenna};
+  assign rd_addr = {bin_rd_bin[0], bin_rd_bin[1], bin_rd_bin[2], bin_rd_bin[3],
+                    bin_rd_bin[4], bin_rd_bin[5], bin_rd_bin[6]};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -29,23 +33,18 @@ module bank_readout (
   always_ff @(posedge clk) begin
     if (bin_rd_valid) begin
       request_antenna <= bin_rd_antenna;
-      request_address <= {bin_rd_bin[0], bin_rd_bin[1], bin_rd_bin[2], bin_rd_bin[3],
-                          bin_rd_bin[4], bin_rd_bin[5], bin_rd_bin[6]};
       request_half    <= bin_rd_bin[7];
       request_negate  <= bin_rd_bin[0] && hop_parity[bin_rd_antenna];
     end
   end
 
-  assign rd_en   = {request_valid && request_antenna, request_valid && !request_antenna};
-  assign rd_addr = request_address;
-
-  // data stage: half select and the (-1)^(k m) sign
+  // half select
   logic        data_valid;
-  logic        data_antenna;
-  logic        data_half;
   logic        data_negate;
   logic [63:0] word;
   logic [31:0] value;
+
+  assign word = request_antenna ? rd_data_1 : rd_data_0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -56,15 +55,12 @@ module bank_readout (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      data_antenna <= request_antenna;
-      data_half    <= request_half;
-      data_negate  <= request_negate;
+      data_negate <= request_negate;
+      value       <= request_half ? word[63:32] : word[31:0];
     end
   end
 
-  assign word  = data_antenna ? rd_data_1 : rd_data_0;
-  assign value = data_half ? word[63:32] : word[31:0];
-
+  // the (-1)^(k m) sign
   always_ff @(posedge clk) begin
     if (data_valid)
       bin_rd_data <= data_negate ? {negate(value[31:16]), negate(value[15:0])} : value;

@@ -84,8 +84,11 @@ The MAC takes one tap a cycle in the order q = 0, 1, ... 255 and, within a branc
 address one above the boundary word (32m + 16a modulo 256), and coefficient q, 256 + q, 511 - q or
 255 - q for t = 0 to 3. A cycle with hist_wr_en is a stall, in which the MAC issues nothing and
 leaves the coefficient RAM free. Seven register stages follow the issue: history read, sample
-select, coefficient read, operands, carry-save products, accumulation and rounding. Branches 2p and
-2p + 1 are written together as bank word p from the last stage.
+select, coefficient read, operands, carry-save products, accumulation and rounding. The
+accumulation holds the sum in four blocks of 9, 9, 9 and 8 bits and keeps the carries between
+blocks in registers until the next tap or the rounding stage adds them, so that no carry crosses
+more than one block in a cycle. Branches 2p and 2p + 1 are written together as bank word p from the
+last stage.
 
 Samples written during a pass
 -----------------------------
@@ -145,7 +148,10 @@ S(e) = round(32768 sin(2 pi e / 256)) for e = 0 to 63, as 16-bit unsigned values
 For e < 64 the product is (d_I C + d_Q S, d_Q C - d_I S) with d = a - b. For e of 64 or more the
 difference is first turned by -j, d = (d_Q, -d_I), and the table is read at e - 64. The top output
 never overflows. The bottom output saturates when the turn by the twiddle lifts a component above
-16 bits, which the testbench's square-wave case drives.
+16 bits, which the testbench's square-wave case drives. The butterfly has five register stages:
+operands, difference and twiddle look-up, the four products in carry-save form, the two sums of
+products added in 9-bit blocks, and the block carries with the saturation. The halved sum is
+added in two bytes over the second and third stages.
 
 After stage 7, position n holds bin bitreverse8(n). The transform has gain 1/256 overall, so with
 the branch scaling a bin sample is
@@ -161,8 +167,9 @@ its hop ends 64 samples after antenna 0's. It is the same in every hop, so the e
 Bin reads
 ---------
 
-A request (bin_rd_valid, bin_rd_antenna, bin_rd_bin = k) reads bank word bitreverse8(k) / 2, the
-half given by bit 7 of k, and returns it on bin_rd_data exactly three cycles later. For odd k in a
+A request (bin_rd_valid, bin_rd_antenna, bin_rd_bin = k) reads bank word bitreverse8(k) / 2 at the
+clock edge that takes the request, selects the half given by bit 7 of k in the next cycle, and
+returns it on bin_rd_data exactly three cycles after the request. For odd k in a
 window of odd hop m, both components are negated, which applies (-1)^(k m). The negation cannot
 overflow. The top of a butterfly reaches -32768 only if both of its inputs are -32768, and a bottom
 with e = 0 or e = 64 never does. Carried through the eight stages, this bound keeps every bin other
