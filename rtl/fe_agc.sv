@@ -5,28 +5,28 @@ module fe_agc (
   output logic signed [15:0] out_value
 );
 
-  // gain is (1 + gain[7:0] / 256) x 2^(gain[11:8] - 4); the result follows four cycles
+  // gain is (1 + gain[7:0] / 256) x 2^(gain[11:8] - 4); the result follows five cycles
   // after the input
   logic [8:0] mantissa;
 
   assign mantissa = {1'b1, gain[7:0]};
 
   // split multiply
-  logic signed [22:0] part_low;
-  logic signed [21:0] part_high;
+  logic signed [19:0] part [3];
 
   always_ff @(posedge clk) begin
-    part_low <= in_value * $signed({1'b0, mantissa[4:0]});
-    part_high <= in_value * $signed({1'b0, mantissa[8:5]});
+    part[0] <= in_value * $signed({1'b0, mantissa[2:0]});
+    part[1] <= in_value * $signed({1'b0, mantissa[5:3]});
+    part[2] <= in_value * $signed({1'b0, mantissa[8:6]});
   end
 
   logic signed [25:0] product;
 
   always_ff @(posedge clk) begin
-    product <= 26'(part_low) + (26'(part_high) <<< 5);
+    product <= 26'(part[0]) + (26'(part[1]) <<< 3) + (26'(part[2]) <<< 6);
   end
 
-  // exponent shift, then round and saturate
+  // exponent shift, round, then saturate
   logic signed [40:0] shifted;
   logic signed [29:0] rounded;
 
@@ -34,7 +34,9 @@ module fe_agc (
     shifted <= 41'(product) <<< gain[11:8];
   end
 
-  assign rounded = 30'((shifted + 41'sd2048) >>> 12);
+  always_ff @(posedge clk) begin
+    rounded <= 30'((shifted + 41'sd2048) >>> 12);
+  end
 
   always_ff @(posedge clk) begin
     if (rounded > 30'sd32767)

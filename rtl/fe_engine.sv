@@ -243,14 +243,12 @@ module fe_engine (
 
   // interpolation
   logic signed [15:0] history_real [3];
-  logic signed [15:0] shifted_real [3];
-  logic signed [15:0] shifted_imag [3];
+  logic signed [15:0] history_imag [3];
   logic signed [16:0] interpolated;
 
   for (genvar tap = 0; tap < 3; tap++) begin : g_history
     assign history_real[tap] = stage_1.history[tap].real_part;
-    assign shifted_real[tap] = stage_2.history[tap].real_part;
-    assign shifted_imag[tap] = stage_2.history[tap].imag_part;
+    assign history_imag[tap] = stage_1.history[tap].imag_part;
   end
 
   farrow u_farrow (
@@ -258,12 +256,14 @@ module fe_engine (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .flush        (flush),
+    .prepare      (step_at[CYCLE_INTERPOLATE - 1]),
     .start        (step_at[CYCLE_INTERPOLATE]),
     .history_real (history_real),
+    .history_imag (history_imag),
     .newest_real  (derotated_real),
-    .oldest_imag  (stage_1.history[0].imag_part),
-    .shifted_real (shifted_real),
-    .shifted_imag (shifted_imag),
+    .newest_imag  (stage_2.history[2].imag_part),
+    .held_real    (stage_2.history[0].real_part),
+    .held_imag    (stage_2.history[0].imag_part),
     .mu_first     (mu_first_1),
     .mu_second    (mu_second_1),
     .out_value    (interpolated)
@@ -298,64 +298,69 @@ module fe_engine (
     .out_value (scaled)
   );
 
-  // collect the two outputs
-  logic [15:0] first_real;
-  logic [15:0] first_imag;
-  logic [15:0] second_real;
-  logic [15:0] second_imag;
-  sample_t     first_sample;
-  sample_t     second_sample;
-  logic        first_real_clk;
-  logic        first_imag_clk;
-  logic        second_real_clk;
-  logic        second_imag_clk;
+  // collect the outputs as the step's last sample and the one before it, so that the loop
+  // takes its inputs straight from registers; with one output the one before is the
+  // previous step's
+  logic        two_outputs;
+  logic [15:0] last_real;
+  logic [15:0] last_imag;
+  logic [15:0] before_real;
+  logic [15:0] before_imag;
+  sample_t     last_sample;
+  sample_t     before_sample;
+  logic        last_real_clk;
+  logic        last_imag_clk;
+  logic        before_real_clk;
+  logic        before_imag_clk;
 
-  clock_gate u_first_real_gate (
+  assign two_outputs = count_3 == 2'd2;
+
+  clock_gate u_last_real_gate (
+    .clk         (clk),
+    .enable      (two_outputs ? step_at[CYCLE_SECOND_REAL] : step_at[CYCLE_FIRST_REAL]),
+    .test_enable (scan_en),
+    .gated_clk   (last_real_clk)
+  );
+
+  clock_gate u_last_imag_gate (
+    .clk         (clk),
+    .enable      (two_outputs ? step_at[CYCLE_SECOND_IMAG] : step_at[CYCLE_FIRST_IMAG]),
+    .test_enable (scan_en),
+    .gated_clk   (last_imag_clk)
+  );
+
+  clock_gate u_before_real_gate (
     .clk         (clk),
     .enable      (step_at[CYCLE_FIRST_REAL]),
     .test_enable (scan_en),
-    .gated_clk   (first_real_clk)
+    .gated_clk   (before_real_clk)
   );
 
-  clock_gate u_first_imag_gate (
+  clock_gate u_before_imag_gate (
     .clk         (clk),
     .enable      (step_at[CYCLE_FIRST_IMAG]),
     .test_enable (scan_en),
-    .gated_clk   (first_imag_clk)
+    .gated_clk   (before_imag_clk)
   );
 
-  clock_gate u_second_real_gate (
-    .clk         (clk),
-    .enable      (step_at[CYCLE_SECOND_REAL]),
-    .test_enable (scan_en),
-    .gated_clk   (second_real_clk)
-  );
-
-  clock_gate u_second_imag_gate (
-    .clk         (clk),
-    .enable      (step_at[CYCLE_SECOND_IMAG]),
-    .test_enable (scan_en),
-    .gated_clk   (second_imag_clk)
-  );
-
-  always_ff @(posedge first_real_clk) begin
-    first_real <= scaled;
+  always_ff @(posedge last_real_clk) begin
+    last_real <= scaled;
   end
 
-  always_ff @(posedge first_imag_clk) begin
-    first_imag <= scaled;
+  always_ff @(posedge last_imag_clk) begin
+    last_imag <= scaled;
   end
 
-  always_ff @(posedge second_real_clk) begin
-    second_real <= scaled;
+  always_ff @(posedge before_real_clk) begin
+    before_real <= two_outputs ? scaled : {stage_3.previous_real, 4'd0};
   end
 
-  always_ff @(posedge second_imag_clk) begin
-    second_imag <= scaled;
+  always_ff @(posedge before_imag_clk) begin
+    before_imag <= two_outputs ? scaled : {stage_3.previous_imag, 4'd0};
   end
 
-  assign first_sample = {first_real, first_imag};
-  assign second_sample = {second_real, second_imag};
+  assign last_sample = {last_real, last_imag};
+  assign before_sample = {before_real, before_imag};
 
   // output ports straight from the collected samples
   always_ff @(posedge clk) begin
@@ -367,30 +372,15 @@ module fe_engine (
   end
 
   assign out_tuser = {stage_3.antenna, stage_3.carrier};
-  assign out_tdata = step_at[CYCLE_FIRST_OUT] ? first_sample : second_sample;
+  assign out_tdata = step_at[CYCLE_FIRST_OUT] && two_outputs ? before_sample : last_sample;
 
   // loop filter and gain update
-  sample_t            last_sample;
-  logic [11:0]        before_real;
-  logic [11:0]        before_imag;
   logic [11:0]        gain_next;
   logic signed [19:0] integral_next;
   logic [19:0]        phase_next;
   logic [11:0]        previous_real_next;
   logic [11:0]        previous_imag_next;
   logic               update_clk;
-
-  always_comb begin
-    if (count_3 == 2'd2) begin
-      last_sample = second_sample;
-      before_real = first_sample.real_part[15:4];
-      before_imag = first_sample.imag_part[15:4];
-    end else begin
-      last_sample = first_sample;
-      before_real = stage_3.previous_real;
-      before_imag = stage_3.previous_imag;
-    end
-  end
 
   clock_gate u_update_gate (
     .clk         (clk),
@@ -411,8 +401,8 @@ module fe_engine (
     .count         (count_3),
     .last_real     (last_sample.real_part),
     .last_imag     (last_sample.imag_part),
-    .before_real   (before_real),
-    .before_imag   (before_imag),
+    .before_real   (before_real[15:4]),
+    .before_imag   (before_imag[15:4]),
     .gain          (stage_3.gain),
     .integral      (stage_3.integral),
     .phase         (stage_3.phase),

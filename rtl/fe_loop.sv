@@ -62,17 +62,17 @@ module fe_loop (
     cross_high[1] <= newest_real * $signed(before_imag[11:6]);
   end
 
-  // stage 2
+  // stage 2: both orders are summed while the comparison settles
   logic [15:0]        magnitude;
   logic signed [23:0] cross_product [2];
-  logic [15:0]        larger;
-  logic [15:0]        smaller;
+  logic [15:0]        real_larger;
+  logic [15:0]        imag_larger;
 
-  assign larger = abs_real > abs_imag ? abs_real : abs_imag;
-  assign smaller = abs_real > abs_imag ? abs_imag : abs_real;
+  assign real_larger = abs_real + (abs_imag >> 2) + (abs_imag >> 3);
+  assign imag_larger = abs_imag + (abs_real >> 2) + (abs_real >> 3);
 
   always_ff @(posedge clk) begin
-    magnitude <= larger + (smaller >> 2) + (smaller >> 3);
+    magnitude <= abs_real > abs_imag ? real_larger : imag_larger;
     cross_product[0] <= 24'(cross_low[0]) + (24'(cross_high[0]) <<< 6);
     cross_product[1] <= 24'(cross_low[1]) + (24'(cross_high[1]) <<< 6);
   end
@@ -100,6 +100,7 @@ module fe_loop (
 
   // stage 4: gain and integral
   logic signed [13:0] gain_sum;
+  logic signed [34:0] integral_scaled;
   logic signed [20:0] integral_sum;
   logic signed [14:0] proportional;
 
@@ -107,7 +108,10 @@ module fe_loop (
 
   assign level_error = $signed(14'(LOG_REFERENCE) - 14'(level));
   assign gain_sum = $signed(14'(gain_held)) + (level_error >>> 4);
-  assign integral_sum = 21'(integral_held) + 21'((error + 25'sd8192) >>> INTEGRAL_SHIFT);
+
+  // the integral joins the rounding add as its upper bits, one carry chain for both
+  assign integral_scaled = (35'(integral_held) <<< INTEGRAL_SHIFT) + 35'(error) + 35'sd8192;
+  assign integral_sum = 21'(integral_scaled >>> INTEGRAL_SHIFT);
 
   always_ff @(posedge clk) begin
     if (!has_output)

@@ -101,7 +101,7 @@ module frontend #(
   // swap state
   logic       strobe;
   logic       holdoff;
-  logic [10:0] distance [2];
+  logic [14:0] swap_base [2];
 
   assign holdoff = slot_strobe || pending != 64'd0;
 
@@ -155,7 +155,6 @@ module frontend #(
   logic        start_swap;
   logic [14:0] swap_counter;
   logic signed [11:0] swap_timing;
-  logic signed [13:0] swap_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_running) begin
@@ -192,11 +191,13 @@ module frontend #(
 
   // first output at the boundary plus the timing correction, counted from two bins
   // before the switch bin in 1/65 of a sample; timing below -1664 would fall outside
+  logic [14:0] timing_scaled;
+
   assign swap_timing = $signed(swap_correction[23:12]) < -12'sd1664 ? -12'sd1664 : $signed(swap_correction[23:12]);
-  assign swap_phase = 14'sd3328 - 14'($unsigned(distance[read_context[5]])) + 14'(swap_timing);
+  assign timing_scaled = 15'(swap_timing) + (15'(swap_timing) << 2);
 
   always_ff @(posedge clk) begin
-    swap_counter <= 15'(swap_phase) + 15'(15'(swap_phase) << 2);
+    swap_counter <= swap_base[read_context[5]] + timing_scaled;
   end
 
   logic [194:0] context_read;
@@ -315,7 +316,7 @@ module frontend #(
     .adjust_valid  (adjust_valid),
     .adjust_amount (adjust_amount),
     .strobe        (strobe),
-    .distance      (distance)
+    .swap_base     (swap_base)
   );
 
   // swap status

@@ -55,6 +55,7 @@ s + 3      bin read request
 s + 6      bin data
 s + 7      CORDIC input (17 cycles)
 s + 12     counter decision and output intervals
+s + 23     Farrow sums of a, b and c
 s + 24     Farrow start; the new history is formed
 s + 44     first output sample enters the FIFO
 s + 46     second output sample enters the FIFO
@@ -114,8 +115,10 @@ Interpolator. Step n interpolates between y(n-2) and y(n-1), at time T(n-2) + K,
 a = y(n-3), b = y(n-2), c = y(n-1) and d = y(n), separately for I and Q. The cubic Lagrange
 coefficients of equation 4.60 are used scaled by six, so that they are integers:
 w3 = d - a + 3(b - c), w2 = 3(a + c) - 6b, w1 = 6c - 2a - 3b - d and w0 = 6b (20 bits each).
-One adder set forms w3, w2 and w1 of I at the Farrow start and those of Q one cycle later, and
-w0 of both is formed 11 cycles after the start, just before its first use.
+One adder set forms the terms of w3, w2 and w1 in a, b and c, for I in the cycle before the
+Farrow start and for Q at the start, and a second one adds d to w3 and w1 in the cycle after each.
+w0 of both is formed 11 cycles after the start, just before its first use, and already holds
+the output rounding constant 4, which only the last Horner step adds.
 The Horner form of equation 4.69 is evaluated as h = w3, then three times
 h = w + round(h x mu, 15 bits) with w = w2, w1, w0 in turn (22-bit h). The result is rounded by
 three bits to v (17 bits, at most 30,720 in magnitude), which is 0.75 times the interpolated
@@ -183,7 +186,8 @@ The counter value places the first output of the slot at the boundary plus the t
 is the start of the swap step's interval. Timing corrections below -1664 act as -1664, which keeps
 the first output inside the swap step's interval. Outputs of a slot end at two bin samples before
 the next switch bin, so the last one to three output samples of every slot (1.35 to 2.7 samples,
-in the guard period) are not produced.
+in the guard period) are not produced. The slot unit stores 5 x (3328 - d) of each antenna with
+the strobe, so a swap step only adds five times the limited timing correction.
 
 A context produces no output until its first swap after the release. Every link restart
 (link_running low) clears all pending and active bits, drops the steps in flight, and ends the
@@ -215,8 +219,10 @@ HOP_TABLE, CORRECTION   a write of that entry, or rst_n low, which writes zero i
 context fan-out         the cycle after a context read
 dispatch registers      a step dispatched (swap values and context number)
 engine stages           the step cycle at which the stage loads (stage A, bin sample, stages 1 to 4,
-                        the four output values, the previous-output update)
-Farrow sums and mu      the Farrow start for I, the cycle after it for Q, 11 cycles after it for w0
+                        the last output at the cycle set by the output count, the output before
+                        it, the previous-output update)
+Farrow sums and mu      the cycle before the Farrow start and the start for I, the start and the
+                        cycle after it for Q, 11 cycles after the start for w0
 loop inputs             the loop start
 ======================  =============================================================================
 
