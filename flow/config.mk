@@ -14,7 +14,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
-export ABC_AREA               = 0
+# the area script keeps every path to the clock target; the speed script, mapping the flat design
+# against its single slowest path, left the datapath adders as ripple chains 64 ps short at placement
+export ABC_AREA               = 1
 
 # kit macros
 MACRO_NAMES = fakeregfile_32x46 fakeram_256x128 fakeram7_256x34 fakeregfile_128x64 fakeram7_64x256
