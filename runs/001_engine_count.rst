@@ -20,3 +20,7 @@ an antenna's window at one step every 12 cycles.
 The instance count is still 14% above the estimate. Before this run the frontend had already been
 cut from about 62,000 to 37,000 mapped cells (two engines) with clock gates on the output FIFO, the
 swap tables and the per-step registers, and a CORDIC ring of five stages run three laps.
+
+Run 003 changed the mapping to ABC's area script, which holds every path to the clock; the same RTL
+then maps to 63,631 instances with one engine. The step per engine grows by about the same share,
+so the choice of one engine stands.

@@ -9,6 +9,7 @@ Run                    Commit    Stage      WNS ps     TNS ps       Hold ps    O
 =====================  ========  =========  =========  ===========  =========  ========  =====================
 001_engine_count       e9dbc52   synthesis  \-         \-           \-         \-        13,674 (FE_ENGINES 1)
 002_first_placement    e9dbc52   placement  -89.5      -5,561       -12.0      \-        14,946
+003_placement_met      b692093   placement  +63.1      0            -12.0      \-        14,864
 =====================  ========  =========  =========  ===========  =========  ========  =====================
 
 No run has been routed, so there is no DRC count yet. Hold is with ideal clocks before the tree.

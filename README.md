@@ -9,30 +9,31 @@ four asynchronous lane clocks closed into the core clock.
 
 ![Placed block: link red, filter bank blue, frontend green, register slave purple, unnamed logic grey, macros black](runs/placed.png)
 
-The picture is the placed block of run 002 (west edge left, data flowing west to east), drawn by
+The picture is the placed block of run 003 (west edge left, data flowing west to east), drawn by
 `scripts/placement_picture.py`.
 
 ## Status
 
 The design is not signed off. The RTL, the testbench, the constraints and the flow through placement
-are complete at full size. Clock trees, scan stitching, routing, GDS and a full sign-off run are not
-done yet, and placed timing misses the clock by more than the 5% that placement may leave for later
-stages. Open items stand in `signoff/pending` with their figures.
+are complete at full size, and placement meets the core clock at the slow corner before any repair.
+Scan stitching, clock trees, routing, GDS and a full sign-off run are not done yet. Open items stand
+in `signoff/pending` with their figures.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty | placed WNS -89.5 ps, TNS -5.56 ns, before repair | 002, e9dbc52 |
-| ctrl_clk 531.25 MHz | placed WNS +295 ps | 002, e9dbc52 |
+| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty | placed WNS +63.1 ps, TNS 0, before repair (placement parasitics, ideal clocks) | 003, b692093 |
+| ctrl_clk 531.25 MHz | placed WNS +175 ps | 003, b692093 |
 | lane clocks 25.6 MHz | placed WNS about +24 ns | 002, e9dbc52 |
-| Gray buses 470 ps launch to first synchronizer flop | worst +212 ps at placement (SYNC~ into lane 3) | 002, e9dbc52 |
+| hold, FF corner | -12.0 ps with ideal clocks, no tree yet | 003, b692093 |
+| Gray buses 470 ps launch to first synchronizer flop | worst path 110 ps, +324 ps slack, at placement | 003, b692093 |
 | Gray bus spread 120 ps | not measured (needs the routed design) | |
 | insertion delay 350 ps, skew 80 ps | not measured (no clock tree yet) | |
-| SLVT at most 28% of cells | 12.3% after synthesis | 001, e9dbc52 |
+| SLVT at most 28% of cells | 15.1% after synthesis | 003, b692093 |
 | static IR drop 3% per rail | not measured | |
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | bench, 1f88128 |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) | bench, 1f88128 |
-| about 51,000 instances, FE_ENGINES 1 to 3 | 58,230 with FE_ENGINES = 1 | 001, e9dbc52 |
-| 53% starting utilization, 1.3:1 | 53.1%, 184.41 x 141.75 um core | 002, e9dbc52 |
+| about 51,000 instances, FE_ENGINES 1 to 3 | 63,631 with FE_ENGINES = 1 (58,230 before the mapping change, run 001) | 003, b692093 |
+| 53% starting utilization, 1.3:1 | 53.1%, 185.22 x 142.29 um core | 003, b692093 |
 
 ## Building and testing
 
