@@ -396,7 +396,7 @@ module julgoldite_ddc_tb;
     sync_seen = sync_n;
   end
 
-  // helpers
+  // checks and reporting
   task automatic fail(input string message);
     errors++;
     $display("ERROR %s (cycle %0d)", message, core_cycle);
