@@ -116,3 +116,68 @@ ci: function ci-flow
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(EARLY_DIR)
+
+# scan chains, clock trees, routing and the final layout
+SCAN_DB      = $(BUILD_DIR)/scan/$(TOP).odb
+CTS_DB       = $(BUILD_DIR)/cts/$(TOP).odb
+ROUTE_DB     = $(BUILD_DIR)/route/$(TOP).odb
+FINAL_DB     = $(BUILD_DIR)/final/$(TOP).odb
+FINAL_GDS    = $(BUILD_DIR)/final/$(TOP).gds
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+STAGE_TCL    = flow/kit.tcl flow/settings.tcl flow/timing.tcl
+
+.PHONY: scan cts route finish clock-report clean-layout
+
+scan: $(SCAN_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_GDS)
+
+$(BUILD_DIR)/scan/inputs: $(PLACE_DB) FORCE
+	$(call record_inputs,$@,$(PLACE_DB) $(STAGE_TCL) flow/scan.tcl,$(TOOLS))
+
+$(SCAN_DB): $(BUILD_DIR)/scan/inputs
+	$(STAGE_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD_DIR)/scan/log.txt
+	@test -s $@
+
+$(BUILD_DIR)/cts/inputs: $(SCAN_DB) FORCE
+	$(call record_inputs,$@,$(SCAN_DB) $(STAGE_TCL) flow/clocks.tcl flow/cts.tcl $(FLOW_SDC),$(TOOLS))
+
+$(CTS_DB): $(BUILD_DIR)/cts/inputs
+	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts/log.txt
+	@test -s $@
+
+$(BUILD_DIR)/route/inputs: $(CTS_DB) FORCE
+	$(call record_inputs,$@,$(CTS_DB) $(STAGE_TCL) flow/route.tcl $(FLOW_SDC),$(TOOLS))
+
+$(ROUTE_DB): $(BUILD_DIR)/route/inputs
+	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route/log.txt
+	@test -s $@
+
+$(BUILD_DIR)/final/inputs: $(ROUTE_DB) FORCE
+	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/finish.tcl $(FLOW_SDC),$(TOOLS))
+
+$(FINAL_DB): $(BUILD_DIR)/final/inputs
+	$(STAGE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/log.txt
+	@test -s $@
+
+# the LEF paths of the layer map count from the DEF's folder; the kit's fake memories have no GDS
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+KLAYOUT_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_NAMES  = fakeregfile_32x46 fakeram_256x128 fakeram7_256x34 fakeregfile_128x64 fakeram7_64x256
+
+$(FINAL_GDS): $(FINAL_DB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD_DIR)/final/klayout.lyt --reference-dir $(BUILD_DIR)/final --lef-files $(KLAYOUT_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/final/$(TOP).def \
+		-rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/final/klayout.lyt \
+		-rd out_file=$(BUILD_DIR)/final/streaming.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/final/gds_log.txt
+	mv $(BUILD_DIR)/final/streaming.gds $@
+
+clock-report: $(FINAL_DB)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) $(OPENROAD) scripts/clock_report.tcl
+
+clean-layout:
+	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final

@@ -224,3 +224,116 @@ and cells, the side and layer of every pin, the lane order, the reserved M7 trac
 with no supply shape or pin on it), the routing layers, and scan flops on scan_en in place of every
 plain flop. ``make check-floorplan-fault`` runs it on the settings in tests/faults/bad_settings.tcl
 and on a placement damaged by tests/faults/misplace_macro.tcl, and passes only when both fail.
+
+Scan chains
+-----------
+
+flow/scan.tcl stitches eight chains, scan_in[k] to scan_out[k], by location after placement. Every
+scan flop joins a chain, the synchronizers' first stages included, and the reset synchronizers'
+flops stay out. ASAP7's SDFH has only QN, so each SI takes the QN of the flop before it and every
+chain inverts between neighbours. The scan ports are timed on core_clk, so every chain starts and
+ends on core_clk. A chain is never ended on a synchronizer's first stage.
+
+The clock domain of a flop is the port that clocks it in functional mode, found by tracing its clock
+pin back through the clock gates and the clock muxes' functional inputs. The 11,296 flops split into
+eight chains of 1,412:
+
+=====  =================================  ===================================================
+Chain  Domains in shift order             Region
+=====  =================================  ===================================================
+0-3    core_clk, lane_clk_N, core_clk     lane N, and a band of the western core flops, lane 0
+                                          to the north
+4      core_clk, ctrl_clk, core_clk       the register bus, and the northern band of the rest
+5-7    core_clk                           the remaining core flops in three bands, north to south
+=====  =================================  ===================================================
+
+The core flops are sorted by x, the western share is cut into four bands north to south for the
+lanes, and the rest into bands for chains 4 to 7. Within a band the chain walks strips four rows
+high, east along one strip and west along the next. The smaller domain of a chain is walked in the
+middle, next to the core flop nearest its centre.
+
+Where a chain changes domain a lockup latch (DLLx1) is placed beside the last flop of the launching
+domain and clocked from that flop's clock net. The latch is open while that clock is low, so the
+next flop samples a value launched half a period earlier, whatever the skew between the two trees
+in shift. The latches are named after the domains they join, such as
+scan_lockup_lane_clk_0_to_core_clk. The port buffers that the tie cell fed in the netlist take the
+chains' ends, so scan_out keeps its buffer. The stage writes build/scan/chains.txt with each chain's
+length, domains, estimated wire length and latches.
+
+In functional mode the timer still checks the SI pins, because the case analysis on scan_en does
+not switch off a timing check. Paths through the lane chains' latches cross between a lane clock
+and core_clk, and ctrl_clk's latch opens on the falling edge that coincides with a rising edge of
+core_clk. Nothing samples these paths while scan_en is low. Until the functional constraints name
+them, flow/timing.tcl bounds every path through a lockup latch like the link's crossings, with a
+maximum delay of 470 ps and no hold check.
+
+Clock trees
+-----------
+
+flow/cts.tcl starts with the electrical repair that placement leaves out: a tie cell beside every
+constant pin, a buffer behind every input port and repair_design for slew, capacitance and fanout.
+repair_design skips nets held by case analysis, so the case analysis on scan_en (11,474 loads) and
+test_mode is lifted while their buffer trees are built and restored from the constraints afterwards.
+
+The tree builder would put the macros on a tree of their own, clocked well ahead of the registers.
+Their clock pins are therefore taken off before clock_tree_synthesis and each is joined afterwards
+to the leaf net of its own tree whose buffer is nearest. Clock wires are estimated on M5
+(set_wire_rc -clock -layer M5), the root buffer is a BUFx24 and the tree buffers BUFx12, with sink
+clustering. Each clock port then drives one BUFx24 beside its pin, so that the port's driver does not
+charge the wire to the root buffers.
+
+ctrl_clk is core_clk divided by two and every path between them is timed, so its tree must arrive
+with core_clk's. Its 94 sinks give it a far shorter tree, so BUFx4 delay buffers are added at its root,
+after the clock mux, until its mean arrival at the slow corner is within 15 ps of core_clk's. The
+mux sits ahead of them, so the same delay serves in shift mode. The tree before repair is kept as
+build/cts/julgoldite_ddc.tree.odb.
+
+With the tree built, ``::clock_tree_built`` is set and the constraints are read again, so the port
+delays count from the mean arrival at the registers. Setup is repaired at the slow corner for up to
+300 iterations and hold at the fast corner with a margin of 10 ps, and the cells are legalized.
+
+scripts/clock_report.tcl measures each clock at the slow and fast corners as sign-off does, midway
+between the early and late arrival at each register's active edge: the mean and largest insertion,
+the skew, and the offset of the port registers from the clock's mean, grouped by the edge of their
+ports, with the macro clock pins listed apart. It fails when a clock exceeds 350 ps of insertion,
+80 ps of skew or 30 ps of port-register offset. ``make clock-report`` runs it on the final database,
+and the clock tree stage writes the same table to build/cts/clocks.txt.
+
+Routing
+-------
+
+flow/route.tcl routes signals on M2 to M7 and clocks on M4 to M7. The floorplan's obstructions keep
+the global and detailed router off every third M7 track. After global routing, slew, capacitance,
+setup and hold are repaired on the global routes' parasitics, the moved cells are legalized and their
+nets routed again. Detailed routing follows. ASAP7's technology LEF has no antenna rules, so
+check_antennas runs only to show that nothing is found. The stage then reads its own DEF and stops
+if any M7 wire or via lies on a reserved track.
+
+Final layout
+------------
+
+flow/finish.tcl fills every free site with FILLER cells of the flops' threshold voltage, connects
+the supplies, and writes the final database, its DEF and its netlist to build/final. Decap cells are
+left out, because their metal can break spacing to wires that are already routed. The stage then
+extracts parasitics with the kit's one set of rules, writes them as one SPEF, reads it for each
+corner and reports timing on them.
+
+The GDS is streamed by KLayout with the platform's layer map and def2stream.py from
+OpenROAD-flow-scripts, which keeps every cell as an instance of the kit's GDS. The layer map's LEF
+paths count from the DEF's folder, so the map is generated there. The kit ships no layout for its
+fake memories, so their cells are allowed to stay empty (GDS_ALLOW_EMPTY = fake.*).
+
+==============  ======================  ======================================  ==================================
+Stage           Script                  Reads                                   Writes
+==============  ======================  ======================================  ==================================
+scan            flow/scan.tcl           the placement                           build/scan/julgoldite_ddc.odb
+clock tree      flow/cts.tcl            the scan chains, constraints/func.sdc   build/cts/julgoldite_ddc.odb
+routing         flow/route.tcl          the clock trees                         build/route/julgoldite_ddc.odb
+final layout    flow/finish.tcl         the routed design                       build/final/julgoldite_ddc.odb,
+                                                                                .def, .v and .spef
+GDS             Makefile (KLayout)      the final DEF                           build/final/julgoldite_ddc.gds
+==============  ======================  ======================================  ==================================
+
+``make scan``, ``make cts``, ``make route`` and ``make finish`` build a stage and the stages before it,
+``make clock-report`` measures the final clock trees, and ``make clean-layout`` removes these
+stages' builds.
