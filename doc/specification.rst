@@ -31,8 +31,9 @@ fetches the carrier's current bin, derotates it by the context's NCO, resamples 
 samples per symbol with a cubic Farrow interpolator, applies the AGC and updates the frequency loop.
 The output samples leave on AXI4-Stream through a FIFO. At every timeslot boundary, each context
 takes its next hop bin and the equalizer's corrections for the burst, which software writes over
-AXI4-Lite ahead of the boundary. FE_ENGINES (1 to 3, 2 as planned) sets the number of engines. It
-changes how long a swap takes, never the throughput.
+AXI4-Lite ahead of the boundary. FE_ENGINES (1 to 3) sets the number of engines. It changes how
+long a swap takes, never the throughput. The design is built with one engine, the count whose first
+synthesis came nearest the estimate of 51,000 instances.
 
 Rates
 -----

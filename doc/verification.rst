@@ -192,7 +192,7 @@ Not covered
 -----------
 
 The testbench cannot override FE_ENGINES, so the swap behaviour of R1 is checked here only for the
-top's value; one and three engines are covered by the frontend's unit testbench. The window check's
+top's value of one engine; two and three engines are covered by the frontend's unit testbench. The window check's
 bound of 420 cycles to a window's first sample holds for one engine. A SYNC_POINT or RELEASE_COUNT
 other than the default at a capture, a boundary that has already passed when SLOT_ADJUST moves it,
 a SLOT_ADJUST write between the release and the first data sample, a buffer that runs low (the low
