@@ -181,3 +181,19 @@ clock-report: $(FINAL_DB)
 
 clean-layout:
 	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final
+
+# four-state reset check in Icarus; it must fail on a control register without its reset
+FOUR_STATE_DIR = $(BUILD_DIR)/four_state
+FOUR_STATE_FAULT = tests/faults/four_state_unreset.patch
+
+.PHONY: four-state four-state-fault
+
+four-state:
+	scripts/four_state.sh $(FOUR_STATE_DIR)/design
+
+four-state-fault:
+	@scripts/four_state.sh $(FOUR_STATE_DIR)/fault $(FOUR_STATE_FAULT); status=$$?; \
+	if [ $$status -ne 1 ]; then \
+		echo "four-state ended with status $$status on $(FOUR_STATE_FAULT)"; exit 1; \
+	fi; \
+	echo "four-state failed on $(FOUR_STATE_FAULT), as it must"

@@ -198,3 +198,27 @@ other than the default at a capture, a boundary that has already passed when SLO
 a SLOT_ADJUST write between the release and the first data sample, a buffer that runs low (the low
 side of the fill monitor), scan shift and test_mode are not exercised by this testbench. RDATA of
 an SLVERR read is not checked, because the interface leaves it undefined.
+
+Four-state reset check
+----------------------
+
+make four-state simulates julgoldite_ddc in Icarus Verilog from the state in which every register
+and memory word is unknown. Its own testbench (tests/four_state/four_state_tb.sv) drives every clock
+at its period, with the rising edges of ctrl_clk on every second core_clk edge, holds all six resets
+low for 400 core cycles and then releases them together. The inputs stay idle, with every valid and
+ready low, test_mode and scan_en low and /K/ words on all four lanes, except for one SYSREF pulse 700
+cycles after the release, so that sync_n rises and falls again at the failed release. From core cycle
+261 of the reset to 4,000 cycles after the release, the testbench checks at every core_clk edge that
+AWREADY, WREADY, BVALID, BRESP, ARREADY, RVALID, RRESP, m_axis_tvalid, slot_strobe, sync_n and
+scan_out are 0 or 1. It names each unknown output with its cycle and ends with the count of outputs
+that passed and failed.
+
+Icarus 13 does not read the unpacked array parameters and the unpacked function port of bank_mac,
+so the check simulates a copy of the RTL in which tests/four_state/bank_mac_icarus.patch writes the
+same arithmetic with expressions and a packed port. The patched module was proved equivalent to the
+original with the Yosys equivalence passes (equiv_make, equiv_simple and equiv_induct). Icarus skips
+the concurrent assertions.
+
+make four-state-fault runs the same check on a copy in which tests/faults/four_state_unreset.patch
+removes the reset of BVALID in axil_slave, and passes only when the check fails. BVALID then stays
+unknown from the first checked cycle to the last, because BREADY is low and no write arrives.

@@ -63,8 +63,6 @@ module context_store #(
     read_data <= macro_data[194:0];
   end
 
-  always_comb begin
-    assert (!(read_valid && any_write));
-  end
+  assert property (@(posedge clk) !(read_valid && any_write));
 
 endmodule
