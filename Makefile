@@ -112,7 +112,7 @@ FUNCTION_DIR = $(BUILD_DIR)/signoff/function
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(FUNCTION_DIR)
 
-ci: function ci-flow
+ci: function four-state four-state-fault ci-flow
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(EARLY_DIR)

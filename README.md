@@ -38,9 +38,10 @@ in `signoff/pending` with their figures.
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench and mutant checks
-on the RTL, then synthesis, floorplan, power grid and placement, the early sign-off on the placed
-database, and the floorplan check with its two bad inputs. Stages rebuild only when their inputs'
-content changes.
+on the RTL, the four-state reset check in Icarus and its failing case, then synthesis, floorplan,
+power grid and placement, the early sign-off on the placed database, and the floorplan check with
+its two bad inputs. Stages rebuild only when their inputs' content changes. On a clean clone with an
+empty HOME it took about 30 minutes at four threads.
 
 | Target | What it does |
 |---|---|
@@ -49,6 +50,9 @@ content changes.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make ci-flow` | the flow, `early` and the floorplan check with its failing cases |
+| `make four-state four-state-fault` | no control output unknown after reset (Icarus), and the check's failing case |
+| `make scan cts route finish` | scan chains, clock trees, routing, final database and GDS |
+| `make clock-report` | insertion delay, skew and port-register spread per clock at both corners |
 
 The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
 signed off), OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
