@@ -16,7 +16,9 @@ The picture is the placed block of run 003 (west edge left, data flowing west to
 
 The design is not signed off. The RTL, the testbench, the constraints and the flow through placement
 are complete at full size, and placement meets the core clock at the slow corner before any repair.
-Scan stitching, clock trees, routing, GDS and a full sign-off run are not done yet. Open items stand
+Scan chains are stitched and the clock trees built, with setup and hold met after the tree on
+placement parasitics, but core_clk's tree misses the insertion and skew limits. Routing, GDS and a
+full sign-off run are not done yet. Open items stand
 in `signoff/pending` with their figures.
 
 | Target (specification) | Measured | Run, commit |
@@ -24,10 +26,11 @@ in `signoff/pending` with their figures.
 | core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty | placed WNS +63.1 ps, TNS 0, before repair (placement parasitics, ideal clocks) | 003, b692093 |
 | ctrl_clk 531.25 MHz | placed WNS +175 ps | 003, b692093 |
 | lane clocks 25.6 MHz | placed WNS about +24 ns | 002, e9dbc52 |
-| hold, FF corner | -12.0 ps with ideal clocks, no tree yet | 003, b692093 |
+| hold, FF corner | +6.5 ps after the tree and repair, placement parasitics | 004, bb60f10 |
 | Gray buses 470 ps launch to first synchronizer flop | worst path 110 ps, +324 ps slack, at placement | 003, b692093 |
 | Gray bus spread 120 ps | not measured (needs the routed design) | |
-| insertion delay 350 ps, skew 80 ps | not measured (no clock tree yet) | |
+| insertion delay 350 ps, skew 80 ps per domain | core_clk 428 ps and 102 ps at SS: not met; lane clocks 202 ps and 25 ps | 004, bb60f10 |
+| port registers within 30 ps of their mean | 22.5 ps spread at SS on core_clk, 5.7 on ctrl_clk | 004, bb60f10 |
 | SLVT at most 28% of cells | 15.1% after synthesis | 003, b692093 |
 | static IR drop 3% per rail | not measured | |
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | bench, 1f88128 |
