@@ -34,7 +34,7 @@ estimate_parasitics -global_routing
 report_stage_timing $reports/repaired
 write_db $build/route/julgoldite_ddc.global.odb
 
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/drc.rpt -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so the check is kept only to show that it finds nothing
 check_antennas -report_file $reports/antennas.txt
