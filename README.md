@@ -16,17 +16,18 @@ The picture is the placed block of run 003 (west edge left, data flowing west to
 
 The design is not signed off. The RTL, the testbench, the constraints and the flow through placement
 are complete at full size, and placement meets the core clock at the slow corner before any repair.
-Scan chains are stitched and the clock trees built, with setup and hold met after the tree on
-placement parasitics, but core_clk's tree misses the insertion and skew limits. Routing, GDS and a
-full sign-off run are not done yet. Open items stand
+Scan chains are stitched and the clock trees built, and after global routing with zero overflow and
+repair on its wires setup is -0.3 ps at the slow corner and hold +10.0 ps at the fast one, but
+core_clk's tree misses the insertion and skew limits. Detailed routing, GDS and a full sign-off run
+are not done yet. Open items stand
 in `signoff/pending` with their figures.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty | placed WNS +63.1 ps, TNS 0, before repair (placement parasitics, ideal clocks) | 003, b692093 |
+| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty | placed WNS +63.1 ps, TNS 0, before repair (placement parasitics, ideal clocks); -0.3 ps after global routing and repair (global-route parasitics, built trees) | 003, b692093; 005, bb60f10 |
 | ctrl_clk 531.25 MHz | placed WNS +175 ps | 003, b692093 |
 | lane clocks 25.6 MHz | placed WNS about +24 ns | 002, e9dbc52 |
-| hold, FF corner | +6.5 ps after the tree and repair, placement parasitics | 004, bb60f10 |
+| hold, FF corner | +10.0 ps after global routing and repair | 005, bb60f10 |
 | Gray buses 470 ps launch to first synchronizer flop | worst path 110 ps, +324 ps slack, at placement | 003, b692093 |
 | Gray bus spread 120 ps | not measured (needs the routed design) | |
 | insertion delay 350 ps, skew 80 ps per domain | core_clk 428 ps and 102 ps at SS: not met; lane clocks 202 ps and 25 ps | 004, bb60f10 |
