@@ -105,9 +105,10 @@ time; each was then checked against the design as built.
      - West-edge port registers clocked 70 ps after the east ones, within the 80 ps domain skew,
        miss sign-off's 30 ps window about the mean.
      - medium
-     - Port registers of each clock within 30 ps of their mean; the clock script balances the
-       west and east groups.
-     - sign-off clocks check and the clock-tree script (after clock tree synthesis)
+     - Port registers of each clock within 30 ps of their mean, measured by the clock report at
+       both corners after the tree.
+     - clock report of the clock tree stage (core_clk's port registers within 22.5 ps of their
+       mean at the slow corner after the first tree); the sign-off clocks check has not run yet
    * - R13
      - A reset synchronizer asserts without a clock. A running domain that uses another domain's
        synchronized reset directly sees it part-way through a cycle, so one register of an access
