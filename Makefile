@@ -197,3 +197,17 @@ four-state-fault:
 		echo "four-state ended with status $$status on $(FOUR_STATE_FAULT)"; exit 1; \
 	fi; \
 	echo "four-state failed on $(FOUR_STATE_FAULT), as it must"
+
+# SLVT share of the cells on the latest layout database; the check must fail below the measured share
+SLVT_DB ?= $(firstword $(wildcard $(FINAL_DB) $(ROUTE_DB) $(CTS_DB) $(PLACE_DB)))
+
+.PHONY: slvt-share slvt-share-fault
+
+slvt-share:
+	FLOW_DB=$(abspath $(SLVT_DB)) $(OPENROAD) scripts/slvt_share.tcl
+
+slvt-share-fault:
+	@if FLOW_DB=$(abspath $(SLVT_DB)) SLVT_LIMIT_PCT=5 $(OPENROAD) scripts/slvt_share.tcl; then \
+		echo "slvt-share passed with a 5% limit"; exit 1; \
+	fi
+	@echo "slvt-share failed with a 5% limit, as it must"

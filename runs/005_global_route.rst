@@ -22,3 +22,7 @@ no demand on M7. Repair on the global routes' parasitics took setup from -41.6 t
 The stage then stopped at detailed routing, because the router no longer accepts its own layer
 options (DRT-0509); commit e5471ea removes them. Detailed routing was restarted from the stage's
 saved global-route database with twelve threads; no routed figure is recorded here.
+
+On the repaired global-route database, scripts/slvt_share.tcl counts 76,533 cells: 15,922 LVT,
+52,885 RVT and 7,726 SLVT (10.1%, against the specification's 28%). The same check fails as it must
+with a limit of 5%.

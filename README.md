@@ -32,7 +32,7 @@ in `signoff/pending` with their figures.
 | Gray bus spread 120 ps | not measured (needs the routed design) | |
 | insertion delay 350 ps, skew 80 ps per domain | core_clk 428 ps and 102 ps at SS: not met; lane clocks 202 ps and 25 ps | 004, bb60f10 |
 | port registers within 30 ps of their mean | 22.5 ps spread at SS on core_clk, 5.7 on ctrl_clk | 004, bb60f10 |
-| SLVT at most 28% of cells | 15.1% after synthesis | 003, b692093 |
+| SLVT at most 28% of cells | 15.1% after synthesis; 10.1% of 76,533 cells after global routing (`make slvt-share`) | 003, b692093; 005, bb60f10 |
 | static IR drop 3% per rail | not measured | |
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | bench, 1f88128 |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) | bench, 1f88128 |
@@ -57,6 +57,7 @@ empty HOME it took about 30 minutes at four threads.
 | `make four-state four-state-fault` | no control output unknown after reset (Icarus), and the check's failing case |
 | `make scan cts route finish` | scan chains, clock trees, routing, final database and GDS |
 | `make clock-report` | insertion delay, skew and port-register spread per clock at both corners |
+| `make slvt-share slvt-share-fault` | SLVT share of the cells on the latest layout database, and the check's failing case |
 
 The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
 signed off), OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
