@@ -19,8 +19,14 @@ pins on the edge that faces the core.
 A look at the supply wires beside the lane 2 buffer (x = 10 to 13.5 um, y = 39 to 44 um) found the
 macro grid's M5 straps over the macro's pin edge (VSS at x = 9.96 to 10.08 um, VDD at 10.15 to
 10.27 um, with M4 to M5 vias) next to the pins at x = 10.4 um, the standard-cell rails starting at
-12.42 um behind the 2 um halo, and no supply wire on M4 in between. The cause is not settled yet.
-The next things to check are the pins' access points against those straps and vias, a macro grid
-whose straps keep clear of the pin edge, and a wider halo on the pin side.
+12.42 um behind the 2 um halo, and no supply wire on M4 in between.
+
+A scratch rerun from the same database with all 1,552 M5 straps and M4 to M5 vias of the macro grid
+removed over the mirrored macros failed on exactly the same ten nets in the same routing boxes, so
+those straps are not the cause. Every failing box is the one that holds the pin edge of a mirrored
+(MY) macro, yet the mirrored history RAM routed. The cause is not settled. The next things to check
+are the access points that pin_access gives these pins (mirroring may put them off the track grid
+of the layer above, depending on the macro's width and x position), a macro x position chosen so
+that the mirrored pins land on tracks, and a wider halo on the pin side.
 
 No routed database, DRC count, GDS or extracted timing exists yet.
