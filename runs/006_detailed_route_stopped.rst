@@ -23,10 +23,31 @@ macro grid's M5 straps over the macro's pin edge (VSS at x = 9.96 to 10.08 um, V
 
 A scratch rerun from the same database with all 1,552 M5 straps and M4 to M5 vias of the macro grid
 removed over the mirrored macros failed on exactly the same ten nets in the same routing boxes, so
-those straps are not the cause. Every failing box is the one that holds the pin edge of a mirrored
-(MY) macro, yet the mirrored history RAM routed. The cause is not settled. The next things to check
-are the access points that pin_access gives these pins (mirroring may put them off the track grid
-of the layer above, depending on the macro's width and x position), a macro x position chosen so
-that the mirrored pins land on tracks, and a wider halo on the pin side.
+those straps are not the cause.
+
+The track grid points to the macros' y positions instead. M4 runs horizontally with tracks at
+y = 0.012 + 0.048 k um, and the kit's macro pins on M4 are 24 nm tall. A pin holds a track only when
+its macro's origin lies on a multiple of 48 nm in y (with these LEFs):
+
+=========================  ============  ==================  =============
+Macro                      Origin y, um  Example pin y, um   Track inside
+=========================  ============  ==================  =============
+lane 3 elastic buffer      4.320         7.968 to 7.992      7.980
+lane 2 elastic buffer      36.320        39.968 to 39.992    none (failed)
+lane 1 elastic buffer      68.320        71.968 to 71.992    none (failed)
+lane 0 elastic buffer      100.320       103.968 to 103.992  103.980
+coefficient RAM            104.610       105.714 to 105.738  none (failed)
+history RAMs, context RAM  4.320         4.368 to 4.392      4.380
+FFT bank 1                 65.410        65.458 to 65.482    none
+FFT bank 0                 113.010       113.058 to 113.082  none
+=========================  ============  ==================  =============
+
+Every failing net sits on a macro whose origin is off that grid, and no pin of a macro on the grid
+failed. The two FFT banks are off the grid as well; no failure was reported for them before the
+router stopped, so whether their pins route is not known. The
+floorplan stage places macros on the manufacturing grid only; it must also put each macro's origin
+on the M4 track pitch, which moves the coefficient RAM and two elastic buffers by at most 47 nm and
+needs the core's north edge on the same pitch so that the coefficient RAM stays flush with it. This
+was found after the run and is not built yet.
 
 No routed database, DRC count, GDS or extracted timing exists yet.

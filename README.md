@@ -18,9 +18,9 @@ The design is not signed off. The RTL, the testbench, the constraints and the fl
 are complete at full size, and placement meets the core clock at the slow corner before any repair.
 Scan chains are stitched and the clock trees built, and after global routing with zero overflow and
 repair on its wires setup is -0.3 ps at the slow corner and hold +10.0 ps at the fast one, but
-core_clk's tree misses the insertion and skew limits. Detailed routing stopped on ten nets at the
-pins of the mirrored elastic buffers and coefficient RAM (run 006), so there is no GDS and no full
-sign-off run yet. Open items stand
+core_clk's tree misses the insertion and skew limits. Detailed routing stopped on ten nets at macro
+pins that hold no M4 track, because the floorplan places some macro origins off the M4 track pitch
+(run 006), so there is no GDS and no full sign-off run yet. Open items stand
 in `signoff/pending` with their figures.
 
 | Target (specification) | Measured | Run, commit |
