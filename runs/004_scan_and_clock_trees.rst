@@ -19,13 +19,13 @@ roots, most of them the outputs of the RTL's clock gates. Arrivals at the regist
 scripts/clock_report.tcl measures them, before timing repair:
 
 =========  ======  =====  ========  =======  ========  =============================================
-Clock      Corner  Sinks  Mean ps   Max ps   Skew ps   Port registers from the mean, ps
+Clock      Corner  Sinks  Mean ps   Max ps   Skew ps   Port registers from the mean, ps (largest)
 =========  ======  =====  ========  =======  ========  =============================================
-core_clk   slow    10343  368.3     428.3    101.8     east +0, south +3, west +6 (spread 22.5)
-core_clk   fast    10343  227.8     255.9    51.8      east -0, south +2, west +3 (spread 17.8)
-ctrl_clk   slow    94     377.8     423.5    51.3      north -1 (spread 5.7)
-ctrl_clk   fast    94     232.2     244.2    15.9      north -0 (spread 4.0)
-lane_clk   slow    251    181-184   198-202  21-25     west within 5 (spread 11-15)
+core_clk   slow    10343  368.3     428.3    101.8     east +0, south +3, west +6 (largest 22.5)
+core_clk   fast    10343  227.8     255.9    51.8      east -0, south +2, west +3 (largest 17.8)
+ctrl_clk   slow    94     377.8     423.5    51.3      north -1 (largest 5.7)
+ctrl_clk   fast    94     232.2     244.2    15.9      north -0 (largest 4.0)
+lane_clk   slow    251    181-184   198-202  21-25     west within 5 (largest 11-15)
 =========  ======  =====  ========  =======  ========  =============================================
 
 The port registers of every clock lie within 30 ps of their mean at both corners. core_clk misses

@@ -32,11 +32,11 @@ in `signoff/pending` with their figures.
 | Gray buses 470 ps launch to first synchronizer flop | worst path 110 ps, +324 ps slack, at placement | 003, b692093 |
 | Gray bus spread 120 ps | not measured (needs the routed design) | |
 | insertion delay 350 ps, skew 80 ps per domain | core_clk 428 ps and 102 ps at SS: not met; lane clocks 202 ps and 25 ps | 004, bb60f10 |
-| port registers within 30 ps of their mean | 22.5 ps spread at SS on core_clk, 5.7 on ctrl_clk | 004, bb60f10 |
+| port registers within 30 ps of their mean | largest offset 22.5 ps at SS on core_clk, 5.7 ps on ctrl_clk | 004, bb60f10 |
 | SLVT at most 28% of cells | 15.1% after synthesis; 10.1% of 76,533 cells after global routing (`make slvt-share`) | 003, b692093; 005, bb60f10 |
 | static IR drop 3% per rail | not measured | |
-| 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | bench, 1f88128 |
-| release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) | bench, 1f88128 |
+| 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | bench in CI, 9502396 |
+| release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) | bench in CI, 9502396 |
 | about 51,000 instances, FE_ENGINES 1 to 3 | 63,631 with FE_ENGINES = 1 (58,230 before the mapping change, run 001) | 003, b692093 |
 | 53% starting utilization, 1.3:1 | 53.1%, 185.22 x 142.29 um core | 003, b692093 |
 
