@@ -31,6 +31,32 @@ initialize_floorplan -utilization $core_utilization \
   -aspect_ratio [expr {1.0 / $core_aspect}] \
   -core_space $core_margin \
   -site $site
+
+# the kit's macro pins on M4 are 24 nm tall and hold a track only when the macro's origin lies on
+# the 48 nm M4 pitch, so the core's height is raised to a whole number of rows that is also a whole
+# number of M4 pitches, which keeps macros flush with the north edge on that pitch
+set m4_pitch 48
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pitch_step $row_height
+while {$pitch_step % $m4_pitch} {
+  incr pitch_step $row_height
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_margin_dbu [expr {[$core yMin] - [$die yMin]}]
+set height [expr {[$core yMax] - [$core yMin]}]
+set aligned_height [expr {(($height + $pitch_step - 1) / $pitch_step) * $pitch_step}]
+if {[$core yMin] % $m4_pitch} {
+  error "floorplan: the core's south edge is off the M4 pitch"
+}
+if {$aligned_height != $height} {
+  set die_x1 [expr {[$die xMax] / double($dbu)}]
+  set die_y1 [expr {([$die yMax] + $aligned_height - $height) / double($dbu)}]
+  set margin [expr {$core_margin_dbu / double($dbu)}]
+  initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $margin $margin [expr {[$core xMax] / double($dbu)}] [expr {$die_y1 - $margin}]] \
+    -site $site
+}
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -60,11 +86,11 @@ proc macro_size {name} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# lower-left corner on the 1 nm grid, relative to the core
+# lower-left corner on the 1 nm grid, relative to the core, and in y down onto the M4 pitch
 proc put_macro {name x y orientation} {
-  global core_x0 core_y0
+  global core_x0 core_y0 m4_pitch
   set x [expr {round(($core_x0 + $x) * 1000.0) / 1000.0}]
-  set y [expr {round(($core_y0 + $y) * 1000.0) / 1000.0}]
+  set y [expr {(int(round(($core_y0 + $y) * 1000.0)) / $m4_pitch) * $m4_pitch / 1000.0}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   puts "floorplan: $name $orientation at $x $y"
 }

@@ -47,7 +47,7 @@ failed. The two FFT banks are off the grid as well; no failure was reported for 
 router stopped, so whether their pins route is not known. The
 floorplan stage places macros on the manufacturing grid only; it must also put each macro's origin
 on the M4 track pitch, which moves the coefficient RAM and two elastic buffers by at most 47 nm and
-needs the core's north edge on the same pitch so that the coefficient RAM stays flush with it. This
-was found after the run and is not built yet.
+needs the core's north edge on the same pitch so that the coefficient RAM stays flush with it. Run 007
+builds that change.
 
 No routed database, DRC count, GDS or extracted timing exists yet.

@@ -55,8 +55,11 @@ synthesized cell area A:
 
    W = \sqrt{1.3\,(A + 5710.5)/0.53}, \qquad H = W / 1.3
 
-With one engine the synthesized cells take A = 8,159 um2, so the core is 184.4 x 141.8 um. The die
-adds 4.32 um (16 rows) on every side for the pin escape band. The floorplan records A in the
+With one engine the synthesized cells take A = 8,276 um2, so the core is 185.2 x 142.3 um. The
+height is then raised to a whole number of rows that is also a whole number of M4 pitches (2.16 um,
+eight rows), 142.56 um here, because the kit's M4 macro pins are 24 nm tall and hold an M4 track
+only when the macro's origin lies on the 48 nm pitch. The die adds 4.32 um (16 rows) on every side
+for the pin escape band. The floorplan records A in the
 database, so that the check can recompute the starting utilization after scan flops and repair
 buffers have grown the cells.
 
@@ -64,8 +67,9 @@ Macros
 ~~~~~~
 
 Every macro of the kit has its signal pins on one vertical edge (west in R0), so R0 and R180 face the
-pins west and MY and MX face them east. The macros stay on the 1 nm grid, flush with a core edge or
-at least 14 um from it, and at least 14 um from each other. Coordinates are lower-left corners in the
+pins west and MY and MX face them east. The macros stay on the 1 nm grid with their y origin moved
+down onto the 48 nm M4 pitch, flush with a core edge or at least 14 um from it, and at least 14 um
+from each other. Coordinates are lower-left corners in the
 core.
 
 ==========================  =====  ===========================================================
@@ -96,8 +100,8 @@ engines. The bank column must keep 14 um from the antenna 1 history and leave th
    6.08 + 14 + 8.93 + 14 + 16.72 + 20 + 16.72 + 14 + 8.36 + 15 + 33.25 = 167.06\ \mathrm{um}
 
 wide, and the floorplan stops when the core is narrower. What is left over is split evenly between
-the butterfly's channel and the context RAM's: at 184.4 um each gains 8.7 um, which gives the
-butterfly 22.7 um and the context RAM's 521 pins and their hold buffers 23.7 um.
+the butterfly's channel and the context RAM's: at 185.2 um each gains 9.1 um, which gives the
+butterfly 23.1 um and the context RAM's 521 pins and their hold buffers 24.1 um.
 
 Each macro carries a 2 um halo. Rows stop at the halo (tapcell cuts them and puts an end cap, which
 is also a tap, at each cut), and a placement blockage over the halo keeps global placement out.

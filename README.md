@@ -9,7 +9,7 @@ four asynchronous lane clocks closed into the core clock.
 
 ![Placed block: link red, filter bank blue, frontend green, register slave purple, unnamed logic grey, macros black](runs/placed.png)
 
-The picture is the placed block of run 003 (west edge left, data flowing west to east), drawn by
+The picture is the placed block of run 003 (run 007 moved macros by at most 32 nm) (west edge left, data flowing west to east), drawn by
 `scripts/placement_picture.py`.
 
 ## Status
@@ -19,8 +19,10 @@ are complete at full size, and placement meets the core clock at the slow corner
 Scan chains are stitched and the clock trees built, and after global routing with zero overflow and
 repair on its wires setup is -0.3 ps at the slow corner and hold +10.0 ps at the fast one, but
 core_clk's tree misses the insertion and skew limits. Detailed routing stopped on ten nets at macro
-pins that hold no M4 track, because the floorplan places some macro origins off the M4 track pitch
-(run 006), so there is no GDS and no full sign-off run yet. Open items stand
+pins that held no M4 track, because the floorplan placed some macro origins off the M4 track pitch
+(run 006). The floorplan now puts every macro on that pitch and placement still meets the clock
+(run 007), but the later stages have not been rerun on it, so there is no GDS and no full sign-off
+run yet. Open items stand
 in `signoff/pending` with their figures.
 
 | Target (specification) | Measured | Run, commit |
@@ -38,7 +40,7 @@ in `signoff/pending` with their figures.
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | bench in CI, 9502396 |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) | bench in CI, 9502396 |
 | about 51,000 instances, FE_ENGINES 1 to 3 | 63,631 with FE_ENGINES = 1 (58,230 before the mapping change, run 001) | 003, b692093 |
-| 53% starting utilization, 1.3:1 | 53.1%, 185.22 x 142.29 um core | 003, b692093 |
+| 53% starting utilization, 1.3:1 | 53.0%, 185.22 x 142.56 um core | 007 |
 
 ## Building and testing
 
