@@ -13,7 +13,7 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 004_scan_and_clock_trees    bb60f10        clock tree      +0.7    0       +6.5     \-        16,467
 005_global_route            bb60f10        global route    -0.3    -0.3    +10.0    0         16,490
 006_detailed_route_stopped  e5471ea        detailed route  \-      \-      \-       \-        stopped, 10 nets
-007_macros_on_m4_pitch      this record's  placement       +54.7   0       -12.1    \-        14,866
+007_macros_on_m4_pitch      69a1bfc        placement       +54.7   0       -12.1    \-        14,866
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 No run has completed detailed routing yet (run 006 stopped at macro pins), so there is no DRC count. Hold is with ideal clocks before the tree

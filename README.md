@@ -40,7 +40,7 @@ in `signoff/pending` with their figures.
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | bench in CI, 9502396 |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) | bench in CI, 9502396 |
 | about 51,000 instances, FE_ENGINES 1 to 3 | 63,631 with FE_ENGINES = 1 (58,230 before the mapping change, run 001) | 003, b692093 |
-| 53% starting utilization, 1.3:1 | 53.0%, 185.22 x 142.56 um core | 007 |
+| 53% starting utilization, 1.3:1 | 53.0%, 185.22 x 142.56 um core | 007, 69a1bfc |
 
 ## Building and testing
 
