@@ -19,7 +19,7 @@ fi
 files=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))") || exit 2
 cd "$build"
 iverilog -g2012 -gsupported-assertions -s four_state_tb -o four_state.vvp $files "$root"/macros/*.v \
-  "$root"/tests/four_state/*_ASAP7_75t_R.sv "$root/tests/four_state/four_state_tb.sv" > compile.log 2>&1
+  "$root"/tests/frontend/*_ASAP7_75t_R.sv "$root/tests/four_state/four_state_tb.sv" > compile.log 2>&1
 status=$?
 grep -v "constant selects in always_\* processes" compile.log
 [ $status -eq 0 ] || exit 2

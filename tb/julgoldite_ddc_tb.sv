@@ -139,49 +139,18 @@ module julgoldite_ddc_tb;
     .ilas_starts  (tx_ilas_starts)
   );
 
-  jesd_lane u_lane_0 (
-    .tx_clk         (tx_clk),
-    .tx_edge_ns     (tx_edge_ns),
-    .tx_octets      (tx_octets[0]),
-    .tx_control     (tx_control[0]),
-    .tx_word_count  (tx_word_count),
-    .lane_period_ns (lane_period_ns),
-    .lane_clk       (lane_clk[0]),
-    .lane_data      (lane_data[0])
-  );
-
-  jesd_lane u_lane_1 (
-    .tx_clk         (tx_clk),
-    .tx_edge_ns     (tx_edge_ns),
-    .tx_octets      (tx_octets[1]),
-    .tx_control     (tx_control[1]),
-    .tx_word_count  (tx_word_count),
-    .lane_period_ns (lane_period_ns),
-    .lane_clk       (lane_clk[1]),
-    .lane_data      (lane_data[1])
-  );
-
-  jesd_lane u_lane_2 (
-    .tx_clk         (tx_clk),
-    .tx_edge_ns     (tx_edge_ns),
-    .tx_octets      (tx_octets[2]),
-    .tx_control     (tx_control[2]),
-    .tx_word_count  (tx_word_count),
-    .lane_period_ns (lane_period_ns),
-    .lane_clk       (lane_clk[2]),
-    .lane_data      (lane_data[2])
-  );
-
-  jesd_lane u_lane_3 (
-    .tx_clk         (tx_clk),
-    .tx_edge_ns     (tx_edge_ns),
-    .tx_octets      (tx_octets[3]),
-    .tx_control     (tx_control[3]),
-    .tx_word_count  (tx_word_count),
-    .lane_period_ns (lane_period_ns),
-    .lane_clk       (lane_clk[3]),
-    .lane_data      (lane_data[3])
-  );
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    jesd_lane u_lane (
+      .tx_clk         (tx_clk),
+      .tx_edge_ns     (tx_edge_ns),
+      .tx_octets      (tx_octets[lane]),
+      .tx_control     (tx_control[lane]),
+      .tx_word_count  (tx_word_count),
+      .lane_period_ns (lane_period_ns),
+      .lane_clk       (lane_clk[lane]),
+      .lane_data      (lane_data[lane])
+    );
+  end
 
   axil_master u_axil (
     .clk             (ctrl_clk),
@@ -492,27 +461,27 @@ module julgoldite_ddc_tb;
     lane_bits[lane] = bits;
     lane_polarity[lane] = polarity;
     case (lane)
-      0: begin u_lane_0.set_delay(delay); u_lane_0.set_bit_offset(bits); u_lane_0.force_disparity(polarity); u_lane_0.shift_phase(phase); end
-      1: begin u_lane_1.set_delay(delay); u_lane_1.set_bit_offset(bits); u_lane_1.force_disparity(polarity); u_lane_1.shift_phase(phase); end
-      2: begin u_lane_2.set_delay(delay); u_lane_2.set_bit_offset(bits); u_lane_2.force_disparity(polarity); u_lane_2.shift_phase(phase); end
-      default: begin u_lane_3.set_delay(delay); u_lane_3.set_bit_offset(bits); u_lane_3.force_disparity(polarity); u_lane_3.shift_phase(phase); end
+      0: begin g_lane[0].u_lane.set_delay(delay); g_lane[0].u_lane.set_bit_offset(bits); g_lane[0].u_lane.force_disparity(polarity); g_lane[0].u_lane.shift_phase(phase); end
+      1: begin g_lane[1].u_lane.set_delay(delay); g_lane[1].u_lane.set_bit_offset(bits); g_lane[1].u_lane.force_disparity(polarity); g_lane[1].u_lane.shift_phase(phase); end
+      2: begin g_lane[2].u_lane.set_delay(delay); g_lane[2].u_lane.set_bit_offset(bits); g_lane[2].u_lane.force_disparity(polarity); g_lane[2].u_lane.shift_phase(phase); end
+      default: begin g_lane[3].u_lane.set_delay(delay); g_lane[3].u_lane.set_bit_offset(bits); g_lane[3].u_lane.force_disparity(polarity); g_lane[3].u_lane.shift_phase(phase); end
     endcase
   endtask
 
   task automatic corrupt_lane(input int lane, input int words);
     case (lane)
-      0: u_lane_0.corrupt(words);
-      1: u_lane_1.corrupt(words);
-      2: u_lane_2.corrupt(words);
-      default: u_lane_3.corrupt(words);
+      0: g_lane[0].u_lane.corrupt(words);
+      1: g_lane[1].u_lane.corrupt(words);
+      2: g_lane[2].u_lane.corrupt(words);
+      default: g_lane[3].u_lane.corrupt(words);
     endcase
   endtask
 
   task automatic start_lane_clocks();
-    u_lane_0.start_clock(lane_phase[0]);
-    u_lane_1.start_clock(lane_phase[1]);
-    u_lane_2.start_clock(lane_phase[2]);
-    u_lane_3.start_clock(lane_phase[3]);
+    g_lane[0].u_lane.start_clock(lane_phase[0]);
+    g_lane[1].u_lane.start_clock(lane_phase[1]);
+    g_lane[2].u_lane.start_clock(lane_phase[2]);
+    g_lane[3].u_lane.start_clock(lane_phase[3]);
   endtask
 
   // skew in code groups up to one multiframe (64), octet offset random; a late lane has the
@@ -1159,10 +1128,10 @@ module julgoldite_ddc_tb;
 
     if (stop_clock) begin
       case (lane)
-        0: u_lane_0.stop_clock();
-        1: u_lane_1.stop_clock();
-        2: u_lane_2.stop_clock();
-        default: u_lane_3.stop_clock();
+        0: g_lane[0].u_lane.stop_clock();
+        1: g_lane[1].u_lane.stop_clock();
+        2: g_lane[2].u_lane.stop_clock();
+        default: g_lane[3].u_lane.stop_clock();
       endcase
       core_wait(100);
 
@@ -1226,10 +1195,10 @@ module julgoldite_ddc_tb;
     if (stop_clock) begin
       lane_phase[lane] = random_phase();
       case (lane)
-        0: u_lane_0.start_clock(lane_phase[lane]);
-        1: u_lane_1.start_clock(lane_phase[lane]);
-        2: u_lane_2.start_clock(lane_phase[lane]);
-        default: u_lane_3.start_clock(lane_phase[lane]);
+        0: g_lane[0].u_lane.start_clock(lane_phase[lane]);
+        1: g_lane[1].u_lane.start_clock(lane_phase[lane]);
+        2: g_lane[2].u_lane.start_clock(lane_phase[lane]);
+        default: g_lane[3].u_lane.start_clock(lane_phase[lane]);
       endcase
       core_wait(200);
     end

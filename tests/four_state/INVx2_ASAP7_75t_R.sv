@@ -1,9 +1,0 @@
-// behavioural model for simulation
-module INVx2_ASAP7_75t_R (
-  input  logic A,
-  output logic Y
-);
-
-  assign Y = !A;
-
-endmodule
