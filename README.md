@@ -22,8 +22,7 @@ core_clk's tree misses the insertion and skew limits. Detailed routing stopped o
 pins that held no M4 track, because the floorplan placed some macro origins off the M4 track pitch
 (run 006). The floorplan now puts every macro on that pitch and placement still meets the clock
 (run 007), but the later stages have not been rerun on it, so there is no GDS and no full sign-off
-run yet. Open items stand
-in `signoff/pending` with their figures.
+run yet. Open items stand in `signoff/pending` with their figures.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -39,7 +38,7 @@ in `signoff/pending` with their figures.
 | static IR drop 3% per rail | not measured | |
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | bench in CI, 9502396 |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) | bench in CI, 9502396 |
-| about 51,000 instances, FE_ENGINES 1 to 3 | 63,631 with FE_ENGINES = 1 (58,230 before the mapping change, run 001) | 003, b692093 |
+| about 51,000 instances, FE_ENGINES 1 to 3 | 63,631 with FE_ENGINES = 1 (58,230 before the mapping change) | 003, b692093; 001, e9dbc52 |
 | 53% starting utilization, 1.3:1 | 53.0%, 185.22 x 142.56 um core | 007, 69a1bfc |
 
 ## Building and testing
@@ -48,7 +47,7 @@ The test command is `make ci`. It runs the sign-off command's lock, design, benc
 on the RTL, the four-state reset check in Icarus and its failing case, then synthesis, floorplan,
 power grid and placement, the early sign-off on the placed database, and the floorplan check with
 its two bad inputs. Stages rebuild only when their inputs' content changes. On a clean clone with an
-empty HOME it took about 30 minutes at four threads.
+empty HOME it took about 30 minutes at four threads (commit 9502396).
 
 | Target | What it does |
 |---|---|
