@@ -171,7 +171,8 @@ proc lockup {launching data into} {
   $latch setPlacementStatus PLACED
   [$latch findITerm CLK] connect [[$launching findITerm CLK] getNet]
   [$latch findITerm D] connect $data
-  set output [odb::dbNet_create $block $name]
+  # a net of the latch's own name would clash with it in a Verilog netlist
+  set output [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $output
   return $latch
 }
