@@ -1,5 +1,7 @@
 include = "signoff/julgoldite_ddc.limits.toml"
 design = "design.json"
+# ctrl_clk is core_clk divided by two in the SoC, rising edges aligned, and timed with it
+related_clocks = [["core_clk", "ctrl_clk"]]
 
 [files]
 synth = "build/synth/julgoldite_ddc.v"
@@ -34,6 +36,23 @@ model = ["macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
+
+# clock-domain crossings, drafted from the crossing search on the scan database of run 004
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.g_lane[*].u_eb.write_gray", "u_link.g_lane[*].u_eb.write_count", "u_link.g_lane[*].u_eb.read_gray"]
+reason = "elastic-buffer pointers in Gray code, one bit changing a write or a read; synthesis merges the write count's top bit with the Gray code's, which equals it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.g_lane[*].u_lane_rx.cgs", "u_link.u_release.sync_n"]
+reason = "link status levels that hold for many cycles of either clock: code-group sync per lane, and the SYNC request to the lanes"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ctrl_rst_n", "lane_rst_n_*"]
+reason = "asynchronous reset inputs, each taken by a two-flop synchronizer of every domain that observes it"
 
 [[inserted]]
 hold = { scan_en = 0 }
