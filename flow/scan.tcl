@@ -150,7 +150,7 @@ proc mean_centre {flops} {
   return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
 }
 
-# a chain never ends on a synchronizer's first stage, so the last flop is taken from the rest
+# no segment ends on a synchronizer's first stage, so the last flop is taken from the rest
 proc last_usable {flops} {
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
     if {![string match *sync_stage1* [[lindex $flops $index] getName]]} {
@@ -188,13 +188,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set walk {}
   if {[llength $visiting]} {
     set target [mean_centre $visiting]
-    set split 0
-    for {set index 1} {$index < [llength $filling] - 1} {incr index} {
-      if {[distance [centre [lindex $filling $index]] $target] < [distance [centre [lindex $filling $split]] $target]} {
+    # a lockup latch follows the split flop and the visiting walk's last flop, so neither is a first stage
+    set split ""
+    for {set index 0} {$index < [llength $filling] - 1} {incr index} {
+      if {[string match *sync_stage1* [[lindex $filling $index] getName]]} continue
+      if {$split eq "" || [distance [centre [lindex $filling $index]] $target] < [distance [centre [lindex $filling $split]] $target]} {
         set split $index
       }
     }
     set visiting [lreverse [oriented [serpentine $visiting] [centre [lindex $filling $split]]]]
+    set last [last_usable $visiting]
+    set visiting [concat [lreplace $visiting $last $last] [list [lindex $visiting $last]]]
     lappend walk [lrange $filling 0 $split] $visiting [lrange $filling [expr {$split + 1}] end]
   } else {
     lappend walk $filling
