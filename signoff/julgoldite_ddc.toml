@@ -54,6 +54,16 @@ modes = ["func"]
 from = ["core_rst_n", "ctrl_rst_n", "lane_rst_n_*"]
 reason = "asynchronous reset inputs, each taken by a two-flop synchronizer of every domain that observes it"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain changes clock tree; only shift mode passes data through them"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so the low bit of each AXI response is always 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
