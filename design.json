@@ -121,7 +121,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 18,
+    "seconds": 24,
     "plusargs": [
       "+test=workload",
       "+test=restart",

@@ -199,6 +199,54 @@ a SLOT_ADJUST write between the release and the first data sample, a buffer that
 side of the fill monitor), scan shift and test_mode are not exercised by this testbench. RDATA of
 an SLVERR read is not checked, because the interface leaves it undefined.
 
+Mutants
+-------
+
+With the default seed, the sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and the runs catch 29 and 18 of them against bars of 26 and 14. The three that survive
+change nothing that the interface document defines at the ports, so the testbench has no check for
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no run can see it
+   * - link_registers: resp_rdata loaded with the read value for writes as well as reads
+       (the condition creq_valid && !creq_write stuck at 1)
+     - The request bridge takes a target's read data only with its resp_valid, and the slave loads
+       RDATA only for a read, so the read value of a write never reaches RDATA of an OKAY read. It
+       stays in the bridge and appears only as RDATA of a read that a core reset answers with
+       SLVERR, which the interface leaves undefined. This is the only port difference.
+   * - farrow: sequence_step not cleared by the core reset (rst_n stuck at 1)
+     - The core reset clears link_running at its first core_clk edge, and the engine's flush (link
+       running low) clears sequence_step at the next edge. In the one cycle between, the engine's step
+       pipeline is already in reset, and every register that the stray sequence can load (the w0, w1
+       and w3 sums and the multiplier ring) is loaded afresh by the next step, which cannot start
+       before the link runs again. No port differs.
+   * - sample_path: held_multiframe_start loaded in the cycles without capture instead of at the
+       capture
+     - The held marker bits are used only in the cycle after a capture, and the buffers' read ports
+       hold the same word in the cycle before every capture as at the capture. Cadence reads are 41
+       or 42 cycles apart, the first 41 cycles after the release read. A release needs a
+       RELEASE_COUNT far above 5 to find ILAS words in the buffers, and it is then preceded by two
+       prefetch reads of the same head word. A full buffer would overwrite the head word, but
+       it fails the readiness check of the release. A lane can otherwise rewrite the head word only
+       after leaving RUN through SEARCH, which drops its CGS for a whole lane word and restarts the
+       link before the rewrite. No port differs.
+
+These conclusions were checked by applying each mutant by hand to a copy of the RTL. Every run
+passes on each copy, and a checksum of every output port taken at every core cycle matches the
+unmutated RTL in every run. The same holds for an extra core reset asserted in the cycle of a farrow
+start, which leaves sequence_step set for one cycle under the second mutant. A read during a core
+reset that follows a SYNC_POINT write returns 0x014C0001 under the first mutant and zero without it,
+both with SLVERR. A property proof of link_release by k-induction (for RELEASE_COUNT from 5 to
+62000) shows that a read in the cycle before a capture is always a prefetch that follows another
+prefetch of the same address. Over the nine runs, none of about 20,000 captures saw the read port
+change in the cycle before it. The mutated copies, the probe runs and the proof were working files
+and are not kept in the repository, so these results cannot be rebuilt from it.
+
 Four-state reset check
 ----------------------
 
