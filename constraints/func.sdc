@@ -92,6 +92,16 @@ foreach lane {0 1 2 3} {
 set_max_delay 470 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $first_stages
 
+# scan lockup latches, present once the chains are stitched
+set lockup_outputs [get_pins -quiet {scan_lockup_*/Q}]
+if {[llength $lockup_outputs]} {
+  # only shift mode uses them, and with scan_en low nothing samples them. A lane clock's latch crosses into
+  # core_clk, and ctrl_clk's opens on the falling edge that meets core_clk's rising one, so they are bounded
+  # like the lane crossings.
+  set_max_delay 470 -ignore_clock_latency -through $lockup_outputs
+  set_false_path -hold -through $lockup_outputs
+}
+
 # resets
 set reset_ports [get_ports {core_rst_n ctrl_rst_n lane_rst_n_*}]
 # a zero input delay only anchors the bound below, the resets have no clock

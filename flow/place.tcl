@@ -88,6 +88,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 global_placement -timing_driven -density $place_density
 
+# electrical repair: a tie cell beside each constant pin, a buffer behind each input port and buffer
+# trees on long and wide nets
+set_dont_use {SDF* ICG*}
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
+
+# repair_design skips nets held by case analysis, so scan_en (one load on every scan flop) and test_mode
+# are freed while their trees are built
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -verbose
+read_sdc $::env(FLOW_SDC)
+
 # legal sites in the rows, which stop at the macro halos
 detailed_placement
 check_placement -verbose
@@ -109,7 +123,13 @@ if {[string trim $unconstrained] ne ""} {
 report_worst_slack -max > $reports/slack.txt
 report_tns -max >> $reports/slack.txt
 report_worst_slack -min >> $reports/slack.txt
-report_design_area >> $reports/slack.txt
+# report_design_area writes to the log, which a redirection does not reach
+sta::redirect_string_begin
+report_design_area
+set area [sta::redirect_string_end]
+set file [open $reports/slack.txt a]
+puts -nonewline $file $area
+close $file
 report_checks -path_delay max -group_path_count 20 -format end > $reports/endpoints.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $reports/paths.txt
 puts [exec cat $reports/slack.txt]

@@ -1,19 +1,6 @@
 # functional constraints as the stages after scan read them
 proc read_stage_constraints {} {
   read_sdc $::env(FLOW_SDC)
-  bound_scan_crossings
-}
-
-# lockup latches hand scan data between domains, which only shift mode uses: with scan_en low nothing
-# samples them. Between a lane clock and core_clk they cross, and ctrl_clk's latch opens on the falling
-# edge that meets core_clk's rising one. The functional constraints do not name them yet, so they are
-# bounded here like the link's crossings.
-proc bound_scan_crossings {} {
-  set pins [get_pins -quiet {scan_lockup_*/Q}]
-  if {[llength $pins]} {
-    set_max_delay 470 -ignore_clock_latency -through $pins
-    set_false_path -hold -through $pins
-  }
 }
 
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners; it is read for each of
@@ -36,7 +23,13 @@ proc report_stage_timing {directory} {
   set file [open $directory/slack.txt w]
   puts $file $figures
   close $file
-  report_design_area >> $directory/slack.txt
+  # report_design_area writes to the log, which a redirection does not reach
+  sta::redirect_string_begin
+  report_design_area
+  set area [sta::redirect_string_end]
+  set file [open $directory/slack.txt a]
+  puts -nonewline $file $area
+  close $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $directory/slack.txt
   report_checks -path_delay max -group_path_count 20 -format end > $directory/endpoints.txt
   report_checks -path_delay min -group_path_count 20 -format end >> $directory/endpoints.txt
