@@ -15,19 +15,85 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
 
-# electrical repair before the tree: a tie cell beside each constant pin, a buffer behind each input
-# port and buffer trees on long and wide nets
-repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
-buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
-estimate_parasitics -placement
+# the scan stage gives scan_in its loads after placement has buffered the input ports
+foreach port [get_ports scan_in*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  regexp {\[(\d+)\]} [$bterm getName] -> chain
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+}
 
-# repair_design skips nets held by case analysis, so scan_en (11,474 loads) and test_mode are freed while
-# their trees are built
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -verbose
-read_stage_constraints
+# clock gates: the registers behind a gate can be spread over 100 um, and the gate's own subtree then set
+# the insertion delay of the whole tree. Each gate drives one compact group of its registers from the
+# group's centre, a copy of the gate is added for every further group, and all are ICGx2 in SLVT.
+set gate_group_size 24
+set gate_group_span 25
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+
+# {{iterm x y} ...} split in halves across the longer side until each part is small and compact
+proc compact_groups {sinks} {
+  global gate_group_size gate_group_span dbu
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $gate_group_size && $width + $height <= $gate_group_span * $dbu} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]]] [compact_groups [lrange $sorted $half end]]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set index 0
+  foreach group [compact_groups $sinks] {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      incr gate_copies
+    }
+    $copy swapMaster $gate_master
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
+    $copy setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: [llength $gates] clock gates, $gate_copies copies added"
 detailed_placement
+estimate_parasitics -placement
 
 # the tree builder would give the macros a tree of their own, clocked well ahead of the registers,
 # so their clock pins are taken off and hung on the register tree afterwards
@@ -45,10 +111,12 @@ foreach entry $macro_clocks {
   [lindex $entry 0] disconnect
 }
 
-# trees on M5's resistance, built from large buffers
+# trees on M5's resistance, built from large SLVT buffers; the clock gates get a tree of their own, whose
+# default groups of four gates over any distance made it two levels deeper than the register tree
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable -macro_clustering_size 12 -macro_clustering_max_diameter 30 \
+  -repair_clock_nets -dont_use_dummy_load
 report_cts -out_file $reports/tree.txt
 
 # each macro clock pin joins the leaf net of its own tree whose buffer is nearest
@@ -106,6 +174,10 @@ foreach clock [all_clocks] {
       -buffer_name clock_root_[$port getName] -net_name [$port getName]_root
   }
 }
+
+# scan paths kept inside leaf clock nets, ahead of hold repair
+source $::env(FLOW_DIR)/scan_order.tcl
+order_chains_by_leaf $block 8
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
