@@ -106,11 +106,11 @@ check-floorplan-fault: $(FAULT_DB)
 ci-flow: place
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-fault
 
-# lock, design, bench and mutants on the RTL
+# lock, design, bench, coverage and mutants on the RTL
 FUNCTION_DIR = $(BUILD_DIR)/signoff/function
 
 function:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(FUNCTION_DIR)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 
 ci: function four-state four-state-fault ci-flow
 
@@ -123,6 +123,7 @@ CTS_DB       = $(BUILD_DIR)/cts/$(TOP).odb
 ROUTE_DB     = $(BUILD_DIR)/route/$(TOP).odb
 FINAL_DB     = $(BUILD_DIR)/final/$(TOP).odb
 FINAL_GDS    = $(BUILD_DIR)/final/$(TOP).gds
+CLOCK_DB    ?= $(FINAL_DB)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 STAGE_TCL    = flow/kit.tcl flow/settings.tcl flow/timing.tcl
 
@@ -141,7 +142,7 @@ $(SCAN_DB): $(BUILD_DIR)/scan/inputs
 	@test -s $@
 
 $(BUILD_DIR)/cts/inputs: $(SCAN_DB) FORCE
-	$(call record_inputs,$@,$(SCAN_DB) $(STAGE_TCL) flow/clocks.tcl flow/cts.tcl $(FLOW_SDC),$(TOOLS))
+	$(call record_inputs,$@,$(SCAN_DB) $(STAGE_TCL) flow/clocks.tcl flow/scan_order.tcl flow/cts.tcl $(FLOW_SDC),$(TOOLS))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts/log.txt
@@ -152,7 +153,9 @@ $(BUILD_DIR)/route/inputs: $(CTS_DB) FORCE
 
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route/log.txt
-	@test -s $@
+	$(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR)/route/$(TOP).unchecked.odb) $(OPENROAD) scripts/check_floorplan.tcl \
+		2>&1 | tee $(BUILD_DIR)/route/check_floorplan.txt
+	mv $(BUILD_DIR)/route/$(TOP).unchecked.odb $@
 
 $(BUILD_DIR)/final/inputs: $(ROUTE_DB) FORCE
 	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/finish.tcl $(FLOW_SDC),$(TOOLS))
@@ -176,11 +179,88 @@ $(FINAL_GDS): $(FINAL_DB)
 		-rd out_file=$(BUILD_DIR)/final/streaming.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/final/gds_log.txt
 	mv $(BUILD_DIR)/final/streaming.gds $@
 
-clock-report: $(FINAL_DB)
-	$(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) $(OPENROAD) scripts/clock_report.tcl
+clock-report: $(CLOCK_DB)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(CLOCK_DB)) $(OPENROAD) scripts/clock_report.tcl
 
 clean-layout:
 	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final
+
+# the floorplan check on the routed database, where it also finds signal wires on the reserved M7
+# tracks; it must fail on a routed database with one wire added on such a track
+ROUTED_FAULT_DB = $(BUILD_DIR)/faults/reserved_wire.odb
+
+.PHONY: check-routed check-routed-fault
+
+check-routed: $(ROUTE_DB)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(ROUTE_DB)) $(OPENROAD) scripts/check_floorplan.tcl
+
+$(ROUTED_FAULT_DB): $(ROUTE_DB) tests/faults/reserved_wire.tcl
+	@mkdir -p $(dir $@)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(ROUTE_DB)) FAULT_DB=$(abspath $@) $(OPENROAD) tests/faults/reserved_wire.tcl \
+		> $(BUILD_DIR)/faults/reserved_wire.log
+
+check-routed-fault: $(ROUTED_FAULT_DB)
+	@if env $(STAGE_ENV) FLOW_DB=$(abspath $(ROUTED_FAULT_DB)) $(OPENROAD) scripts/check_floorplan.tcl; then \
+		echo "check-routed passed with a wire on a reserved track"; exit 1; \
+	fi
+	@echo "check-routed failed with a wire on a reserved track, as it must"
+
+# scan shift through every chain of the latest layout at 100 MHz; it must fail on swapped scan inputs
+SCAN_SHIFT_INPUT ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(TOP).v $(ROUTE_DB) $(CTS_DB) $(SCAN_DB)))
+SCAN_SHIFT_DIR   = $(BUILD_DIR)/scan_shift
+
+.PHONY: scan-shift scan-shift-fault
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/design
+
+scan-shift-fault:
+	@scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/fault swap; status=$$?; \
+	if [ $$status -ne 1 ]; then \
+		echo "scan-shift ended with status $$status on swapped scan inputs"; exit 1; \
+	fi; \
+	echo "scan-shift failed on swapped scan inputs, as it must"
+
+# Gray-bus figures per bus on the routed, extracted layout; the check must fail with a first stage moved
+# far from its bus (on the global routes) and with a spread limit of 1 ps
+GRAY_FAULT_DB = $(BUILD_DIR)/faults/gray_bus_moved.odb
+
+.PHONY: gray-bus gray-bus-fault
+
+gray-bus: $(FINAL_DB)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) $(OPENROAD) scripts/gray_bus.tcl
+
+$(GRAY_FAULT_DB): $(ROUTE_DB) tests/faults/gray_bus_moved_stage.tcl
+	@mkdir -p $(dir $@)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR)/route/$(TOP).global.odb) $(OPENROAD) tests/faults/gray_bus_moved_stage.tcl \
+		> $(BUILD_DIR)/faults/gray_bus_moved.log
+
+gray-bus-fault: $(GRAY_FAULT_DB) $(FINAL_DB)
+	@if env $(STAGE_ENV) FLOW_DB=$(abspath $(GRAY_FAULT_DB)) $(OPENROAD) scripts/gray_bus.tcl; then \
+		echo "gray-bus passed with a first stage moved"; exit 1; \
+	fi
+	@echo "gray-bus failed with a first stage moved, as it must"
+	@if env $(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) \
+		GRAY_SPREAD_LIMIT_PS=1 $(OPENROAD) scripts/gray_bus.tcl; then \
+		echo "gray-bus passed with a spread limit of 1 ps"; exit 1; \
+	fi
+	@echo "gray-bus failed with a spread limit of 1 ps, as it must"
+
+# everything from a clean checkout: the layout to GDS, the sign-off command in full, then the own
+# checks; -k lets every check run and report although an earlier one failed
+SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP)
+OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-share slvt-share-fault \
+              scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault
+
+.PHONY: signoff signoff-run own-checks
+
+signoff: $(FINAL_GDS)
+	$(MAKE) --no-print-directory -k signoff-run own-checks
+
+signoff-run: $(FINAL_GDS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)
+
+own-checks: $(OWN_CHECKS)
 
 # four-state reset check in Icarus; it must fail on a control register without its reset
 FOUR_STATE_DIR = $(BUILD_DIR)/four_state
@@ -211,3 +291,20 @@ slvt-share-fault:
 		echo "slvt-share passed with a 5% limit"; exit 1; \
 	fi
 	@echo "slvt-share failed with a 5% limit, as it must"
+
+# clock figures of a layout database; the check must fail on a late leaf and on a database it can't read
+CLOCK_FAULT_DB  = $(BUILD_DIR)/faults/late_leaf.odb
+
+.PHONY: clock-report-fault
+
+$(CLOCK_FAULT_DB): $(CLOCK_DB) tests/faults/late_leaf.tcl
+	mkdir -p $(BUILD_DIR)/faults
+	$(STAGE_ENV) FLOW_DB=$(abspath $(CLOCK_DB)) FAULT_DB=$(abspath $@) $(OPENROAD) tests/faults/late_leaf.tcl > $(BUILD_DIR)/faults/late_leaf.log
+
+clock-report-fault: $(CLOCK_FAULT_DB)
+	@for database in $(abspath $(CLOCK_FAULT_DB)) $(abspath $(BUILD_DIR))/faults/missing.odb; do \
+		if env $(STAGE_ENV) FLOW_DB=$$database CLOCK_REPORT=$(abspath $(BUILD_DIR))/faults/late_leaf.clocks.txt $(OPENROAD) scripts/clock_report.tcl; then \
+			echo "clock-report passed with $$database"; exit 1; \
+		fi; \
+		echo "clock-report failed with $$database, as it must"; \
+	done

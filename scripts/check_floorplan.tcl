@@ -348,6 +348,98 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# routed signal and clock wires: no segment, patch or via landing on the layer covers a reserved track.
+# The routing is read from a DEF of the database, since the wire encoding has no Tcl decoder; a wire
+# counts at its layer's default width, so a wider non-default wire is judged narrower than it is.
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+if {$routed_nets} {
+  set def_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_floorplan_[pid].def]
+  write_def $def_file
+  set via_spans {}
+  set via_names {}
+  foreach via [concat [$tech getVias] [$block getVias]] {
+    dict set via_names [$via getName] 1
+    foreach via_box [$via getBoxes] {
+      if {[$via_box getTechLayer] eq $layer} {
+        dict lappend via_spans [$via getName] [list [$via_box xMin] [$via_box xMax]]
+      }
+    }
+  }
+  set signal_shapes 0
+  set signal_hits 0
+  set unread 0
+  set in_nets 0
+  set def [open $def_file]
+  while {[gets $def line] >= 0} {
+    if {[regexp {^(SPECIALNETS|NETS) } $line -> section]} {
+      set in_nets [expr {$section eq "NETS"}]
+      continue
+    }
+    if {!$in_nets || ![regexp {^\s*(?:\+ ROUTED|NEW)\s+(\S+)\s+(.*)$} $line -> route_layer rest]} continue
+    set points {}
+    set x ""
+    set y ""
+    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $rest]]
+    for {set i 0} {$i < [llength $tokens]} {incr i} {
+      set token [lindex $tokens $i]
+      if {$token eq "("} {
+        set px [lindex $tokens [expr {$i + 1}]]
+        set py [lindex $tokens [expr {$i + 2}]]
+        if {$px ne "*"} { set x $px }
+        if {$py ne "*"} { set y $py }
+        lappend points [list $x $y]
+        set i [lsearch -start $i $tokens ")"]
+      } elseif {$token eq "RECT"} {
+        lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] rx0 ry0 rx1 ry1
+        if {$route_layer eq $layer_name} {
+          incr signal_shapes
+          if {[on_reserved [expr {$x + min($rx0, $rx1)}] [expr {$x + max($rx0, $rx1)}]]} {
+            incr signal_hits
+          }
+        }
+        set i [expr {$i + 6}]
+      } elseif {[dict exists $via_spans $token]} {
+        foreach span [dict get $via_spans $token] {
+          incr signal_shapes
+          if {[on_reserved [expr {$x + [lindex $span 0]}] [expr {$x + [lindex $span 1]}]]} {
+            incr signal_hits
+          }
+        }
+      } elseif {$token in {MASK STYLE}} {
+        incr i
+      } elseif {$token ni {TAPER ;} && ![dict exists $via_names $token]} {
+        incr unread
+      }
+    }
+    if {$route_layer ne $layer_name} continue
+    if {[llength $points] == 1} {
+      set points [list [lindex $points 0] [lindex $points 0]]
+    }
+    for {set k 1} {$k < [llength $points]} {incr k} {
+      set x0 [lindex $points [expr {$k - 1}] 0]
+      set x1 [lindex $points $k 0]
+      incr signal_shapes
+      if {[on_reserved [expr {min($x0, $x1) - $half_width}] [expr {max($x0, $x1) + $half_width}]]} {
+        incr signal_hits
+      }
+    }
+  }
+  close $def
+  file delete $def_file
+  if {$unread} {
+    fail "$unread routing tokens in the DEF were not understood"
+  }
+  if {$signal_hits} {
+    fail "$signal_hits of $signal_shapes routed $layer_name shapes lie on reserved tracks"
+  }
+  puts "check_floorplan: $routed_nets routed nets, $signal_shapes routed $layer_name shapes, $signal_hits on reserved tracks"
+}
+
 # scan: every edge-triggered flop is a scan flop on scan_en, none left plain
 set scan_enable [[$block findBTerm scan_en] getNet]
 set plain 0

@@ -229,6 +229,14 @@ with no supply shape or pin on it), the routing layers, and scan flops on scan_e
 plain flop. ``make check-floorplan-fault`` runs it on the settings in tests/faults/bad_settings.tcl
 and on a placement damaged by tests/faults/misplace_macro.tcl, and passes only when both fail.
 
+On a routed database the check also reads the routing from a DEF of the database and fails if any
+M7 segment, patch or via landing of a signal or clock net covers a reserved track, or if a routing
+token of the DEF is not understood. A wire counts at the layer's default width, so a wider
+non-default wire is judged narrower than it is. The routing stage runs the check before it keeps its
+database, ``make check-routed`` runs it again, and ``make check-routed-fault`` passes only when it
+fails on a copy of the routed database with one wire added on a reserved track
+(tests/faults/reserved_wire.tcl).
+
 Scan chains
 -----------
 
@@ -236,7 +244,9 @@ flow/scan.tcl stitches eight chains, scan_in[k] to scan_out[k], by location afte
 scan flop joins a chain, the synchronizers' first stages included, and the reset synchronizers'
 flops stay out. ASAP7's SDFH has only QN, so each SI takes the QN of the flop before it and every
 chain inverts between neighbours. The scan ports are timed on core_clk, so every chain starts and
-ends on core_clk. A chain is never ended on a synchronizer's first stage.
+ends on core_clk. No segment of a chain ends on a synchronizer's first stage, neither at scan_out nor
+ahead of a lockup latch, so that each first stage feeds only its second stage and the next flop's
+scan input.
 
 The clock domain of a flop is the port that clocks it in functional mode, found by tracing its clock
 pin back through the clock gates and the clock muxes' functional inputs. The 11,296 flops split into
@@ -260,7 +270,8 @@ Where a chain changes domain a lockup latch (DLLx1) is placed beside the last fl
 domain and clocked from that flop's clock net. The latch is open while that clock is low, so the
 next flop samples a value launched half a period earlier, whatever the skew between the two trees
 in shift. The latches are named after the domains they join, such as
-scan_lockup_lane_clk_0_to_core_clk. The port buffers that the tie cell fed in the netlist take the
+scan_lockup_lane_clk_0_to_core_clk, and each drives a net of that name with _q appended, since a
+net and a cell of one name cannot stand in a Verilog netlist. The port buffers that the tie cell fed in the netlist take the
 chains' ends, so scan_out keeps its buffer. The stage writes build/scan/chains.txt with each chain's
 length, domains, estimated wire length and latches.
 
@@ -310,8 +321,8 @@ flow/route.tcl routes signals on M2 to M7 and clocks on M4 to M7. The floorplan'
 the global and detailed router off every third M7 track. After global routing, slew, capacitance,
 setup and hold are repaired on the global routes' parasitics, the moved cells are legalized and their
 nets routed again. Detailed routing follows. ASAP7's technology LEF has no antenna rules, so
-check_antennas runs only to show that nothing is found. The stage then reads its own DEF and stops
-if any M7 wire or via lies on a reserved track.
+check_antennas runs only to show that nothing is found. The routed database is kept only when the
+floorplan check passes on it, reserved M7 tracks included.
 
 Final layout
 ------------
@@ -341,3 +352,27 @@ GDS             Makefile (KLayout)      the final DEF                           
 ``make scan``, ``make cts``, ``make route`` and ``make finish`` build a stage and the stages before it,
 ``make clock-report`` measures the final clock trees, and ``make clean-layout`` removes these
 stages' builds.
+
+Own checks on the layout
+------------------------
+
+The sign-off command judges the layout, its timing and its decks. The project's own scripts cover
+what it does not measure, and each has a target that must see it fail on a bad input.
+
+=============================  ==============================================================  ==============================================
+Target                         Check                                                           Bad input that must fail
+=============================  ==============================================================  ==============================================
+check-routed                   floorplan targets and no wire on a reserved M7 track            a wire added on a reserved track
+scan-shift                     random, all-0 and all-1 patterns through all eight chains at    scan inputs of flops in two chains swapped
+                               100 MHz in test mode, in Verilator with the cells' Liberty
+                               functions (scripts/scan_shift.sh)
+gray-bus                       per Gray pointer bus, launch clock pin to first synchronizer    a first stage moved far from its bus; a 1 ps
+                               stage at most 470 ps and the spread across its bits at most     spread limit
+                               120 ps at SS, on the extracted layout (scripts/gray_bus.tcl)
+slvt-share                     SLVT cells at most 28% of the cells                             a limit of 5%
+four-state                     no control output unknown after reset, in Icarus                a control register without its reset
+=============================  ==============================================================  ==============================================
+
+``make signoff`` builds every stage from the RTL to the GDS, runs ``signoff run`` on the final layout
+in full, and then every own check with its failing case. It keeps going after a failure, so one run
+reports everything, and exits non-zero if anything failed.

@@ -12,7 +12,9 @@ if {$stage eq "NULL"} {
 
 # the moved net is routed again from the saved global routes
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
 
 set core [$block getCoreArea]
