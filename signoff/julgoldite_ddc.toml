@@ -2,6 +2,8 @@ include = "signoff/julgoldite_ddc.limits.toml"
 design = "design.json"
 # ctrl_clk is core_clk divided by two in the SoC, rising edges aligned, and timed with it
 related_clocks = [["core_clk", "ctrl_clk"]]
+# about 75,000 cells flat: every tool gets twice its default time
+patience = 2
 
 [files]
 synth = "build/synth/julgoldite_ddc.v"
