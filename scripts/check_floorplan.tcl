@@ -440,8 +440,22 @@ if {$routed_nets} {
   puts "check_floorplan: $routed_nets routed nets, $signal_shapes routed $layer_name shapes, $signal_hits on reserved tracks"
 }
 
-# scan: every edge-triggered flop is a scan flop on scan_en, none left plain
-set scan_enable [[$block findBTerm scan_en] getNet]
+# scan: every edge-triggered flop is a scan flop on scan_en, none left plain; placement gives scan_en a
+# buffer tree, so every net that buffers drive from the port's net counts as scan_en
+set scan_enable_nets [dict create [[$block findBTerm scan_en] getNet] 1]
+set pending [dict keys $scan_enable_nets]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $scan_enable_nets [$output getNet]]} {
+        dict set scan_enable_nets [$output getNet] 1
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
 set plain 0
 set scan_flops 0
 set unstitched 0
@@ -451,7 +465,7 @@ foreach inst [$block getInsts] {
     incr plain
   } elseif {[string match SDF* $master]} {
     incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {![dict exists $scan_enable_nets [[$inst findITerm SE] getNet]]} {
       fail "scan flop [$inst getName] is not enabled by scan_en"
     }
     if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
