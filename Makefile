@@ -120,6 +120,8 @@ clean-flow:
 # scan chains, clock trees, routing and the final layout
 SCAN_DB      = $(BUILD_DIR)/scan/$(TOP).odb
 CTS_DB       = $(BUILD_DIR)/cts/$(TOP).odb
+GROUTE_DB    = $(BUILD_DIR)/groute/$(TOP).odb
+DROUTE_END_ITER ?=
 ROUTE_DB     = $(BUILD_DIR)/route/$(TOP).odb
 FINAL_DB     = $(BUILD_DIR)/final/$(TOP).odb
 FINAL_GDS    = $(BUILD_DIR)/final/$(TOP).gds
@@ -127,10 +129,11 @@ CLOCK_DB    ?= $(FINAL_DB)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 STAGE_TCL    = flow/kit.tcl flow/settings.tcl flow/timing.tcl
 
-.PHONY: scan cts route finish clock-report clean-layout
+.PHONY: scan cts groute route finish clock-report clean-layout
 
 scan: $(SCAN_DB)
 cts: $(CTS_DB)
+groute: $(GROUTE_DB)
 route: $(ROUTE_DB)
 finish: $(FINAL_GDS)
 
@@ -148,11 +151,19 @@ $(CTS_DB): $(BUILD_DIR)/cts/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts/log.txt
 	@test -s $@
 
-$(BUILD_DIR)/route/inputs: $(CTS_DB) FORCE
-	$(call record_inputs,$@,$(CTS_DB) $(STAGE_TCL) flow/route.tcl $(FLOW_SDC),$(TOOLS))
+$(BUILD_DIR)/groute/inputs: $(CTS_DB) FORCE
+	$(call record_inputs,$@,$(CTS_DB) $(STAGE_TCL) flow/groute.tcl $(FLOW_SDC),$(TOOLS))
+
+$(GROUTE_DB): $(BUILD_DIR)/groute/inputs
+	$(STAGE_ENV) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD_DIR)/groute/log.txt
+	@test -s $@
+
+# DROUTE_END_ITER stops detailed routing after that iteration; empty routes until no violation is left
+$(BUILD_DIR)/route/inputs: $(GROUTE_DB) FORCE
+	$(call record_inputs,$@,$(GROUTE_DB) flow/kit.tcl flow/settings.tcl flow/route.tcl,$(TOOLS) $(DROUTE_END_ITER))
 
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs
-	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route/log.txt
+	$(STAGE_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route/log.txt
 	$(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR)/route/$(TOP).unchecked.odb) $(OPENROAD) scripts/check_floorplan.tcl \
 		2>&1 | tee $(BUILD_DIR)/route/check_floorplan.txt
 	mv $(BUILD_DIR)/route/$(TOP).unchecked.odb $@
@@ -183,7 +194,7 @@ clock-report: $(CLOCK_DB)
 	$(STAGE_ENV) FLOW_DB=$(abspath $(CLOCK_DB)) $(OPENROAD) scripts/clock_report.tcl
 
 clean-layout:
-	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final
+	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/groute $(BUILD_DIR)/route $(BUILD_DIR)/final
 
 # the floorplan check on the routed database, where it also finds signal wires on the reserved M7
 # tracks; it must fail on a routed database with one wire added on such a track
@@ -230,9 +241,9 @@ GRAY_FAULT_DB = $(BUILD_DIR)/faults/gray_bus_moved.odb
 gray-bus: $(FINAL_DB)
 	$(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) $(OPENROAD) scripts/gray_bus.tcl
 
-$(GRAY_FAULT_DB): $(ROUTE_DB) tests/faults/gray_bus_moved_stage.tcl
+$(GRAY_FAULT_DB): $(GROUTE_DB) tests/faults/gray_bus_moved_stage.tcl
 	@mkdir -p $(dir $@)
-	$(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR)/route/$(TOP).global.odb) $(OPENROAD) tests/faults/gray_bus_moved_stage.tcl \
+	$(STAGE_ENV) FLOW_DB=$(abspath $(GROUTE_DB)) $(OPENROAD) tests/faults/gray_bus_moved_stage.tcl \
 		> $(BUILD_DIR)/faults/gray_bus_moved.log
 
 gray-bus-fault: $(GRAY_FAULT_DB) $(FINAL_DB)

@@ -1,7 +1,7 @@
 # deliberate layout fault: the first write-pointer stage of lane 0, bit 0, moved to the core's far corner
 source $::env(FLOW_DIR)/settings.tcl
 set build $::env(FLOW_BUILD)
-set database [expr {[info exists ::env(FLOW_DB)] ? $::env(FLOW_DB) : "$build/route/julgoldite_ddc.global.odb"}]
+set database [expr {[info exists ::env(FLOW_DB)] ? $::env(FLOW_DB) : "$build/groute/julgoldite_ddc.odb"}]
 
 read_db $database
 set block [ord::get_db_block]

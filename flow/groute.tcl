@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/timing.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/groute
+file mkdir $reports/global $reports/repaired
+
+read_db $build/cts/julgoldite_ddc.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_kit_timing
+set ::clock_tree_built 1
+read_stage_constraints
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+
+# global route; the floorplan's obstructions keep the router off the reserved M7 tracks
+# M2 and M3 carry the cells' pin access, so the global router leaves them more room and lifts the
+# longer wires to M4 and above
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing $reports/global
+
+# repair on the global routes' parasitics, then the moved cells are routed again
+set hold_margin 10
+repair_design -verbose
+repair_timing -setup -max_iterations 300 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage_timing $reports/repaired
+write_db $build/groute/julgoldite_ddc.odb
+
