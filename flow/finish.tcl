@@ -7,9 +7,11 @@ set reports $build/final
 read_db $build/route/julgoldite_ddc.odb
 set block [ord::get_db_block]
 
-# every free site gets a filler, in the flops' threshold voltage; decaps are left out because
-# their metal can break spacing to wires that are already routed
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# every free site gets a filler; the placer matches each gap's neighbours' threshold voltage, so
+# fillers of all three are offered. Decaps are left out because their metal can break spacing to
+# wires that are already routed
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 foreach inst [$block getInsts] {
