@@ -11,7 +11,7 @@ from trace_chains import parse_netlist, read_text
 DEPTH = 700
 
 netlist_path, out_path, fault = sys.argv[1:4]
-_, _, instances = parse_netlist(netlist_path)
+_, _, instances, _ = parse_netlist(netlist_path)
 
 # walk a chain forward: from a flop's QN through buffers and latches to the one scan input that it reaches
 scan_inputs = {}
