@@ -214,7 +214,10 @@ scan_en and, until the chains are stitched after placement, SI on its own QN. Th
 flops of the reset synchronizers stay as they are. The design's clock gates come from the RTL.
 
 Global placement is timing driven at a target density of 0.60, with the slow and fast corners
-loaded. The flow stops when a constraint matches nothing, an endpoint is unconstrained, a macro is
+loaded. The electrical repair follows it: a tie cell beside every constant pin, a buffer behind every
+input port and repair_design for slew, capacitance and fanout. repair_design skips nets held by case
+analysis, so the case analysis on scan_en (one load on every scan flop) and test_mode is lifted while
+their buffer trees are built and restored from the constraints afterwards. The flow stops when a constraint matches nothing, an endpoint is unconstrained, a macro is
 unfixed, turned, off the grid, outside the core or overlapping another, or an instance has an
 unconnected supply pin. The placed database is kept only when these checks pass.
 
@@ -249,8 +252,8 @@ ahead of a lockup latch, so that each first stage feeds only its second stage an
 scan input.
 
 The clock domain of a flop is the port that clocks it in functional mode, found by tracing its clock
-pin back through the clock gates and the clock muxes' functional inputs. The 11,296 flops split into
-eight chains of 1,412:
+pin back through the clock gates and the clock muxes' functional inputs. The 11,419 flops split into
+eight chains of 1,427 or 1,428:
 
 =====  =================================  ===================================================
 Chain  Domains in shift order             Region
@@ -278,23 +281,25 @@ length, domains, estimated wire length and latches.
 In functional mode the timer still checks the SI pins, because the case analysis on scan_en does
 not switch off a timing check. Paths through the lane chains' latches cross between a lane clock
 and core_clk, and ctrl_clk's latch opens on the falling edge that coincides with a rising edge of
-core_clk. Nothing samples these paths while scan_en is low. Until the functional constraints name
-them, flow/timing.tcl bounds every path through a lockup latch like the link's crossings, with a
-maximum delay of 470 ps and no hold check.
+core_clk. Nothing samples these paths while scan_en is low, so the functional constraints bound every
+path through a latch named scan_lockup_* like the link's crossings, with a maximum delay of 470 ps
+and no hold check, wherever such latches exist.
 
 Clock trees
 -----------
 
-flow/cts.tcl starts with the electrical repair that placement leaves out: a tie cell beside every
-constant pin, a buffer behind every input port and repair_design for slew, capacitance and fanout.
-repair_design skips nets held by case analysis, so the case analysis on scan_en (11,474 loads) and
-test_mode is lifted while their buffer trees are built and restored from the constraints afterwards.
+flow/cts.tcl first gives each scan_in port its buffer, which placement could not, since the ports
+have loads only once the chains are stitched. The clock gates from synthesis drive registers spread
+over up to 100 um, and their subtrees set the insertion delay of the whole tree (run 008). Each
+gate's registers are therefore split into compact groups of at most 24 within 25 um, the gate drives
+the first group from its centre, and a copy of the gate (same enable and clock) drives each further
+group; every gate and copy is an ICGx2 in SLVT.
 
 The tree builder would put the macros on a tree of their own, clocked well ahead of the registers.
 Their clock pins are therefore taken off before clock_tree_synthesis and each is joined afterwards
 to the leaf net of its own tree whose buffer is nearest. Clock wires are estimated on M5
-(set_wire_rc -clock -layer M5), the root buffer is a BUFx24 and the tree buffers BUFx12, with sink
-clustering. Each clock port then drives one BUFx24 beside its pin, so that the port's driver does not
+(set_wire_rc -clock -layer M5), the root buffer is a BUFx24 and the tree buffers BUFx12, all SLVT,
+with sink clustering, and the clock gates are grouped twelve at a time within 30 um. Each clock port then drives one BUFx24 beside its pin, so that the port's driver does not
 charge the wire to the root buffers.
 
 ctrl_clk is core_clk divided by two and every path between them is timed, so its tree must arrive
@@ -302,6 +307,11 @@ with core_clk's. Its 94 sinks give it a far shorter tree, so BUFx4 delay buffers
 after the clock mux, until its mean arrival at the slow corner is within 15 ps of core_clk's. The
 mux sits ahead of them, so the same delay serves in shift mode. The tree before repair is kept as
 build/cts/julgoldite_ddc.tree.odb.
+
+With the tree built, flow/scan_order.tcl walks each chain segment between lockup latches again,
+keeping its first and last flop: flops on one leaf clock net follow each other, and leaf groups are
+visited nearest first. A scan path then stays inside one leaf, where the OCV derate has almost no
+separate clock path to act on, and hold repair needs about half the buffers (run 009).
 
 With the tree built, ``::clock_tree_built`` is set and the constraints are read again, so the port
 delays count from the mean arrival at the registers. Setup is repaired at the slow corner for up to
@@ -317,17 +327,24 @@ and the clock tree stage writes the same table to build/cts/clocks.txt.
 Routing
 -------
 
-flow/route.tcl routes signals on M2 to M7 and clocks on M4 to M7. The floorplan's obstructions keep
-the global and detailed router off every third M7 track. After global routing, slew, capacitance,
-setup and hold are repaired on the global routes' parasitics, the moved cells are legalized and their
-nets routed again. Detailed routing follows. ASAP7's technology LEF has no antenna rules, so
+flow/groute.tcl routes globally, signals on M2 to M7 and clocks on M4 to M7. The floorplan's
+obstructions keep the global and detailed router off every third M7 track. M2 and M3 carry the cells'
+pin access, so global routing holds back 60% of M2 and 50% of M3 and 15% of the layers above, which
+lifts the longer wires to M4 and M5 (run 011 against run 010). Slew, capacitance, setup and hold are
+then repaired on the global routes' parasitics, the moved cells are legalized and their nets routed
+again, and the database is kept with its routes.
+
+flow/route.tcl routes in detail from that database. DROUTE_END_ITER, when set, stops the router
+after that iteration whatever violations remain; a first pass that must reach the GDS uses it, and
+the sign-off then lists the violations. ASAP7's technology LEF has no antenna rules, so
 check_antennas runs only to show that nothing is found. The routed database is kept only when the
 floorplan check passes on it, reserved M7 tracks included.
 
 Final layout
 ------------
 
-flow/finish.tcl fills every free site with FILLER cells of the flops' threshold voltage, connects
+flow/finish.tcl fills every free site with FILLER cells, offering all three threshold voltages since
+the placer matches each gap's neighbours, connects
 the supplies, and writes the final database, its DEF and its netlist to build/final. Decap cells are
 left out, because their metal can break spacing to wires that are already routed. The stage then
 extracts parasitics with the kit's one set of rules, writes them as one SPEF, reads it for each
@@ -343,13 +360,14 @@ Stage           Script                  Reads                                   
 ==============  ======================  ======================================  ==================================
 scan            flow/scan.tcl           the placement                           build/scan/julgoldite_ddc.odb
 clock tree      flow/cts.tcl            the scan chains, constraints/func.sdc   build/cts/julgoldite_ddc.odb
-routing         flow/route.tcl          the clock trees                         build/route/julgoldite_ddc.odb
+global routing  flow/groute.tcl         the clock trees                         build/groute/julgoldite_ddc.odb
+routing         flow/route.tcl          the global routes                       build/route/julgoldite_ddc.odb
 final layout    flow/finish.tcl         the routed design                       build/final/julgoldite_ddc.odb,
                                                                                 .def, .v and .spef
 GDS             Makefile (KLayout)      the final DEF                           build/final/julgoldite_ddc.gds
 ==============  ======================  ======================================  ==================================
 
-``make scan``, ``make cts``, ``make route`` and ``make finish`` build a stage and the stages before it,
+``make scan``, ``make cts``, ``make groute``, ``make route`` and ``make finish`` build a stage and the stages before it,
 ``make clock-report`` measures the final clock trees, and ``make clean-layout`` removes these
 stages' builds.
 
