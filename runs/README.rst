@@ -14,7 +14,12 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 005_global_route            bb60f10        global route    -0.3    -0.3    +10.0    0         16,490
 006_detailed_route_stopped  e5471ea        detailed route  \-      \-      \-       \-        stopped, 10 nets
 007_macros_on_m4_pitch      69a1bfc        placement       +54.7   0       -12.1    \-        14,866
+008_clock_gates_split       544f8d9        clock tree      +0.9    0       +7.5     \-        16,941
+009_scan_order_by_leaf      ebc67ba        clock tree      +1.8    0       +8.4     \-        16,062
+010_detailed_route_slow     436ccfe        detailed route  \-      \-      \-       0         stopped, iteration 1
+011_first_full_pass         1936ede        final layout    +11.0   0       +2.3     0         16,711
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
-No run has completed detailed routing yet (run 006 stopped at macro pins), so there is no DRC count. Hold is with ideal clocks before the tree
-(runs 002 and 003) and with the built tree after it (run 004).
+Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
+slack is the flow's own, on extracted parasitics after one iteration of detailed routing that left
+16,550 violations; its record gives the sign-off run's figures. Overflow is global routing's.

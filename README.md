@@ -7,63 +7,89 @@ on AXI4-Stream. Coefficients, hop tables and per-burst corrections come over AXI
 one hardened level, `julgoldite_ddc`, taken from SystemVerilog to layout in ASAP7 at 1062.5 MHz, with
 four asynchronous lane clocks closed into the core clock.
 
-![Placed block: link red, filter bank blue, frontend green, register slave purple, unnamed logic grey, macros black](runs/placed.png)
+![Routed block, M2 to M7; the kit memories, which have no layout, are the empty rectangles](runs/layout.png)
 
-The picture is the placed block of run 003 (run 007 moved macros by at most 32 nm) (west edge left, data flowing west to east), drawn by
-`scripts/placement_picture.py`.
+The picture is the GDS of run 011 (M2 to M7 drawn, west edge left), drawn by
+`scripts/layout_picture.py`; `runs/placed.png` shows the placement by subsystem (run 003).
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the constraints and the flow through placement
-are complete at full size, and placement meets the core clock at the slow corner before any repair.
-Scan chains are stitched and the clock trees built, and after global routing with zero overflow and
-repair on its wires setup is -0.3 ps at the slow corner and hold +10.0 ps at the fast one, but
-core_clk's tree misses the insertion and skew limits. Detailed routing stopped on ten nets at macro
-pins that held no M4 track, because the floorplan placed some macro origins off the M4 track pitch
-(run 006). The floorplan now puts every macro on that pitch and placement still meets the clock
-(run 007), but the later stages have not been rerun on it, so there is no GDS and no full sign-off
-run yet. Open items stand in `signoff/pending` with their figures.
+The design is not signed off. Every stage from the RTL to the GDS runs, and one full `signoff run`
+has completed on the routed block (run 011, layout from commit 1936ede's flow, `runs/signoff.csv`
+written by it). Its verdict was SIGNOFF FAIL, for two reasons:
+
+- Fifteen checks (gate simulation, equivalence, RTL comparison, structure, crossings, placement,
+  macros, grid, antenna, power, corners, parasitics, clocks, electrical, and record, which wrote its
+  figures) passed every item of their own and failed only because `signoff/pending` still listed
+  them from before the layout existed; the command requires such rows to go, and they are gone now.
+  While the five below stay open, the best verdict a new run can give is SIGNOFF OPEN.
+- Five checks are open, each listed in `signoff/pending` with its figure: routing (detailed routing
+  was cut after one iteration to reach the GDS in time, and left 9,259 violations by sign-off's
+  checker), and from it DRC (306 markers in 11 rules) and LVS (957 shorts); static IR drop (3.59% on
+  VDD and 3.60% on VSS against 3%, at the FFT banks); and timing in scan_shift, where hold misses by
+  up to 391 ps on 415 capture paths and removal by 449 ps on ctrl_rst_n's synchronizer, because the
+  flow repairs hold in the functional mode only.
+
+Timing in the functional mode passes at every corner (setup +11.9 ps at SS, hold +2.3 ps at FF);
+bench, coverage (99.2% of lines, 98.3% of branches), mutants (96.7%, control 90%) and the goals
+pass.
+
+RTL freeze: the RTL is frozen at commit e414849 (the last change to `rtl/`); later RTL changes need a
+reason from a report, a review or a failing test. At 53% starting utilization with an aspect of
+1.3:1, the frozen RTL gives a core of 185.220 x 142.560 um and a die of 193.861 x 151.388 um
+(29,348 um2), the outline of runs 007 to 011.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty | placed WNS +63.1 ps, TNS 0, before repair (placement parasitics, ideal clocks); -0.3 ps after global routing and repair (global-route parasitics, built trees) | 003, b692093; 005, bb60f10 |
-| ctrl_clk 531.25 MHz | placed WNS +175 ps | 003, b692093 |
-| lane clocks 25.6 MHz | placed WNS about +24 ns | 002, e9dbc52 |
-| hold, FF corner | +10.0 ps after global routing and repair | 005, bb60f10 |
-| Gray buses 470 ps launch to first synchronizer flop | worst path 110 ps, +324 ps slack, at placement | 003, b692093 |
-| Gray bus spread 120 ps | not measured (needs the routed design) | |
-| insertion delay 350 ps, skew 80 ps per domain | core_clk 428 ps and 102 ps at SS: not met; lane clocks 202 ps and 25 ps | 004, bb60f10 |
-| port registers within 30 ps of their mean | largest offset 22.5 ps at SS on core_clk, 5.7 ps on ctrl_clk | 004, bb60f10 |
-| SLVT at most 28% of cells | 15.1% after synthesis; 10.1% of 76,533 cells after global routing (`make slvt-share`) | 003, b692093; 005, bb60f10 |
-| static IR drop 3% per rail | not measured | |
-| 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | bench in CI, 9502396 |
-| release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) | bench in CI, 9502396 |
-| about 51,000 instances, FE_ENGINES 1 to 3 | 63,631 with FE_ENGINES = 1 (58,230 before the mapping change) | 003, b692093; 001, e9dbc52 |
-| 53% starting utilization, 1.3:1 | 53.0%, 185.22 x 142.56 um core | 007, 69a1bfc |
+| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met in func at every corner by `signoff run`: setup +11.9 ps at SS, hold +2.3 ps at FF | 011, 1936ede |
+| scan shift at 100 MHz | setup met; hold misses by 391 ps on 415 endpoints at SS: not met | 011, 1936ede |
+| ctrl_clk 531.25 MHz, lane clocks 25.6 MHz | met (`signoff run`, func) | 011, 1936ede |
+| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | worst 153.9 ps, spread at most 80.8 ps at SS, extracted (`make gray-bus`) | 011, 1936ede |
+| insertion delay 350 ps, skew 80 ps per domain | core_clk 294.1 ps and 47.3 ps at SS, extracted; every clock met (`make clock-report`) | 011, 1936ede |
+| port registers within 30 ps of their mean | 14.8 ps on core_clk at SS, 5.9 ps on ctrl_clk | 011, 1936ede |
+| SLVT at most 28% of cells | 15.7% of 71,680 cells (`make slvt-share`) | 011, 1936ede |
+| static IR drop 3% per rail | 3.59% VDD, 3.60% VSS at 106.9 mW (83.9 mW of it the macros' assumed power): not met | 011, 1936ede |
+| routing on M1 to M7, every reserved M7 track empty | no wire on a reserved track (`make check-routed`); 9,259 violations left after one iteration of detailed routing: not met | 011, 1936ede |
+| DRC and LVS | 306 DRC markers in 11 rules, 957 LVS shorts: not met | 011, 1936ede |
+| 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) | 011, 1936ede |
+| release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) | 011, 1936ede |
+| about 51,000 instances, FE_ENGINES 1 to 3 | 63,621 after synthesis with FE_ENGINES = 1; 71,680 placed cells in the final layout | 011, 1936ede |
+| 53% starting utilization, 1.3:1 | 53.0%, 185.22 x 142.56 um core, at the start; 63.3% in the final layout | 011, 1936ede |
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command's lock, design, bench and mutant checks
-on the RTL, the four-state reset check in Icarus and its failing case, then synthesis, floorplan,
-power grid and placement, the early sign-off on the placed database, and the floorplan check with
-its two bad inputs. Stages rebuild only when their inputs' content changes. On a clean clone with an
-empty HOME it took about 30 minutes at four threads (commit 9502396).
+The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and
+mutant checks on the RTL, the four-state reset check in Icarus and its failing case, then synthesis,
+floorplan, power grid and placement, the early sign-off on the placed database, and the floorplan
+check with its two bad inputs. Stages rebuild only when their inputs' content changes. On a clean
+clone with an empty HOME, `make ci` at commit 6ef72cc failed in the floorplan check (scan enables on
+buffered nets, mended in 5501e11); with that mend, the same clone passed `make ci-flow`, after
+function and four-state had passed, in about 45 minutes at four threads in all.
+
+`make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
+then each own check with its failing case; it keeps going after a failure and exits non-zero if
+anything failed.
 
 | Target | What it does |
 |---|---|
-| `make function` | `signoff run` with lock, design, bench and mutants |
+| `make function` | `signoff run` with lock, design, bench, coverage and mutants |
 | `make synth floorplan pdn place` | the flow, one database a stage under `build/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make ci-flow` | the flow, `early` and the floorplan check with its failing cases |
+| `make scan cts groute route finish` | scan chains, clock trees, global routing with repair, detailed routing (`DROUTE_END_ITER` bounds it), final database and GDS |
+| `make signoff` | all of the above, `signoff run` in full, and every own check below |
 | `make four-state four-state-fault` | no control output unknown after reset (Icarus), and the check's failing case |
-| `make scan cts route finish` | scan chains, clock trees, routing, final database and GDS |
-| `make clock-report` | insertion delay, skew and port-register spread per clock at both corners |
-| `make slvt-share slvt-share-fault` | SLVT share of the cells on the latest layout database, and the check's failing case |
+| `make check-routed check-routed-fault` | the floorplan check on the routed database, reserved M7 tracks included |
+| `make scan-shift scan-shift-fault` | patterns shifted through all eight chains at 100 MHz (Verilator) |
+| `make gray-bus gray-bus-fault` | per Gray bus, launch to first synchronizer stage and spread across bits |
+| `make clock-report clock-report-fault` | insertion delay, skew and port-register spread per clock at both corners |
+| `make slvt-share slvt-share-fault` | SLVT share of the cells on the latest layout database |
 
 The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
 signed off), OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
-read_slang, Verilator 5, KLayout and Python 3 with NumPy.
+read_slang, Verilator 5, Icarus, KLayout (with its Python module for `scripts/layout_picture.py`),
+tclsh and Python 3 with NumPy.
 
 ## Contents
 
@@ -74,7 +100,7 @@ read_slang, Verilator 5, KLayout and Python 3 with NumPy.
 | `model/` | bit-exact reference model from lane words to the output stream |
 | `tb/`, `tests/` | the top-level testbench, generated cases and their generator, unit benches |
 | `constraints/` | SDC for the modes func and scan_shift |
-| `flow/`, `scripts/` | synthesis settings, floorplan, power grid and placement stages, own checks |
+| `flow/`, `scripts/` | synthesis settings, the stages from floorplan to final layout, own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and a record of each run that decided something |
