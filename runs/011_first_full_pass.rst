@@ -113,3 +113,9 @@ What this run decided for the closure that follows:
 - The FFT banks need more grid: the drop peaks over them.
 - The three V7 enclosure markers at y 146.87 um lie 3.84 um apart, the pitch of the M7 straps, and
   are to be traced.
+
+With the stale rows removed, ``signoff run --only
+antenna,structure,placement,crossings,grid,macros,clocks,electrical,corners,parasitics`` on the same
+layout gave PASS for placement, structure, grid, crossings, macros, electrical, parasitics and corners
+and N/A for antenna; clocks had not finished when this record was written. gatesim, equiv, rtl,
+power and record were not run again.
