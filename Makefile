@@ -77,7 +77,7 @@ $(PDN_DB): $(BUILD_DIR)/pdn/inputs
 	@test -s $@
 
 $(BUILD_DIR)/place/inputs: $(PDN_DB) FORCE
-	$(call record_inputs,$@,$(PDN_DB) flow/kit.tcl flow/place.tcl flow/settings.tcl $(FLOW_SDC),$(TOOLS))
+	$(call record_inputs,$@,$(PDN_DB) flow/kit.tcl flow/place.tcl flow/settings.tcl flow/timing.tcl $(FLOW_SDC),$(TOOLS))
 
 $(PLACE_DB): $(BUILD_DIR)/place/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place/log.txt

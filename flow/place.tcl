@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/timing.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/place
 
@@ -123,13 +124,7 @@ if {[string trim $unconstrained] ne ""} {
 report_worst_slack -max > $reports/slack.txt
 report_tns -max >> $reports/slack.txt
 report_worst_slack -min >> $reports/slack.txt
-# report_design_area writes to the log, which a redirection does not reach
-sta::redirect_string_begin
-report_design_area
-set area [sta::redirect_string_end]
-set file [open $reports/slack.txt a]
-puts -nonewline $file $area
-close $file
+append_design_area $reports/slack.txt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/endpoints.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $reports/paths.txt
 puts [exec cat $reports/slack.txt]

@@ -15,6 +15,16 @@ proc extracted_parasitics {spef} {
   }
 }
 
+# report_design_area writes to the log, which a redirection does not reach
+proc append_design_area {file_name} {
+  sta::redirect_string_begin
+  report_design_area
+  set area [sta::redirect_string_end]
+  set file [open $file_name a]
+  puts -nonewline $file $area
+  close $file
+}
+
 # setup at the slow corner, hold at the fast one, and the electrical limits
 proc report_stage_timing {directory} {
   set figures [format "setup WNS %.1f ps, TNS %.1f ps (slow)\nhold WNS %.1f ps, TNS %.1f ps (fast)" \
@@ -23,13 +33,7 @@ proc report_stage_timing {directory} {
   set file [open $directory/slack.txt w]
   puts $file $figures
   close $file
-  # report_design_area writes to the log, which a redirection does not reach
-  sta::redirect_string_begin
-  report_design_area
-  set area [sta::redirect_string_end]
-  set file [open $directory/slack.txt a]
-  puts -nonewline $file $area
-  close $file
+  append_design_area $directory/slack.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $directory/slack.txt
   report_checks -path_delay max -group_path_count 20 -format end > $directory/endpoints.txt
   report_checks -path_delay min -group_path_count 20 -format end >> $directory/endpoints.txt
