@@ -15,16 +15,22 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
 
-# the scan stage gives scan_in its loads after placement has buffered the input ports
-foreach port [get_ports scan_in*] {
-  set bterm [$block findBTerm [get_full_name $port]]
-  regexp {\[(\d+)\]} [$bterm getName] -> chain
+# a buffer on a port's net, at the point of the core nearest the pin
+proc buffer_at_pin {bterm cell buffer_name net_name} {
+  global block dbu
   set pin_box [$bterm getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
-  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $cell -location [list $x $y] \
+    -buffer_name $buffer_name -net_name $net_name
+}
+
+# the scan stage gives scan_in its loads after placement has buffered the input ports
+foreach port [get_ports scan_in*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  regexp {\[(\d+)\]} [$bterm getName] -> chain
+  buffer_at_pin $bterm BUFx4_ASAP7_75t_L scan_in_buffer_$chain scan_in_buffered_$chain
 }
 
 # clock gates: the registers behind a gate can be spread over 100 um, and the gate's own subtree then set
@@ -165,13 +171,7 @@ foreach entry $macro_clocks {
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [$block findBTerm [get_full_name $source]]
-    set net [$port getNet]
-    set pin_box [$port getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
-    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx24_ASAP7_75t_L -location [list $x $y] \
-      -buffer_name clock_root_[$port getName] -net_name [$port getName]_root
+    buffer_at_pin $port BUFx24_ASAP7_75t_L clock_root_[$port getName] [$port getName]_root
   }
 }
 
