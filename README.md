@@ -9,7 +9,7 @@ four asynchronous lane clocks closed into the core clock.
 
 ![Routed block, M2 to M7; the kit memories, which have no layout, are the empty rectangles](runs/layout.png)
 
-The picture is the GDS of run 011 (M2 to M7 drawn, west edge left), drawn by
+The picture is the GDS of run 011 (commit 1936ede's flow; M2 to M7 drawn, west edge left), drawn by
 `scripts/layout_picture.py`; `runs/placed.png` shows the placement by subsystem (run 003).
 
 ## Status
@@ -22,7 +22,10 @@ written by it). Its verdict was SIGNOFF FAIL, for two reasons:
   macros, grid, antenna, power, corners, parasitics, clocks, electrical, and record, which wrote its
   figures) passed every item of their own and failed only because `signoff/pending` still listed
   them from before the layout existed; the command requires such rows to go, and they are gone now.
-  While the five below stay open, the best verdict a new run can give is SIGNOFF OPEN.
+  Run again on the same layout with the rows removed, placement, structure, grid, crossings, macros,
+  electrical, parasitics and corners passed and antenna was N/A; clocks had not finished, and gatesim,
+  equiv, rtl, power and record were not run again. While the five below stay open, the best verdict
+  a new run can give is SIGNOFF OPEN.
 - Five checks are open, each listed in `signoff/pending` with its figure: routing (detailed routing
   was cut after one iteration to reach the GDS in time, and left 9,259 violations by sign-off's
   checker), and from it DRC (306 markers in 11 rules) and LVS (957 shorts); static IR drop (3.59% on
@@ -30,19 +33,22 @@ written by it). Its verdict was SIGNOFF FAIL, for two reasons:
   up to 391 ps on 415 capture paths and removal by 449 ps on ctrl_rst_n's synchronizer, because the
   flow repairs hold in the functional mode only.
 
-Timing in the functional mode passes at every corner (setup +11.9 ps at SS, hold +2.3 ps at FF);
-bench, coverage (99.2% of lines, 98.3% of branches), mutants (96.7%, control 90%) and the goals
-pass.
+In the same run (011, 1936ede), timing in the functional mode passes at every corner (setup +11.9 ps
+at SS, hold +2.3 ps at FF), and bench, coverage (99.2% of lines, 98.3% of branches), mutants (96.7%,
+control 90%) and the goals pass. `make signoff` has not yet been run end to end from a clean
+checkout: run 011 ran its stages one by one, with detailed routing cut after one iteration, and the
+sign-off and own checks separately.
 
 RTL freeze: the RTL is frozen at commit e414849 (the last change to `rtl/`); later RTL changes need a
 reason from a report, a review or a failing test. At 53% starting utilization with an aspect of
 1.3:1, the frozen RTL gives a core of 185.220 x 142.560 um and a die of 193.861 x 151.388 um
-(29,348 um2), the outline of runs 007 to 011.
+(29,348 um2), the outline of runs 007 to 011 (measured on run 011's layout, 1936ede).
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
 | core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met in func at every corner by `signoff run`: setup +11.9 ps at SS, hold +2.3 ps at FF | 011, 1936ede |
-| scan shift at 100 MHz | setup met; hold misses by 391 ps on 415 endpoints at SS: not met | 011, 1936ede |
+| scan shift at 100 MHz, timing | setup met; hold misses by 391 ps on 415 endpoints and removal by 449 ps on ctrl_rst_n's synchronizer at SS: not met | 011, 1936ede |
+| scan shift through every chain | 8 chains of 1,427 and 1,428 flops shift at 100 MHz (`make scan-shift`) | 011, 1936ede |
 | ctrl_clk 531.25 MHz, lane clocks 25.6 MHz | met (`signoff run`, func) | 011, 1936ede |
 | Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | worst 153.9 ps, spread at most 80.8 ps at SS, extracted (`make gray-bus`) | 011, 1936ede |
 | insertion delay 350 ps, skew 80 ps per domain | core_clk 294.1 ps and 47.3 ps at SS, extracted; every clock met (`make clock-report`) | 011, 1936ede |
