@@ -93,3 +93,8 @@ min = 32
 [[goal]]
 figure = "bench_release_spread_cycles"
 max = 0
+
+# outline at RTL freeze: 53% starting utilization of the frozen netlist, 1.3:1 east-west
+[[goal]]
+figure = "die_area_um2"
+max = 29350
