@@ -43,19 +43,32 @@ while {$pitch_step % $m4_pitch} {
 }
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set core_margin_dbu [expr {[$core yMin] - [$die yMin]}]
 set height [expr {[$core yMax] - [$core yMin]}]
 set aligned_height [expr {(($height + $pitch_step - 1) / $pitch_step) * $pitch_step}]
-if {[$core yMin] % $m4_pitch} {
-  error "floorplan: the core's south edge is off the M4 pitch"
+
+# the die is 1.3:1 as well. Its width keeps the reserved tracks symmetric about the centre, so a mirrored copy
+# keeps them on the top's tracks, and its height is a whole number of rows on the M2 track pitch. The core
+# keeps its place, so the north and east margins take the difference.
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
 }
-if {$aligned_height != $height} {
-  set die_x1 [expr {[$die xMax] / double($dbu)}]
-  set die_y1 [expr {([$die yMax] + $aligned_height - $height) / double($dbu)}]
-  set margin [expr {$core_margin_dbu / double($dbu)}]
-  initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
-    -core_area [list $margin $margin [expr {[$core xMax] / double($dbu)}] [expr {$die_y1 - $margin}]] \
-    -site $site
+set reserved_track [expr {round($reserved_pitch * $reserved_every * $dbu)}]
+set reserved_first [expr {round($reserved_offset * $dbu)}]
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set die_width [expr {2 * $reserved_first + round(($die_width - 2 * $reserved_first) / double($reserved_track)) * $reserved_track}]
+set m2_pitch [[[ord::get_db_tech] findLayer M2] getPitch]
+set height_step [expr {$row_height * $m2_pitch / [gcd $row_height $m2_pitch]}]
+set die_height [expr {round($die_width / $core_aspect / $height_step) * $height_step}]
+set margin [expr {([$core xMin] - [$die xMin]) / double($dbu)}]
+initialize_floorplan -die_area [list 0 0 [expr {$die_width / double($dbu)}] [expr {$die_height / double($dbu)}]] \
+  -core_area [list $margin $margin [expr {[$core xMax] / double($dbu)}] [expr {$margin + $aligned_height / double($dbu)}]] \
+  -site $site
+set core [$block getCoreArea]
+if {[$core yMin] % $m4_pitch || [$core yMax] - [$core yMin] != $aligned_height} {
+  error "floorplan: the core is off the M4 pitch"
 }
 source $platform/openRoad/make_tracks.tcl
 
@@ -68,6 +81,9 @@ set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set die [$block getDieArea]
+puts [format "floorplan: die %.3f x %.3f um, %.1f um2, aspect %.4f" [expr {[$die dx] / double($dbu)}] \
+  [expr {[$die dy] / double($dbu)}] [expr {[$die dx] * [$die dy] / double($dbu) / $dbu}] [expr {[$die dx] / double([$die dy])}]]
 
 # macros by master, ordered by instance name
 proc macros_of {master_name} {

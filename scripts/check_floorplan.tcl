@@ -76,6 +76,12 @@ set core_height [um [$core dy]]
 if {![near [expr {$core_width / $core_height}] $target_aspect 0.02]} {
   fail [format "outline: core %.2f x %.2f um is not %.1f:1" $core_width $core_height $target_aspect]
 }
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {![near [expr {$die_width / $die_height}] $target_aspect 0.005]} {
+  fail [format "outline: die %.3f x %.3f um is not %.1f:1" $die_width $die_height $target_aspect]
+}
+puts [format "check_floorplan: die %.3f x %.3f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
 set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
 set macro_area 0.0
 foreach inst [$block getInsts] {
