@@ -24,10 +24,13 @@ set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set track [expr {$reserved_pitch * $reserved_every}]
 set first_reserved [expr {$reserved_offset + ceil(($core_x0 - $reserved_offset) / $track) * $track}]
 set m7_offset [expr {$first_reserved + $reserved_pitch - $core_x0}]
+# A pair every fourth group of tracks: at every twentieth the thin straps set most of the drop at the macros.
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing [expr {$reserved_pitch - 0.032}] \
-  -pitch [expr {20 * $track}] -offset [format %.3f $m7_offset]
+  -pitch [expr {4 * $track}] -offset [format %.3f $m7_offset]
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 19.2 -offset 4.0
+# the M8 straps stop short of the core's north and south edges, since vias at the end of an M7 strap
+# there lack the deck's enclosure
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 9.6 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 19.2 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -38,9 +41,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# macros: their M4 supply pins join the M5 straps that cross them
-define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE \
+# register files: the FFT banks and elastic buffers are narrow, so the core's M5 straps cross few of their M4
+# supply pins; straps of their own at a fifth of the core's pitch carry their current up to M6
+set register_files {fakeregfile_128x64 fakeregfile_32x46}
+define_pdn_grid -name register_files -macro -cells $register_files -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
+# other macros: their M4 supply pins join the M5 straps that cross them
+define_pdn_grid -name macros -macro -cells [lmap name $macro_names { if {$name in $register_files} continue; set name }] \
+  -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
