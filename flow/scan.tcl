@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/scan
 
@@ -31,18 +32,9 @@ proc clock_source {iterm} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 # flops sorted by one coordinate, 0 for x and 1 for y
 proc sorted_by {flops axis {order -increasing}} {
-  set keyed [lmap flop $flops { list [lindex [centre $flop] $axis] [$flop getName] $flop }]
+  set keyed [lmap flop $flops { list [lindex [scan_centre $flop] $axis] [$flop getName] $flop }]
   return [lmap entry [lsort $order -integer -index 0 [lsort -index 1 $keyed]] { lindex $entry 2 }]
 }
 
@@ -115,10 +107,10 @@ if {[llength $west] || [llength $east]} {
 set strip_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 proc serpentine {flops} {
   global strip_height
-  set bottom [lindex [centre [lindex [sorted_by $flops 1] 0]] 1]
+  set bottom [lindex [scan_centre [lindex [sorted_by $flops 1] 0]] 1]
   set keyed {}
   foreach flop $flops {
-    lassign [centre $flop] x y
+    lassign [scan_centre $flop] x y
     set strip [expr {($y - $bottom) / $strip_height}]
     lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] [$flop getName] $flop]
   }
@@ -128,7 +120,7 @@ proc serpentine {flops} {
 
 # a walk ends nearest the point given
 proc oriented {flops toward} {
-  if {[distance [centre [lindex $flops 0]] $toward] < [distance [centre [lindex $flops end]] $toward]} {
+  if {[scan_distance [scan_centre [lindex $flops 0]] $toward] < [scan_distance [scan_centre [lindex $flops end]] $toward]} {
     return [lreverse $flops]
   }
   return $flops
@@ -143,7 +135,7 @@ proc mean_centre {flops} {
   set x 0
   set y 0
   foreach flop $flops {
-    lassign [centre $flop] flop_x flop_y
+    lassign [scan_centre $flop] flop_x flop_y
     incr x $flop_x
     incr y $flop_y
   }
@@ -192,11 +184,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set split ""
     for {set index 0} {$index < [llength $filling] - 1} {incr index} {
       if {[string match *sync_stage1* [[lindex $filling $index] getName]]} continue
-      if {$split eq "" || [distance [centre [lindex $filling $index]] $target] < [distance [centre [lindex $filling $split]] $target]} {
+      if {$split eq "" || [scan_distance [scan_centre [lindex $filling $index]] $target] < [scan_distance [scan_centre [lindex $filling $split]] $target]} {
         set split $index
       }
     }
-    set visiting [lreverse [oriented [serpentine $visiting] [centre [lindex $filling $split]]]]
+    set visiting [lreverse [oriented [serpentine $visiting] [scan_centre [lindex $filling $split]]]]
     set last [last_usable $visiting]
     set visiting [concat [lreplace $visiting $last $last] [list [lindex $visiting $last]]]
     lappend walk [lrange $filling 0 $split] $visiting [lrange $filling [expr {$split + 1}] end]
@@ -221,13 +213,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $scan_input disconnect
       $scan_input connect $previous
       set previous [[$flop findITerm QN] getNet]
-      incr wire [distance $position [centre $flop]]
-      set position [centre $flop]
+      incr wire [scan_distance $position [scan_centre $flop]]
+      set position [scan_centre $flop]
       incr length
     }
     set launching [lindex $flops end]
   }
-  incr wire [distance $position [pin_centre "scan_out\[$chain\]"]]
+  incr wire [scan_distance $position [pin_centre "scan_out\[$chain\]"]]
 
   # scan_out: the port buffer that the tie cell fed now takes the chain's end
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -243,6 +235,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   lappend report_lines [format "%-5d %-6d %-30s %8.1f  %s" $chain $length [join [dict get $chain_domains $chain] ,] \
     [expr {$wire / double($dbu)}] [expr {[llength $lockups] ? [join $lockups ", "] : "-"}]]
+}
+# scan_in: a buffer at the point of the core nearest each port takes the chain's long first wire
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  set pin_box [$port getBBox]
+  $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
 }
 global_connect
 
@@ -260,6 +271,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       incr length
     } elseif {[string match DLL* $master]} {
       set net [[$inst findITerm D] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
     } else {
       error "scan: chain $chain passes through $master [$inst getName]"
     }
