@@ -16,6 +16,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 # shift mode: every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
+# shift mode: the scan protocol holds every reset port deasserted, and test_mode passes them straight to
+# the registers, so they carry no timed edge
+set_case_analysis 1 [get_ports {core_rst_n ctrl_rst_n lane_rst_n_*}]
 
 # variation
 set_timing_derate -early 0.95
@@ -33,7 +36,7 @@ source /opt/signoff/sdc.tcl
 
 # every data port is driven and sampled by the tester on scan_clk
 set outside [at_mean_arrival scan_clk]
-set tester_inputs [get_ports {scan_in* core_rst_n ctrl_rst_n lane_rst_n_* lane_data_* sysref m_axis_tready s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set tester_inputs [get_ports {scan_in* lane_data_* sysref m_axis_tready s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set tester_outputs [all_outputs]
 set_input_delay {*}$outside -min 0 $tester_inputs
 set_input_delay {*}$outside -max 3000 $tester_inputs

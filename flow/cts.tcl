@@ -26,13 +26,6 @@ proc buffer_at_pin {bterm cell buffer_name net_name} {
     -buffer_name $buffer_name -net_name $net_name
 }
 
-# the scan stage gives scan_in its loads after placement has buffered the input ports
-foreach port [get_ports scan_in*] {
-  set bterm [$block findBTerm [get_full_name $port]]
-  regexp {\[(\d+)\]} [$bterm getName] -> chain
-  buffer_at_pin $bterm BUFx4_ASAP7_75t_L scan_in_buffer_$chain scan_in_buffered_$chain
-}
-
 # clock gates: the registers behind a gate can be spread over 100 um, and the gate's own subtree then set
 # the insertion delay of the whole tree. Each gate drives one compact group of its registers from the
 # group's centre, a copy of the gate is added for every further group, and all are ICGx2 in SLVT.
@@ -117,6 +110,22 @@ foreach entry $macro_clocks {
   [lindex $entry 0] disconnect
 }
 
+# clock muxes: in shift their test inputs take core_clk from the port, so they leave the core_clk tree, whose
+# builder would hang them on a leaf behind delay buffers, and get a feed of their own after it
+set core_clk_net [[$block findBTerm core_clk] getNet]
+set clock_muxes {}
+foreach iterm [$core_clk_net getITerms] {
+  if {[string match AO22* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "B1"} {
+    lappend clock_muxes [$iterm getInst]
+  }
+}
+if {[llength $clock_muxes] != 5} {
+  error "cts: [llength $clock_muxes] clock muxes take core_clk, the design has five"
+}
+foreach mux $clock_muxes {
+  [$mux findITerm B1] disconnect
+}
+
 # trees on M5's resistance, built from large SLVT buffers; the clock gates get a tree of their own, whose
 # default groups of four gates over any distance made it two levels deeper than the register tree
 set_wire_rc -clock -layer M5
@@ -175,6 +184,45 @@ foreach clock [all_clocks] {
   }
 }
 
+# scan_clk feeds: repeaters every 40 um from the core_clk root to each clock mux's test input, first along x
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set root_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+set root_net [[$root_buffer findITerm Y] getNet]
+lassign [$root_buffer getLocation] root_x root_y
+set feed_nets {}
+foreach mux $clock_muxes {
+  set index [llength $feed_nets]
+  lassign [$mux getLocation] mux_x mux_y
+  set span_x [expr {abs($mux_x - $root_x)}]
+  set length [expr {$span_x + abs($mux_y - $root_y)}]
+  set count [expr {max(1, int(ceil($length / (40.0 * $dbu))))}]
+  set net $root_net
+  for {set step 1} {$step <= $count} {incr step} {
+    set along [expr {$length * $step / double($count)}]
+    if {$along <= $span_x} {
+      set x [expr {$root_x + ($mux_x > $root_x ? 1 : -1) * $along}]
+      set y $root_y
+    } else {
+      set x $mux_x
+      set y [expr {$root_y + ($mux_y > $root_y ? 1 : -1) * ($along - $span_x)}]
+    }
+    set repeater [odb::dbInst_create $block $repeater_master scan_clk_feed_${index}_$step]
+    set output [odb::dbNet_create $block scan_clk_feed_${index}_$step]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+    set net $output
+  }
+  [$mux findITerm B1] connect $net
+  lappend feed_nets $net
+  puts [format "cts: scan_clk feed %d to %s, %.1f um, %d repeaters" $index [$mux getName] [expr {$length / double($dbu)}] $count]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # scan paths kept inside leaf clock nets, ahead of hold repair
 source $::env(FLOW_DIR)/scan_order.tcl
 order_chains_by_leaf $block 8
@@ -184,8 +232,8 @@ set ::clock_tree_built 1
 read_stage_constraints
 estimate_parasitics -placement
 
-# ctrl_clk is core_clk divided by two and timed with it, so buffers at the root of its tree, after its
-# mux, delay it to core_clk's mean arrival at the slow corner
+# ctrl_clk is core_clk divided by two and timed with it, so buffers ahead of its mux delay it to core_clk's
+# mean arrival at the slow corner
 proc mean_latency {clock} {
   set pins [dict get [register_latencies] $clock]
   return [mean [dict values [dict map {pin corners} $pins { dict get $corners slow }]]]
@@ -196,7 +244,8 @@ foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
     set ctrl_mux [$iterm getInst]
   }
 }
-set ctrl_root [[$ctrl_mux findITerm Y] getNet]
+# on the functional input, so that the scan_clk feed on the test input is balanced apart
+set ctrl_root [[$ctrl_mux findITerm A1] getNet]
 lassign [$ctrl_mux getLocation] mux_x mux_y
 set delay_buffers 0
 while {[mean_latency ctrl_clk] < [mean_latency core_clk] - 15} {
@@ -206,7 +255,20 @@ while {[mean_latency ctrl_clk] < [mean_latency core_clk] - 15} {
   estimate_parasitics -placement
   incr delay_buffers
 }
-puts "cts: $delay_buffers delay buffers at the root of ctrl_clk"
+puts "cts: $delay_buffers delay buffers ahead of the ctrl_clk mux"
+
+# registers by functional clock and the mux of each, for the balance of the scan_clk feeds in shift
+set domains [dict map {clock pins} [register_latencies] { dict keys $pins }]
+set feeds {}
+foreach mux $clock_muxes {
+  set clock [dict keys [::clock_arrival::at_vertex [lindex [[get_pins [$mux getName]/A1] vertices] 0] rise 1]]
+  dict set feeds $clock [$mux getName]
+}
+set file [open $reports/shift_domains.tcl w]
+puts $file [list set shift_domains $domains]
+puts $file [list set shift_feeds $feeds]
+close $file
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -224,4 +286,4 @@ check_placement -verbose
 estimate_parasitics -placement
 write_clock_table [clock_table] $reports/clocks.txt
 report_stage_timing $reports
-write_db $build/cts/julgoldite_ddc.odb
+write_db $build/cts/julgoldite_ddc.func.odb

@@ -1,0 +1,61 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/timing.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/cts/shift
+file mkdir $reports
+
+# hold in scan shift, after the functional repair of the tree stage; the functional mode is timed again at
+# global route, whose repair also sees these buffers
+read_db $build/cts/julgoldite_ddc.func.odb
+read_kit_timing
+set ::clock_tree_built 1
+read_sdc [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which would leave every gated
+# register untimed, so scan_en is left free here; both inputs of each scan flop are then timed
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/clocks.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# every register is on scan_clk here; each mux's domain is brought to core_clk's domain by delay buffers on
+# the mux's feed, at the slow corner
+source $build/cts/shift_domains.tcl
+proc domain_latency {clock} {
+  global shift_domains
+  set latencies [dict get [register_latencies] scan_clk]
+  return [mean [lmap pin [dict get $shift_domains $clock] { dict get $latencies $pin slow }]]
+}
+set target [domain_latency core_clk]
+dict for {clock mux_name} $shift_feeds {
+  set mux [$block findInst $mux_name]
+  set feed [[$mux findITerm B1] getNet]
+  lassign [$mux getLocation] mux_x mux_y
+  set delay_buffers 0
+  while {[set latency [domain_latency $clock]] < $target - 15} {
+    insert_buffer -net [get_nets [$feed getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]] \
+      -buffer_name scan_clk_delay_${clock}_$delay_buffers -net_name scan_clk_delayed_${clock}_$delay_buffers
+    estimate_parasitics -placement
+    incr delay_buffers
+  }
+  puts [format "shift_hold: %s registers at %.1f ps in shift, core_clk's at %.1f ps, %d delay buffers" \
+    $clock $latency $target $delay_buffers]
+}
+detailed_placement
+estimate_parasitics -placement
+write_clock_table [clock_table] $reports/clocks.txt
+report_worst_slack -min -corner fast
+report_tns -min
+
+# a wider margin than the functional one, since nothing repairs shift after this stage
+repair_timing -hold -hold_margin 20 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage_timing $reports
+write_db $build/cts/julgoldite_ddc.odb
