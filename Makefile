@@ -95,22 +95,33 @@ FAULT_DB = $(BUILD_DIR)/faults/misplaced.odb
 $(FAULT_DB): $(PLACE_DB) tests/faults/misplace_macro.tcl
 	$(STAGE_ENV) $(OPENROAD) tests/faults/misplace_macro.tcl > $(BUILD_DIR)/faults.log
 
-check-floorplan-fault: $(FAULT_DB)
+TALL_DIE_DB = $(BUILD_DIR)/faults/tall_die.odb
+
+$(TALL_DIE_DB): $(PLACE_DB) tests/faults/tall_die.tcl
+	$(STAGE_ENV) $(OPENROAD) tests/faults/tall_die.tcl > $(BUILD_DIR)/faults_tall_die.log
+
+check-floorplan-fault: $(FAULT_DB) $(TALL_DIE_DB)
 	@for fault in FLOW_SETTINGS=$(abspath tests/faults/bad_settings.tcl) FLOW_DB=$(abspath $(FAULT_DB)); do \
 		if env $(STAGE_ENV) $$fault $(OPENROAD) scripts/check_floorplan.tcl; then \
 			echo "check-floorplan passed with $$fault"; exit 1; \
 		fi; \
 		echo "check-floorplan failed with $$fault, as it must"; \
 	done
+	@if { env $(STAGE_ENV) FLOW_DB=$(abspath $(TALL_DIE_DB)) $(OPENROAD) scripts/check_floorplan.tcl || true; } | grep "FAIL outline: die"; then \
+		echo "check-floorplan failed on a die of the wrong aspect, as it must"; \
+	else \
+		echo "check-floorplan did not find a die of the wrong aspect"; exit 1; \
+	fi
 
 ci-flow: place
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-fault
 
 # lock, design, bench, coverage and mutants on the RTL
 FUNCTION_DIR = $(BUILD_DIR)/signoff/function
+FUNCTION_JOBS ?= $(NUM_CORES)
 
 function:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 
 ci: function four-state four-state-fault ci-flow
 
@@ -123,32 +134,36 @@ CTS_DB       = $(BUILD_DIR)/cts/$(TOP).odb
 GROUTE_DB    = $(BUILD_DIR)/groute/$(TOP).odb
 DROUTE_END_ITER ?=
 ROUTE_DB     = $(BUILD_DIR)/route/$(TOP).odb
+ECO_DB       = $(BUILD_DIR)/eco/$(TOP).odb
 FINAL_DB     = $(BUILD_DIR)/final/$(TOP).odb
 FINAL_GDS    = $(BUILD_DIR)/final/$(TOP).gds
 CLOCK_DB    ?= $(FINAL_DB)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 STAGE_TCL    = flow/kit.tcl flow/settings.tcl flow/timing.tcl
 
-.PHONY: scan cts groute route finish clock-report clean-layout
+.PHONY: scan cts groute route eco finish clock-report clean-layout
 
 scan: $(SCAN_DB)
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 finish: $(FINAL_GDS)
 
 $(BUILD_DIR)/scan/inputs: $(PLACE_DB) FORCE
-	$(call record_inputs,$@,$(PLACE_DB) $(STAGE_TCL) flow/scan.tcl,$(TOOLS))
+	$(call record_inputs,$@,$(PLACE_DB) $(STAGE_TCL) flow/scan_order.tcl flow/scan.tcl,$(TOOLS))
 
 $(SCAN_DB): $(BUILD_DIR)/scan/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD_DIR)/scan/log.txt
 	@test -s $@
 
 $(BUILD_DIR)/cts/inputs: $(SCAN_DB) FORCE
-	$(call record_inputs,$@,$(SCAN_DB) $(STAGE_TCL) flow/clocks.tcl flow/scan_order.tcl flow/cts.tcl $(FLOW_SDC),$(TOOLS))
+	$(call record_inputs,$@,$(SCAN_DB) $(STAGE_TCL) flow/clocks.tcl flow/scan_order.tcl flow/cts.tcl flow/shift_hold.tcl \
+		$(FLOW_SDC) constraints/scan_shift.sdc,$(TOOLS))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts/log.txt
+	$(STAGE_ENV) $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(BUILD_DIR)/cts/shift_log.txt
 	@test -s $@
 
 $(BUILD_DIR)/groute/inputs: $(CTS_DB) FORCE
@@ -168,8 +183,21 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs
 		2>&1 | tee $(BUILD_DIR)/route/check_floorplan.txt
 	mv $(BUILD_DIR)/route/$(TOP).unchecked.odb $@
 
-$(BUILD_DIR)/final/inputs: $(ROUTE_DB) FORCE
-	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/finish.tcl $(FLOW_SDC),$(TOOLS))
+# the last timing misses of the routed layout, repaired by a round in each mode and routed again
+$(BUILD_DIR)/eco/inputs: $(ROUTE_DB) FORCE
+	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/eco.tcl $(FLOW_SDC) constraints/scan_shift.sdc,$(TOOLS))
+
+$(ECO_DB): $(BUILD_DIR)/eco/inputs
+	$(STAGE_ENV) ECO_MODE=func ECO_INPUT=$(abspath $(ROUTE_DB)) ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/func.odb) \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/func_log.txt
+	$(STAGE_ENV) ECO_MODE=scan_shift ECO_INPUT=$(abspath $(BUILD_DIR)/eco/func.odb) \
+		ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/$(TOP).unchecked.odb) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/shift_log.txt
+	$(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR)/eco/$(TOP).unchecked.odb) $(OPENROAD) scripts/check_floorplan.tcl \
+		2>&1 | tee $(BUILD_DIR)/eco/check_floorplan.txt
+	mv $(BUILD_DIR)/eco/$(TOP).unchecked.odb $@
+
+$(BUILD_DIR)/final/inputs: $(ECO_DB) FORCE
+	$(call record_inputs,$@,$(ECO_DB) $(STAGE_TCL) flow/finish.tcl $(FLOW_SDC),$(TOOLS))
 
 $(FINAL_DB): $(BUILD_DIR)/final/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/log.txt
@@ -192,9 +220,11 @@ $(FINAL_GDS): $(FINAL_DB)
 
 clock-report: $(CLOCK_DB)
 	$(STAGE_ENV) FLOW_DB=$(abspath $(CLOCK_DB)) $(OPENROAD) scripts/clock_report.tcl
+	$(STAGE_ENV) FLOW_SDC=$(abspath constraints/scan_shift.sdc) FLOW_DB=$(abspath $(CLOCK_DB)) \
+		CLOCK_REPORT=$(abspath $(basename $(CLOCK_DB)).shift.clocks.txt) $(OPENROAD) scripts/clock_report.tcl
 
 clean-layout:
-	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/groute $(BUILD_DIR)/route $(BUILD_DIR)/final
+	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/groute $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final
 
 # the floorplan check on the routed database, where it also finds signal wires on the reserved M7
 # tracks; it must fail on a routed database with one wire added on such a track
@@ -261,7 +291,8 @@ gray-bus-fault: $(GRAY_FAULT_DB) $(FINAL_DB)
 # checks; -k lets every check run and report although an earlier one failed
 SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP)
 OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-share slvt-share-fault \
-              scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault
+              scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault \
+              check-floorplan check-floorplan-fault views check-lef-fault
 
 .PHONY: signoff signoff-run own-checks
 
@@ -319,3 +350,5 @@ clock-report-fault: $(CLOCK_FAULT_DB)
 		fi; \
 		echo "clock-report failed with $$database, as it must"; \
 	done
+
+include flow/views.mk

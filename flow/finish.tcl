@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/timing.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/final
 
-read_db $build/route/julgoldite_ddc.odb
+read_db $build/eco/julgoldite_ddc.odb
 set block [ord::get_db_block]
 
 # every free site gets a filler; the placer matches each gap's neighbours' threshold voltage, so

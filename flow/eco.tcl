@@ -1,0 +1,84 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/timing.tcl
+set build $::env(FLOW_BUILD)
+set mode $::env(ECO_MODE)
+set reports $build/eco/$mode
+file mkdir $reports
+
+# one round a mode on the routed database: func repairs setup and hold, scan_shift repairs hold
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+read_kit_timing
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_stage_constraints
+} else {
+  read_sdc [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
+  # as in the tree stage, scan_en is left free so that gated registers are timed
+  unset_case_analysis [get_ports scan_en]
+}
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+extracted_parasitics $reports/before.spef
+report_stage_timing $reports/before
+set setup [sta::worst_slack -max -corner slow]
+set hold [sta::worst_slack -min -corner fast]
+if {($mode ne "func" || $setup >= 0) && $hold >= 0} {
+  puts "eco: $mode met, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps; nothing changed"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# cells as they stand, so that only new and changed ones are moved and rerouted
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+if {$mode eq "func" && $setup < 0} {
+  repair_timing -setup -max_iterations 100 -verbose
+}
+if {$hold < 0} {
+  repair_timing -hold -hold_margin 5 -verbose
+}
+
+# new and resized cells find legal sites around the others, which stay put
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] cells new or changed, [dict size $nets] nets rerouted"
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+
+extracted_parasitics $reports/after.spef
+report_stage_timing $reports/after
+write_db $::env(ECO_OUTPUT)

@@ -1,0 +1,82 @@
+lassign $argv kind input_file output_file
+
+# model: the timing views' SDC. write_timing_model adds a port's driving cell to every arc from it and
+# a port's load to its pin capacitance, so the board's drive and load go.
+# top: what the top takes over. The board, the derates and the port references to the block's own
+# registers are the block's sign-off, so they go too.
+set dropped {{^\s*set_driving_cell\s} {^\s*set_load\s}}
+if {$kind eq "top"} {
+  lappend dropped {^\s*set_timing_derate\s} {^\s*source\s+/opt/signoff/}
+} elseif {$kind ne "model"} {
+  error "view_sdc: the kind is model or top, not '$kind'"
+}
+
+set input [open $input_file]
+set paragraphs {}
+set paragraph {}
+foreach line [split [read -nonewline $input] \n] {
+  if {[string trim $line] eq ""} {
+    lappend paragraphs $paragraph
+    set paragraph {}
+  } else {
+    lappend paragraph $line
+  }
+}
+lappend paragraphs $paragraph
+close $input
+
+# a paragraph whose commands all go is left out with its comments
+set kept {}
+set references 0
+foreach paragraph $paragraphs {
+  set commands 0
+  set removed 0
+  set lines {}
+  foreach line $paragraph {
+    if {[regexp {^\s*#} $line]} {
+      lappend lines $line
+      continue
+    }
+    incr commands
+    set drop 0
+    foreach pattern $dropped {
+      if {[regexp $pattern $line]} {
+        set drop 1
+      }
+    }
+    if {$drop} {
+      if {[string index [string trimright $line] end] eq "\\"} {
+        error "view_sdc: a continued line can't be left out: $line"
+      }
+      incr removed
+      continue
+    }
+    if {$kind eq "top"} {
+      incr references [regsub -all {\[at_mean_arrival ([^\]]+)\]} $line {[list -clock \1]} line]
+    }
+    lappend lines $line
+  }
+  if {$commands && $commands == $removed} continue
+  if {$kind eq "top" && $references && ![info exists noted]} {
+    set lines [linsert $lines 0 \
+      "# the budgets count from the clock at the block's registers, which the timing views give as the" \
+      "# clock tree path from the pin"]
+    set noted 1
+  }
+  lappend kept [join $lines \n]
+}
+
+set text [join $kept \n\n]
+if {$kind eq "top"} {
+  lappend dropped at_mean_arrival
+}
+foreach pattern $dropped {
+  foreach line [split $text \n] {
+    if {![regexp {^\s*#} $line] && [regexp [string trimleft $pattern ^] $line]} {
+      error "view_sdc: $input_file still has '$line'"
+    }
+  }
+}
+set output [open $output_file w]
+puts $output $text
+close $output

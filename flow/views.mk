@@ -1,0 +1,84 @@
+# hand-off views of the final layout
+VIEWS_DIR     = $(BUILD_DIR)/views
+VIEWS_WORK    = $(VIEWS_DIR)/work
+VIEW_MODES    = func scan_shift
+VIEW_CORNERS  = ss ff
+FINAL_SPEF    = $(BUILD_DIR)/final/$(TOP).spef
+FINAL_NETLIST = $(BUILD_DIR)/final/$(TOP).v
+VIEW_LEF      = $(VIEWS_DIR)/$(TOP).lef
+VIEW_LIBS     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_COPIES   = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_SDCS     = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+MODEL_SDCS    = $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(mode).model.sdc)
+
+.PHONY: views check-lef check-lef-fault
+
+views: $(VIEWS_DIR)/MANIFEST.txt check-lef
+
+$(VIEWS_WORK)/copies.inputs: $(FINAL_GDS) FORCE
+	$(call record_inputs,$@,$(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF),)
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_WORK)/copies.inputs
+	cp $(FINAL_GDS) $@
+
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_WORK)/copies.inputs
+	cp $(FINAL_NETLIST) $@
+
+# ASAP7 has one set of extraction rules, so each corner gets the same SPEF
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/copies.inputs
+	cp $(FINAL_SPEF) $@
+
+$(VIEWS_WORK)/abstract.inputs: $(FINAL_DB) FORCE
+	$(call record_inputs,$@,$(FINAL_DB) flow/settings.tcl flow/abstract.tcl,$(TOOLS))
+
+$(VIEW_LEF): $(VIEWS_WORK)/abstract.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
+	@test -s $@
+
+$(VIEWS_WORK)/%.model.sdc: constraints/%.sdc flow/view_sdc.tcl
+	@mkdir -p $(dir $@)
+	tclsh flow/view_sdc.tcl model $< $@
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc flow/view_sdc.tcl
+	@mkdir -p $(dir $@)
+	tclsh flow/view_sdc.tcl top $< $@
+
+$(VIEWS_WORK)/timing.inputs: $(FINAL_DB) $(MODEL_SDCS) FORCE
+	$(call record_inputs,$@,$(FINAL_DB) $(FINAL_SPEF) $(MODEL_SDCS) flow/kit.tcl flow/timing_view.tcl,$(TOOLS))
+
+# one session for each mode and corner, with only that corner's libraries loaded
+define timing_view
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEWS_WORK)/timing.inputs
+	$(STAGE_ENV) FLOW_SDC=$(abspath $(VIEWS_WORK)/$(1).model.sdc) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+		$(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(VIEWS_WORK)/$(1)_$(2).log
+	@test -s $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/MANIFEST.txt: $(VIEW_COPIES) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) flow/views_manifest.tcl
+	FLOW_DIR=$(abspath flow) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) VIEW_TOOLS="OpenROAD $(strip $(shell openroad -version))" \
+		tclsh flow/views_manifest.tcl
+	@cat $@
+
+# the abstract keeps every reserved track open and every pin on its edge and layer; the check must
+# fail on copies with an obstruction across a reserved track, a west pin on M5 and a pin off its edge
+LEF_FAULT_DIR = $(BUILD_DIR)/faults/lef
+LEF_FAULTS    = reserved_obstruction:closed.by.obstruction west_pin_layer:on.M5,.not.M4 north_pin_off_edge:off.the.die.edge
+
+check-lef: $(VIEW_LEF)
+	$(STAGE_ENV) LEF_FILE=$(abspath $(VIEW_LEF)) $(OPENROAD) scripts/check_lef.tcl
+
+check-lef-fault: $(VIEW_LEF)
+	rm -rf $(LEF_FAULT_DIR)
+	FLOW_DIR=$(abspath flow) LEF_FILE=$(VIEW_LEF) FAULT_DIR=$(LEF_FAULT_DIR) tclsh tests/faults/lef_faults.tcl
+	@for fault in $(LEF_FAULTS); do \
+		name=$${fault%%:*}; message=$${fault#*:}; \
+		if env $(STAGE_ENV) LEF_FILE=$(abspath $(LEF_FAULT_DIR))/$$name.lef $(OPENROAD) scripts/check_lef.tcl \
+			> $(LEF_FAULT_DIR)/$$name.log 2>&1; then \
+			echo "check-lef passed with $$name"; exit 1; \
+		fi; \
+		if ! grep -q "check_lef: FAIL .*$$message" $(LEF_FAULT_DIR)/$$name.log; then \
+			echo "check-lef failed with $$name, but not for its fault:"; cat $(LEF_FAULT_DIR)/$$name.log; exit 1; \
+		fi; \
+		echo "check-lef failed with $$name, as it must"; \
+	done
