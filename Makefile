@@ -123,6 +123,20 @@ FUNCTION_JOBS ?= $(NUM_CORES)
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 
+# the eight link restarts of the bench's restart run as a table; it must reject a damaged log
+RESTART_LOG = $(FUNCTION_DIR)/bench/run.test=restart.log
+
+.PHONY: restart-table restart-table-fault
+
+restart-table:
+	python3 scripts/restart_table.py '$(RESTART_LOG)' -o $(BUILD_DIR)/restart_table.rst
+
+restart-table-fault:
+	@if python3 scripts/restart_table.py tests/restart/bad.log > /dev/null; then \
+		echo "restart_table.py accepted tests/restart/bad.log"; exit 1; \
+	fi
+	@echo "restart_table.py rejected tests/restart/bad.log, as it must"
+
 ci: function four-state four-state-fault ci-flow
 
 clean-flow:

@@ -131,7 +131,9 @@
       "+test=lane_stopped",
       "+test=registers",
       "+test=backpressure",
-      "+test=lane_drift"
+      "+test=lane_drift",
+      "+test=lane_slow",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,11 +20,12 @@ jesd_transmitter     the JESD204B transmitter: CGS while SYNC~ is low, ILAS of f
 jesd_lane            one lane: delay of a whole number of code groups, 8b/10b encoding with running disparity,
                      a serial offset of 0 to 9 bits within the word, the running disparity at which /K/ words
                      start, words of invalid code groups, 40-bit words on the lane's own clock, phase changes
-                     and a clock that can stop
-axil_master          AXI4-Lite write and read with handshake time-outs, and abandoning an access cut off by a
-                     ctrl reset
+                     and a clock that can stop low or high
+axil_master          AXI4-Lite write and read with a time-out on every handshake, and abandoning an access cut
+                     off by a ctrl reset
 stream_sink          TREADY patterns (random, stalled, one cycle in ten), the AXI4-Stream stability rule, each
-                     context's samples in order against the model, and the arrival cycle of every model sample
+                     context's samples in order against the model, the carrier order within each window, and
+                     the arrival cycle of every model sample
 ===================  ==========================================================================================
 
 core_clk has the period of the plusarg, rounded to whole picoseconds, and ctrl_clk toggles at each
@@ -36,7 +37,9 @@ gives both the skew and the octet offset of the lane. The bit offset moves the c
 the word, so the comma search must find a phase other than zero. The encoder sits after the delay,
 so a change of delay or phase while the transmitter sends /K/ keeps the running disparity valid.
 Every /K/ word holds four K28.5, so the running disparity at the start of a word stays the same
-through CGS, and the bench sets it to choose which comma polarity the search sees.
+through CGS, and the bench sets it to choose which comma polarity the search sees. In the test_mode
+run ctrl_clk and the lane clocks stop high and the AXI4-Lite master runs on core_clk, which then
+clocks the ctrl domain.
 
 SYSREF rises on a fixed grid of the link's multiframe boundaries (floor(k x 10625/16) cycles),
 either every second multiframe or as one pulse when LINK_STATUS shows WAIT_SYSREF. The transmitter's
@@ -85,11 +88,13 @@ Runs
 ----
 
 Every run starts from all resets, with random lane phases, delays of up to 60 code groups, bit
-offsets and comma polarities, and fails on a stream sample that differs from the model, a TVALID
-that falls or a payload that changes before TREADY, TVALID high in core reset, an AXI4-Lite READY
-high in ctrl reset, a handshake that does not come within 40,000 ctrl cycles, a start of the link
-with other than one ILAS from the transmitter, and the watchdog (800 us of simulated time). Every
-start writes the case's SLOT_ADJUST move once the first data sample is in history.
+offsets and comma polarities, and fails on a stream sample that differs from the model, a sample
+whose carrier is lower than that of the sample before it in the same window, a TVALID that falls
+or a payload that changes before TREADY, TVALID high in core reset, an AXI4-Lite READY high in
+ctrl reset, a handshake that does not come within 40,000 cycles of the bus clock, a start of the
+link with other than one ILAS from the transmitter, and the watchdog (800 us of simulated time).
+Every start writes the case's SLOT_ADJUST move once the first data sample is in history. The runs
+lane_slow and test_mode set their lanes as their rows below state.
 
 Wherever the stream is checked with TREADY high, the window check follows the traffic. The samples
 of each model window must all leave before the first sample of the next one, and every slot_strobe
@@ -121,7 +126,8 @@ restart        Eight restarts by LINK_CONTROL, with new lane phases and delays a
                Periodic SYSREF for restarts 0 to 3, one pulse each for 4 to 7. After each:
                no sticky error in LINK_STATUS, FIRST_DATA_AT minus RELEASE_AT unchanged, and
                the stream against the model, with the window check, after restarts 0, 3 and 6.
-               Prints FIGURE release_spread_cycles.
+               SYNC~ rises 997 cycles after the captured SYSREF pulse. Prints a RESTART line
+               for each restart and FIGURE release_spread_cycles.
 core_reset     Core reset in mid-traffic while a coefficient read is in flight (SLVERR, or OKAY   R5, R8, R13
                with the right value); SYNC~ low; SLVERR for a core register and OKAY for ID
                during the reset; a SLOT_LENGTH write in the first cycle after the reset (OKAY
@@ -173,6 +179,16 @@ lane_drift     Three words of invalid code groups on every lane at once: CODE_ER
                on lane 0: SYNC~ low, CGS_LOST set and a new start. Then the transmitter and all
                lanes run 1.5% fast: FILL_ERROR and then CODE_ERROR (words dropped at a full
                buffer) set on every lane, while the link keeps running with SYNC~ high.
+lane_slow      The four lanes with one delay of 60 to 63 code groups, one phase, bit offset and  \-
+               comma polarity, so their buffers hold the same fill at every read. After the
+               release the transmitter and the lanes run 2% slow and the buffers drain:
+               FILL_ERROR set on all four lanes at the same LINK_STATUS read, before any sample
+               that differs from the model leaves the stream, and the link still running.
+test_mode      test_mode high throughout. The lanes send /K/ for 600 cycles in reset, then the   \-
+               lane clocks and ctrl_clk stop high and the resets end: ID read, every lane in
+               CGS and the link waiting for SYSREF, SYNC~ 997 cycles after one SYSREF pulse,
+               then the release, which finds no ILAS, fails with SYNC~ low and RELEASE_ERROR
+               set.
 =============  ================================================================================  ============
 
 R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
@@ -188,6 +204,23 @@ the hopping case, from six bank windows after its start to hop 53, because the s
 out the last one to three output samples of every slot. release_spread_cycles is the larger of the
 spreads (largest minus smallest) of RELEASE_AT and of FIRST_DATA_AT over the eight restarts.
 
+Link restarts
+-------------
+
+The restart run prints one line for each of its eight restarts, for example::
+
+   RESTART 2 sysref periodic captured 118204 sync 997 release 2545 first 5202 phase 21.63 12.35 2.90 24.29 skew 53 60 1 19 offset -2
+
+The line gives the SYSREF scheme, the core cycle of the captured SYSREF pulse, the count at which
+SYNC~ rose, RELEASE_AT and FIRST_DATA_AT, each lane clock's phase in ns against the transmitter's
+word clock, each lane's skew in code groups and the transmitter's multiframe boundary in lane words
+after SYSREF. The counts are core cycles from the captured edge. scripts/restart_table.py turns the
+output of the run into a table of the eight restarts with the spreads of RELEASE_AT and
+FIRST_DATA_AT, and the table states its generator. The script fails on a restart line that it cannot
+parse, a missing restart, a missing FIGURE release_spread_cycles line or one that disagrees with the
+lines, and a run that did not end with BENCH PASS. tests/restart/bad.log is the output of a restart
+run in which one line has lost a field, and the script must fail on it.
+
 Not covered
 -----------
 
@@ -195,57 +228,102 @@ The testbench cannot override FE_ENGINES, so the swap behaviour of R1 is checked
 top's value of one engine; two and three engines are covered by the frontend's unit testbench. The window check's
 bound of 420 cycles to a window's first sample holds for one engine. A SYNC_POINT or RELEASE_COUNT
 other than the default at a capture, a boundary that has already passed when SLOT_ADJUST moves it,
-a SLOT_ADJUST write between the release and the first data sample, a buffer that runs low (the low
-side of the fill monitor), scan shift and test_mode are not exercised by this testbench. RDATA of
-an SLVERR read is not checked, because the interface leaves it undefined.
+a SLOT_ADJUST write between the release and the first data sample and scan shift are not exercised
+by this testbench. test_mode is run only with scan_en low and every lane holding one /K/ word, and
+a buffer that runs low only with all four lanes at one fill. RDATA of an SLVERR read is not
+checked, because the interface leaves it undefined.
 
 Mutants
 -------
 
-With the default seed, the sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, and the runs catch 29 and 18 of them against bars of 26 and 14. The three that survive
-change nothing that the interface document defines at the ports, so the testbench has no check for
-them.
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, against
+bars of 26 and 14 caught. Without the runs lane_slow and test_mode and the carrier order check, the
+runs caught 29 and 18 of the default draw and 28 and 17 of the draw with seed 2. With them they
+catch 29 and 18 of each draw. The table gives every survivor of those two draws, and one of seed 2
+on an earlier revision of the RTL, with the run that now fails on it or the reason why no port can
+show it. Each killed mutant was run on the check's mutated netlist with that mutant switched on
+(plusarg signoff_mutant), and the named run fails on it and passes with no mutant.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Mutant
-     - Why no run can see it
-   * - link_registers: resp_rdata loaded with the read value for writes as well as reads
-       (the condition creq_valid && !creq_write stuck at 1)
-     - The request bridge takes a target's read data only with its resp_valid, and the slave loads
-       RDATA only for a read, so the read value of a write never reaches RDATA of an OKAY read. It
-       stays in the bridge and appears only as RDATA of a read that a core reset answers with
-       SLVERR, which the interface leaves undefined. This is the only port difference.
-   * - farrow: sequence_step not cleared by the core reset (rst_n stuck at 1)
-     - The core reset clears link_running at its first core_clk edge, and the engine's flush (link
-       running low) clears sequence_step at the next edge. In the one cycle between, the engine's step
-       pipeline is already in reset, and every register that the stray sequence can load (the w0, w1
-       and w3 sums and the multiplier ring) is loaded afresh by the next step, which cannot start
-       before the link runs again. No port differs.
-   * - sample_path: held_multiframe_start loaded in the cycles without capture instead of at the
-       capture
-     - The held marker bits are used only in the cycle after a capture, and the buffers' read ports
-       hold the same word in the cycle before every capture as at the capture. Cadence reads are 41
-       or 42 cycles apart, the first 41 cycles after the release read. A release needs a
-       RELEASE_COUNT far above 5 to find ILAS words in the buffers, and it is then preceded by two
-       prefetch reads of the same head word. A full buffer would overwrite the head word, but
-       it fails the readiness check of the release. A lane can otherwise rewrite the head word only
-       after leaving RUN through SEARCH, which drops its CGS for a whole lane word and restarts the
-       link before the rewrite. No port differs.
+     - Outcome
+   * - read_fill bit 1 of lane 0's elastic buffer stuck at 1 (seed 2)
+     - Killed by lane_slow. Lane 0 reads a fill of 1 as 3 and 0 as 2, so it is flagged only when its
+       fill wraps to 63, about two lane words after the other three lanes, and the first
+       LINK_STATUS read with a fill error shows 0xE in FILL_ERROR.
+   * - frontend frame bit 0 inverted (seed 2)
+     - Killed by the carrier order check in every run with traffic (workload, restart, registers and
+       others). Each window dispatches its carriers as 1, 0, 3, 2 and so on, and the stream shows
+       carrier 2 after carrier 3 of the same window.
+   * - test_mode stuck at 0 at the select inverter of lane 1's clock mux (seed 2, earlier RTL)
+     - Killed by test_mode. Lane 1's clock is then lane_clk_1 or core_clk, which stays high with
+       lane_clk_1 stopped high, so lane 1 never finds CGS, LINK_STATUS reads 0x100D and the link
+       never waits for SYSREF.
+   * - link_registers resp_rdata loaded with the read value for writes as well (creq_valid &&
+       !creq_write stuck at 1, default seed)
+     - No defined port value differs. resp_rdata feeds only the bridge's response_rdata, which takes
+       every answer, and the slave loads RDATA from it only when it takes the response of a read.
+       The bridge raises response_valid for a request only on the edge at which that request's own
+       answer loads response_rdata, so an OKAY read always returns its own answer, which is the same
+       in both versions. The only other response is the SLVERR that the bridge holds from its reset,
+       which carries the data of the last answer before the core reset. After a write to a link
+       register that data is the register's value instead of zero (0x014C0001 after a SYNC_POINT
+       write), and RDATA keeps it until the next read loads RDATA. The interface gives RDATA no
+       value with SLVERR, so no check can be written for it.
+   * - farrow sequence_step not cleared by the core reset (rst_n stuck at 1, default seed)
+     - No port differs. The core reset clears link_running on its first core_clk edge, and the
+       flush (link_running low) clears sequence_step on the second, which the synchronized reset
+       always holds. Between the two edges the mutant holds {sequence_step[9:0], start} instead of
+       zero, and the second edge can load from it only w3_imag and w1_imag (through the imaginary
+       clock gate), w0_real and w0_imag (through the w0 gate) and the ring's operand with its chain
+       and round. The engine takes the farrow output only in the cycles of a step (step_at, which
+       the reset clears), and the next step starts at the earliest 512 cycles later, when the link
+       runs again. That step loads each of these registers before it reads it: w3 and w1 at start
+       and the cycle after, w0 at sequence_step[10] ahead of the last Horner step, and all four ring
+       slots with its four chain entries, so nothing of the stray sequence is left.
+   * - sample_path held_multiframe_start loaded in the cycles without capture instead of at the
+       capture (default seed)
+     - No port differs. The held bit is read only in the cycle after a take, and a take is always a
+       capture, so the mutant uses the read port's marker from the cycle before the capture instead
+       of from the capture cycle. The port does not change between the two. Ticks come 41 or 42
+       cycles apart, the first 41 after the release, with no read in between. A successful release
+       comes at count RELEASE_COUNT - 2 (at least 3), after prefetches of the head word on the two
+       edges before it with no advance, restart or reset between them, and its readiness needs a
+       fill of 3 to 28 words, so the head word was written at least two lane words earlier and no
+       write has wrapped onto it. A lane that would write address 0 again leaves RUN and drops CGS
+       at least two lane words before, which restarts the link. A release that fails (a
+       RELEASE_COUNT below 5 finds empty buffers, one that wraps finds them full) has no take.
+       ALIGN_ERROR, the only user of the bit, is therefore the same.
+   * - enable of antenna 1's history RAM stuck at 1 (seed 2)
+     - No port differs. The RAM then also reads in cycles without a request, at the address that the
+       MAC presents, and writes are unchanged because write_enable still decides them. sample_2
+       takes the read port on every edge, but a valid token passes on only on the edge after a read
+       that the MAC issued, and the RAM performs that read in both versions, so the extra reads
+       change the read port only in cycles whose value no token uses. This is the idle-pin case that
+       the check sets aside for a RAM, but its analysis does not finish on this design.
+   * - bank_mac valid not flushed by the core reset or a link stop ('!rst_n || !link_running' stuck
+       at 0 for valid, seed 2)
+     - No port differs. Issue stops at once (active is still flushed) and done is still flushed, so
+       the up to seven tokens in flight can only finish their stages, advance the stage counters
+       and write branch pairs into the FFT bank of the pass that was cut off. The counters are
+       cleared by the next start. The bank is read only by a transform after mac_done and by the
+       frontend in a window opened by fft_done, both cleared by the stop, and the first pass of that
+       antenna after the restart, at the earliest 512 cycles later, writes all 128 words before its
+       done, so no transform reads a stray word.
+   * - frame_0_replaced of lane 2 without '!in_ilas' (stuck at 1, seed 2)
+     - No port differs under any lane input that the interface defines. The signal then differs only
+       in ILAS words with K28.7 in octet 1, which no transmitter sends in ILAS and which the lane
+       flags as a position error in both versions (allowed[1] in ILAS does not use it). Such a word
+       has octet 1 and its control bit written differently, and restored_3, so previous_last, does
+       not depend on octet 1 in ILAS. The core uses an ILAS word only for its marker bits (36 to 39),
+       so octet 1 and bit 33 of an ILAS word never reach history, unless a drained buffer returns an
+       old ILAS word as data, when the stream is wrong in both versions.
 
-These conclusions were checked by applying each mutant by hand to a copy of the RTL. Every run
-passes on each copy, and a checksum of every output port taken at every core cycle matches the
-unmutated RTL in every run. The same holds for an extra core reset asserted in the cycle of a farrow
-start, which leaves sequence_step set for one cycle under the second mutant. A read during a core
-reset that follows a SYNC_POINT write returns 0x014C0001 under the first mutant and zero without it,
-both with SLVERR. A property proof of link_release by k-induction (for RELEASE_COUNT from 5 to
-62000) shows that a read in the cycle before a capture is always a prefetch that follows another
-prefetch of the same address. Over the nine runs, none of about 20,000 captures saw the read port
-change in the cycle before it. The mutated copies, the probe runs and the proof were working files
-and are not kept in the repository, so these results cannot be rebuilt from it.
+Each survivor without a killing run was run with every run of the testbench on the mutated netlist,
+and every run passes.
 
 Four-state reset check
 ----------------------

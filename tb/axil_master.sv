@@ -28,7 +28,6 @@ module axil_master (
   longint write_data_cycle;
   longint write_issue_cycle;
   int     errors;
-  bit     busy;
   int     generation;
 
   initial begin
@@ -42,20 +41,33 @@ module axil_master (
     arvalid = 1'b0;
     rready = 1'b0;
     errors = 0;
-    busy = 1'b0;
     generation = 0;
   end
 
   // drops a transfer that a reset cut off, so that the next one starts clean, and makes the
   // task that carried it return at its next step without a verdict
-  task automatic abandon();
+  function automatic void abandon();
     generation++;
     awvalid = 1'b0;
     wvalid = 1'b0;
     bready = 1'b0;
     arvalid = 1'b0;
     rready = 1'b0;
-  endtask
+  endfunction
+
+  // after each wait for a handshake: true when a reset abandoned the access, or when the
+  // wait ran past the time-out, which counts as an error and drops the access
+  function automatic bit ended(input int own, inout int waited, input string kind,
+                               input logic [15:0] address, input string missing);
+    if (generation != own)
+      return 1'b1;
+    if (++waited <= TIMEOUT)
+      return 1'b0;
+    $display("ERROR axil %s 0x%04h: %s", kind, address, missing);
+    errors++;
+    abandon();
+    return 1'b1;
+  endfunction
 
   // inputs change half a core cycle after a rising edge and outputs are read half a core cycle
   // before the next one, so neither meets an edge of the design
@@ -79,7 +91,6 @@ module axil_master (
     int waited;
     int own;
     own = ++generation;
-    busy = 1'b1;
     drive_point();
     write_issue_cycle = core_cycle;
     awaddr = address;
@@ -96,7 +107,7 @@ module axil_master (
       address_now = awvalid && awready;
       data_now = wvalid && wready;
       drive_point();
-      if (generation != own) begin
+      if (ended(own, waited, "write", address, "no address or data handshake")) begin
         response = 2'b11;
         return;
       end
@@ -109,14 +120,6 @@ module axil_master (
         write_data_cycle = core_cycle;
         wvalid = 1'b0;
       end
-      if (++waited > TIMEOUT) begin
-        $display("ERROR axil write 0x%04h: no address or data handshake", address);
-        errors++;
-        response = 2'b11;
-        abandon();
-        busy = 1'b0;
-        return;
-      end
     end
     // the response comes after both handshakes
     waited = 0;
@@ -125,21 +128,12 @@ module axil_master (
       response_now = bvalid;
       response = bresp;
       drive_point();
-      if (generation != own) begin
+      if (ended(own, waited, "write", address, "no response")) begin
         response = 2'b11;
-        return;
-      end
-      if (++waited > TIMEOUT) begin
-        $display("ERROR axil write 0x%04h: no response", address);
-        errors++;
-        response = 2'b11;
-        abandon();
-        busy = 1'b0;
         return;
       end
     end while (!response_now);
     bready = 1'b0;
-    busy = 1'b0;
   endtask
 
   task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -149,7 +143,6 @@ module axil_master (
     int waited;
     int own;
     own = ++generation;
-    busy = 1'b1;
     drive_point();
     araddr = address;
     arvalid = 1'b1;
@@ -163,7 +156,8 @@ module axil_master (
       data = rdata;
       response = rresp;
       drive_point();
-      if (generation != own) begin
+      if (ended(own, waited, "read", address, "no response")) begin
+        data = '0;
         response = 2'b11;
         return;
       end
@@ -173,18 +167,8 @@ module axil_master (
       end
       if (data_now)
         break;
-      if (++waited > TIMEOUT) begin
-        $display("ERROR axil read 0x%04h: no response", address);
-        errors++;
-        data = '0;
-        response = 2'b11;
-        abandon();
-        busy = 1'b0;
-        return;
-      end
     end
     rready = 1'b0;
-    busy = 1'b0;
   endtask
 
 endmodule

@@ -16,6 +16,7 @@ module jesd_lane (
   int         delay_groups;
   real        phase_ns;
   bit         running;
+  logic       parked_level;
   bit         restart;
   logic       disparity_positive;
   int         stored_words;
@@ -31,6 +32,7 @@ module jesd_lane (
     delay_groups = 0;
     phase_ns = 10.0;
     running = 1'b0;
+    parked_level = 1'b0;
     restart = 1'b1;
     disparity_positive = 1'b0;
     stored_words = 0;
@@ -66,8 +68,14 @@ module jesd_lane (
     corrupt_left = words;
   endtask
 
-  task automatic stop_clock();
+  // stops the clock at the given level; lane_data keeps the last word
+  task automatic park_clock(input logic level);
+    parked_level = level;
     running = 1'b0;
+  endtask
+
+  task automatic stop_clock();
+    park_clock(1'b0);
   endtask
 
   task automatic start_clock(input real phase);
@@ -99,7 +107,7 @@ module jesd_lane (
     last_fall = 0.0;
     forever begin
       if (!running) begin
-        lane_clk = 1'b0;
+        lane_clk = parked_level;
         wait (running);
       end
       if (restart) begin

@@ -35,7 +35,11 @@ module julgoldite_ddc_tb;
   // clocks and counters
   logic   core_clk;
   logic   ctrl_clk;
+  logic   bus_clk;
   logic   tx_clk;
+  logic   test_mode;
+  bit     ctrl_parked;
+  real    bus_sample_ns;
   real    period_ns;
   real    core_half_ns;
   real    core_period_ns;
@@ -82,7 +86,7 @@ module julgoldite_ddc_tb;
     .ctrl_clk       (ctrl_clk),
     .core_rst_n     (core_rst_n),
     .ctrl_rst_n     (ctrl_rst_n),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (8'h00),
     .scan_out       (scan_out),
@@ -152,11 +156,14 @@ module julgoldite_ddc_tb;
     );
   end
 
+  // test_mode runs the ctrl domain on core_clk, so the master follows it there
+  assign bus_clk = test_mode ? core_clk : ctrl_clk;
+
   axil_master u_axil (
-    .clk             (ctrl_clk),
+    .clk             (bus_clk),
     .core_cycle      (core_cycle),
     .drive_delay_ns  (core_half_ns),
-    .sample_delay_ns (core_period_ns),
+    .sample_delay_ns (bus_sample_ns),
     .awaddr     (awaddr),
     .awvalid    (awvalid),
     .awready    (awready),
@@ -199,6 +206,8 @@ module julgoldite_ddc_tb;
   initial begin
     core_clk = 1'b0;
     ctrl_clk = 1'b0;
+    ctrl_parked = 1'b0;
+    test_mode = 1'b0;
     tx_clk = 1'b0;
     tx_edge_ns = 0.0;
     core_cycle = 0;
@@ -207,11 +216,12 @@ module julgoldite_ddc_tb;
     core_half_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     core_period_ns = 2.0 * core_half_ns;
     lane_period_ns = core_period_ns * 10625.0 / 256.0;
+    bus_sample_ns = core_period_ns;
     fork
       forever begin
         #(core_half_ns);
         core_clk = 1'b1;
-        ctrl_clk = !ctrl_clk;
+        ctrl_clk = ctrl_parked ? 1'b1 : !ctrl_clk;
         #(core_half_ns);
         core_clk = 1'b0;
       end
@@ -357,11 +367,25 @@ module julgoldite_ddc_tb;
     end
   end
 
-  logic sync_seen;
-  initial sync_seen = 1'b0;
+  // the SYSREF pulse before a rise of sync_n is the captured one, because SYNC~ rises 997
+  // cycles after its capture and periodic pulses are 1328 cycles apart
+  logic   sync_seen;
+  longint sync_rise_cycle;
+  longint sync_rise_sysref;
+
+  initial begin
+    sync_seen = 1'b0;
+    sync_rise_cycle = -1;
+    sync_rise_sysref = -1;
+  end
+
   always @(negedge core_clk) begin
     if (u_sink.monitoring && sync_n !== sync_seen)
       $display("sync_n %b at cycle %0d, last SYSREF at %0d", sync_n, core_cycle, sysref_last);
+    if (sync_n === 1'b1 && sync_seen !== 1'b1) begin
+      sync_rise_cycle = core_cycle;
+      sync_rise_sysref = sysref_last;
+    end
     sync_seen = sync_n;
   end
 
@@ -484,6 +508,13 @@ module julgoldite_ddc_tb;
     g_lane[3].u_lane.start_clock(lane_phase[3]);
   endtask
 
+  task automatic park_lane_clocks();
+    g_lane[0].u_lane.park_clock(1'b1);
+    g_lane[1].u_lane.park_clock(1'b1);
+    g_lane[2].u_lane.park_clock(1'b1);
+    g_lane[3].u_lane.park_clock(1'b1);
+  endtask
+
   // skew in code groups up to one multiframe (64), octet offset random; a late lane has the
   // next lane early, so the skew is a whole multiframe
   task automatic random_lanes(input int late_lane);
@@ -554,6 +585,8 @@ module julgoldite_ddc_tb;
     int count;
     longint last_data_cycle;
     ilas_before = tx_ilas_starts;
+    sync_rise_cycle = -1;
+    sync_rise_sysref = -1;
     if (periodic) begin
       if (!sysref_periodic)
         start_periodic_sysref();
@@ -877,6 +910,12 @@ module julgoldite_ddc_tb;
       release_values[restart] = release_at;
       first_values[restart] = first_data_at;
       $display("restart %0d: RELEASE_AT %0d, FIRST_DATA_AT %0d", restart, release_at, first_data_at);
+      $display("RESTART %0d sysref %s captured %0d sync %0d release %0d first %0d phase %.2f %.2f %.2f %.2f skew %0d %0d %0d %0d offset %0d",
+               restart, periodic ? "periodic" : "one-shot", sync_rise_sysref, sync_rise_cycle - sync_rise_sysref,
+               release_at, first_data_at, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3],
+               lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3], transmitter_offset);
+      if (sync_rise_cycle - sync_rise_sysref != 997)
+        fail($sformatf("restart %0d: SYNC~ rose %0d cycles after the captured SYSREF", restart, sync_rise_cycle - sync_rise_sysref));
       if (first_data_at - release_at != first_values[0] - release_values[0])
         fail($sformatf("release to first data is %0d cycles, was %0d", first_data_at - release_at,
                        first_values[0] - release_values[0]));
@@ -1458,6 +1497,103 @@ module julgoldite_ddc_tb;
       fail("the link stopped for errors that leave it running");
   endtask
 
+  // The transmitter and the lanes run 2% slow after the release, so the buffers drain. The four
+  // lanes share one delay, phase, bit offset and comma polarity, so their buffers hold the same
+  // fill at every read, and the monitor must flag all four at once, before any word read from an
+  // empty buffer reaches the stream.
+  task automatic run_lane_slow();
+    logic [31:0] status;
+    longint slow_from;
+    int delay;
+
+    load_case("steady");
+    random_lanes(-1);
+    delay = 60 + $urandom_range(3);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_phase[lane] = lane_phase[0];
+      lane_delay[lane] = delay;
+      lane_bits[lane] = lane_bits[0];
+      lane_polarity[lane] = lane_polarity[0];
+    end
+    apply_lanes();
+    show_lanes();
+    reset_everything();
+    configure();
+    start_checking();
+    link_up(1'b1);
+    $display("released: RELEASE_AT %0d, FIRST_DATA_AT %0d", release_at, first_data_at);
+
+    clear_link_status();
+    register_expect(LINK_STATUS, 32'h00FF_FF00, 32'h0);
+    u_sink.tolerating = 1'b1;
+    slow_from = core_cycle;
+    lane_period_ns = lane_period_ns * 1.02;
+    do begin
+      core_wait(100);
+      register_read(LINK_STATUS, status);
+    end while (status[23:20] == 4'h0 && core_cycle - slow_from < 40000);
+    $display("LINK_STATUS 0x%08h after %0d cycles of slow lanes", status, core_cycle - slow_from);
+    if (status[23:20] != 4'hF)
+      fail($sformatf("FILL_ERROR not set on all four equal lanes at once, LINK_STATUS 0x%08h", status));
+    if (u_sink.first_tolerated >= 0)
+      fail($sformatf("a wrong sample left at cycle %0d, before FILL_ERROR was read at %0d", u_sink.first_tolerated, core_cycle));
+    if (status[STATUS_RUNNING] !== 1'b1 || sync_n !== 1'b1)
+      fail($sformatf("the link stopped for a low fill, LINK_STATUS 0x%08h", status));
+
+    // the reads go on from the empty buffers, so the stream goes wrong later
+    core_wait(6000);
+    $display("%0d wrong samples by cycle %0d, the first at cycle %0d", u_sink.tolerated, core_cycle, u_sink.first_tolerated);
+  endtask
+
+  // test_mode: core_clk clocks every domain and each reset acts straight from its port, so the
+  // lanes and the register bus work with their own clocks parked high
+  task automatic run_test_mode();
+    int waited;
+
+    load_case("steady");
+    random_lanes(-1);
+    apply_lanes();
+    show_lanes();
+    test_mode = 1'b1;
+    ctrl_parked = 1'b1;
+    bus_sample_ns = core_half_ns / 2.0;
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    lane_rst_n = 4'b0000;
+
+    // /K/ words on every lane, then each lane holds its last word
+    start_lane_clocks();
+    core_wait(600);
+    park_lane_clocks();
+    core_wait(100);
+    lane_rst_n = 4'b1111;
+    ctrl_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    core_wait(10);
+    u_sink.monitoring = 1'b1;
+
+    // every lane takes its word on each core_clk edge and finds code-group sync
+    register_expect(ID, 32'hFFFF_FFFF, ID_VALUE);
+    wait_waiting_for_sysref();
+    register_expect(LINK_STATUS, 32'h0000_007F, 32'h0000_001F);
+    one_sysref();
+    waited = 0;
+    while (sync_n !== 1'b1 && waited < 3000) begin
+      core_wait(1);
+      waited++;
+    end
+    // the monitor notes the rise on the same falling edge, after this loop may have seen it
+    core_wait(1);
+    if (sync_n !== 1'b1)
+      fail("SYNC~ did not rise after SYSREF in test mode");
+    else if (sync_rise_cycle - sync_rise_sysref != 997)
+      fail($sformatf("SYNC~ rose %0d cycles after SYSREF in test mode", sync_rise_cycle - sync_rise_sysref));
+
+    // the lanes still send /K/, so the release finds no ILAS word and restarts the link
+    expect_sync_low("release without ILAS in test mode", 3000);
+    expect_sticky("release without ILAS in test mode", STATUS_ERRORS, 1'b1);
+  endtask
+
   // watchdog, about twice the longest run
   initial begin
     real limit_us;
@@ -1490,6 +1626,8 @@ module julgoldite_ddc_tb;
       "registers": run_registers();
       "backpressure": run_backpressure();
       "lane_drift": run_lane_drift();
+      "lane_slow": run_lane_slow();
+      "test_mode": run_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
 

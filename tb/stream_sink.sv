@@ -24,6 +24,9 @@ module stream_sink #(
   int     position [64];
   int     context_errors [64];
   int     mismatches;
+  bit     tolerating;
+  int     tolerated;
+  longint first_tolerated;
   int     skipped;
   int     ambiguous;
   int     overruns;
@@ -39,6 +42,10 @@ module stream_sink #(
   logic [31:0] held_data;
   logic [5:0]  held_user;
 
+  // window and carrier of the last sample that matched the model
+  int          order_window;
+  int          order_carrier;
+
   initial begin
     tready = 1'b1;
     checking = 1'b0;
@@ -47,6 +54,9 @@ module stream_sink #(
     stalled = 1'b0;
     monitoring = 1'b0;
     mismatches = 0;
+    tolerating = 1'b0;
+    tolerated = 0;
+    first_tolerated = -1;
     skipped = 0;
     ambiguous = 0;
     overruns = 0;
@@ -55,6 +65,8 @@ module stream_sink #(
     held_valid = 1'b0;
     throttled = 1'b0;
     ready_every = 0;
+    order_window = -1;
+    order_carrier = 0;
     for (int index = 0; index < 64 * DEPTH; index++)
       arrival[index] = -1;
     for (int context_index = 0; context_index < 64; context_index++) begin
@@ -77,6 +89,7 @@ module stream_sink #(
     for (int index = 0; index < 64 * DEPTH; index++)
       arrival[index] = -1;
     throttled = 1'b0;
+    order_window = -1;
   endtask
 
   // first and last arrival of the samples of one model window, -1 when none arrived
@@ -153,6 +166,12 @@ module stream_sink #(
           if (overruns <= 4)
             $display("ERROR stream: %s sample %0d at cycle %0d is beyond the model's %0d samples",
                      name_of(context_index), position[context_index], core_cycle, expected_count[context_index]);
+        end else if (found < 0 && tolerating) begin
+          // a run that expects wrong samples only notes when the first one left
+          if (tolerated == 0)
+            first_tolerated = core_cycle + 1;
+          tolerated++;
+          position[context_index]++;
         end else if (found < 0) begin
           mismatches++;
           context_errors[context_index]++;
@@ -169,6 +188,17 @@ module stream_sink #(
           skipped += found;
           position[context_index] += found + 1;
           arrival[context_index * DEPTH + position[context_index] - 1] = core_cycle + 1;
+
+          // within a window the carriers leave in order 0 to 31
+          if (int'(expected_window[context_index * DEPTH + position[context_index] - 1]) == order_window &&
+              context_index % 32 < order_carrier) begin
+            protocol_errors++;
+            if (protocol_errors <= 4)
+              $display("ERROR stream: %s at cycle %0d after carrier %0d of the same window",
+                       name_of(context_index), core_cycle, order_carrier);
+          end
+          order_window = int'(expected_window[context_index * DEPTH + position[context_index] - 1]);
+          order_carrier = context_index % 32;
         end
       end
     end
