@@ -83,8 +83,13 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place/log.txt
 	@test -s $@
 
-early: $(PLACE_DB)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --early $(PLACE_DB) --out $(EARLY_DIR)
+# EARLY_AFTER names targets that must end before the early sign-off starts, so that the two never
+# share the threads
+EARLY_JOBS  ?= $(NUM_CORES)
+EARLY_AFTER ?=
+
+early: $(PLACE_DB) | $(EARLY_AFTER)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(EARLY_JOBS) --early $(PLACE_DB) --out $(EARLY_DIR)
 
 check-floorplan: $(PLACE_DB)
 	$(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl
@@ -113,8 +118,7 @@ check-floorplan-fault: $(FAULT_DB) $(TALL_DIE_DB)
 		echo "check-floorplan did not find a die of the wrong aspect"; exit 1; \
 	fi
 
-ci-flow: place
-	$(MAKE) --no-print-directory early check-floorplan check-floorplan-fault
+ci-flow: early check-floorplan check-floorplan-fault
 
 # lock, design, bench, coverage and mutants on the RTL
 FUNCTION_DIR = $(BUILD_DIR)/signoff/function

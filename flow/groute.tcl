@@ -28,7 +28,10 @@ report_stage_timing $reports/global
 
 # repair on the global routes' parasitics, then the moved cells are routed again
 set hold_margin 10
+# repair_design skips nets held by case analysis, so scan_en and test_mode are freed for it, as in placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental

@@ -15,6 +15,7 @@ read_sdc [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
 # register untimed, so scan_en is left free here; both inputs of each scan flop are then timed
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
 estimate_parasitics -placement
@@ -49,11 +50,11 @@ dict for {clock mux_name} $shift_feeds {
 detailed_placement
 estimate_parasitics -placement
 write_clock_table [clock_table] $reports/clocks.txt
-report_worst_slack -min -corner fast
-report_tns -min
+puts [format "shift_hold: hold WNS %.1f ps, TNS %.1f ps (fast)" [sta::worst_slack -min -corner fast] \
+  [sta::total_negative_slack -min -corner fast]]
 
-# a wider margin than the functional one, since nothing repairs shift after this stage
-repair_timing -hold -hold_margin 20 -verbose
+# a small margin: scan paths stay inside leaf nets, and the ECO stage repairs what routing leaves
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
