@@ -51,6 +51,13 @@ define record_inputs
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
+# $(call must_fail,COMMAND,CASE): a check run on a bad input must end with status 1, its failure
+define must_fail
+	@$(1); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "$(2): ended with status $$status, not with the failure it must give"; exit 1; fi; \
+	echo "$(2): failed, as it must"
+endef
+
 $(BUILD_DIR)/synth/inputs: FORCE
 	$(call record_inputs,$@,$(RTL_FILES) flow/config.mk,$(TOOLS) $(FE_ENGINES) $(DONT_USE_CELLS))
 
@@ -106,12 +113,8 @@ $(TALL_DIE_DB): $(PLACE_DB) tests/faults/tall_die.tcl
 	$(STAGE_ENV) $(OPENROAD) tests/faults/tall_die.tcl > $(BUILD_DIR)/faults_tall_die.log
 
 check-floorplan-fault: $(FAULT_DB) $(TALL_DIE_DB)
-	@for fault in FLOW_SETTINGS=$(abspath tests/faults/bad_settings.tcl) FLOW_DB=$(abspath $(FAULT_DB)); do \
-		if env $(STAGE_ENV) $$fault $(OPENROAD) scripts/check_floorplan.tcl; then \
-			echo "check-floorplan passed with $$fault"; exit 1; \
-		fi; \
-		echo "check-floorplan failed with $$fault, as it must"; \
-	done
+	$(call must_fail,env $(STAGE_ENV) FLOW_SETTINGS=$(abspath tests/faults/bad_settings.tcl) $(OPENROAD) scripts/check_floorplan.tcl,check-floorplan with bad settings)
+	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(FAULT_DB)) $(OPENROAD) scripts/check_floorplan.tcl,check-floorplan on a misplaced macro and pin)
 	@if { env $(STAGE_ENV) FLOW_DB=$(abspath $(TALL_DIE_DB)) $(OPENROAD) scripts/check_floorplan.tcl || true; } | grep "FAIL outline: die"; then \
 		echo "check-floorplan failed on a die of the wrong aspect, as it must"; \
 	else \
@@ -136,10 +139,7 @@ restart-table:
 	python3 scripts/restart_table.py '$(RESTART_LOG)' -o $(BUILD_DIR)/restart_table.rst
 
 restart-table-fault:
-	@if python3 scripts/restart_table.py tests/restart/bad.log > /dev/null; then \
-		echo "restart_table.py accepted tests/restart/bad.log"; exit 1; \
-	fi
-	@echo "restart_table.py rejected tests/restart/bad.log, as it must"
+	$(call must_fail,python3 scripts/restart_table.py tests/restart/bad.log > /dev/null,restart-table on a damaged log)
 
 ci: function four-state four-state-fault ci-flow
 
@@ -259,10 +259,7 @@ $(ROUTED_FAULT_DB): $(ROUTE_DB) tests/faults/reserved_wire.tcl
 		> $(BUILD_DIR)/faults/reserved_wire.log
 
 check-routed-fault: $(ROUTED_FAULT_DB)
-	@if env $(STAGE_ENV) FLOW_DB=$(abspath $(ROUTED_FAULT_DB)) $(OPENROAD) scripts/check_floorplan.tcl; then \
-		echo "check-routed passed with a wire on a reserved track"; exit 1; \
-	fi
-	@echo "check-routed failed with a wire on a reserved track, as it must"
+	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(ROUTED_FAULT_DB)) $(OPENROAD) scripts/check_floorplan.tcl,check-routed with a wire on a reserved track)
 
 # scan shift through every chain of the latest layout at 100 MHz; it must fail on swapped scan inputs
 SCAN_SHIFT_INPUT ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(TOP).v $(ROUTE_DB) $(CTS_DB) $(SCAN_DB)))
@@ -274,11 +271,7 @@ scan-shift:
 	scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/design
 
 scan-shift-fault:
-	@scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/fault swap; status=$$?; \
-	if [ $$status -ne 1 ]; then \
-		echo "scan-shift ended with status $$status on swapped scan inputs"; exit 1; \
-	fi; \
-	echo "scan-shift failed on swapped scan inputs, as it must"
+	$(call must_fail,scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/fault swap,scan-shift on swapped scan inputs)
 
 # Gray-bus figures per bus on the routed, extracted layout; the check must fail with a first stage moved
 # far from its bus (on the global routes) and with a spread limit of 1 ps
@@ -295,15 +288,8 @@ $(GRAY_FAULT_DB): $(GROUTE_DB) tests/faults/gray_bus_moved_stage.tcl
 		> $(BUILD_DIR)/faults/gray_bus_moved.log
 
 gray-bus-fault: $(GRAY_FAULT_DB) $(FINAL_DB)
-	@if env $(STAGE_ENV) FLOW_DB=$(abspath $(GRAY_FAULT_DB)) $(OPENROAD) scripts/gray_bus.tcl; then \
-		echo "gray-bus passed with a first stage moved"; exit 1; \
-	fi
-	@echo "gray-bus failed with a first stage moved, as it must"
-	@if env $(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) \
-		GRAY_SPREAD_LIMIT_PS=1 $(OPENROAD) scripts/gray_bus.tcl; then \
-		echo "gray-bus passed with a spread limit of 1 ps"; exit 1; \
-	fi
-	@echo "gray-bus failed with a spread limit of 1 ps, as it must"
+	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(GRAY_FAULT_DB)) $(OPENROAD) scripts/gray_bus.tcl,gray-bus with a first stage moved)
+	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) GRAY_SPREAD_LIMIT_PS=1 $(OPENROAD) scripts/gray_bus.tcl,gray-bus with a spread limit of 1 ps)
 
 # everything from a clean checkout: the layout to GDS, the sign-off command in full, then the own
 # checks; -k lets every check run and report although an earlier one failed
@@ -332,11 +318,7 @@ four-state:
 	scripts/four_state.sh $(FOUR_STATE_DIR)/design
 
 four-state-fault:
-	@scripts/four_state.sh $(FOUR_STATE_DIR)/fault $(FOUR_STATE_FAULT); status=$$?; \
-	if [ $$status -ne 1 ]; then \
-		echo "four-state ended with status $$status on $(FOUR_STATE_FAULT)"; exit 1; \
-	fi; \
-	echo "four-state failed on $(FOUR_STATE_FAULT), as it must"
+	$(call must_fail,scripts/four_state.sh $(FOUR_STATE_DIR)/fault $(FOUR_STATE_FAULT),four-state on $(FOUR_STATE_FAULT))
 
 # SLVT share of the cells on the latest layout database; the check must fail below the measured share
 SLVT_DB ?= $(firstword $(wildcard $(FINAL_DB) $(ROUTE_DB) $(CTS_DB) $(PLACE_DB)))
@@ -347,10 +329,7 @@ slvt-share:
 	FLOW_DB=$(abspath $(SLVT_DB)) $(OPENROAD) scripts/slvt_share.tcl
 
 slvt-share-fault:
-	@if FLOW_DB=$(abspath $(SLVT_DB)) SLVT_LIMIT_PCT=5 $(OPENROAD) scripts/slvt_share.tcl; then \
-		echo "slvt-share passed with a 5% limit"; exit 1; \
-	fi
-	@echo "slvt-share failed with a 5% limit, as it must"
+	$(call must_fail,FLOW_DB=$(abspath $(SLVT_DB)) SLVT_LIMIT_PCT=5 $(OPENROAD) scripts/slvt_share.tcl,slvt-share with a 5% limit)
 
 # clock figures of a layout database; the check must fail on a late leaf and on a database it can't read
 CLOCK_FAULT_DB  = $(BUILD_DIR)/faults/late_leaf.odb
@@ -362,11 +341,7 @@ $(CLOCK_FAULT_DB): $(CLOCK_DB) tests/faults/late_leaf.tcl
 	$(STAGE_ENV) FLOW_DB=$(abspath $(CLOCK_DB)) FAULT_DB=$(abspath $@) $(OPENROAD) tests/faults/late_leaf.tcl > $(BUILD_DIR)/faults/late_leaf.log
 
 clock-report-fault: $(CLOCK_FAULT_DB)
-	@for database in $(abspath $(CLOCK_FAULT_DB)) $(abspath $(BUILD_DIR))/faults/missing.odb; do \
-		if env $(STAGE_ENV) FLOW_DB=$$database CLOCK_REPORT=$(abspath $(BUILD_DIR))/faults/late_leaf.clocks.txt $(OPENROAD) scripts/clock_report.tcl; then \
-			echo "clock-report passed with $$database"; exit 1; \
-		fi; \
-		echo "clock-report failed with $$database, as it must"; \
-	done
+	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(CLOCK_FAULT_DB)) CLOCK_REPORT=$(abspath $(BUILD_DIR))/faults/late_leaf.clocks.txt $(OPENROAD) scripts/clock_report.tcl,clock-report with six buffers on a leaf)
+	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR))/faults/missing.odb $(OPENROAD) scripts/clock_report.tcl,clock-report on a missing database)
 
 include flow/views.mk
