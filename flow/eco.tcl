@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/timing.tcl
 set build $::env(FLOW_BUILD)
 set mode $::env(ECO_MODE)
 set reports $build/eco/$mode
-file mkdir $reports
+file mkdir $reports/before $reports/after
 
 # one round a mode on the routed database: func repairs setup and hold, scan_shift repairs hold
 read_db $::env(ECO_INPUT)

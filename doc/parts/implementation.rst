@@ -58,8 +58,13 @@ synthesized cell area A:
 With one engine the synthesized cells take A = 8,276 um2, so the core is 185.2 x 142.3 um. The
 height is then raised to a whole number of rows that is also a whole number of M4 pitches (2.16 um,
 eight rows), 142.56 um here, because the kit's M4 macro pins are 24 nm tall and hold an M4 track
-only when the macro's origin lies on the 48 nm pitch. The die adds 4.32 um (16 rows) on every side
-for the pin escape band. The floorplan records A in the
+only when the macro's origin lies on the 48 nm pitch. The core starts 4.32 um (16 rows) from the
+die's west and south edges, and the die is 1.3:1 as well. Its width is the nearest to W + 8.64 um
+of the form 0.032 + 0.192 n um, which puts the reserved M7 tracks symmetric about the die's centre,
+so that a copy mirrored about the y axis keeps them on the top's tracks (193.952 um, n = 1010). Its
+height is the nearest whole number of rows on the M2 track pitch (0.54 um) to the width over 1.3,
+149.040 um, so the die is 28,907 um2 at an aspect of 1.3013, and the north and east margins are
+2.16 um and 4.41 um. The floorplan records A in the
 database, so that the check can recompute the starting utilization after scan flops and repair
 buffers have grown the cells.
 
@@ -144,18 +149,26 @@ Layer  Direction   Width     Pitch        Role
 M1/M2  horizontal  0.018     0.54         rails on the cell rows
 M5     vertical    0.12      5.4          straps; over the macros they take the M4 pins
 M6     horizontal  0.288     5.4          straps
-M7     vertical    0.032     3.84         one track wide, VDD and VSS on the two free tracks
-M8     horizontal  1.6       19.2         mesh
+M7     vertical    0.032     0.768        one track wide, VDD and VSS on the two free tracks
+M8     horizontal  1.6       9.6          mesh, 1 um from the core's south edge
 M9     vertical    1.6       19.2         mesh and supply pins
 =====  ==========  ========  ===========  ===========================================
 
 M7 allows only widths of 0.032, 0.16 um and wider, and the free span between two reserved tracks
 takes 0.096 um of metal at most, so each M7 strap is one track wide. VDD sits on the first free
-track after a reserved one and VSS on the second, every twentieth period (3.84 um), which leaves 95%
-of the free M7 tracks to signals. The vias between M6 and M7 and between M7 and M8 have a cut pitch
-of 0.078 um, and those between M8 and M9 0.114 um, so that the cuts keep the deck's spacing. Each
-macro's M4 supply pins join the M5 straps that cross it, and check_power_grid finds each net in one
-piece.
+track after a reserved one and VSS on the second, every fourth period (0.768 um), which leaves 75%
+of the free M7 tracks to signals. At every twentieth period (runs 007 to 011) the thin M7 straps
+carried the current of each macro to the M6 straps over up to 9.6 um, and the static drop reached
+3.6% at the FFT banks (run 011). The M8 straps stop at least 1.9 um short of the core's north and
+south edges, because a strap cut by the edge put V7 cuts at the very end of the M7 straps, where M7
+lacks the deck's enclosure (V7.M7.EN.1, run 011). The vias between M6 and M7 and between M7 and M8
+have a cut pitch of 0.078 um, and those between M8 and M9 0.114 um, so that the cuts keep the deck's
+spacing.
+
+The FFT banks and the elastic buffers are 8.36 um wide, so the core's M5 straps cross each of them
+once or twice. A macro grid of their own gives them M5 straps at a pitch of 1.08 um (eight of each
+net over a bank, against one) and joins them to M4 below and M6 above. The other macros' M4 supply
+pins join the core's M5 straps that cross them, and check_power_grid finds each net in one piece.
 
 Clocks and constraints
 ----------------------
@@ -288,8 +301,8 @@ and no hold check, wherever such latches exist.
 Clock trees
 -----------
 
-flow/cts.tcl first gives each scan_in port its buffer, which placement could not, since the ports
-have loads only once the chains are stitched. The clock gates from synthesis drive registers spread
+The scan stage gives each scan_in port a buffer at the point of the core nearest its pin once the
+chains have given the port its loads. The clock gates from synthesis drive registers spread
 over up to 100 um, and their subtrees set the insertion delay of the whole tree (run 008). Each
 gate's registers are therefore split into compact groups of at most 24 within 25 um, the gate drives
 the first group from its centre, and a copy of the gate (same enable and clock) drives each further
@@ -303,10 +316,21 @@ with sink clustering, and the clock gates are grouped twelve at a time within 30
 charge the wire to the root buffers.
 
 ctrl_clk is core_clk divided by two and every path between them is timed, so its tree must arrive
-with core_clk's. Its 94 sinks give it a far shorter tree, so BUFx4 delay buffers are added at its root,
-after the clock mux, until its mean arrival at the slow corner is within 15 ps of core_clk's. The
-mux sits ahead of them, so the same delay serves in shift mode. The tree before repair is kept as
-build/cts/julgoldite_ddc.tree.odb.
+with core_clk's. Its 94 sinks give it a far shorter tree, so BUFx4 delay buffers are added on the
+mux's functional input until its mean arrival at the slow corner is within 15 ps of core_clk's. The
+tree before repair is kept as build/cts/julgoldite_ddc.tree.odb.
+
+In scan shift scan_clk enters on the core_clk pin and reaches the ctrl and lane trees through the
+test inputs of their clock muxes. The tree builder, run with the functional constraints, treats
+those inputs as plain loads of core_clk and hung the ctrl mux's on a leaf behind fifteen delay
+buffers, so in run 011 the ctrl registers were clocked about 450 ps after the core registers in
+shift. The muxes' test inputs are therefore taken off the core_clk net before the tree is built, and
+each gets a feed of its own from the core_clk root buffer, BUFx12 repeaters every 40 um along x and
+then y. flow/shift_hold.tcl then times the tree in shift (scan_shift.sdc, with scan_en left free,
+because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1). It adds
+BUFx4 delay buffers at each mux's test input until the mean arrival of that mux's registers is within
+15 ps of core_clk's registers at the slow corner, and repairs hold in shift with a margin of 5 ps. The
+functional mode is repaired again at global route, whose buffers only add delay to the shift paths.
 
 With the tree built, flow/scan_order.tcl walks each chain segment between lockup latches again,
 keeping its first and last flop: flops on one leaf clock net follow each other, and leaf groups are
@@ -340,6 +364,17 @@ the sign-off then lists the violations. ASAP7's technology LEF has no antenna ru
 check_antennas runs only to show that nothing is found. The routed database is kept only when the
 floorplan check passes on it, reserved M7 tracks included.
 
+ECO
+---
+
+flow/eco.tcl repairs the routed database in one round for each mode, func first and then
+scan_shift. Each round extracts parasitics and, where the mode misses (setup or hold in func, hold
+in shift), opens incremental global routing, runs repair_timing, and legalizes the new and resized
+cells with every other cell locked in place. The wires of every net that touches a new or changed
+cell are removed, global routing closes the increment, and the detailed router routes them again.
+A mode that meets its timing leaves the database as it is. The result is kept only when the
+floorplan check passes on it.
+
 Final layout
 ------------
 
@@ -359,15 +394,17 @@ fake memories, so their cells are allowed to stay empty (GDS_ALLOW_EMPTY = fake.
 Stage           Script                  Reads                                   Writes
 ==============  ======================  ======================================  ==================================
 scan            flow/scan.tcl           the placement                           build/scan/julgoldite_ddc.odb
-clock tree      flow/cts.tcl            the scan chains, constraints/func.sdc   build/cts/julgoldite_ddc.odb
+clock tree      flow/cts.tcl,           the scan chains, both modes' SDC        build/cts/julgoldite_ddc.odb
+                flow/shift_hold.tcl
 global routing  flow/groute.tcl         the clock trees                         build/groute/julgoldite_ddc.odb
 routing         flow/route.tcl          the global routes                       build/route/julgoldite_ddc.odb
-final layout    flow/finish.tcl         the routed design                       build/final/julgoldite_ddc.odb,
+ECO             flow/eco.tcl            the routed design, both modes' SDC      build/eco/julgoldite_ddc.odb
+final layout    flow/finish.tcl         the ECO's database                      build/final/julgoldite_ddc.odb,
                                                                                 .def, .v and .spef
 GDS             Makefile (KLayout)      the final DEF                           build/final/julgoldite_ddc.gds
 ==============  ======================  ======================================  ==================================
 
-``make scan``, ``make cts``, ``make groute``, ``make route`` and ``make finish`` build a stage and the stages before it,
+``make scan``, ``make cts``, ``make groute``, ``make route``, ``make eco`` and ``make finish`` build a stage and the stages before it,
 ``make clock-report`` measures the final clock trees, and ``make clean-layout`` removes these
 stages' builds.
 
