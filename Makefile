@@ -61,9 +61,11 @@ endef
 $(BUILD_DIR)/synth/inputs: FORCE
 	$(call record_inputs,$@,$(RTL_FILES) flow/config.mk,$(TOOLS) $(FE_ENGINES) $(DONT_USE_CELLS))
 
+# the netlist alone: ORFS's synth target also asks for 1_2_yosys.sdc, which the same recipe writes,
+# and under make -j that recipe then runs twice
 $(NETLIST): $(BUILD_DIR)/synth/inputs
 	rm -rf $(ORFS_WORK)
-	$(ORFS) synth
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@.new
 	cp $(ORFS_WORK)/reports/asap7/$(TOP)/base/synth_stat.txt $(BUILD_DIR)/synth/stat.txt
 	mv $@.new $@
@@ -90,13 +92,8 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place/log.txt
 	@test -s $@
 
-# EARLY_AFTER names targets that must end before the early sign-off starts, so that the two never
-# share the threads
-EARLY_JOBS  ?= $(NUM_CORES)
-EARLY_AFTER ?=
-
-early: $(PLACE_DB) | $(EARLY_AFTER)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(EARLY_JOBS) --early $(PLACE_DB) --out $(EARLY_DIR)
+early: $(PLACE_DB)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --early $(PLACE_DB) --out $(EARLY_DIR)
 
 check-floorplan: $(PLACE_DB)
 	$(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl
@@ -121,7 +118,8 @@ check-floorplan-fault: $(FAULT_DB) $(TALL_DIE_DB)
 		echo "check-floorplan did not find a die of the wrong aspect"; exit 1; \
 	fi
 
-ci-flow: early check-floorplan check-floorplan-fault
+ci-flow: place
+	$(MAKE) --no-print-directory early check-floorplan check-floorplan-fault
 
 # lock, design, bench, coverage and mutants on the RTL
 FUNCTION_DIR = $(BUILD_DIR)/signoff/function

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the requirements 
 cases through it. Each finding below has its failing case, its severity, the fix now in the design
 (or the reason for none), and the test or run that covers it. R1 to R12 come from the review of the
 plan. R13 to R17 come from a second reading of the plan and requirements, with nothing run at the
-time; each was then checked against the design as built.
+time; each was then checked against the design as built. R18 to R24 come from reading the first full
+layout (run 011) against the requirements, and each was confirmed on its reports before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +153,47 @@ time; each was then checked against the design as built.
        equalizer rate.
      - bench run test=backpressure (TREADY one cycle in ten through three swaps with windows
        of 64 samples; about 26 samples held at once)
+   * - R18
+     - The die was 193.861 x 151.388 um, 1.281:1, although the core was 1.3:1, and a mirrored copy
+       put the reserved M7 tracks off the top's tracks.
+     - medium
+     - The die is 1.3:1 (193.952 x 149.040 um). Its width puts the reserved tracks symmetric about
+       its centre and its height is a whole number of rows on the M2 track pitch. The floorplan check
+       holds the die aspect.
+     - the floorplan check and its failing case (die grown 6 um north); run 012
+   * - R19
+     - In scan shift the ctrl and lane trees hang on scan_clk through the test inputs of their clock
+       muxes. The tree builder, under the functional case analysis, put the ctrl mux's test input on a
+       core_clk leaf behind fifteen delay buffers (551 ps at the mux), so hold missed by 391 ps and
+       removal by 449 ps in shift (run 011).
+     - high
+     - Each mux's test input gets its own repeater feed from the core_clk root, delay buffers bring
+       each mux domain to core_clk's mean arrival in shift, hold is repaired in shift as well, and
+       the resets are held by case analysis in shift as the scan protocol holds them.
+     - scan_clk in the clock report at both corners; sign-off's slack in scan_shift, run 012
+   * - R20
+     - The static drop reached 3.6% against 3% at the FFT banks, whose 10.9 mW each (5.9 mW from
+       Liberty, 5 mW assumed) reached their M4 pins through one or two M5 straps and single-track M7
+       straps 3.84 um apart.
+     - high
+     - M5 straps at 1.08 um over the register files, M7 straps every 0.768 um and M8 straps every
+       9.6 um.
+     - sign-off's ir, run 012
+   * - R21
+     - Three V7 enclosure markers stood at the core's north edge, 3.84 um apart like the M7 straps.
+       An M8 strap cut by the edge placed V7 cuts at the very end of the M7 straps.
+     - low
+     - The M8 straps start 1 um from the core's south edge and stop at least 1.9 um short of its
+       north edge.
+     - sign-off's drc, run 012
+   * - R22
+     - scan_in's buffers were added in the clock-tree stage, although the scan stage gives the ports
+       their loads.
+     - low
+     - The scan stage buffers each scan_in port beside its pin.
+     - the scan stage's chain trace (through the buffers), run 012
+   * - R23
+     - The flow had no scripted way to repair timing on the routed database.
+     - medium
+     - An ECO stage repairs each mode in turn and routes the touched nets again.
+     - make eco, run 012

@@ -1,63 +1,206 @@
 Julgoldite-DDC integration notes
 ================================
 
-The SoC holds two instances of julgoldite_ddc, one for each antenna pair. These notes state what the
-SoC must provide to an instance and what it may rely on. The ports and registers are specified in the
-interface document.
+The SoC holds two instances of julgoldite_ddc, one for each antenna pair. Each instance is a hard
+block in ASAP7 with its own supply pins, clock trees and scan chains. These notes give what the top
+needs to place, supply, clock and time the two instances. The ports and registers are specified in
+the interface document, and the behaviour in the specification.
+
+Every measured figure below comes from run 011 (first full pass to GDS, layout of commit 1936ede's
+flow), which the run record "First full pass to GDS and sign-off" describes. That layout is not
+signed off. Figures marked as estimates rest on the kit memories, whose models are typical only,
+with 10% derating for timing and an assumed power for the supply.
+
+Outline and placement
+---------------------
+
+In run 011 the die is 193.861 um east to west and 151.388 um north to south (29,348 um2). The core
+is 185.220 x 142.560 um with its lower-left corner at (4.320, 4.320). The block uses M1 to M9. The
+signal pins lie in a 0.4 um strip along the die edge, and the supply pins are the M9 straps.
+
+The block routes on M1 to M7 and leaves every third M7 track to the top. Its reserved tracks lie at
+x = 0.016 + 0.192k um from its own west die edge, which is track 0, 3, 6 and so on of its M7 grid
+(offset 0.016 um, pitch 0.064 um). The block has no shape of any net on these tracks, and its
+abstract leaves them open for the top's fronthaul buses.
+
+The top's track grids are taken to be the platform's, counted from the top's origin: M4 at y =
+0.012 + 0.048i, M5 at x = 0.012 + 0.048i and M7 at x = 0.016 + 0.064i. With the instance's
+lower-left corner at (X, Y) in the top, the grids line up as follows:
+
+===========  ================================  ==========================================
+Orientation  X                                 Y
+===========  ================================  ==========================================
+R0           a multiple of 0.192 um            a multiple of 0.048 um
+MX           a multiple of 0.192 um            0.024 um minus the die height, modulo 0.048
+                                               um (0.028 um for run 011's 151.388 um)
+===========  ================================  ==========================================
+
+In both, the reserved tracks land on the top's M7 tracks 0, 3, 6 and so on, counted from the top's
+origin, and every signal pin lands on a track of its layer. A copy mirrored about the x axis (MX) is
+therefore as good as an unmirrored one. It has its lane 0 at the south, the register bus on the
+south edge and the clock, reset and test pins on the north edge.
+
+MY and R180 mirror the block east to west, so its lanes face east. They can keep the reserved tracks
+on the top's M7 grid (X + W = 0.032 um modulo 0.192 um, with W the die width), but the M5 pins then
+land 8 nm off the top's M5 tracks, whatever the die width. The reason is that a mirrored grid
+matches the top's only when X + W equals twice the grid's offset modulo its pitch, which is 0 modulo
+0.016 um for M7 and 0.008 um modulo 0.016 um for M5. The detailed router does not reach pins off
+its tracks (run 006), so MY and R180 are not used. MX needs nothing further inside the block,
+because its cell rows already alternate between N and FS.
+
+Pins
+----
+
+The pins are 0.024 um wide and 0.4 um deep, one every 0.192 um (four routing tracks), on M4 at the
+west and east edges and on M5 at the north and south edges. Each bus starts with bit 0. The spans
+are run 011's, in block coordinates.
+
+=====  =====  ==================================================================  =========================
+Edge   Layer  Pins in order                                                       Span (run 011)
+=====  =====  ==================================================================  =========================
+west   M4     lane_clk_0, lane_rst_n_0, lane_data_0[0] to [39], north to south    y 112.668 to 104.796
+west   M4     the same for lane 1                                                 y 80.652 to 72.780
+west   M4     sysref, sync_n                                                      y 60.828 and 60.636
+west   M4     the same as lane 0 for lane 2                                       y 48.636 to 40.764
+west   M4     the same as lane 0 for lane 3                                       y 16.668 to 8.796
+east   M4     m_axis_tdata[0] to [31], m_axis_tuser[0] to [5], m_axis_tvalid,     y 102.828 to 95.148
+              m_axis_tready, slot_strobe, north to south
+north  M5     s_axil_awaddr, awvalid, awready, wdata, wstrb, wvalid, wready,      x 63.180 to 84.876
+              bresp, bvalid, bready, araddr, arvalid, arready, rdata, rresp,
+              rvalid, rready, west to east
+south  M5     core_clk, ctrl_clk, core_rst_n, ctrl_rst_n, test_mode, scan_en,     x 72.012 to 76.044
+              scan_in[0] to [7], scan_out[0] to [7], west to east
+=====  =====  ==================================================================  =========================
+
+Each lane's pins are centred on its elastic buffer, so the lane groups lie 32 um apart. The east pins
+sit above the context RAM, the north pins over the channel between the history RAMs, and the south
+pins at that channel's mouth.
+
+Supplies
+--------
+
+VDD and VSS are ten M9 straps each, 1.6 um wide at a pitch of 19.2 um. In run 011 the VSS straps
+are centred at x = 8.32 + 19.2k um and the VDD straps at x = 11.92 + 19.2k um (k = 0 to 9), and they
+run over the core height (y 4.311 to 147.120 um for VDD and to 146.889 um for VSS). The top
+connects its grid to these shapes. With both instances at x positions that differ by a multiple of
+19.2 um, one M9 mesh of that pitch meets the straps of both.
+
+The specification allows a static drop of 3% of the supply on each rail. The block's own drop, from
+its M9 pins with ideal supplies there, was 3.59% on VDD (25.1 mV) and 3.60% on VSS (25.2 mV) in run
+011, at the FFT banks (estimate). It was computed for 106.9 mW (about 153 mA), the power at the
+typical corner on the bench's workload, of which 83.9 mW is the memories' assumed power. The drop
+in the top's grid up to the M9 pins adds to the block's. The block alone therefore uses more than
+the 3% and leaves the top no share of it, and even a block that met its own 3% would leave none.
+The split of the limit between the top and the block is still to be set.
 
 Clocks
 ------
 
-===========  =============  ============================================================================
-Port         Frequency      Requirement
-===========  =============  ============================================================================
+===========  =============  ==========================================================================
+Port         Frequency      What the SoC provides
+===========  =============  ==========================================================================
 core_clk     1062.5 MHz     from the SoC PLL
-ctrl_clk     531.25 MHz     a synchronous divide-by-two of core_clk, with its rising edges aligned to
-                            every second rising edge of core_clk at the block's pins
+ctrl_clk     531.25 MHz     a synchronous divide-by-two of core_clk, its rising edges aligned at the
+                            block's pins with every second rising edge of core_clk
 lane_clk_N   25.6 MHz       the recovered clock of lane N, asynchronous to every other clock
-===========  =============  ============================================================================
+===========  =============  ==========================================================================
 
-Every path between core_clk and ctrl_clk is timed in one core period without synchronizers, so the
-alignment of their rising edges at the pins is part of the block's timing. Each lane clock must keep
-its frequency whenever its lane is out of reset. It may stop only while lane_rst_n_N is low, and it
-must run again before lane_rst_n_N rises. The block's clock trees aim at 350 ps of insertion delay on
-every clock and 80 ps of skew within a domain. They are not built yet.
+Every path between core_clk and ctrl_clk is timed in one core period with no synchronizer, and the
+block's timing takes the two rising edges as simultaneous at its pins. Any misalignment between the
+pins comes off the slack of those paths, and the worst functional slack of the whole block in run 011
+was +11.9 ps for setup at SS and +2.3 ps for hold at FF (estimates). The lane clocks are asynchronous.
+Each lane clock must run whenever its lane is out of reset. It may stop only while lane_rst_n_N is
+low, and it must run again before lane_rst_n_N rises.
+
+The trees were measured on the extracted layout of run 011 by the project's clock report, at the
+slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). Insertion is from the clock pin to the
+active edge of a register, midway between its early and late arrival. The mean insertion is also the
+point from which the port budgets below count.
+
+===========  ======  ====================================  ====================================
+Clock        Sinks   SS: mean, largest insertion, skew     FF: mean, largest insertion, skew
+===========  ======  ====================================  ====================================
+core_clk     10,343  262.5, 294.1, 47.3 ps                 175.0, 196.1, 32.0 ps
+ctrl_clk     94      246.3, 273.6, 33.2 ps                 155.1, 164.1, 14.6 ps
+lane_clk_0   251     164.7, 181.4, 21.0 ps                 97.4, 103.5, 9.7 ps
+lane_clk_1   251     169.5, 186.2, 22.8 ps                 101.6, 112.1, 15.5 ps
+lane_clk_2   251     164.0, 179.0, 18.7 ps                 97.6, 106.3, 11.8 ps
+lane_clk_3   251     163.3, 179.5, 20.2 ps                 97.4, 102.9, 8.8 ps
+===========  ======  ====================================  ====================================
+
+The specification's limits are 350 ps of insertion and 80 ps of skew on every clock. The ctrl_clk tree
+is delayed at its root to arrive with core_clk's, and its mean lies 16.2 ps before core_clk's at SS
+and 19.9 ps before at FF. The registers on the port paths lie within 14.8 ps (core_clk) and 5.9 ps
+(ctrl_clk) of their clock's mean at SS, and within 10.3 ps and 5.7 ps at FF.
+
+Port timing
+-----------
+
+Each port's budget counts from the mean arrival of its clock at the block's registers, as given
+above, and not from the clock pin. For an input it is the latest time after that reference at which
+the SoC may change the input. For an output it is the time that the SoC needs before the next edge.
+The minimum delay is 0 on every port, and every port is timed with a BUFx4 driver and a 5 fF load.
+
+=================================================================  ==========  =============================
+Ports                                                              Clock       Budget outside the block
+=================================================================  ==========  =============================
+lane_data_N                                                        lane_clk_N  35% of the period, 13.672 ns
+s_axil_* inputs and outputs                                        ctrl_clk    940 ps
+sysref, m_axis_tready                                              core_clk    425 ps
+sync_n, m_axis_tdata, m_axis_tuser, m_axis_tvalid, slot_strobe     core_clk    425 ps
+scan_in, scan_out (scan shift only)                                scan_clk    3000 ps
+=================================================================  ==========  =============================
+
+Every output is driven by a register, except m_axis_tvalid, which is also gated by the synchronized
+core reset and so falls at once when core_rst_n falls. In run 011 these budgets are met at every
+corner in the functional mode (estimates). The reset ports have no clock. Each is bounded to 470 ps
+from the pin to the first stage of its synchronizer.
 
 Resets
 ------
 
-Each of core_rst_n, ctrl_rst_n and lane_rst_n_0 to lane_rst_n_3 is active low and may be asserted at
-any time without a clock. The block releases each one through its own reset synchronizer on the
-second rising edge of the domain's clock after the port rises, so that clock must run at the release.
-The domains may be reset in any order and each one alone. The specification's section "Resets of one
-domain" states what each does, and the interface's section "Requests that meet" gives the outcome for
-register accesses.
+Each reset is active low and may be asserted at any time, also without a clock. The block releases
+it through a reset synchronizer of its own domain on the second rising edge of that domain's clock
+after the port rises, so that clock must run at the release. The domains may be reset in any order
+and each one alone, as the specification's section "Resets of one domain" states.
 
-The SoC must assert lane_rst_n_N whenever the PHY of lane N loses lock, because the block sees a
-stopped lane clock only through that reset. The AXI4-Lite master must use ctrl_rst_n as its interface
-reset, because a ctrl reset discards the access in flight without a response.
+============  ==========  ==========================================================================
+Port          Domain      What the SoC must do
+============  ==========  ==========================================================================
+core_rst_n    core_clk    make the stream consumer accept m_axis_tvalid falling without a transfer,
+                          because it falls with the reset itself and the samples in the output FIFO
+                          are lost
+ctrl_rst_n    ctrl_clk    use it as the AXI4-Lite master's interface reset, because a ctrl reset
+                          discards the access in flight without a response
+lane_rst_n_N  lane_clk_N  assert it whenever the PHY of lane N loses lock, because the block sees a
+                          stopped lane clock only through this reset
+============  ==========  ==========================================================================
+
+After core_rst_n or any lane reset the link restarts and needs a new SYSREF edge. The hop table, the
+corrections and SLOT_LENGTH are cleared by a core reset and must be written again before the first
+slot boundary after the release.
 
 SYSREF and SYNC~
 ----------------
 
-sysref is sampled on core_clk as a synchronous input, and its rising edge is found from two samples,
-so it must stay low for at least one core cycle and then high for at least one. The block accepts
-either of two kinds of SYSREF:
+sysref is a synchronous input on core_clk with the budget above. Its rising edge is found from two
+samples, so it must stay low for at least one core cycle and then high for at least one. The block
+accepts either of two kinds of SYSREF:
 
-* A periodic SYSREF whose period is a whole number of multiframes (664.0625 cycles each), so that
-  every edge falls within one cycle of the multiframe grid that the captured edge started.
+* A periodic SYSREF whose period is a whole number of multiframes (625 ns, 664.0625 cycles each), so
+  that every edge falls within one cycle of the multiframe grid that the captured edge started.
 * One pulse for each link restart, issued after LINK_STATUS bit 4 (WAIT_SYSREF) has risen.
 
 Edges that arrive before the link is armed with every lane in code-group synchronization are
 ignored. Once a start has captured an edge, later edges restart nothing, and an edge more than one
-cycle off the grid sets SYSREF_PHASE. Count 0 of a start is the core_clk edge at which the block's
-sysref register first samples the captured edge high.
+cycle off the grid sets SYSREF_PHASE. Count 0 of a start is the core_clk edge at which the block
+first samples the captured edge high.
 
 sync_n is low while the lanes must send code-group synchronization and rises at count
-floor(N x 10625/16) + OFFSET + 1, 997 with the default SYNC_POINT (N = 1, OFFSET = 332), which lies
-in the middle of a multiframe. With the transmitter's multiframe boundaries at the block's boundaries
-plus b cycles, and d cycles from the sync_n register to the transmitter's decision on SYNC~, the
-transmitter starts its ILAS at boundary N + 1 provided that
+floor(N x 10625/16) + OFFSET + 1, which is 997 with the default SYNC_POINT (N = 1, OFFSET = 332) and
+lies in the middle of a multiframe. With the transmitter's multiframe boundaries at the block's
+boundaries plus b cycles, and d cycles from the sync_n register to the transmitter's decision on
+SYNC~, the transmitter starts its ILAS at boundary N + 1 provided that
 
 .. math::
 
@@ -65,78 +208,80 @@ transmitter starts its ILAS at boundary N + 1 provided that
 
 The first character of the ILAS (/R/) must then reach every lane's lane_data_N port between 197
 cycles before and 839 cycles after the block's boundary N + 1 (count 1328 by default), a window of
-1036 cycles that holds a lane skew of up to one multiframe. The link's section "Release count" in the
-specification derives these bounds and the RELEASE_COUNT for another SYNC~ point or transmitter
-latency.
+1036 cycles that holds a lane skew of up to one multiframe. The specification's section "Release
+count" derives these bounds and the RELEASE_COUNT for another SYNC~ point or transmitter latency.
 
-Port timing
------------
+Output stream
+-------------
 
-The block is constrained with the budgets below, each counted from the clock edge at the block's pin.
-For an input, the budget is the latest time after the edge at which the SoC may change it. For an
-output, it is the time that the SoC needs before the next edge. The minimum delay is 0 on every port.
-
-=================================================================  ==========  ===============================
-Ports                                                              Clock       Budget outside the block
-=================================================================  ==========  ===============================
-lane_data_N                                                        lane_clk_N  35% of the lane period, 13.672 ns
-s_axil_* inputs and outputs                                        ctrl_clk    940 ps
-sysref, m_axis_tready                                              core_clk    425 ps
-sync_n, m_axis_tdata, m_axis_tuser, m_axis_tvalid, slot_strobe     core_clk    425 ps
-scan_in, scan_out in scan_shift                                    scan_clk    3000 ps
-=================================================================  ==========  ===============================
-
-The clock tree, which is planned, is to place the core_clk registers on the west and east port
-paths, and the ctrl_clk registers on the north edge, within 30 ps of their mean clock arrival at the
-slow and fast corners. Every output is driven by a register, except m_axis_tvalid, which is
-also gated by the synchronized core reset and so falls at once when core_rst_n falls.
-
-Equalizer and software
-----------------------
-
-The equalizer must accept the output stream at the minimum rate that the interface's section
-"Output stream" gives. The block never waits for it. A sample that finds the output FIFO full is
-dropped and counted in STREAM_STATUS. Software must write the hop table and corrections for a
-slot boundary before that boundary's slot_strobe, because writes that arrive later are held off until
-the swaps end and apply one slot later.
+The block never waits for the equalizer. It produces 34.667 Msps on average (one sample every 30.65
+core cycles) in bursts of up to 64 samples, one burst for each antenna's window every 1328 cycles.
+The consumer must accept at least one sample every 20 core cycles on average over any 1328 cycles in
+which m_axis_tvalid is high, and then the 64-entry output FIFO never overflows. A sample that finds
+the FIFO full is dropped and counted in STREAM_STATUS. Software must write the hop table and the
+corrections for a slot boundary before that boundary's slot_strobe, because a later write is held
+off until the swaps end and applies one slot later.
 
 Scan
 ----
 
-In functional use test_mode and scan_en must be held at 0. For scan shift both are 1, the tester
-drives core_clk at 100 MHz, and clock muxes put core_clk on the ctrl and lane clock trees, so the
-ctrl_clk and lane_clk_N pins are unused. The reset synchronizers then pass the reset ports straight
-through, so the tester drives the resets directly. Every clock gate takes scan_en as its test enable,
-so every gated register shifts. The eight chains run from scan_in[7:0] to scan_out[7:0].
+In functional use test_mode and scan_en must be held at 0. The block has one test mode, scan shift,
+and no capture mode is constrained or timed.
 
-The chains are planned, not built. The placement stage replaces every flip-flop with its scan
-equivalent with SE on scan_en, but the chains are not yet stitched and scan_out is tied low. A chain
-is to stay on one clock tree or take a lockup latch where it changes tree, and none is to end on the
-first stage of a synchronizer.
+For scan shift the tester holds test_mode and scan_en at 1 for the whole shift and drives core_clk
+at 100 MHz. The clock muxes then put core_clk on the ctrl and lane trees, so the ctrl_clk and
+lane_clk_N pins are ignored, and every clock gate is open. The reset synchronizers pass their ports
+straight through in test mode, so core_rst_n, ctrl_rst_n and lane_rst_n_N are held high during
+shift. The other inputs may take any value. scan_in is sampled and scan_out is launched on core_clk
+with 3000 ps budgets, counted like the functional ones.
 
-Physical
---------
+In run 011 there are eight chains, scan_in[k] to scan_out[k], of 1,427 or 1,428 flops, so a full
+load takes 1,428 shift cycles (14.28 us). Each chain starts and ends on core_clk registers, and a
+lockup latch joins it wherever it passes into or out of the ctrl or lane domain. ASAP7's scan flop
+has only an inverted output, so every flop's scan input takes the inverted value of the flop before
+it, and a pattern arrives at scan_out inverted once for each flop it passed. The project's scan-shift
+simulation shifts random, all-0 and all-1 patterns through all eight chains at 100 MHz on run 011's
+netlist. The timing of shift is not met in run 011, where hold misses by up to 391 ps on 415 capture
+paths and removal by 449 ps on ctrl_rst_n's synchronizer, because the flow repairs hold in the
+functional mode only.
 
-The outline is a rectangle, 1.3 times as wide east to west as it is high, with a core sized from the
-synthesized cells and the ten macros at 53% utilization (about 166 um by 128 um as planned) and a band
-of 4.32 um around it for the pins. The pins are placed on these edges:
+Hand-off views
+--------------
 
-=====  ====================================================================================  =====
-Edge   Pins                                                                                  Layer
-=====  ====================================================================================  =====
-west   each lane's clock, reset and data, in PHY order with lane 0 to the north, with        M4
-       sysref and sync_n between lanes 1 and 2
-east   m_axis_tdata, m_axis_tuser, m_axis_tvalid, m_axis_tready and slot_strobe              M4
-north  the AXI4-Lite port                                                                    M5
-south  core_clk, ctrl_clk, core_rst_n, ctrl_rst_n, test_mode, scan_en, scan_in, scan_out     M5
-=====  ====================================================================================  =====
+``make views`` builds the views from the final database into ``build/views``, with a MANIFEST.txt
+that gives each file's origin and checksum. The views were not built in run 011. The GDS, netlist,
+SPEF and constraints that they copy were checked by that run's sign-off, and the LEF and Liberty
+views have not been checked on a layout yet.
 
-The block routes on M1 to M7. Every third M7 track, at x = 0.016 + 0.192k um from the die's west
-edge, belongs to the top for the fronthaul buses that cross the block. The block places no signal,
-clock or supply shape on these tracks, and its abstract leaves them open.
+================================  ==================================================  =================================================
+View                              Content                                             Checked in run 011
+================================  ==================================================  =================================================
+julgoldite_ddc.gds                the final GDS, streamed from the final DEF with     the routing check left 9,259 violations, DRC 306
+                                  the kit's cell layouts. The memories are empty      markers in 11 rules in the 64 of 320 windows
+                                  cells, because the kit has no layout for them.      checked and LVS 957 shorts, all from detailed
+                                                                                      routing stopped after one iteration. No wire lies
+                                                                                      on a reserved M7 track.
+julgoldite_ddc.lef                the abstract. M1 to M8 are obstructed over the      not built. ``make check-lef`` holds it to the
+                                  die except at the signal pins, M7 stays open on     reserved tracks and to the side and layer of every
+                                  every reserved track, and M9 holds only the         pin, and fails on three damaged copies.
+                                  supply pins.
+julgoldite_ddc_MODE_CORNER.lib    timing models for func and scan_shift at SS and     not built. Arcs through the memories will be
+                                  FF, from the final database and SPEF. The clock     estimates, and the models carry no OCV.
+                                  pins carry the insertion delay.
+julgoldite_ddc.v                  the final netlist with the scan chains, fill and    every bench run passes on the synthesized and the
+                                  tap cells                                           final netlists. Both are equivalent to the RTL
+                                                                                      with scan_en at 0 and the scan outputs left out,
+                                                                                      and 4 of 35,862 compare points rest on 20,000
+                                                                                      random cycles instead of a proof.
+julgoldite_ddc_CORNER.spef        the extracted parasitics, one file for SS and one   every loaded net has parasitics at SS, TT and FF.
+                                  for FF. ASAP7 has one set of extraction rules, so
+                                  both are the same.
+julgoldite_ddc_MODE.sdc           the constraints of the mode (constraints/MODE.sdc)  the sign-off command's sdc, constrained and
+                                  without the board's drive and load, the derates     exceptions checks pass on the constraints, with 12
+                                  and the reference to the block's own registers.     exceptions over 176 endpoints
+                                  The port budgets count from the clock, and the
+                                  timing models give the path from the pin to the
+                                  registers.
+================================  ==================================================  =================================================
 
-M8 and M9 carry the block's power grid. The vertical M9 straps, 1.6 um wide at a pitch of 19.2 um,
-are the block's VDD and VSS pins, to which the top connects its grid. The block's static IR drop is
-held to 3% of the supply on each rail from these pins, with 9 mW for each 256x128 and 64x256 RAM,
-5 mW for each 128x64 and 256x34 RAM and 1.5 mW for each 32x46 buffer. The drop in the top's grid up
-to the M9 pins adds to it, so the two together must stay within the SoC's limit.
+Timing at the top is an estimate wherever a path passes through a kit memory.
