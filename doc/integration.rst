@@ -211,6 +211,16 @@ cycles before and 839 cycles after the block's boundary N + 1 (count 1328 by def
 1036 cycles that holds a lane skew of up to one multiframe. The specification's section "Release
 count" derives these bounds and the RELEASE_COUNT for another SYNC~ point or transmitter latency.
 
+Link restarts
+-------------
+
+The testbench's restart run releases the link eight times, four times on a periodic SYSREF and four
+times on a one-shot pulse, each time with new lane clock phases and lane skews. The table below is
+from that run on the RTL (``make function``, then ``make restart-table``). Every restart releases at
+the same count and lands its first sample at the same count, so the spread is 0 cycles.
+
+.. include:: parts/restart_table.rst
+
 Output stream
 -------------
 
