@@ -77,7 +77,12 @@ dict for {name net} $nets {
 puts "eco: [llength $changed] cells new or changed, [dict size $nets] nets rerouted"
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $reports/drc.rpt -verbose 1
+# DROUTE_END_ITER bounds this routing as it bounds the routing stage
+set end_iteration {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set end_iteration [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$end_iteration
 
 extracted_parasitics $reports/after.spef
 report_stage_timing $reports/after

@@ -67,10 +67,11 @@ reason from a report, a review or a failing test. At 53% starting utilization wi
 The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and
 mutant checks on the RTL, the four-state reset check in Icarus and its failing case, then synthesis,
 floorplan, power grid and placement, the early sign-off on the placed database, and the floorplan
-check with its two bad inputs. Stages rebuild only when their inputs' content changes. On a clean
-clone with an empty HOME, `make ci` at commit 6ef72cc failed in the floorplan check (scan enables on
-buffered nets, mended in 5501e11); with that mend, the same clone passed `make ci-flow`, after
-function and four-state had passed, in about 45 minutes at four threads in all.
+check with its three bad inputs. Stages rebuild only when their inputs' content changes. `.ci/run`
+installs the Debian and Python packages that the checks use, checks the tools that only the machine
+image provides, and runs the function checks beside the flow (`make -j 2 ci`). On a clean copy with an
+empty HOME it passed in 24.5 minutes at three threads (`CI_THREADS=3`, the `.ci/run` of commit
+8f03d7b); placement, about 14 minutes on one thread, sets that time.
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
@@ -81,15 +82,17 @@ anything failed.
 | `make function` | `signoff run` with lock, design, bench, coverage and mutants |
 | `make synth floorplan pdn place` | the flow, one database a stage under `build/` |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan and scan targets on the placed database |
+| `make check-floorplan check-floorplan-fault` | the floorplan and scan targets on the placed database, and its three bad inputs |
 | `make ci-flow` | the flow, `early` and the floorplan check with its failing cases |
-| `make scan cts groute route finish` | scan chains, clock trees, global routing with repair, detailed routing (`DROUTE_END_ITER` bounds it), final database and GDS |
+| `make scan cts groute route eco finish` | scan chains, clock trees with the shift session, global routing with repair, detailed routing (`DROUTE_END_ITER` bounds it), the ECO round in each mode, final database and GDS |
 | `make signoff` | all of the above, `signoff run` in full, and every own check below |
 | `make four-state four-state-fault` | no control output unknown after reset (Icarus), and the check's failing case |
 | `make check-routed check-routed-fault` | the floorplan check on the routed database, reserved M7 tracks included |
 | `make scan-shift scan-shift-fault` | patterns shifted through all eight chains at 100 MHz (Verilator) |
 | `make gray-bus gray-bus-fault` | per Gray bus, launch to first synchronizer stage and spread across bits |
-| `make clock-report clock-report-fault` | insertion delay, skew and port-register spread per clock at both corners |
+| `make clock-report clock-report-fault` | insertion delay, skew and port-register spread per clock at both corners, in func and for scan_clk in scan_shift |
+| `make views check-lef check-lef-fault` | hand-off views under `build/views/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC by mode, manifest) and the LEF check with its three bad LEFs |
+| `make restart-table restart-table-fault` | the table of the bench's eight link restarts, and the script's failing case |
 | `make slvt-share slvt-share-fault` | SLVT share of the cells on the latest layout database |
 
 The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
