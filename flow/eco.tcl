@@ -21,6 +21,9 @@ if {$mode eq "func"} {
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+# the HB delay cells, which the platform's *xp* pattern bars, give hold repair several times a BUFx2's
+# delay for its area, so fewer cells crowd the memories' pin edges
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 extracted_parasitics $reports/before.spef
 report_stage_timing $reports/before
 set setup [sta::worst_slack -max -corner slow]

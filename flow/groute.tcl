@@ -14,6 +14,9 @@ read_stage_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+# the HB delay cells, which the platform's *xp* pattern bars, give hold repair several times a BUFx2's
+# delay for its area, so fewer cells crowd the memories' pin edges
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # global route; the floorplan's obstructions keep the router off the reserved M7 tracks
 # M2 and M3 carry the cells' pin access, so the global router leaves them more room and lifts the

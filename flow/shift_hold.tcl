@@ -18,6 +18,9 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+# the HB delay cells, which the platform's *xp* pattern bars, give hold repair several times a BUFx2's
+# delay for its area, so fewer cells crowd the memories' pin edges
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clocks.tcl
 set block [ord::get_db_block]
