@@ -14,8 +14,8 @@ with 10% derating for timing and an assumed power for the supply.
 Outline and placement
 ---------------------
 
-In run 011 the die is 193.861 um east to west and 151.388 um north to south (29,348 um2). The core
-is 185.220 x 142.560 um with its lower-left corner at (4.320, 4.320). The block uses M1 to M9. The
+From run 012 on the die is 193.952 um east to west and 149.040 um north to south (28,907 um2,
+1.3013:1). The core is 185.220 x 142.560 um with its lower-left corner at (4.320, 4.320). The block uses M1 to M9. The
 signal pins lie in a 0.4 um strip along the die edge, and the supply pins are the M9 straps.
 
 The block routes on M1 to M7 and leaves every third M7 track to the top. Its reserved tracks lie at
@@ -32,7 +32,7 @@ Orientation  X                                 Y
 ===========  ================================  ==========================================
 R0           a multiple of 0.192 um            a multiple of 0.048 um
 MX           a multiple of 0.192 um            0.024 um minus the die height, modulo 0.048
-                                               um (0.028 um for run 011's 151.388 um)
+                                               um (0.024 um for the die height of 149.040 um)
 ===========  ================================  ==========================================
 
 In both, the reserved tracks land on the top's M7 tracks 0, 3, 6 and so on, counted from the top's

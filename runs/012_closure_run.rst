@@ -81,3 +81,23 @@ stage takes what routing leaves.
 
 Global routing used 45.7% of M2, 40.4% of M3, 23.4% of M4, 10.1% of M5, 6.9% of M6 and 0.2% of M7,
 close to run 011.
+
+Detailed routing ran from 06:07 at twelve threads, without a bound on its iterations, and was
+stopped 40% into its third iteration, three hours and twelve minutes in, so that a layout could reach
+sign-off in the session (run 013). The router's own figures:
+
+===========  ==========  ==========================================  ==========
+Iteration    Time        Violations at the end                       Memory
+===========  ==========  ==========================================  ==========
+pin access   7 min       \-                                          0.6 GB
+0            59 min      16,533                                      24.4 GB
+1            93 min      2,204                                       27.5 GB
+2            stopped     1,896 at 30% of its work, 26 min in         26.6 GB
+===========  ==========  ==========================================  ==========
+
+After iteration 1 the violations were 708 end-of-line keep-outs on M2 and 148 on M4, 298 metal
+spacings on M3, 251 and 152 rechecks on M2 and M3, 105 end-of-line spacings on M2, 148 shorts on M2
+to M5 and 106 cut spacings on V3 to V5. Iteration 1 took longer than iteration 0 with a seventh of the
+violations, so each further iteration was heading for about an hour, and the router was not going
+to converge in the session. Run 013 records where the violations lie and the first change against
+them.
