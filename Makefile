@@ -157,7 +157,7 @@ CLOCK_DB    ?= $(FINAL_DB)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 STAGE_TCL    = flow/kit.tcl flow/settings.tcl flow/timing.tcl
 
-.PHONY: scan cts groute route eco finish clock-report clean-layout
+.PHONY: scan cts groute route eco finish clock-report row-density clean-layout
 
 scan: $(SCAN_DB)
 cts: $(CTS_DB)
@@ -233,6 +233,11 @@ $(FINAL_GDS): $(FINAL_DB)
 		-rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/final/klayout.lyt \
 		-rd out_file=$(BUILD_DIR)/final/streaming.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/final/gds_log.txt
 	mv $(BUILD_DIR)/final/streaming.gds $@
+
+# local row use in 20 x 15 um windows, a report for judging a layout at placement or global route
+DENSITY_DB ?= $(GROUTE_DB)
+row-density: $(DENSITY_DB)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(DENSITY_DB)) $(OPENROAD) scripts/row_density.tcl
 
 clock-report: $(CLOCK_DB)
 	$(STAGE_ENV) FLOW_DB=$(abspath $(CLOCK_DB)) $(OPENROAD) scripts/clock_report.tcl
