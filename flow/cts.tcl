@@ -130,9 +130,12 @@ foreach mux $clock_muxes {
 }
 
 # trees on M5's resistance, built from large SLVT buffers; the clock gates get a tree of their own, whose
-# default groups of four gates over any distance made it two levels deeper than the register tree
+# default groups of four gates over any distance made it two levels deeper than the register tree.
+# Each gated net, most of them 4 to 16 registers, gets a root and two branch buffers of the root and
+# tree type: with BUFx24 there, 1,632 of them packed the output-stream and hop-correction banks to 92%
+# of their rows (run 015's record); BUFx12, the leaf buffer, serves those nets at half the area
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL} \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -macro_clustering_size 12 -macro_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
 report_cts -out_file $reports/tree.txt
