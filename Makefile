@@ -201,7 +201,7 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs
 
 # the last timing misses of the routed layout, repaired by a round in each mode and routed again
 $(BUILD_DIR)/eco/inputs: $(ROUTE_DB) FORCE
-	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/eco.tcl $(FLOW_SDC) constraints/scan_shift.sdc,$(TOOLS) $(DROUTE_END_ITER))
+	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/eco.tcl flow/extract_spef.tcl $(FLOW_SDC) constraints/scan_shift.sdc,$(TOOLS) $(DROUTE_END_ITER))
 
 $(ECO_DB): $(BUILD_DIR)/eco/inputs
 	$(STAGE_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_MODE=func ECO_INPUT=$(abspath $(ROUTE_DB)) ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/func.odb) \
@@ -307,7 +307,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k signoff-run own-checks
 
 signoff-run: $(FINAL_GDS)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --record --out $(SIGNOFF_DIR)
 
 own-checks: $(OWN_CHECKS)
 

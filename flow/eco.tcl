@@ -24,13 +24,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
 # the HB delay cells, which the platform's *xp* pattern bars, give hold repair several times a BUFx2's
 # delay for its area, so fewer cells crowd the memories' pin edges
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-extracted_parasitics $reports/before.spef
+# the input's parasitics come from a session of its own, since the extraction rewrites the wires in
+# memory and this session may write the database
+exec env FLOW_DB=$::env(ECO_INPUT) SPEF_OUT=$reports/before.spef openroad -exit -no_init -no_splash \
+  -threads [sta::thread_count] $::env(FLOW_DIR)/extract_spef.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/before.spef
+}
 report_stage_timing $reports/before
 set setup [sta::worst_slack -max -corner slow]
 set hold [sta::worst_slack -min -corner fast]
 if {($mode ne "func" || $setup >= 0) && $hold >= 0} {
   puts "eco: $mode met, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps; nothing changed"
-  write_db $::env(ECO_OUTPUT)
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   exit
 }
 
@@ -87,6 +93,7 @@ if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
 }
 detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$end_iteration
 
+# written before the extraction, which rewrites the wires in memory
+write_db $::env(ECO_OUTPUT)
 extracted_parasitics $reports/after.spef
 report_stage_timing $reports/after
-write_db $::env(ECO_OUTPUT)
