@@ -37,6 +37,8 @@ set hold [sta::worst_slack -min -corner fast]
 if {($mode ne "func" || $setup >= 0) && $hold >= 0} {
   puts "eco: $mode met, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps; nothing changed"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  # the copy keeps the input's date, which would leave the stage older than its inputs for make
+  file mtime $::env(ECO_OUTPUT) [clock seconds]
   exit
 }
 
