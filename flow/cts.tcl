@@ -213,7 +213,7 @@ foreach mux $clock_muxes {
       set y [expr {$root_y + ($mux_y > $root_y ? 1 : -1) * ($along - $span_x)}]
     }
     set repeater [odb::dbInst_create $block $repeater_master scan_clk_feed_${index}_$step]
-    set output [odb::dbNet_create $block scan_clk_feed_${index}_$step]
+    set output [odb::dbNet_create $block scan_clk_feed_${index}_${step}_net]
     $output setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $output

@@ -22,6 +22,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a net named like an instance gives the Verilog netlist one name for a wire and a cell, and the SPEF
+# pin names that read back as the wrong object; such a net takes the suffix _net (the 16 scan_clk feed
+# nets of run 014, named like their repeaters by the clock-tree stage of runs 012 to 014)
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $instance_names $name]} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      error "finish: net $name, named like an instance, cannot take the name ${name}_net"
+    }
+    incr renamed
+  }
+}
+puts "finish: $renamed nets named like an instance renamed with the suffix _net"
+
 write_db $reports/julgoldite_ddc.odb
 write_def $reports/julgoldite_ddc.def
 write_verilog $reports/julgoldite_ddc.v
