@@ -18,8 +18,18 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 009_scan_order_by_leaf      ebc67ba        clock tree      +1.8    0       +8.4     \-        16,062
 010_detailed_route_slow     436ccfe        detailed route  \-      \-      \-       0         stopped, iteration 1
 011_first_full_pass         1936ede        final layout    +11.0   0       +2.3     0         16,711
+012_closure_run             fcb1544        global route    +3.9    0       +10.0    0         16,701
+013_hold_delay_cells        5ecb03a        global route    -0.2    -0.2    +10.0    0         16,615
+014_rebuild_and_signoff     5ecb03a        final layout    +14.3   0       +4.5     0         16,615
+015_cell_padding            not committed  global route    -65.0   -619.4  +10.0    0         16,714
+016_gated_tree_buffers      3dce800        global route    +0.3    0       +10.0    0         16,148
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
 slack is the flow's own, on extracted parasitics after one iteration of detailed routing that left
-16,550 violations; its record gives the sign-off run's figures. Overflow is global routing's.
+16,550 violations; its record gives the sign-off run's figures. Overflow is global routing's. Run
+012's detailed routing was stopped in its third iteration and run 013's in its first (the machine
+stopped); their rows give global route. Run 015 changed the placement settings that its record names
+and was rejected at global route, so its change was never committed. Run 014 ran commit 5ecb03a's
+flow with the ECO and finish-stage fixes of commits 74c76d9 and 35190ba; its slack is sign-off's, on
+the layout routed in two iterations of detailed routing, which left 1,888 violations.
