@@ -5,8 +5,9 @@ The plan was reviewed before design work by reading it against the requirements 
 cases through it. Each finding below has its failing case, its severity, the fix now in the design
 (or the reason for none), and the test or run that covers it. R1 to R12 come from the review of the
 plan. R13 to R17 come from a second reading of the plan and requirements, with nothing run at the
-time; each was then checked against the design as built. R18 to R24 come from reading the first full
+time; each was then checked against the design as built. R18 to R23 come from reading the first full
 layout (run 011) against the requirements, and each was confirmed on its reports before the fix.
+R24 to R29 come from runs 014 to 016 and were confirmed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +161,7 @@ layout (run 011) against the requirements, and each was confirmed on its reports
      - The die is 1.3:1 (193.952 x 149.040 um). Its width puts the reserved tracks symmetric about
        its centre and its height is a whole number of rows on the M2 track pitch. The floorplan check
        holds the die aspect.
-     - the floorplan check and its failing case (die grown 6 um north); run 012
+     - the floorplan check and its failing case (die grown 6 um north); runs 012 and 014
    * - R19
      - In scan shift the ctrl and lane trees hang on scan_clk through the test inputs of their clock
        muxes. The tree builder, under the functional case analysis, put the ctrl mux's test input on a
@@ -170,7 +171,8 @@ layout (run 011) against the requirements, and each was confirmed on its reports
      - Each mux's test input gets its own repeater feed from the core_clk root, delay buffers bring
        each mux domain to core_clk's mean arrival in shift, hold is repaired in shift as well, and
        the resets are held by case analysis in shift as the scan protocol holds them.
-     - scan_clk in the clock report at both corners; sign-off's slack in scan_shift, run 012
+     - scan_clk in the clock report at both corners; sign-off's slack in scan_shift (hold +4.5 ps at
+       FF), run 014
    * - R20
      - The static drop reached 3.6% against 3% at the FFT banks, whose 10.9 mW each (5.9 mW from
        Liberty, 5 mW assumed) reached their M4 pins through one or two M5 straps and single-track M7
@@ -178,22 +180,67 @@ layout (run 011) against the requirements, and each was confirmed on its reports
      - high
      - M5 straps at 1.08 um over the register files, M7 straps every 0.768 um and M8 straps every
        9.6 um.
-     - sign-off's ir, run 012
+     - sign-off's ir (1.29% on VDD, 1.05% on VSS), run 014
    * - R21
      - Three V7 enclosure markers stood at the core's north edge, 3.84 um apart like the M7 straps.
        An M8 strap cut by the edge placed V7 cuts at the very end of the M7 straps.
      - low
      - The M8 straps start 1 um from the core's south edge and stop at least 1.9 um short of its
        north edge.
-     - sign-off's drc, run 012
+     - sign-off's drc, run 014: no marker at the north edge, but 13 V7 enclosures at the south
+       ends of the M7 straps (R28)
    * - R22
      - scan_in's buffers were added in the clock-tree stage, although the scan stage gives the ports
        their loads.
      - low
      - The scan stage buffers each scan_in port beside its pin.
-     - the scan stage's chain trace (through the buffers), run 012
+     - the scan stage's chain trace (through the buffers) and the scan-shift simulation, run 014
    * - R23
      - The flow had no scripted way to repair timing on the routed database.
      - medium
      - An ECO stage repairs each mode in turn and routes the touched nets again.
-     - make eco, run 012
+     - make eco, run 014 (both modes met on the routed database; see R25)
+   * - R24
+     - Detailed routing left 1,888 violations after two iterations (run 014) in the windows where the
+       cells take 80 to 92% of their rows, over the output-stream and hop-correction register banks.
+       The tree builder gave each gated net of 4 to 16 registers a root and two branch buffers of
+       the root type, BUFx24: 1,632 of them in those two banks.
+     - high
+     - BUFx12 as the tree builder's root and branch buffer (run 016): at global route the densest
+       window falls from 92.1% to 81.3% and the windows at 80% or more from 8 to 2, with timing met.
+     - make row-density at global route, run 016; not yet routed
+   * - R25
+     - The ECO stage extracted parasitics in the session that wrote its database, and the extraction
+       rewrites the wires in memory: with nothing repaired, the database it wrote held 19 routed M7
+       shapes, 2 on reserved tracks, where the routed one held 129 and none (run 014).
+     - high
+     - The routed database's parasitics come from a session of their own; an unchanged database is
+       copied, and a repaired one is written before it is extracted.
+     - the floorplan check on the ECO database (run in the ECO stage), run 014
+   * - R26
+     - The clock-tree stage named each scan_clk feed net like its repeater, so the final netlist used
+       one name for a wire and a cell: Yosys stopped six sign-off checks, and 15 nets lost their
+       parasitics when the SPEF was read (run 014).
+     - high
+     - The feed nets take the suffix _net where they are made, and the finish stage renames any net
+       named like an instance.
+     - sign-off's rtl, structure, crossings, equiv, power, ir and parasitics, run 014
+   * - R27
+     - Hold repair adds delay cells on the Gray pointer buses, whose crossings carry a hold check
+       between unrelated clocks: one HB4 cell on every write-pointer bit and a second on four of six
+       bits of lanes 2 and 3 spread those buses over 132.0 and 137.9 ps against 120 ps (run 014).
+     - medium
+     - Not yet fixed: the crossings' constraints are to keep hold repair off these buses.
+     - make gray-bus, run 014 (fails)
+   * - R28
+     - Starting the M8 straps 1 um from the core's south edge cleared the north edge (R21) but put V7
+       cuts at the south ends of the M7 straps: 13 V7 enclosure markers at y 4.54 um (run 014).
+     - low
+     - Not yet fixed: the M7 straps are to reach past the lowest V7 cut.
+     - sign-off's drc, run 014 (open)
+   * - R29
+     - One core_clk leaf buffer drives 15 flops spread over 18 x 31 um, and two of them see a clock
+       slew of 64.7 ps against 60 ps at TT (run 014).
+     - medium
+     - Not yet fixed: a bound on the sink clusters' diameter in the clock-tree stage.
+     - sign-off's clocks, run 014 (fails)

@@ -6,9 +6,10 @@ block in ASAP7 with its own supply pins, clock trees and scan chains. These note
 needs to place, supply, clock and time the two instances. The ports and registers are specified in
 the interface document, and the behaviour in the specification.
 
-Every measured figure below comes from run 011 (first full pass to GDS, layout of commit 1936ede's
-flow), which the run record "First full pass to GDS and sign-off" describes. That layout is not
-signed off. Figures marked as estimates rest on the kit memories, whose models are typical only,
+Every measured figure below comes from run 014, which the run record "Rebuild from synthesis, two
+routing iterations, sign-off" describes, unless it names another run. That layout is not signed off:
+its detailed routing stopped after two iterations with violations left, and the README lists what
+else is open. Figures marked as estimates rest on the kit memories, whose models are typical only,
 with 10% derating for timing and an assumed power for the supply.
 
 Outline and placement
@@ -53,10 +54,10 @@ Pins
 
 The pins are 0.024 um wide and 0.4 um deep, one every 0.192 um (four routing tracks), on M4 at the
 west and east edges and on M5 at the north and south edges. Each bus starts with bit 0. The spans
-are run 011's, in block coordinates.
+are run 014's (the same as run 011's), in block coordinates.
 
 =====  =====  ==================================================================  =========================
-Edge   Layer  Pins in order                                                       Span (run 011)
+Edge   Layer  Pins in order                                                       Span (run 014)
 =====  =====  ==================================================================  =========================
 west   M4     lane_clk_0, lane_rst_n_0, lane_data_0[0] to [39], north to south    y 112.668 to 104.796
 west   M4     the same for lane 1                                                 y 80.652 to 72.780
@@ -79,19 +80,20 @@ pins at that channel's mouth.
 Supplies
 --------
 
-VDD and VSS are ten M9 straps each, 1.6 um wide at a pitch of 19.2 um. In run 011 the VSS straps
+VDD and VSS are ten M9 straps each, 1.6 um wide at a pitch of 19.2 um. In run 014 the VSS straps
 are centred at x = 8.32 + 19.2k um and the VDD straps at x = 11.92 + 19.2k um (k = 0 to 9), and they
-run over the core height (y 4.311 to 147.120 um for VDD and to 146.889 um for VSS). The top
+run over the core height (y 4.311 to 146.889 um). The top
 connects its grid to these shapes. With both instances at x positions that differ by a multiple of
 19.2 um, one M9 mesh of that pitch meets the straps of both.
 
 The specification allows a static drop of 3% of the supply on each rail. The block's own drop, from
-its M9 pins with ideal supplies there, was 3.59% on VDD (25.1 mV) and 3.60% on VSS (25.2 mV) in run
-011, at the FFT banks (estimate). It was computed for 106.9 mW (about 153 mA), the power at the
-typical corner on the bench's workload, of which 83.9 mW is the memories' assumed power. The drop
-in the top's grid up to the M9 pins adds to the block's. The block alone therefore uses more than
-the 3% and leaves the top no share of it, and even a block that met its own 3% would leave none.
-The split of the limit between the top and the block is still to be set.
+its M9 pins with ideal supplies there, is 1.29% on VDD (9.0 mV, at the core_clk tree's root buffer)
+and 1.05% on VSS (7.4 mV, at lane 1's elastic buffer) in run 014 (estimate). It was computed for
+106.5 mW, the power at the typical corner on the bench's workload, most of it the memories' assumed
+power (83.9 mW of 106.9 mW in run 011). The grid over the register files, the M7 straps every 0.768
+um and the M8 straps every 9.6 um brought it down from 3.59% and 3.60% in run 011. The drop in the
+top's grid up to the M9 pins adds to the block's, so the top has 1.71% of the supply on VDD and
+1.95% on VSS for its own grid.
 
 Clocks
 ------
@@ -107,8 +109,8 @@ lane_clk_N   25.6 MHz       the recovered clock of lane N, asynchronous to every
 
 Every path between core_clk and ctrl_clk is timed in one core period with no synchronizer, and the
 block's timing takes the two rising edges as simultaneous at its pins. Any misalignment between the
-pins comes off the slack of those paths, and the worst functional slack of the whole block in run 011
-was +11.9 ps for setup at SS and +2.3 ps for hold at FF (estimates). The lane clocks are asynchronous.
+pins comes off the slack of those paths, and the worst functional slack of the whole block in run 014
+is +14.3 ps for setup at SS and +4.5 ps for hold at FF (estimates). The lane clocks are asynchronous.
 Each lane clock must run whenever its lane is out of reset. It may stop only while lane_rst_n_N is
 low, and it must run again before lane_rst_n_N rises.
 
@@ -152,7 +154,7 @@ scan_in, scan_out (scan shift only)                                scan_clk    3
 =================================================================  ==========  =============================
 
 Every output is driven by a register, except m_axis_tvalid, which is also gated by the synchronized
-core reset and so falls at once when core_rst_n falls. In run 011 these budgets are met at every
+core reset and so falls at once when core_rst_n falls. In run 014 these budgets are met at every
 corner in the functional mode (estimates). The reset ports have no clock. Each is bounded to 470 ps
 from the pin to the first stage of its synchronizer.
 
@@ -211,13 +213,43 @@ cycles before and 839 cycles after the block's boundary N + 1 (count 1328 by def
 1036 cycles that holds a lane skew of up to one multiframe. The specification's section "Release
 count" derives these bounds and the RELEASE_COUNT for another SYNC~ point or transmitter latency.
 
+Gray pointer buses
+------------------
+
+Each elastic buffer passes its write pointer from lane_clk_N to core_clk and its read pointer back in
+Gray code, six bits each. The specification bounds the delay from the launching register's clock pin
+to the first synchronizer stage to 470 ps and its spread across the bits to 120 ps. ``make gray-bus``
+measured them on run 014's extracted layout with 5% OCV; worst is the latest bit, spread is the
+latest late arrival less the earliest early arrival, in ps. The check judges the slow corner.
+
+======================  ========================  ======================  ======================  ========================
+Bus                     Clocks                    SS: worst, spread       FF: worst, spread       Result at SS
+======================  ========================  ======================  ======================  ========================
+lane 0 read pointer     core_clk to lane_clk_0    104.3, 30.8             52.6, 14.8              PASS
+lane 0 write pointer    lane_clk_0 to core_clk    222.3, 78.8             108.0, 34.4             PASS
+lane 1 read pointer     core_clk to lane_clk_1    104.4, 31.2             52.8, 15.1              PASS
+lane 1 write pointer    lane_clk_1 to core_clk    223.6, 80.3             108.6, 35.0             PASS
+lane 2 read pointer     core_clk to lane_clk_2    99.6, 25.9              50.8, 12.7              PASS
+lane 2 write pointer    lane_clk_2 to core_clk    288.4, 132.0            137.9, 58.8             FAIL, spread over 120 ps
+lane 3 read pointer     core_clk to lane_clk_3    118.9, 25.5             59.3, 12.7              PASS
+lane 3 write pointer    lane_clk_3 to core_clk    287.3, 137.9            137.7, 61.3             FAIL, spread over 120 ps
+======================  ========================  ======================  ======================  ========================
+
+The write pointers of lanes 2 and 3 miss the spread: hold repair, which sees a hold check between the
+lane clocks and core_clk, put an HB4 delay cell on every write-pointer bit and a second one on four
+of the six bits of those two lanes. Run 011, repaired with BUFx2 buffers, spread at most 80.8 ps.
+The fix, in the crossings' constraints, is open.
+
 Link restarts
 -------------
 
 The testbench's restart run releases the link eight times, four times on a periodic SYSREF and four
 times on a one-shot pulse, each time with new lane clock phases and lane skews. The table below is
 from that run on the RTL (``make function``, then ``make restart-table``). Every restart releases at
-the same count and lands its first sample at the same count, so the spread is 0 cycles.
+the same count and lands its first sample at the same count, so the spread is 0 cycles. Sign-off's
+gate simulation runs the same bench on the synthesized and on run 014's final netlist, from three
+random starts and from all ones; scripts/restart_table.py gives the same table, row for row, from
+each of the final netlist's four restart runs and from the synthesized netlist's first.
 
 .. include:: parts/restart_table.rst
 
@@ -245,15 +277,15 @@ straight through in test mode, so core_rst_n, ctrl_rst_n and lane_rst_n_N are he
 shift. The other inputs may take any value. scan_in is sampled and scan_out is launched on core_clk
 with 3000 ps budgets, counted like the functional ones.
 
-In run 011 there are eight chains, scan_in[k] to scan_out[k], of 1,427 or 1,428 flops, so a full
+In run 014 there are eight chains, scan_in[k] to scan_out[k], of 1,427 or 1,428 flops, so a full
 load takes 1,428 shift cycles (14.28 us). Each chain starts and ends on core_clk registers, and a
 lockup latch joins it wherever it passes into or out of the ctrl or lane domain. ASAP7's scan flop
 has only an inverted output, so every flop's scan input takes the inverted value of the flop before
 it, and a pattern arrives at scan_out inverted once for each flop it passed. The project's scan-shift
-simulation shifts random, all-0 and all-1 patterns through all eight chains at 100 MHz on run 011's
-netlist. The timing of shift is not met in run 011, where hold misses by up to 391 ps on 415 capture
-paths and removal by 449 ps on ctrl_rst_n's synchronizer, because the flow repairs hold in the
-functional mode only.
+simulation shifts random, all-0 and all-1 patterns through all eight chains at 100 MHz on run 014's
+netlist. The timing of shift is met at every corner in run 014 (hold +24.9 ps at SS and +4.5 ps at
+FF). scan_clk reaches the ctrl and lane trees through repeater feeds to the clock muxes' test inputs,
+balanced to core_clk's tree in shift, and the resets are held deasserted during shift as above.
 
 Hand-off views
 --------------
