@@ -114,7 +114,7 @@ is +14.3 ps for setup at SS and +4.5 ps for hold at FF (estimates). The lane clo
 Each lane clock must run whenever its lane is out of reset. It may stop only while lane_rst_n_N is
 low, and it must run again before lane_rst_n_N rises.
 
-The trees were measured on the extracted layout of run 011 by the project's clock report, at the
+The trees were measured on the extracted layout of run 014 by the project's clock report, at the
 slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). Insertion is from the clock pin to the
 active edge of a register, midway between its early and late arrival. The mean insertion is also the
 point from which the port budgets below count.
@@ -122,18 +122,22 @@ point from which the port budgets below count.
 ===========  ======  ====================================  ====================================
 Clock        Sinks   SS: mean, largest insertion, skew     FF: mean, largest insertion, skew
 ===========  ======  ====================================  ====================================
-core_clk     10,343  262.5, 294.1, 47.3 ps                 175.0, 196.1, 32.0 ps
-ctrl_clk     94      246.3, 273.6, 33.2 ps                 155.1, 164.1, 14.6 ps
-lane_clk_0   251     164.7, 181.4, 21.0 ps                 97.4, 103.5, 9.7 ps
-lane_clk_1   251     169.5, 186.2, 22.8 ps                 101.6, 112.1, 15.5 ps
-lane_clk_2   251     164.0, 179.0, 18.7 ps                 97.6, 106.3, 11.8 ps
-lane_clk_3   251     163.3, 179.5, 20.2 ps                 97.4, 102.9, 8.8 ps
+core_clk     10,343  268.6, 301.1, 48.9 ps                 179.6, 197.3, 29.7 ps
+ctrl_clk     94      272.4, 301.4, 33.5 ps                 174.5, 185.9, 15.8 ps
+lane_clk_0   251     163.2, 178.1, 18.8 ps                 96.8, 104.9, 11.0 ps
+lane_clk_1   251     164.2, 182.0, 22.9 ps                 98.0, 110.9, 16.7 ps
+lane_clk_2   251     166.2, 181.7, 20.0 ps                 99.3, 107.6, 11.8 ps
+lane_clk_3   251     163.7, 175.3, 15.9 ps                 97.5, 102.9, 8.7 ps
+scan_clk     11,441  268.4, 301.1, 48.9 ps                 178.3, 197.3, 37.4 ps
 ===========  ======  ====================================  ====================================
 
-The specification's limits are 350 ps of insertion and 80 ps of skew on every clock. The ctrl_clk tree
-is delayed at its root to arrive with core_clk's, and its mean lies 16.2 ps before core_clk's at SS
-and 19.9 ps before at FF. The registers on the port paths lie within 14.8 ps (core_clk) and 5.9 ps
-(ctrl_clk) of their clock's mean at SS, and within 10.3 ps and 5.7 ps at FF.
+The specification's limits are 350 ps of insertion and 80 ps of skew on every clock, scan_clk in
+scan shift included (measured in shift, through the clock muxes' test inputs). The ctrl_clk tree is
+delayed at its root to arrive with core_clk's, and its mean lies 3.8 ps after core_clk's at SS and
+5.1 ps before at FF. The registers on the port paths lie within 11.8 ps (core_clk) and 4.5 ps
+(ctrl_clk) of their clock's mean at SS, and within 9.6 ps and 4.4 ps at FF. Sign-off's clock check
+finds the clock slew over its 60 ps limit at TT on two pins of one core_clk leaf (64.7 ps), which is
+open.
 
 Port timing
 -----------
