@@ -295,35 +295,37 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into ``build/views``, with a MANIFEST.txt
-that gives each file's origin and checksum. The views were not built in run 011. The GDS, netlist,
-SPEF and constraints that they copy were checked by that run's sign-off, and the LEF and Liberty
-views have not been checked on a layout yet.
+that gives each file's origin and checksum. In run 014 ``make signoff`` built them from the final
+layout, and the GDS, netlist, SPEF and constraints that they copy were checked by that run's
+sign-off. The comparison of the Liberty views' port arcs with the block's own timing (run record
+"Timing views against the block's own timing") was made on run 011's views and has not been repeated
+on run 014's.
 
 ================================  ==================================================  =================================================
-View                              Content                                             Checked in run 011
+View                              Content                                             Checked in run 014
 ================================  ==================================================  =================================================
-julgoldite_ddc.gds                the final GDS, streamed from the final DEF with     the routing check left 9,259 violations, DRC 306
-                                  the kit's cell layouts. The memories are empty      markers in 11 rules in the 64 of 320 windows
-                                  cells, because the kit has no layout for them.      checked and LVS 957 shorts, all from detailed
-                                                                                      routing stopped after one iteration. No wire lies
-                                                                                      on a reserved M7 track.
-julgoldite_ddc.lef                the abstract. M1 to M8 are obstructed over the      not built. ``make check-lef`` holds it to the
-                                  die except at the signal pins, M7 stays open on     reserved tracks and to the side and layer of every
-                                  every reserved track, and M9 holds only the         pin, and fails on three damaged copies.
-                                  supply pins.
-julgoldite_ddc_MODE_CORNER.lib    timing models for func and scan_shift at SS and     not built. Arcs through the memories will be
-                                  FF, from the final database and SPEF. The clock     estimates, and the models carry no OCV.
-                                  pins carry the insertion delay.
+julgoldite_ddc.gds                the final GDS, streamed from the final DEF with     the routing check left 1,383 violations (115
+                                  the kit's cell layouts. The memories are empty      shorts, no open net), DRC 98 markers in 6 rules
+                                  cells, because the kit has no layout for them.      in the 60 of 300 windows checked and LVS 62
+                                                                                      shorts, from detailed routing stopped after two
+                                                                                      iterations and, for 13 V7 markers, from the
+                                                                                      grid. No wire lies on a reserved M7 track.
+julgoldite_ddc.lef                the abstract. M1 to M8 are obstructed over the      ``make check-lef``: 1,011 reserved M7 tracks, none
+                                  die except at the signal pins, M7 stays open on     closed, 347 signal pins on their edges and
+                                  every reserved track, and M9 holds only the         layers, 2 supply pins; it fails on each of three
+                                  supply pins.                                        damaged copies.
+julgoldite_ddc_MODE_CORNER.lib    timing models for func and scan_shift at SS and     built, each in a session with that corner's
+                                  FF, from the final database and SPEF. The clock     libraries alone; not compared with the block's
+                                  pins carry the insertion delay.                     timing in this run. Arcs through the memories
+                                                                                      are estimates, and the models carry no OCV.
 julgoldite_ddc.v                  the final netlist with the scan chains, fill and    every bench run passes on the synthesized and the
-                                  tap cells                                           final netlists. Both are equivalent to the RTL
-                                                                                      with scan_en at 0 and the scan outputs left out,
-                                                                                      and 4 of 35,862 compare points rest on 20,000
-                                                                                      random cycles instead of a proof.
+                                  tap cells                                           final netlists, which are equivalent to the RTL
+                                                                                      with scan_en at 0 and the scan outputs left out.
 julgoldite_ddc_CORNER.spef        the extracted parasitics, one file for SS and one   every loaded net has parasitics at SS, TT and FF.
                                   for FF. ASAP7 has one set of extraction rules, so
                                   both are the same.
 julgoldite_ddc_MODE.sdc           the constraints of the mode (constraints/MODE.sdc)  the sign-off command's sdc, constrained and
-                                  without the board's drive and load, the derates     exceptions checks pass on the constraints, with 12
+                                  without the board's drive and load, the derates     exceptions checks pass on the constraints, with 13
                                   and the reference to the block's own registers.     exceptions over 176 endpoints
                                   The port budgets count from the clock, and the
                                   timing models give the path from the pin to the

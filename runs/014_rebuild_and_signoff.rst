@@ -132,9 +132,13 @@ Worst paths in the sign-off run's reports (OpenSTA, extracted, 5% OCV):
 Own checks
 ----------
 
-From the same build: the four-state check, check-routed (no routed shape on a reserved M7 track),
-the SLVT share (16.0% of 69,675 cells), the scan-shift simulation (8 chains pass) and the floorplan
-check pass, and each fails on its bad input. ``make gray-bus`` fails:
+From the same build (``make signoff``'s own checks, which ran after the sign-off run): the
+four-state check, check-routed (no routed shape on a reserved M7 track), the SLVT share (16.0% of
+69,675 cells), the scan-shift simulation (8 chains pass), the clock report (every clock within 350
+ps and 80 ps at both corners, scan_clk in shift at 301.1 ps largest insertion and 48.9 ps skew at
+SS), the floorplan check and the LEF check on the views (1,011 reserved M7 tracks, none closed; 347
+signal pins) pass, and each fails on its bad inputs. ``make views`` built the GDS, LEF, four Liberty
+views, netlist, SPEF and SDC. ``make gray-bus`` fails:
 
 .. code-block:: text
 
@@ -157,3 +161,20 @@ What to try next
    16,167 violations in 68 minutes.
 2. In the same run: keep hold repair off the Gray buses, bound each clock leaf's sink spread, and
    end the M7 straps so that no V7 cut sits at their south ends.
+
+How the run was made
+--------------------
+
+The stages ran by make in one build folder, with these interruptions:
+
+- ``make groute`` at seven threads, then ``make signoff DROUTE_END_ITER=1`` at fourteen, which routed,
+  ran the ECO stage and stopped on the ECO database's floorplan check (above).
+- The flow on main had by then moved on to run 016's clock tree, so the rest ran from a second
+  checkout of the same commits whose clock-tree stage was commit 5ecb03a's, on the same build folder,
+  with the tree stage's input record restored to that script (a make started in the project's
+  checkout had begun the tree stage again and was stopped before it wrote anything).
+- The first sign-off run stopped on the netlist names (above); after the fix the finish stage and
+  ``make signoff`` ran again, with sign-off and every own check.
+- A ``make own-checks`` started beside the sign-off run without ``DROUTE_END_ITER`` began detailed
+  routing again and was stopped within minutes; the routed database was untouched, the routing
+  stage's input record was restored, and the own checks reported here are those of ``make signoff``.
