@@ -118,6 +118,7 @@ anything failed.
 | `make check-floorplan check-floorplan-fault` | the floorplan and scan targets on the placed database, and its three bad inputs |
 | `make ci-flow` | the flow, `early` and the floorplan check with its failing cases |
 | `make scan cts groute route eco finish` | scan chains, clock trees with the shift session, global routing with repair, detailed routing (`DROUTE_END_ITER` bounds it), the ECO round in each mode, final database and GDS |
+| `make row-density` | cell area against row area in 20 x 15 um windows of a layout database (`DENSITY_DB`, the global-route database by default), for judging a layout before detailed routing |
 | `make signoff` | all of the above, `signoff run` in full, and every own check below |
 | `make four-state four-state-fault` | no control output unknown after reset (Icarus), and the check's failing case |
 | `make check-routed check-routed-fault` | the floorplan check on the routed database, reserved M7 tracks included |
