@@ -137,7 +137,7 @@ restart-table:
 	python3 scripts/restart_table.py '$(RESTART_LOG)' -o $(BUILD_DIR)/restart_table.rst
 
 restart-table-fault:
-	$(call must_fail,python3 scripts/restart_table.py tests/restart/bad.log > /dev/null,restart-table on a damaged log)
+	$(call must_fail,python3 scripts/restart_table.py tests/restart/bad_output.txt > /dev/null,restart-table on a damaged log)
 
 ci: function four-state four-state-fault ci-flow
 

@@ -218,7 +218,7 @@ after SYSREF. The counts are core cycles from the captured edge. scripts/restart
 output of the run into a table of the eight restarts with the spreads of RELEASE_AT and
 FIRST_DATA_AT, and the table states its generator. The script fails on a restart line that it cannot
 parse, a missing restart, a missing FIGURE release_spread_cycles line or one that disagrees with the
-lines, and a run that did not end with BENCH PASS. tests/restart/bad.log is the output of a restart
+lines, and a run that did not end with BENCH PASS. tests/restart/bad_output.txt is the output of a restart
 run in which one line has lost a field, and the script must fail on it.
 
 Not covered
