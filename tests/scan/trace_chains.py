@@ -290,17 +290,14 @@ def main():
             failures.append(f"chain {chain} {problem}")
         results.append((chain, length, inverting, inverts, len(latches), buffers, problem))
 
-    # a net named like an instance is illegal in Verilog; scan databases before the latch nets got
-    # their own names have such nets, so the simulation copy renames them
+    # a net named like an instance is illegal in Verilog, and the flow's finish stage renames any such
+    # net, so one left in the netlist is a fault of the netlist that the check reports
     nets = {net for _, pins in instances.values() for net in pins.values() if net}
     clashes = sorted(nets & set(instances))
-    text = read_text(arguments.netlist)
-    for net in clashes:
-        renamed = net + "_net" + (" " if net.startswith("\\") else "")
-        text = re.sub(r"\(\s*" + re.escape(net) + r"\s*\)", lambda found: f"({renamed})", text)
-        text = re.sub(r"\bwire\s+" + re.escape(net) + r"\s*;", lambda found: f"wire {renamed};", text)
+    if clashes:
+        failures.append(f"{len(clashes)} nets named like an instance, such as {clashes[0]}")
     with open(arguments.simulation, "w") as handle:
-        handle.write(text)
+        handle.write(read_text(arguments.netlist))
 
     missing = len(scan_flops) - len(on_chain)
     if missing:
@@ -313,8 +310,8 @@ def main():
 
     with open(arguments.report, "w") as handle:
         handle.write(f"{top}: {len(instances)} instances, {len(scan_flops)} scan flops, "
-                     f"{other_flops} other flops, {chain_count} chains, {len(clashes)} nets renamed "
-                     f"where an instance has the same name\n")
+                     f"{other_flops} other flops, {chain_count} chains, {len(clashes)} nets named "
+                     f"like an instance\n")
         handle.write(f"{'chain':<6} {'flops':>6} {'latches':>8} {'buffers':>8} {'inverting':>10} {'inverts':>8}  trace\n")
         for chain, length, inverting, inverts, latches, buffers, problem in results:
             handle.write(f"{chain:<6} {length:>6} {latches:>8} {buffers:>8} {inverting:>10} {int(inverts):>8}  "
