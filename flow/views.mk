@@ -11,7 +11,7 @@ VIEW_COPIES   = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(foreach corner,$
 VIEW_SDCS     = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 MODEL_SDCS    = $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(mode).model.sdc)
 
-.PHONY: views check-lef check-lef-fault
+.PHONY: views check-lef check-lef-fault liberty-compare liberty-compare-fault
 
 views: $(VIEWS_DIR)/MANIFEST.txt check-lef
 
@@ -82,3 +82,22 @@ check-lef-fault: $(VIEW_LEF)
 		fi; \
 		echo "check-lef failed with $$name, as it must"; \
 	done
+
+# port arcs of the func views against the block's own timing at SS and FF, one session for each corner
+# and side; it must fail without the SS view, and with the scan-shift view, which times s_axil_wdata[0]
+# on core_clk
+STA                  = sta -no_init -no_splash -exit -threads $(NUM_CORES)
+LIBERTY_COMPARE      = python3 scripts/liberty_compare.py --openroad "$(OPENROAD)" --sta "$(STA)"
+LIBERTY_COMPARE_WORK = $(VIEWS_WORK)/liberty_compare
+LIBERTY_FAULT_DIR    = $(BUILD_DIR)/faults/liberty_compare
+
+# No prerequisites: the script holds the database, SPEF and views to the manifest itself, and the
+# views' prerequisites would start the layout stages again wherever a flow file has changed.
+liberty-compare:
+	$(STAGE_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_COMPARE_WORK) $(VIEWS_DIR)/liberty_comparison.txt
+
+liberty-compare-fault:
+	$(call must_fail,env $(STAGE_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_FAULT_DIR) \
+		--liberty ss=$(abspath $(VIEWS_DIR))/$(TOP)_func_missing.lib $(LIBERTY_FAULT_DIR)/missing_view.txt,liberty-compare without the SS view)
+	$(call must_fail,env $(STAGE_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_FAULT_DIR) \
+		--liberty ss=$(abspath $(VIEWS_DIR))/$(TOP)_scan_shift_ss.lib $(LIBERTY_FAULT_DIR)/shift_view.txt,liberty-compare with the scan-shift view at SS)
