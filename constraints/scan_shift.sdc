@@ -42,3 +42,11 @@ set_input_delay {*}$outside -min 0 $tester_inputs
 set_input_delay {*}$outside -max 3000 $tester_inputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 set_output_delay {*}$outside -max 3000 $tester_outputs
+
+# first synchronizer stages of the link
+# In shift, scan_en is held at 1, so every scan flop loads SI and its D pin is not sampled: the kit's scan
+# flop (SDFHx1) stores SE ? SI : D, and its Liberty keeps one D hold arc that is not conditioned on SE.
+# Into a first stage, a D hold check in this mode is therefore no requirement, while the delay cells that
+# its repair adds sit on the Gray pointer buses, whose launch-to-first-stage spread the functional mode
+# bounds. Hold to these D pins is waived in shift; their scan inputs stay timed.
+set_false_path -hold -to [get_pins -hierarchical {u_link.*sync_stage1*/D}]

@@ -140,7 +140,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL
   -repair_clock_nets -dont_use_dummy_load
 report_cts -out_file $reports/tree.txt
 
-# each macro clock pin joins the leaf net of its own tree whose buffer is nearest
+# each macro clock pin gets a buffer of its own beside it, a sibling of the leaf buffer of its own tree
+# that is nearest. A pin is 25 fF, as much as 50 flops: hung on that leaf directly, bank 0's two pins
+# and 17 um of wire gave its 13 flops a slew of 64.7 ps at TT after routing (run 014, limit 60 ps).
 proc leaf_nets {net} {
   set leaves {}
   set pending [list $net]
@@ -164,6 +166,8 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set macro_buffers {}
 foreach entry $macro_clocks {
   lassign $entry iterm net
   lassign [$iterm getAvgXY] found x y
@@ -176,9 +180,28 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double($dbu)}]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    set parent [[$leaf_buffer findITerm A] getNet]
+  } else {
+    set parent $best
+  }
+  set key [list [[$iterm getInst] getName] [$parent getName]]
+  if {![dict exists $macro_buffers $key]} {
+    set index [dict size $macro_buffers]
+    set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
+    set output [odb::dbNet_create $block clknet_macro_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $key $output
+  }
+  $iterm connect [dict get $macro_buffers $key]
+  puts [format "cts: %s/%s on %s, beside %s's buffer, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[dict get $macro_buffers $key] getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
 
 # a clock port's driver would otherwise pull the wire to the root buffers, so each port drives one

@@ -57,6 +57,33 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# pdngen ends each M7 strap at its last cut: where that is a V7 under the edge of an M8 strap, the cut
+# has 4 nm of M7 beyond it and the deck wants 11 on both ends (V7.M7.EN.1, run 014's south edge). Every
+# M7 strap is carried 60 nm past both of its ends on its own track, which no other shape uses.
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set m7_caps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set straps {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7_layer} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set cap [expr {round(0.06 * $dbu)}]
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$y1 - $y0 <= $x1 - $x0} {
+        error "pdn: an M7 supply shape at ([expr {$x0 / double($dbu)}], [expr {$y0 / double($dbu)}]) is not an upright strap"
+      }
+      odb::dbSBox_create $swire $m7_layer $x0 [expr {$y0 - $cap}] $x1 [expr {$y0 + $cap}] STRIPE
+      odb::dbSBox_create $swire $m7_layer $x0 [expr {$y1 - $cap}] $x1 [expr {$y1 + $cap}] STRIPE
+      incr m7_caps 2
+    }
+  }
+}
+puts "pdn: $m7_caps M7 strap ends carried 60 nm further"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
