@@ -275,6 +275,7 @@ scan-shift:
 
 scan-shift-fault:
 	$(call must_fail,scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/fault swap,scan-shift on swapped scan inputs)
+	$(call must_fail,scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/fault_enable first_stage_enable,scan-shift with a first synchronizer stage's SE from test_mode)
 
 # Gray-bus figures per bus on the routed, extracted layout; the check must fail with a first stage moved
 # far from its bus (on the global routes) and with a spread limit of 1 ps
@@ -299,7 +300,7 @@ gray-bus-fault: $(GRAY_FAULT_DB) $(FINAL_DB)
 SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP)
 OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-share slvt-share-fault \
               scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault \
-              check-floorplan check-floorplan-fault views check-lef-fault
+              check-floorplan check-floorplan-fault views check-lef-fault liberty-compare liberty-compare-fault
 
 .PHONY: signoff signoff-run own-checks
 

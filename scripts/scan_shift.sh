@@ -1,6 +1,6 @@
 #!/bin/sh
 # usage: scripts/scan_shift.sh NETLIST_OR_DATABASE BUILD_FOLDER [FAULT]
-# FAULT (swap or scan_enable) runs the check on a copy of the netlist with that fault
+# FAULT (swap, scan_enable or first_stage_enable) runs the check on a copy of the netlist with that fault
 # exit 1 when a chain does not deliver, 2 when the simulation cannot be built
 root=$(cd "$(dirname "$0")/.." && pwd)
 [ $# -ge 2 ] || { echo "usage: $0 NETLIST_OR_DATABASE BUILD_FOLDER [FAULT]"; exit 2; }

@@ -3,6 +3,8 @@
 # deliberate test bug in a copy of the netlist, 700 stages into a chain:
 #   swap         the scan inputs of a flop of chain 2 and a flop of chain 5 are exchanged
 #   scan_enable  one flop of chain 6 has its scan enable tied low, so it takes its functional input
+#   first_stage_enable  a first synchronizer stage of the link takes SE from test_mode, which shifts
+#                as well but breaks the argument for the shift-mode hold waiver on its D pin
 import re
 import sys
 
@@ -67,6 +69,10 @@ elif fault == "scan_enable":
     flop = flop_at(6, DEPTH)
     text = set_pin(text, flop, "SE", "1'b0")
     print(f"fault_netlist: scan enable of {flop} (chain 6) tied low")
+elif fault == "first_stage_enable":
+    flop = sorted(name for name in instances if re.match(r"\\?u_link\..*sync_stage1", name))[0]
+    text = set_pin(text, flop, "SE", "test_mode")
+    print(f"fault_netlist: scan enable of {flop} taken from test_mode")
 else:
     sys.exit(f"fault_netlist: unknown fault {fault}")
 

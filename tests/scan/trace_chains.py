@@ -299,6 +299,43 @@ def main():
     with open(arguments.simulation, "w") as handle:
         handle.write(read_text(arguments.netlist))
 
+    # In shift the constraints waive hold to the D pins of the link's first synchronizer stages, on the
+    # ground that these flops load SI while scan_en is 1. For every flop on a chain, scan_stage() has shown
+    # from Liberty that SE at 1 makes the next state independent of D; here each first stage must lie on a
+    # chain and take SE from scan_en through buffers and an even number of inversions.
+    first_stages = sorted(name for name, (cell, _) in instances.items()
+                          if cell in cells and cells[cell]["ff"] and re.match(r"\\?u_link\..*sync_stage1", name))
+    unproved = []
+    for name in first_stages:
+        if name not in on_chain:
+            unproved.append(name)
+            continue
+        net = instances[name][1].get("SE")
+        inverted = False
+        reached = None
+        for _ in range(64):
+            while net is not None and net not in drivers and net in aliases:
+                net = aliases[net]
+            driver = drivers.get(net)
+            if driver is None:
+                break
+            kind, source, pin = driver
+            if kind == "port":
+                reached = source
+                break
+            stage = scan_stage(cells[instances[source][0]], pin)
+            if stage is None or stage[2] != "buffer":
+                break
+            inverted ^= stage[1]
+            net = instances[source][1].get(stage[0])
+        if reached != "scan_en" or inverted:
+            unproved.append(name)
+    if not first_stages:
+        failures.append("no first synchronizer stage of the link found")
+    if unproved:
+        failures.append(f"{len(unproved)} of {len(first_stages)} first synchronizer stages do not take SE "
+                        f"from scan_en, such as {unproved[0]}")
+
     missing = len(scan_flops) - len(on_chain)
     if missing:
         failures.append(f"{missing} of {len(scan_flops)} scan flops lie on no chain")
@@ -311,7 +348,8 @@ def main():
     with open(arguments.report, "w") as handle:
         handle.write(f"{top}: {len(instances)} instances, {len(scan_flops)} scan flops, "
                      f"{other_flops} other flops, {chain_count} chains, {len(clashes)} nets named "
-                     f"like an instance\n")
+                     f"like an instance, {len(first_stages) - len(unproved)} of {len(first_stages)} first "
+                     f"synchronizer stages with SE from scan_en\n")
         handle.write(f"{'chain':<6} {'flops':>6} {'latches':>8} {'buffers':>8} {'inverting':>10} {'inverts':>8}  trace\n")
         for chain, length, inverting, inverts, latches, buffers, problem in results:
             handle.write(f"{chain:<6} {length:>6} {latches:>8} {buffers:>8} {inverting:>10} {int(inverts):>8}  "
