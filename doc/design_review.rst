@@ -7,7 +7,7 @@ cases through it. Each finding below has its failing case, its severity, the fix
 plan. R13 to R17 come from a second reading of the plan and requirements, with nothing run at the
 time; each was then checked against the design as built. R18 to R23 come from reading the first full
 layout (run 011) against the requirements, and each was confirmed on its reports before the fix.
-R24 to R29 come from runs 014 to 016 and were confirmed the same way.
+R24 to R29 come from runs 014 to 017 and were confirmed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -226,21 +226,31 @@ R24 to R29 come from runs 014 to 016 and were confirmed the same way.
        named like an instance.
      - sign-off's rtl, structure, crossings, equiv, power, ir and parasitics, run 014
    * - R27
-     - Hold repair adds delay cells on the Gray pointer buses, whose crossings carry a hold check
-       between unrelated clocks: one HB4 cell on every write-pointer bit and a second on four of six
-       bits of lanes 2 and 3 spread those buses over 132.0 and 137.9 ps against 120 ps (run 014).
+     - The shift-mode hold repair puts delay cells on the Gray pointer buses. With scan_en at 1 a scan
+       flop loads SI, yet the kit's SDFHx1 keeps one D hold arc not conditioned on SE, so the first
+       synchronizer stages' D pins carry a scan_clk hold check in shift. One HB4 cell on most
+       write-pointer bits spread lanes 2 and 3 over 132.0 and 137.9 ps against 120 ps (run 014).
      - medium
-     - Not yet fixed: the crossings' constraints are to keep hold repair off these buses.
-     - make gray-bus, run 014 (fails)
+     - The scan-shift constraints waive hold to the D pins of the link's first synchronizer stages,
+       which shift does not sample; their scan inputs stay timed. The shift repair then adds no cell
+       (run 016 added 32 on 28 endpoints).
+     - make gray-bus, run 017 (8 buses pass, spread at most 40.3 ps at SS); the scan-shift check's
+       trace of each first stage's SE to scan_en, run 017 (56 of 56; fails on a stage fed from
+       test_mode)
    * - R28
      - Starting the M8 straps 1 um from the core's south edge cleared the north edge (R21) but put V7
-       cuts at the south ends of the M7 straps: 13 V7 enclosure markers at y 4.54 um (run 014).
+       cuts at the south ends of the M7 straps: 13 V7 enclosure markers at y 4.54 um (run 014). pdngen
+       ends an M7 strap at the edge of the lowest M8 strap it joins, 4 nm from the cut.
      - low
-     - Not yet fixed: the M7 straps are to reach past the lowest V7 cut.
-     - sign-off's drc, run 014 (open)
+     - The power-grid stage carries every M7 strap 60 nm past both of its ends on its own track.
+     - sign-off's drc, run 017 (no V7 or M7 marker in the 60 windows checked)
    * - R29
-     - One core_clk leaf buffer drives 15 flops spread over 18 x 31 um, and two of them see a clock
-       slew of 64.7 ps against 60 ps at TT (run 014).
+     - A core_clk leaf buffer drives 13 flops and bank 0's two clock pins (25 fF each, as much as 50
+       flops) over 17 um of wire, and two of its flops see a clock slew of 64.7 ps against 60 ps at TT
+       (run 014). The clock-tree stage hung each macro clock pin on the leaf net whose buffer was
+       nearest.
      - medium
-     - Not yet fixed: a bound on the sink clusters' diameter in the clock-tree stage.
-     - sign-off's clocks, run 014 (fails)
+     - Each macro clock pin gets a BUFx12 of its own beside it, driven from the net that drives that
+       leaf buffer. A bound on the sink clusters' size and diameter, tried first, made fewer and larger
+       leaves (321 against 534) and was dropped.
+     - sign-off's clocks, run 017 (slew 22.5 ps at TT, no pin over 60 ps)

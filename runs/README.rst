@@ -23,6 +23,7 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 014_rebuild_and_signoff     5ecb03a        final layout    +14.3   0       +4.5     0         16,615
 015_cell_padding            not committed  global route    -65.0   -619.4  +10.0    0         16,714
 016_gated_tree_buffers      3dce800        global route    +0.3    0       +10.0    0         16,148
+017_clock_grid_crossings    aad8992        final layout    +6.3    0       +6.0     0         16,129
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -33,3 +34,4 @@ stopped); their rows give global route. Run 015 changed the placement settings t
 and was rejected at global route, so its change was never committed. Run 014 ran commit 5ecb03a's
 flow with the ECO and finish-stage fixes of commits 74c76d9 and 35190ba; its slack is sign-off's, on
 the layout routed in two iterations of detailed routing, which left 1,888 violations.
+Run 017's slack is sign-off's, on its layout routed in two iterations, which left 1,827 violations.

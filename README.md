@@ -9,64 +9,54 @@ four asynchronous lane clocks closed into the core clock.
 
 ![Routed block, M2 to M7; the kit memories, which have no layout, are the empty rectangles](runs/layout.png)
 
-The picture is the GDS of run 014 (M2 to M7 drawn, west edge left), drawn by
+The picture is the GDS of run 017 (M2 to M7 drawn, west edge left), drawn by
 `scripts/layout_picture.py`; `runs/placed.png` shows the placement by subsystem (run 003).
 
 ## Status
 
-The design is not signed off. The last full layout is run 014 (`runs/014_rebuild_and_signoff.rst`):
-the frozen RTL synthesized and laid out from an empty build, with the flow of commit 5ecb03a and the
-ECO and finish-stage fixes of commits 74c76d9 and 35190ba, and detailed routing bounded at two
-iterations (`DROUTE_END_ITER=1`). Its `signoff run` (figures in `runs/signoff.csv`) ended
+The design is not signed off. The last full layout is run 017 (`runs/017_clock_grid_crossings.rst`),
+made by make with the flow of commit aad8992 from run 016's synthesis and floorplan, with detailed
+routing bounded at two iterations (`DROUTE_END_ITER=1`). Its `signoff run` (figures in
+`runs/signoff.csv`) ended
 
-    SIGNOFF FAIL julgoldite_ddc (not signed off): 23 passed; failed: clocks; open: routing, drc, lvs;
-    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL julgoldite_ddc (not signed off): 24 passed; failed: clocks; open: routing, drc, lvs;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Timing in both modes at every corner, IR drop, power, equivalence, gate simulation, crossings,
-bench, coverage, mutants and the goals pass. The lock was not compared in that run, which ran from a
-second checkout of the same commit; `signoff run --only lock` in this checkout passes.
+The clocks check failed only on its stale pending row (every clock item passed: slew 22.5 ps at TT
+against 60 ps), and that row is gone. Timing in both modes at every corner, IR drop, power,
+equivalence, gate simulation, crossings, bench, coverage, mutants, the lock and the goals pass.
+Every own check passes and fails on its bad inputs, the Gray buses included.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- **routing, drc, lvs.** Two iterations of detailed routing took 68 and 100 minutes at fourteen
-  threads and left 1,888 violations by the router's count (1,383 by sign-off's checker, 115 shorts,
-  no open net), hence 85 DRC markers on M4, V3 and V4 and 62 LVS shorts. The violations sit where
-  the cells take 80 to 92% of their rows, over the output-stream and hop-correction register banks,
-  and what fills those windows is the clock tree: each gated net of 4 to 16 registers got three
-  BUFx24 buffers. Commit 3dce800 gives those nets BUFx12 (run 016): at global route the densest
-  window falls to 81% with timing met, but that layout has not been routed.
-- **drc, grid.** 13 V7 enclosure markers at the south ends of M7 straps (y 4.54 um), where an M8
-  strap starts 1 um from the core's south edge; moving the M8 straps off the north edge (run 012)
-  moved run 011's markers to the south edge. Not yet fixed.
-- **clocks.** Clock slew 64.7 ps against 60 ps at TT on 2 of 11,441 clock pins, on one leaf net whose
-  15 flops spread over 18 x 31 um. Not yet fixed.
-- **Gray buses (own check).** The write pointers of lanes 2 and 3 spread over 132.0 and 137.9 ps
-  against 120 ps at SS, because hold repair added HB4 delay cells to some of their bits; the
-  crossings' hold constraint is the cause. Not yet fixed.
-- **make signoff.** Run 014 ran every stage by make from an empty build and then `make signoff`,
-  with restarts that its record lists; routing to convergence does not fit a session yet.
+- **routing, drc, lvs.** Two iterations of detailed routing took 57 and 88 minutes at fourteen
+  threads and left 1,827 violations by the router's count (1,257 by sign-off's checker, 116 shorts,
+  no open net), hence 58 DRC markers on M2, M4, V3 and V4 and 66 LVS shorts. 698 of them lie in 8
+  of the 81 windows of 20 x 15 um, over the output stream's and the swap registers' banks, where
+  the cells take 67 to 81% of their rows. Each further iteration takes about 90 minutes, so routing
+  to convergence does not fit a session yet.
+- **make signoff.** Run 017 ran by stages on one build with `DROUTE_END_ITER=1`, not as one command
+  from an empty build.
 
-The committed flow differs from run 014's in the clock-tree stage (run 016's buffers and the
-scan_clk feed nets' names), so a new build gives another layout. Every figure below is run 014's
-(layout flow of commit 5ecb03a with the fixes of 74c76d9 and 35190ba; documents at this commit).
+Every figure below is run 017's (layout flow of commit aad8992, documents at this commit).
 
 RTL freeze: the RTL is frozen at commit e414849 (the last change to `rtl/`); later RTL changes need a
 reason from a report, a review or a failing test. At 53% starting utilization the frozen RTL gives a
 core of 185.220 x 142.560 um in a die of 193.952 x 149.040 um (28,907 um2, 1.3013:1).
 
-| Target (specification) | Measured in run 014 |
+| Target (specification) | Measured in run 017 |
 |---|---|
-| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met in func at every corner by `signoff run`: setup +14.3 ps at SS, hold +4.5 ps at FF |
-| scan shift at 100 MHz, timing | met at every corner: hold +24.9 ps at SS and +4.5 ps at FF, setup +4,481 ps at SS |
+| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met in func at every corner by `signoff run`: setup +6.3 ps at SS, hold +6.0 ps at FF |
+| scan shift at 100 MHz, timing | met at every corner: hold +26.1 ps at SS and +6.0 ps at FF, setup +4,491 ps at SS |
 | scan shift through every chain | 8 chains of 1,427 and 1,428 flops shift random, all-0 and all-1 patterns at 100 MHz (`make scan-shift`) |
 | ctrl_clk 531.25 MHz, lane clocks 25.6 MHz | met (`signoff run`, func) |
-| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | worst 288.4 ps; spread 132.0 and 137.9 ps on the write pointers of lanes 2 and 3, at most 80.3 ps on the other six buses, at SS, extracted (`make gray-bus`): not met |
-| insertion delay 350 ps, skew 80 ps per domain | mean arrival at most 272.4 ps (ctrl_clk at SS), skew at most 48.9 ps (`signoff run`); clock slew 64.7 ps against 60 ps at TT on 2 pins: not met |
-| port registers within 30 ps of their mean | 11.8 ps on core_clk and 4.5 ps on ctrl_clk at SS (`signoff run`) |
-| SLVT at most 28% of cells | 16.0% of 69,675 cells (`make slvt-share`) |
-| static IR drop 3% per rail | 1.29% on VDD (9.0 mV), 1.05% on VSS at 106.5 mW (`signoff run`) |
-| routing on M1 to M7, every reserved M7 track empty | no wire on a reserved track (`make check-routed`); 1,383 violations left after two iterations of detailed routing: not met |
-| DRC and LVS | 98 DRC markers in 6 rules in 60 of 300 windows, 62 LVS shorts: not met |
+| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | worst 113.5 ps, spread at most 40.3 ps, at SS, extracted (`make gray-bus`) |
+| insertion delay 350 ps, skew 80 ps per domain | mean arrival at most 261.6 ps (scan_clk at SS), skew at most 65.5 ps, clock slew 22.5 ps at TT against 60 ps (`signoff run`) |
+| port registers within 30 ps of their mean | 21.6 ps at most (`signoff run`) |
+| SLVT at most 28% of cells | 16.2% of 69,225 cells (`make slvt-share`) |
+| static IR drop 3% per rail | 1.25% on VDD (8.8 mV), 1.05% on VSS at 105.8 mW (`signoff run`) |
+| routing on M1 to M7, every reserved M7 track empty | no wire on a reserved track (`make check-routed`); 1,257 violations left after two iterations of detailed routing: not met |
+| DRC and LVS | 58 DRC markers in 6 rules in 60 of 300 windows, all from routing, 66 LVS shorts: not met |
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) |
 | about 51,000 instances, FE_ENGINES 1 to 3 | 63,621 cells in sign-off's count of the synthesized netlist with FE_ENGINES = 1 |
@@ -74,25 +64,25 @@ core of 185.220 x 142.560 um in a die of 193.952 x 149.040 um (28,907 um2, 1.301
 
 ### Gray pointer buses and link restarts
 
-Launch to first synchronizer stage of each Gray pointer bus, on run 014's extracted layout with 5%
+Launch to first synchronizer stage of each Gray pointer bus, on run 017's extracted layout with 5%
 OCV (`make gray-bus`); worst is the latest bit, spread the latest late arrival less the earliest early
 arrival, in ps, against 470 and 120 ps, judged at SS:
 
 | Bus | Clocks | SS: worst, spread (ps) | FF: worst, spread (ps) | Result at SS |
 |---|---|---|---|---|
-| lane 0 read pointer | core_clk to lane_clk_0 | 104.3, 30.8 | 52.6, 14.8 | PASS |
-| lane 0 write pointer | lane_clk_0 to core_clk | 222.3, 78.8 | 108.0, 34.4 | PASS |
-| lane 1 read pointer | core_clk to lane_clk_1 | 104.4, 31.2 | 52.8, 15.1 | PASS |
-| lane 1 write pointer | lane_clk_1 to core_clk | 223.6, 80.3 | 108.6, 35.0 | PASS |
-| lane 2 read pointer | core_clk to lane_clk_2 | 99.6, 25.9 | 50.8, 12.7 | PASS |
-| lane 2 write pointer | lane_clk_2 to core_clk | 288.4, 132.0 | 137.9, 58.8 | FAIL, spread over 120 ps |
-| lane 3 read pointer | core_clk to lane_clk_3 | 118.9, 25.5 | 59.3, 12.7 | PASS |
-| lane 3 write pointer | lane_clk_3 to core_clk | 287.3, 137.9 | 137.7, 61.3 | FAIL, spread over 120 ps |
+| lane 0 read pointer | core_clk to lane_clk_0 | 102.4, 29.3 | 51.8, 14.1 | PASS |
+| lane 0 write pointer | lane_clk_0 to core_clk | 109.8, 39.0 | 56.7, 19.9 | PASS |
+| lane 1 read pointer | core_clk to lane_clk_1 | 105.5, 32.2 | 53.3, 15.5 | PASS |
+| lane 1 write pointer | lane_clk_1 to core_clk | 110.8, 40.3 | 57.3, 20.7 | PASS |
+| lane 2 read pointer | core_clk to lane_clk_2 | 99.9, 25.8 | 50.9, 12.7 | PASS |
+| lane 2 write pointer | lane_clk_2 to core_clk | 109.7, 37.6 | 56.7, 19.4 | PASS |
+| lane 3 read pointer | core_clk to lane_clk_3 | 113.5, 26.3 | 57.0, 12.6 | PASS |
+| lane 3 write pointer | lane_clk_3 to core_clk | 109.0, 36.8 | 56.2, 18.8 | PASS |
 
 The eight link restarts of the bench's restart run (`make restart-table`, table in
 `doc/parts/restart_table.rst`) release at count 2545 and land their first sample at count 5202 after
 the captured SYSREF edge, every one, so the spread is 0 cycles; lane skews reach 59 of the 64 code
-groups of a multiframe. On run 014's final netlist, sign-off's gate simulation ran the same bench from
+groups of a multiframe. On run 017's final netlist, sign-off's gate simulation ran the same bench from
 three random starts and from all ones, and each of its four restart runs gives the same table.
 
 ## Building and testing
@@ -122,10 +112,11 @@ anything failed.
 | `make signoff` | all of the above, `signoff run` in full, and every own check below |
 | `make four-state four-state-fault` | no control output unknown after reset (Icarus), and the check's failing case |
 | `make check-routed check-routed-fault` | the floorplan check on the routed database, reserved M7 tracks included |
-| `make scan-shift scan-shift-fault` | patterns shifted through all eight chains at 100 MHz (Verilator) |
+| `make scan-shift scan-shift-fault` | patterns shifted through all eight chains at 100 MHz (Verilator), and the trace that every first synchronizer stage of the link takes SE from scan_en, on which the shift-mode hold waiver rests |
 | `make gray-bus gray-bus-fault` | per Gray bus, launch to first synchronizer stage and spread across bits |
 | `make clock-report clock-report-fault` | insertion delay, skew and port-register spread per clock at both corners, in func and for scan_clk in scan_shift |
 | `make views check-lef check-lef-fault` | hand-off views under `build/views/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC by mode, manifest) and the LEF check with its three bad LEFs |
+| `make liberty-compare liberty-compare-fault` | port arcs of the func timing views against the block's own timing at SS and FF (`build/views/liberty_comparison.txt`) |
 | `make restart-table restart-table-fault` | the table of the bench's eight link restarts, and the script's failing case |
 | `make slvt-share slvt-share-fault` | SLVT share of the cells on the latest layout database |
 
