@@ -25,7 +25,11 @@ routing bounded at two iterations (`DROUTE_END_ITER=1`). Its `signoff run` (figu
 The clocks check failed only on its stale pending row (every clock item passed: slew 22.5 ps at TT
 against 60 ps), and that row is gone. Timing in both modes at every corner, IR drop, power,
 equivalence, gate simulation, crossings, bench, coverage, mutants, the lock and the goals pass.
-Every own check passes and fails on its bad inputs, the Gray buses included.
+Every own check passes and fails on its bad inputs, the Gray buses included. The scan-shift
+constraints waive hold to the D pins of the link's 56 first synchronizer stages, which load their
+scan input in shift. Sign-off's exceptions check notes this as a false path inside one clock that it
+does not prove, and the scan-shift check proves on the final netlist that each of those flops takes
+its scan enable from scan_en.
 
 Open, each in `signoff/pending` with its figure and cause:
 
