@@ -48,5 +48,6 @@ set_output_delay {*}$outside -max 3000 $tester_outputs
 # flop (SDFHx1) stores SE ? SI : D, and its Liberty keeps one D hold arc that is not conditioned on SE.
 # Into a first stage, a D hold check in this mode is therefore no requirement, while the delay cells that
 # its repair adds sit on the Gray pointer buses, whose launch-to-first-stage spread the functional mode
-# bounds. Hold to these D pins is waived in shift; their scan inputs stay timed.
+# bounds. Hold to these D pins is waived in shift, and their scan inputs stay timed. The scan-shift check
+# proves on the netlist that each of these flops lies on a chain and takes SE from scan_en.
 set_false_path -hold -to [get_pins -hierarchical {u_link.*sync_stage1*/D}]
