@@ -42,7 +42,8 @@ Open, each in `signoff/pending` with its figure and cause:
 - **make signoff.** Run 017 ran by stages on one build with `DROUTE_END_ITER=1`, not as one command
   from an empty build.
 
-Every figure below is run 017's (layout flow of commit aad8992, documents at this commit).
+Every figure below is run 017's (layout flow of commit aad8992, documents at this commit). The flow at
+this commit differs from aad8992's only in a comment of `constraints/scan_shift.sdc`.
 
 RTL freeze: the RTL is frozen at commit e414849 (the last change to `rtl/`); later RTL changes need a
 reason from a report, a review or a failing test. At 53% starting utilization the frozen RTL gives a
