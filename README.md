@@ -98,8 +98,8 @@ floorplan, power grid and placement, the early sign-off on the placed database, 
 check with its three bad inputs. Stages rebuild only when their inputs' content changes. `.ci/run`
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
 image provides, and runs the function checks beside the flow (`make -j 2 ci`). On a clean copy with an
-empty HOME it passed in 24.5 minutes at three threads (`CI_THREADS=3`, the `.ci/run` of commit
-8f03d7b); placement, about 14 minutes on one thread, sets that time.
+empty HOME it passed in 21.6 minutes at four threads (`CI_THREADS=4`, the `.ci/run` of commit
+55591e9); placement, about 14 minutes on one thread, sets that time.
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
