@@ -141,8 +141,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL
 report_cts -out_file $reports/tree.txt
 
 # each macro clock pin gets a buffer of its own beside it, a sibling of the leaf buffer of its own tree
-# that is nearest. A pin is 25 fF, as much as 50 flops: hung on that leaf directly, bank 0's two pins
-# and 17 um of wire gave its 13 flops a slew of 64.7 ps at TT after routing (run 014, limit 60 ps).
+# that is nearest. A register file's clock pin is 25 fF, as much as 50 flops: hung on that leaf directly,
+# bank 0's two pins and 17 um of wire gave its 13 flops a slew of 64.7 ps at TT after routing (run 014,
+# limit 60 ps).
 proc leaf_nets {net} {
   set leaves {}
   set pending [list $net]
