@@ -43,7 +43,7 @@ Open, each in `signoff/pending` with its figure and cause:
   from an empty build.
 
 Every figure below is run 017's (layout flow of commit aad8992, documents at this commit). The flow at
-this commit differs from aad8992's only in a comment of `constraints/scan_shift.sdc`.
+this commit differs from aad8992's only in comments of `constraints/scan_shift.sdc` and `flow/cts.tcl`.
 
 RTL freeze: the RTL is frozen at commit e414849 (the last change to `rtl/`); later RTL changes need a
 reason from a report, a review or a failing test. At 53% starting utilization the frozen RTL gives a
