@@ -8,7 +8,7 @@
 import re
 import sys
 
-from trace_chains import parse_netlist, read_text
+from trace_chains import FIRST_STAGE, parse_netlist, read_text
 
 DEPTH = 700
 
@@ -70,7 +70,7 @@ elif fault == "scan_enable":
     text = set_pin(text, flop, "SE", "1'b0")
     print(f"fault_netlist: scan enable of {flop} (chain 6) tied low")
 elif fault == "first_stage_enable":
-    flop = sorted(name for name in instances if re.match(r"\\?u_link\..*sync_stage1", name))[0]
+    flop = sorted(name for name in instances if FIRST_STAGE.match(name))[0]
     text = set_pin(text, flop, "SE", "test_mode")
     print(f"fault_netlist: scan enable of {flop} taken from test_mode")
 else:

@@ -7,6 +7,9 @@ import gzip
 import re
 import sys
 
+# the link's first synchronizer stages, whose D pins the shift constraints leave without a hold check
+FIRST_STAGE = re.compile(r"\\?u_link\..*sync_stage1")
+
 
 def read_text(path):
     opener = gzip.open if path.endswith(".gz") else open
@@ -231,6 +234,11 @@ def main():
                     return 2
                 drivers[net] = ("instance", name, pin)
 
+    def driver_of(net):
+        while net is not None and net not in drivers and net in aliases:
+            net = aliases[net]
+        return drivers.get(net)
+
     scan_flops = {name for name, (cell, pins) in instances.items()
                   if cell in cells and cells[cell]["ff"] and "SI" in pins}
     other_flops = sum(1 for cell, _ in instances.values() if cell in cells and cells[cell]["ff"]) - len(scan_flops)
@@ -249,9 +257,7 @@ def main():
         visited = set()
         problem = None
         while True:
-            while net not in drivers and net in aliases:
-                net = aliases[net]
-            driver = drivers.get(net)
+            driver = driver_of(net)
             if driver is None:
                 problem = f"net {net} has no driver"
                 break
@@ -304,7 +310,7 @@ def main():
     # from Liberty that SE at 1 makes the next state independent of D; here each first stage must lie on a
     # chain and take SE from scan_en through buffers and an even number of inversions.
     first_stages = sorted(name for name, (cell, _) in instances.items()
-                          if cell in cells and cells[cell]["ff"] and re.match(r"\\?u_link\..*sync_stage1", name))
+                          if cell in cells and cells[cell]["ff"] and FIRST_STAGE.match(name))
     unproved = []
     for name in first_stages:
         if name not in on_chain:
@@ -314,9 +320,7 @@ def main():
         inverted = False
         reached = None
         for _ in range(64):
-            while net is not None and net not in drivers and net in aliases:
-                net = aliases[net]
-            driver = drivers.get(net)
+            driver = driver_of(net)
             if driver is None:
                 break
             kind, source, pin = driver
