@@ -35,8 +35,8 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - **routing, drc, lvs.** Two iterations of detailed routing took 57 and 88 minutes at fourteen
   threads and left 1,827 violations by the router's count (1,257 by sign-off's checker, 116 shorts,
-  no open net), hence 58 DRC markers on M2, M4, V3 and V4 and 66 LVS shorts. 698 of them lie in 8
-  of the 81 windows of 20 x 15 um, over the output stream's and the swap registers' banks, where
+  no open net), hence 58 DRC markers on M2, M4, V3 and V4 and 66 LVS shorts. 698 of the router's
+  1,827 lie in 8 of the 81 windows of 20 x 15 um, over the output stream's and the swap registers' banks, where
   the cells take 67 to 81% of their rows. Each further iteration takes about 90 minutes, so routing
   to convergence does not fit a session yet.
 - **make signoff.** Run 017 ran by stages on one build with `DROUTE_END_ITER=1`, not as one command
@@ -84,8 +84,8 @@ arrival, in ps, against 470 and 120 ps, judged at SS:
 | lane 3 read pointer | core_clk to lane_clk_3 | 113.5, 26.3 | 57.0, 12.6 | PASS |
 | lane 3 write pointer | lane_clk_3 to core_clk | 109.0, 36.8 | 56.2, 18.8 | PASS |
 
-The eight link restarts of the bench's restart run (`make restart-table`, table in
-`doc/parts/restart_table.rst`) release at count 2545 and land their first sample at count 5202 after
+The eight link restarts of the bench's restart run on the RTL frozen at commit e414849 (`make
+restart-table`, table in `doc/parts/restart_table.rst`) release at count 2545 and land their first sample at count 5202 after
 the captured SYSREF edge, every one, so the spread is 0 cycles; lane skews reach 59 of the 64 code
 groups of a multiframe. On run 017's final netlist, sign-off's gate simulation ran the same bench from
 three random starts and from all ones, and each of its four restart runs gives the same table.
