@@ -137,7 +137,7 @@ foreach mux $clock_muxes {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -macro_clustering_size 12 -macro_clustering_max_diameter 30 \
-  -repair_clock_nets -dont_use_dummy_load
+  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 report_cts -out_file $reports/tree.txt
 
 # each macro clock pin gets a buffer of its own beside it, a sibling of the leaf buffer of its own tree
