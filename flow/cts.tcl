@@ -133,7 +133,10 @@ foreach mux $clock_muxes {
 # default groups of four gates over any distance made it two levels deeper than the register tree.
 # Each gated net, most of them 4 to 16 registers, gets a root and two branch buffers of the root and
 # tree type: with BUFx24 there, 1,632 of them packed the output-stream and hop-correction banks to 92%
-# of their rows (run 015's record); BUFx12, the leaf buffer, serves those nets at half the area
+# of their rows (run 015's record); BUFx12, the leaf buffer, serves those nets at half the area.
+# The tree builder's double-spacing rule is left off (-apply_ndr none): in run 017 it covered 1,403
+# clock nets, 2% of the nets, which took part in 11% of the router's violations after two iterations,
+# over the densest banks; at global route without it, setup and hold stayed within 0.5 ps (run 018)
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -macro_clustering_size 12 -macro_clustering_max_diameter 30 \
