@@ -7,7 +7,7 @@ cases through it. Each finding below has its failing case, its severity, the fix
 plan. R13 to R17 come from a second reading of the plan and requirements, with nothing run at the
 time; each was then checked against the design as built. R18 to R23 come from reading the first full
 layout (run 011) against the requirements, and each was confirmed on its reports before the fix.
-R24 to R29 come from runs 014 to 017 and were confirmed the same way.
+R24 to R30 come from runs 014 to 018 and were confirmed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +254,13 @@ R24 to R29 come from runs 014 to 017 and were confirmed the same way.
        leaf buffer. A bound on the sink clusters' size and diameter, tried first, made fewer and larger
        leaves (321 against 534) and was dropped.
      - sign-off's clocks, run 017 (slew 22.5 ps at TT, no pin over 60 ps)
+   * - R30
+     - Detailed routing did not converge within a session: two iterations took 57 and 88 minutes at
+       fourteen threads and left 1,827 violations (run 017). The tree builder gave its 1,403 clock nets
+       a double-spacing rule on M2 to M5, and those nets, run through the densest banks, took part in
+       11% of the violations left.
+     - high
+     - The clock-tree stage builds its trees with ``-apply_ndr none``; global route's timing and
+       wire stay within 0.5 ps and 0.1 mm of run 017's.
+     - detailed routing in run 018 (iteration 0 in 8 minutes with 14,034 violations, 0 violations
+       after 21 minutes 50 seconds)

@@ -24,6 +24,7 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 015_cell_padding            not committed  global route    -65.0   -619.4  +10.0    0         16,714
 016_gated_tree_buffers      3dce800        global route    +0.3    0       +10.0    0         16,148
 017_clock_grid_crossings    aad8992        final layout    +6.3    0       +6.0     0         16,129
+018_tree_without_ndr        d0235dd        detailed route  +0.5    0       +10.0    0         routed, 0 violations
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -35,3 +36,5 @@ and was rejected at global route, so its change was never committed. Run 014 ran
 flow with the ECO and finish-stage fixes of commits 74c76d9 and 35190ba; its slack is sign-off's, on
 the layout routed in two iterations of detailed routing, which left 1,888 violations.
 Run 017's slack is sign-off's, on its layout routed in two iterations, which left 1,827 violations.
+Run 018's slack is global route's; its build was lost with the machine after detailed routing
+converged, before the ECO, finish and sign-off stages.
