@@ -25,6 +25,7 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 016_gated_tree_buffers      3dce800        global route    +0.3    0       +10.0    0         16,148
 017_clock_grid_crossings    aad8992        final layout    +6.3    0       +6.0     0         16,129
 018_tree_without_ndr        d0235dd        detailed route  +0.5    0       +10.0    0         routed, 0 violations
+020_clean_make_signoff      9f93a5e        final layout    +14.4   0       +5.1     0         16,129
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -38,3 +39,5 @@ the layout routed in two iterations of detailed routing, which left 1,888 violat
 Run 017's slack is sign-off's, on its layout routed in two iterations, which left 1,827 violations.
 Run 018's slack is global route's; its build was lost with the machine after detailed routing
 converged, before the ECO, finish and sign-off stages.
+Run 020's slack is sign-off's, on the layout that ``make signoff`` built from an empty build folder,
+routed to zero violations.
