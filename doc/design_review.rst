@@ -263,4 +263,5 @@ R24 to R30 come from runs 014 to 018 and were confirmed the same way.
      - The clock-tree stage builds its trees with ``-apply_ndr none``; global route's timing and
        wire stay within 0.5 ps and 0.1 mm of run 017's.
      - detailed routing in run 018 (iteration 0 in 8 minutes with 14,034 violations, 0 violations
-       after 21 minutes 50 seconds)
+       after 21 minutes 50 seconds) and in run 020, from an empty build (the same figures); sign-off's
+       routing, drc and lvs in run 020 (0 violations, 0 markers, 0 shorts and opens)

@@ -54,10 +54,10 @@ Pins
 
 The pins are 0.024 um wide and 0.4 um deep, one every 0.192 um (four routing tracks), on M4 at the
 west and east edges and on M5 at the north and south edges. Each bus starts with bit 0. The spans
-are run 017's (the same as run 011's), in block coordinates.
+are run 020's (the same as run 011's), in block coordinates.
 
 =====  =====  ==================================================================  =========================
-Edge   Layer  Pins in order                                                       Span (run 017)
+Edge   Layer  Pins in order                                                       Span (run 020)
 =====  =====  ==================================================================  =========================
 west   M4     lane_clk_0, lane_rst_n_0, lane_data_0[0] to [39], north to south    y 112.668 to 104.796
 west   M4     the same for lane 1                                                 y 80.652 to 72.780
@@ -80,7 +80,7 @@ pins at that channel's mouth.
 Supplies
 --------
 
-VDD and VSS are ten M9 straps each, 1.6 um wide at a pitch of 19.2 um. In run 017 the VSS straps
+VDD and VSS are ten M9 straps each, 1.6 um wide at a pitch of 19.2 um. In run 020 the VSS straps
 are centred at x = 8.32 + 19.2k um and the VDD straps at x = 11.92 + 19.2k um (k = 0 to 9), and they
 run over the core height (y 4.311 to 146.889 um). The top
 connects its grid to these shapes. With both instances at x positions that differ by a multiple of
@@ -88,12 +88,12 @@ connects its grid to these shapes. With both instances at x positions that diffe
 
 The specification allows a static drop of 3% of the supply on each rail. The block's own drop, from
 its M9 pins with ideal supplies there, is 1.25% on VDD (8.8 mV, at lane 3's elastic buffer) and
-1.05% on VSS (7.4 mV, at lane 1's elastic buffer) in run 017 (estimate). It was computed for
-105.8 mW, the power at the typical corner on the bench's workload, most of it the memories' assumed
-power (83.9 mW of 106.9 mW in run 011). The grid over the register files, the M7 straps every 0.768
-um and the M8 straps every 9.6 um brought it down from 3.59% and 3.60% in run 011. The drop in the
-top's grid up to the M9 pins adds to the block's, so the top has 1.75% of the supply on VDD and
-1.95% on VSS for its own grid.
+1.05% on VSS (7.4 mV, at lane 1's elastic buffer) in run 020 (estimate). It was computed for 105.8
+mW, the power at the typical corner on the bench's workload, most of it the memories' power (83.9 mW
+of 105.8 mW: what their Liberty gives and the assumed power of the sign-off configuration). The grid
+over the register files, the M7 straps every 0.768 um and the M8 straps every 9.6 um brought it down
+from 3.59% and 3.60% in run 011. The drop in the top's grid up to the M9 pins adds to the block's,
+so the top has 1.75% of the supply on VDD and 1.95% on VSS for its own grid.
 
 Clocks
 ------
@@ -109,12 +109,12 @@ lane_clk_N   25.6 MHz       the recovered clock of lane N, asynchronous to every
 
 Every path between core_clk and ctrl_clk is timed in one core period with no synchronizer, and the
 block's timing takes the two rising edges as simultaneous at its pins. Any misalignment between the
-pins comes off the slack of those paths, and the worst functional slack of the whole block in run 017
-is +6.3 ps for setup at SS and +6.0 ps for hold at FF (estimates). The lane clocks are asynchronous.
+pins comes off the slack of those paths, and the worst functional slack of the whole block in run 020
+is +14.4 ps for setup at SS and +5.1 ps for hold at FF (estimates). The lane clocks are asynchronous.
 Each lane clock must run whenever its lane is out of reset. It may stop only while lane_rst_n_N is
 low, and it must run again before lane_rst_n_N rises.
 
-The trees were measured on the extracted layout of run 017 by the project's clock report, at the
+The trees were measured on the extracted layout of run 020 by the project's clock report, at the
 slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). Insertion is from the clock pin to the
 active edge of a register, midway between its early and late arrival. The mean insertion is also the
 point from which the port budgets below count.
@@ -122,23 +122,23 @@ point from which the port budgets below count.
 ===========  ======  ====================================  ====================================
 Clock        Sinks   SS: mean, largest insertion, skew     FF: mean, largest insertion, skew
 ===========  ======  ====================================  ====================================
-core_clk     10,343  261.3, 304.5, 65.5 ps                 170.0, 200.2, 45.9 ps
-ctrl_clk     94      258.3, 285.4, 31.4 ps                 161.7, 170.4, 12.1 ps
-lane_clk_0   251     160.3, 175.9, 19.1 ps                 93.6, 97.9, 7.5 ps
-lane_clk_1   251     161.3, 178.2, 22.6 ps                 94.9, 100.3, 9.4 ps
-lane_clk_2   251     162.8, 178.7, 21.4 ps                 95.5, 100.5, 8.7 ps
-lane_clk_3   251     160.6, 172.5, 16.1 ps                 94.0, 97.2, 6.5 ps
-scan_clk     11,441  261.6, 304.5, 65.5 ps                 169.4, 200.2, 45.9 ps
+core_clk     10,343  272.9, 319.2, 67.5 ps                 179.3, 212.2, 47.6 ps
+ctrl_clk     94      256.3, 282.9, 30.9 ps                 159.9, 167.9, 11.6 ps
+lane_clk_0   251     160.9, 176.3, 18.8 ps                 93.8, 98.0, 7.2 ps
+lane_clk_1   251     161.5, 178.6, 22.8 ps                 95.1, 100.7, 9.7 ps
+lane_clk_2   251     163.2, 178.9, 21.3 ps                 95.8, 100.4, 8.5 ps
+lane_clk_3   251     160.6, 172.7, 16.1 ps                 94.0, 96.9, 6.1 ps
+scan_clk     11,441  272.5, 319.2, 67.5 ps                 178.1, 212.2, 53.7 ps
 ===========  ======  ====================================  ====================================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew on every clock, scan_clk in
 scan shift included (measured in shift, through the clock muxes' test inputs). The ctrl_clk tree is
-delayed at its root to arrive with core_clk's, and its mean lies 3.0 ps before core_clk's at SS and
-8.3 ps before at FF. The registers on the port paths lie within 21.2 ps (core_clk) and 4.2 ps
-(ctrl_clk) of their clock's mean at SS, and within 14.9 ps and 3.4 ps at FF. Sign-off's clock check
-passes, with a clock slew of 22.5 ps at TT against its 60 ps limit. Each memory's clock pins have a
-buffer of their own beside them, and the memories are clocked up to 33 ps after core_clk's mean at
-SS.
+delayed at its root to arrive with core_clk's, and its mean lies 16.6 ps before core_clk's at SS and
+19.4 ps before at FF; the paths between the two domains are timed with these arrivals and met. The
+registers on the port paths lie within 20.3 ps (core_clk) and 4.2 ps (ctrl_clk) of their clock's
+mean at SS, and within 14.1 ps and 3.6 ps at FF. Sign-off's clock check passes, with a clock slew of
+23.8 ps at TT against its 60 ps limit. Each memory's clock pins have a buffer of their own beside
+them, and the memories are clocked up to 35 ps after core_clk's mean at SS.
 
 Port timing
 -----------
@@ -159,7 +159,7 @@ scan_in, scan_out (scan shift only)                                scan_clk    3
 =================================================================  ==========  =============================
 
 Every output is driven by a register, except m_axis_tvalid, which is also gated by the synchronized
-core reset and so falls at once when core_rst_n falls. In run 017 these budgets are met at every
+core reset and so falls at once when core_rst_n falls. In run 020 these budgets are met at every
 corner in the functional mode (estimates). The reset ports have no clock. Each is bounded to 470 ps
 from the pin to the first stage of its synchronizer.
 
@@ -224,20 +224,20 @@ Gray pointer buses
 Each elastic buffer passes its write pointer from lane_clk_N to core_clk and its read pointer back in
 Gray code, six bits each. The specification bounds the delay from the launching register's clock pin
 to the first synchronizer stage to 470 ps and its spread across the bits to 120 ps. ``make gray-bus``
-measured them on run 017's extracted layout with 5% OCV; worst is the latest bit, spread is the
+measured them on run 020's extracted layout with 5% OCV; worst is the latest bit, spread is the
 latest late arrival less the earliest early arrival, in ps. The check judges the slow corner.
 
 ======================  ========================  ======================  ======================  ========================
 Bus                     Clocks                    SS: worst, spread       FF: worst, spread       Result at SS
 ======================  ========================  ======================  ======================  ========================
-lane 0 read pointer     core_clk to lane_clk_0    102.4, 29.3             51.8, 14.1              PASS
-lane 0 write pointer    lane_clk_0 to core_clk    109.8, 39.0             56.7, 19.9              PASS
-lane 1 read pointer     core_clk to lane_clk_1    105.5, 32.2             53.3, 15.5              PASS
-lane 1 write pointer    lane_clk_1 to core_clk    110.8, 40.3             57.3, 20.7              PASS
-lane 2 read pointer     core_clk to lane_clk_2    99.9, 25.8              50.9, 12.7              PASS
-lane 2 write pointer    lane_clk_2 to core_clk    109.7, 37.6             56.7, 19.4              PASS
-lane 3 read pointer     core_clk to lane_clk_3    113.5, 26.3             57.0, 12.6              PASS
-lane 3 write pointer    lane_clk_3 to core_clk    109.0, 36.8             56.2, 18.8              PASS
+lane 0 read pointer     core_clk to lane_clk_0    102.3, 29.1             51.7, 14.0              PASS
+lane 0 write pointer    lane_clk_0 to core_clk    109.8, 39.0             56.6, 19.9              PASS
+lane 1 read pointer     core_clk to lane_clk_1    105.0, 31.9             53.1, 15.4              PASS
+lane 1 write pointer    lane_clk_1 to core_clk    110.7, 40.0             57.3, 20.6              PASS
+lane 2 read pointer     core_clk to lane_clk_2    99.7, 25.9              50.8, 12.7              PASS
+lane 2 write pointer    lane_clk_2 to core_clk    109.4, 37.3             56.5, 19.2              PASS
+lane 3 read pointer     core_clk to lane_clk_3    115.6, 27.9             58.2, 13.5              PASS
+lane 3 write pointer    lane_clk_3 to core_clk    109.6, 37.6             56.4, 19.1              PASS
 ======================  ========================  ======================  ======================  ========================
 
 Every bus passes. In run 014 the write pointers of lanes 2 and 3 spread over 132.0 and 137.9 ps,
@@ -252,7 +252,7 @@ The testbench's restart run releases the link eight times, four times on a perio
 times on a one-shot pulse, each time with new lane clock phases and lane skews. The table below is
 from that run on the RTL (``make function``, then ``make restart-table``). Every restart releases at
 the same count and lands its first sample at the same count, so the spread is 0 cycles. Sign-off's
-gate simulation runs the same bench on the synthesized and on run 017's final netlist, from three
+gate simulation runs the same bench on the synthesized and on run 020's final netlist, from three
 random starts and from all ones; scripts/restart_table.py gives the same table, row for row, from
 each of the final netlist's four restart runs and from the synthesized netlist's first.
 
@@ -282,13 +282,13 @@ straight through in test mode, so core_rst_n, ctrl_rst_n and lane_rst_n_N are he
 shift. The other inputs may take any value. scan_in is sampled and scan_out is launched on core_clk
 with 3000 ps budgets, counted like the functional ones.
 
-In run 017 there are eight chains, scan_in[k] to scan_out[k], of 1,427 or 1,428 flops, so a full
+In run 020 there are eight chains, scan_in[k] to scan_out[k], of 1,427 or 1,428 flops, so a full
 load takes 1,428 shift cycles (14.28 us). Each chain starts and ends on core_clk registers, and a
 lockup latch joins it wherever it passes into or out of the ctrl or lane domain. ASAP7's scan flop
 has only an inverted output, so every flop's scan input takes the inverted value of the flop before
 it, and a pattern arrives at scan_out inverted once for each flop it passed. The project's scan-shift
-simulation shifts random, all-0 and all-1 patterns through all eight chains at 100 MHz on run 017's
-netlist. The timing of shift is met at every corner in run 017 (hold +26.1 ps at SS and +6.0 ps at
+simulation shifts random, all-0 and all-1 patterns through all eight chains at 100 MHz on run 020's
+netlist. The timing of shift is met at every corner in run 020 (hold +23.3 ps at SS and +5.1 ps at
 FF). scan_clk reaches the ctrl and lane trees through repeater feeds to the clock muxes' test inputs,
 balanced to core_clk's tree in shift, and the resets are held deasserted during shift as above.
 
@@ -296,20 +296,20 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into ``build/views``, with a MANIFEST.txt
-that gives each file's origin and checksum. In run 017 ``make signoff`` built them from the final
+that gives each file's origin and checksum. In run 020 ``make signoff`` built them from the final
 layout, and the GDS, netlist, SPEF and constraints that they copy were checked by that run's
 sign-off. ``make liberty-compare`` compared the Liberty views' port arcs with the block's own timing
-on run 017's views (run record "Timing views against the block's own timing").
+on run 020's views (run record "Timing views against the block's own timing").
 
 ================================  ==================================================  =================================================
-View                              Content                                             Checked in run 017
+View                              Content                                             Checked in run 020
 ================================  ==================================================  =================================================
-julgoldite_ddc.gds                the final GDS, streamed from the final DEF with     the routing check left 1,257 violations (116
-                                  the kit's cell layouts. The memories are empty      shorts, no open net), DRC 58 markers in 6 rules
-                                  cells, because the kit has no layout for them.      in the 60 of 300 windows checked and LVS 66
-                                                                                      shorts, all from detailed routing stopped after
-                                                                                      two iterations. No wire lies on a reserved M7
-                                                                                      track.
+julgoldite_ddc.gds                the final GDS, streamed from the final DEF with     sign-off's routing check: 0 violations, 0 shorts,
+                                  the kit's cell layouts. The memories are empty      0 open nets; DRC: 0 markers in the 60 of 300
+                                  cells, because the kit has no layout for them.      windows that the deck ran on; LVS (the GDS's
+                                                                                      metal traced to the cells' pins, no device
+                                                                                      extraction in the kit): 0 shorts, 0 opens. No
+                                                                                      wire lies on a reserved M7 track.
 julgoldite_ddc.lef                the abstract. M1 to M8 are obstructed over the      ``make check-lef``: 1,011 reserved M7 tracks, none
                                   die except at the signal pins, M7 stays open on     closed, 347 signal pins on their edges and
                                   every reserved track, and M9 holds only the         layers, 2 supply pins; it fails on each of three
@@ -317,7 +317,7 @@ julgoldite_ddc.lef                the abstract. M1 to M8 are obstructed over the
 julgoldite_ddc_MODE_CORNER.lib    timing models for func and scan_shift at SS and     built, each in a session with that corner's
                                   FF, from the final database and SPEF. The clock     libraries alone. The func views' input checks
                                   pins carry the insertion delay.                     equal the block's timing without OCV; their
-                                                                                      early clock-to-output of m_axis_tvalid is 118.6
+                                                                                      early clock-to-output of m_axis_tvalid is 124.1
                                                                                       ps late at SS. Arcs through the memories are
                                                                                       estimates, and the models carry no OCV.
 julgoldite_ddc.v                  the final netlist with the scan chains, fill and    every bench run passes on the synthesized and the
