@@ -6,10 +6,10 @@ block in ASAP7 with its own supply pins, clock trees and scan chains. These note
 needs to place, supply, clock and time the two instances. The ports and registers are specified in
 the interface document, and the behaviour in the specification.
 
-Every measured figure below comes from run 017, which the run record "Macro clock buffers, M7 strap
-ends and the shift hold waiver, routed in two iterations" describes, unless it names another run. That layout is not signed off:
-its detailed routing stopped after two iterations with violations left, and the README lists what
-else is open. Figures marked as estimates rest on the kit memories, whose models are typical only,
+Every measured figure below comes from run 020, which the run record "make signoff from an empty
+build: routed to zero, failed only on stale pending rows" describes, unless it names another run.
+Its layout is routed with no violation, and every sign-off item passed on it; the README gives the
+sign-off verdict. Figures marked as estimates rest on the kit memories, whose models are typical only,
 with 10% derating for timing and an assumed power for the supply.
 
 Outline and placement
