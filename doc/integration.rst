@@ -8,9 +8,11 @@ the interface document, and the behaviour in the specification.
 
 Every measured figure below comes from run 020, which the run record "make signoff from an empty
 build: routed to zero, failed only on stale pending rows" describes, unless it names another run.
-Its layout is routed with no violation, and every sign-off item passed on it; the README gives the
-sign-off verdict. Figures marked as estimates rest on the kit memories, whose models are typical only,
-with 10% derating for timing and an assumed power for the supply.
+Run 021 (release 1.0, run record "Release 1.0: make signoff from an empty build gives SIGNOFF PASS,
+and the release run passes") built the same layout again, with the same final DEF and netlist and
+the same figures, and signed it off: its sign-off and its release run ended SIGNOFF PASS. Figures
+marked as estimates rest on the kit memories, whose models are typical only, with 10% derating for
+timing and an assumed power for the supply.
 
 Outline and placement
 ---------------------

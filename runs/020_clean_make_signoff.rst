@@ -6,7 +6,7 @@ Run 020 is ``make signoff NUM_CORES=14`` on a clean checkout of commit 9f93a5e, 
 an empty build folder, in one command. It built every stage, ran ``signoff run`` in full with
 ``--record``, then every own check with its failing cases. The checkout lay outside the project's
 usual place, where sign-off finds no copy of the specification's lock to compare with, so its lock
-check was not applicable (the CI run of the same commit compared it and passed).
+check was not applicable (run 021, in the project's checkout, compared it and passed).
 
 Time by stage, from the start of the command to each stage's database (wall clock, fourteen threads
 where a stage uses them):

@@ -26,6 +26,7 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 017_clock_grid_crossings    aad8992        final layout    +6.3    0       +6.0     0         16,129
 018_tree_without_ndr        d0235dd        detailed route  +0.5    0       +10.0    0         routed, 0 violations
 020_clean_make_signoff      9f93a5e        final layout    +14.4   0       +5.1     0         16,129
+021_release                 957efb9        final layout    +14.4   0       +5.1     0         16,129
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -41,3 +42,5 @@ Run 018's slack is global route's; its build was lost with the machine after det
 converged, before the ECO, finish and sign-off stages.
 Run 020's slack is sign-off's, on the layout that ``make signoff`` built from an empty build folder,
 routed to zero violations.
+Run 021 built run 020's layout again from an empty build and signed it off: ``make signoff`` and
+``signoff run --release`` both ended SIGNOFF PASS (release 1.0).

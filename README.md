@@ -9,59 +9,71 @@ four asynchronous lane clocks closed into the core clock.
 
 ![Routed block, M2 to M7; the kit memories, which have no layout, are the empty rectangles](runs/layout.png)
 
-The picture is the GDS of run 017 (M2 to M7 drawn, west edge left), drawn by
-`scripts/layout_picture.py`; `runs/placed.png` shows the placement by subsystem (run 003).
+The picture is the GDS of run 020, which run 021 built again with the same final DEF and netlist
+(M2 to M7 drawn, west edge left), drawn by `scripts/layout_picture.py`; `runs/placed.png` shows the
+placement by subsystem (run 003).
 
 ## Status
 
-The design is not signed off. The last full layout is run 017 (`runs/017_clock_grid_crossings.rst`),
-made by make with the flow of commit aad8992 from run 016's synthesis and floorplan, with detailed
-routing bounded at two iterations (`DROUTE_END_ITER=1`). Its `signoff run` (figures in
-`runs/signoff.csv`) ended
+**Release 1.0.** The block is signed off. Run 021 (`runs/021_release.rst`) ran `make signoff
+NUM_CORES=14` on a clean checkout of commit 957efb9 with an empty build folder, in one command of
+145 minutes: every stage to the GDS, `signoff run` in full, then every own check with its failing
+cases. Its sign-off ended
 
-    SIGNOFF FAIL julgoldite_ddc (not signed off): 24 passed; failed: clocks; open: routing, drc, lvs;
-    not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS julgoldite_ddc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The clocks check failed only on its stale pending row (every clock item passed: slew 22.5 ps at TT
-against 60 ps), and that row is gone. Timing in both modes at every corner, IR drop, power,
-equivalence, gate simulation, crossings, bench, coverage, mutants, the lock and the goals pass.
-Every own check passes and fails on its bad inputs, the Gray buses included. The scan-shift
-constraints waive hold to the D pins of the link's 56 first synchronizer stages, which load their
-scan input in shift. Sign-off's exceptions check notes this as a false path inside one clock that it
-does not prove, and the scan-shift check proves on the final netlist that each of those flops takes
-its scan enable from scan_en.
+and every own check passed and failed on its bad inputs. `signoff run --release` on the same build
+then ended
 
-Open, each in `signoff/pending` with its figure and cause:
+    SIGNOFF PASS julgoldite_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-- **routing, drc, lvs.** Two iterations of detailed routing took 57 and 88 minutes at fourteen
-  threads and left 1,827 violations by the router's count (1,257 by sign-off's checker, 116 shorts,
-  no open net), hence 58 DRC markers on M2, M4, V3 and V4 and 66 LVS shorts. 698 of the router's
-  1,827 lie in 8 of the 81 windows of 20 x 15 um, over the output stream's and the swap registers' banks, where
-  the cells take 67 to 81% of their rows. Each further iteration takes about 90 minutes, so routing
-  to convergence does not fit a session yet.
-- **make signoff.** Run 017 ran by stages on one build with `DROUTE_END_ITER=1`, not as one command
-  from an empty build.
+The layout flow and constraints of commit 957efb9 are run 018's (commit d0235dd) with comments
+changed, and this commit differs from 957efb9 only in documents and run records, in no file of
+`rtl/`, `constraints/`, `flow/`, `scripts/`, `tests/` or `signoff/`. Run 020, the same
+command on commit 9f93a5e, built the same layout (the same final DEF and netlist) and failed only on
+the three pending rows that run 017 had left for routing, drc and lvs, which then went. Detailed
+routing converges to zero violations in 19 to 23 minutes at fourteen threads since the clock trees
+are built without the tree builder's double-spacing rule (`runs/018_tree_without_ndr.rst`).
 
-Every figure below is run 017's (layout flow of commit aad8992, documents at this commit). The flow at
-this commit differs from aad8992's only in comments of `constraints/scan_shift.sdc` and `flow/cts.tcl`.
+Nothing is open in the sign-off's list. What the sign-off notes and the project keeps in view:
+
+- Paths through the five kit memories, their power and the IR drop over them are estimates: the
+  memories' timing views are typical only (derated by 10%) and their power is what Liberty gives
+  plus the configuration's assumed power. The kit has no layout for them, so DRC and LVS take them
+  as their LEF pins, and ASAP7 has no LVS deck: sign-off's LVS traces the GDS's metal and vias to the
+  cells' pins and extracts no device.
+- DRC ran its deck on 60 of the die's 300 windows, as the sign-off draws them.
+- The scan-shift constraints waive hold to the D pins of the link's 56 first synchronizer stages,
+  which load their scan input in shift. Sign-off's exceptions check notes it as a false path inside
+  one clock that it does not prove; the scan-shift check proves on the final netlist that each of
+  those flops lies on a chain and takes its scan enable from scan_en.
+- Equivalence and the RTL comparison hold with scan_en at 0 and leave the scan outputs out; 4 of
+  35,862 compare points of the RTL comparison rest on 20,000 random cycles, not a proof.
+- The Liberty views carry no OCV and give m_axis_tvalid's early clock-to-output 124.1 ps late at
+  SS, so hold at the block's outputs and input checks into it are for flat timing at the top
+  (`runs/views_liberty_comparison.rst`).
+- Hold at FF is met by +5.1 ps, inside the engine's stage-a registers.
+
+Every figure below is run 021's, which equals run 020's to the last digit (layout flow of commit
+957efb9, documents at this commit).
 
 RTL freeze: the RTL is frozen at commit e414849 (the last change to `rtl/`); later RTL changes need a
 reason from a report, a review or a failing test. At 53% starting utilization the frozen RTL gives a
 core of 185.220 x 142.560 um in a die of 193.952 x 149.040 um (28,907 um2, 1.3013:1).
 
-| Target (specification) | Measured in run 017 |
+| Target (specification) | Measured in run 021 |
 |---|---|
-| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met in func at every corner by `signoff run`: setup +6.3 ps at SS, hold +6.0 ps at FF |
-| scan shift at 100 MHz, timing | met at every corner: hold +26.1 ps at SS and +6.0 ps at FF, setup +4,491 ps at SS |
+| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met in func at every corner by `signoff run`: setup +14.4 ps at SS, hold +5.1 ps at FF |
+| scan shift at 100 MHz, timing | met at every corner: hold +23.3 ps at SS and +5.1 ps at FF, setup +4,493 ps at SS |
 | scan shift through every chain | 8 chains of 1,427 and 1,428 flops shift random, all-0 and all-1 patterns at 100 MHz (`make scan-shift`) |
 | ctrl_clk 531.25 MHz, lane clocks 25.6 MHz | met (`signoff run`, func) |
-| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | worst 113.5 ps, spread at most 40.3 ps, at SS, extracted (`make gray-bus`) |
-| insertion delay 350 ps, skew 80 ps per domain | mean arrival at most 261.6 ps (scan_clk at SS), skew at most 65.5 ps, clock slew 22.5 ps at TT against 60 ps (`signoff run`) |
-| port registers within 30 ps of their mean | 21.6 ps at most (`signoff run`) |
-| SLVT at most 28% of cells | 16.2% of 69,225 cells (`make slvt-share`) |
+| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | worst 115.6 ps, spread at most 40.0 ps, at SS, extracted (`make gray-bus`) |
+| insertion delay 350 ps, skew 80 ps per domain | largest insertion 319.2 ps (core_clk and scan_clk at SS), skew at most 67.5 ps, clock slew 23.8 ps at TT against 60 ps (`signoff run`, `make clock-report`) |
+| port registers within 30 ps of their mean | 20.3 ps at most (`signoff run`) |
+| SLVT at most 28% of cells | 16.2% of 69,227 cells (`make slvt-share`) |
 | static IR drop 3% per rail | 1.25% on VDD (8.8 mV), 1.05% on VSS at 105.8 mW (`signoff run`) |
-| routing on M1 to M7, every reserved M7 track empty | no wire on a reserved track (`make check-routed`); 1,257 violations left after two iterations of detailed routing: not met |
-| DRC and LVS | 58 DRC markers in 6 rules in 60 of 300 windows, all from routing, 66 LVS shorts: not met |
+| routing on M1 to M7, every reserved M7 track empty | 0 violations, 0 shorts, 0 of 70,342 signal nets open (`signoff run`); no wire on a reserved track (`make check-routed`) |
+| DRC and LVS | 0 DRC markers in the 60 of 300 windows that the deck ran on, 0 LVS shorts and opens (`signoff run`) |
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) |
 | about 51,000 instances, FE_ENGINES 1 to 3 | 63,621 cells in sign-off's count of the synthesized netlist with FE_ENGINES = 1 |
@@ -69,26 +81,27 @@ core of 185.220 x 142.560 um in a die of 193.952 x 149.040 um (28,907 um2, 1.301
 
 ### Gray pointer buses and link restarts
 
-Launch to first synchronizer stage of each Gray pointer bus, on run 017's extracted layout with 5%
+Launch to first synchronizer stage of each Gray pointer bus, on run 021's extracted layout with 5%
 OCV (`make gray-bus`); worst is the latest bit, spread the latest late arrival less the earliest early
 arrival, in ps, against 470 and 120 ps, judged at SS:
 
 | Bus | Clocks | SS: worst, spread (ps) | FF: worst, spread (ps) | Result at SS |
 |---|---|---|---|---|
-| lane 0 read pointer | core_clk to lane_clk_0 | 102.4, 29.3 | 51.8, 14.1 | PASS |
-| lane 0 write pointer | lane_clk_0 to core_clk | 109.8, 39.0 | 56.7, 19.9 | PASS |
-| lane 1 read pointer | core_clk to lane_clk_1 | 105.5, 32.2 | 53.3, 15.5 | PASS |
-| lane 1 write pointer | lane_clk_1 to core_clk | 110.8, 40.3 | 57.3, 20.7 | PASS |
-| lane 2 read pointer | core_clk to lane_clk_2 | 99.9, 25.8 | 50.9, 12.7 | PASS |
-| lane 2 write pointer | lane_clk_2 to core_clk | 109.7, 37.6 | 56.7, 19.4 | PASS |
-| lane 3 read pointer | core_clk to lane_clk_3 | 113.5, 26.3 | 57.0, 12.6 | PASS |
-| lane 3 write pointer | lane_clk_3 to core_clk | 109.0, 36.8 | 56.2, 18.8 | PASS |
+| lane 0 read pointer | core_clk to lane_clk_0 | 102.3, 29.1 | 51.7, 14.0 | PASS |
+| lane 0 write pointer | lane_clk_0 to core_clk | 109.8, 39.0 | 56.6, 19.9 | PASS |
+| lane 1 read pointer | core_clk to lane_clk_1 | 105.0, 31.9 | 53.1, 15.4 | PASS |
+| lane 1 write pointer | lane_clk_1 to core_clk | 110.7, 40.0 | 57.3, 20.6 | PASS |
+| lane 2 read pointer | core_clk to lane_clk_2 | 99.7, 25.9 | 50.8, 12.7 | PASS |
+| lane 2 write pointer | lane_clk_2 to core_clk | 109.4, 37.3 | 56.5, 19.2 | PASS |
+| lane 3 read pointer | core_clk to lane_clk_3 | 115.6, 27.9 | 58.2, 13.5 | PASS |
+| lane 3 write pointer | lane_clk_3 to core_clk | 109.6, 37.6 | 56.4, 19.1 | PASS |
 
 The eight link restarts of the bench's restart run on the RTL frozen at commit e414849 (`make
-restart-table`, table in `doc/parts/restart_table.rst`) release at count 2545 and land their first sample at count 5202 after
-the captured SYSREF edge, every one, so the spread is 0 cycles; lane skews reach 59 of the 64 code
-groups of a multiframe. On run 017's final netlist, sign-off's gate simulation ran the same bench from
-three random starts and from all ones, and each of its four restart runs gives the same table.
+restart-table`, table in `doc/parts/restart_table.rst`) release at count 2545 and land their first
+sample at count 5202 after the captured SYSREF edge, every one, so the spread is 0 cycles; lane skews
+reach 59 of the 64 code groups of a multiframe. On run 021's final netlist, sign-off's gate simulation
+ran the same bench from three random starts and from all ones, and each of its four restart runs,
+put through `scripts/restart_table.py`, gives the same table line for line.
 
 ## Building and testing
 
@@ -98,8 +111,9 @@ floorplan, power grid and placement, the early sign-off on the placed database, 
 check with its three bad inputs. Stages rebuild only when their inputs' content changes. `.ci/run`
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
 image provides, and runs the function checks beside the flow (`make -j 2 ci`). On a clean copy with an
-empty HOME it passed in 21.6 minutes at four threads (`CI_THREADS=4`, the `.ci/run` of commit
-55591e9); placement, about 14 minutes on one thread, sets that time.
+empty HOME it passed in 21.7 minutes at four threads (`CI_THREADS=4`, the `.ci/run` of commit
+9f93a5e, at the lowest priority beside run 020); placement, about 13 minutes on one thread, sets
+that time.
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
@@ -140,6 +154,6 @@ tclsh and Python 3 with NumPy.
 | `tb/`, `tests/` | the top-level testbench, generated cases and their generator, unit benches |
 | `constraints/` | SDC for the modes func and scan_shift |
 | `flow/`, `scripts/` | synthesis settings, the stages from floorplan to final layout, own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and the locked limits; a pending list of open items when there are any (none at release 1.0) |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and a record of each run that decided something |
