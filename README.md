@@ -112,8 +112,9 @@ check with its three bad inputs. Stages rebuild only when their inputs' content 
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
 image provides, and runs the function checks beside the flow (`make -j 2 ci`). On a clean copy with an
 empty HOME it passed in 21.7 minutes at four threads (`CI_THREADS=4`, the `.ci/run` of commit
-9f93a5e, at the lowest priority beside run 020); placement, about 13 minutes on one thread, sets
-that time.
+9f93a5e, at the lowest priority beside run 020), and in 28.6 minutes on commit 869d7e8 (the same
+checks and flow, alone on the machine; the cause of the difference was not looked into); placement,
+about 13 minutes on one thread, sets most of that time.
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
