@@ -59,7 +59,8 @@ Every figure below is run 021's, which equals run 020's to the last digit (layou
 
 RTL freeze: the RTL is frozen at commit e414849 (the last change to `rtl/`); later RTL changes need a
 reason from a report, a review or a failing test. At 53% starting utilization the frozen RTL gives a
-core of 185.220 x 142.560 um in a die of 193.952 x 149.040 um (28,907 um2, 1.3013:1).
+core of 185.220 x 142.560 um in a die of 193.952 x 149.040 um (28,907 um2, 1.3013:1), as the
+floorplans of runs 020 and 021 measure it (floorplan check, commits 9f93a5e and 957efb9).
 
 | Target (specification) | Measured in run 021 |
 |---|---|
