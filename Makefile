@@ -86,7 +86,7 @@ $(PDN_DB): $(BUILD_DIR)/pdn/inputs
 	@test -s $@
 
 $(BUILD_DIR)/place/inputs: $(PDN_DB) FORCE
-	$(call record_inputs,$@,$(PDN_DB) flow/kit.tcl flow/place.tcl flow/settings.tcl flow/timing.tcl $(FLOW_SDC),$(TOOLS))
+	$(call record_inputs,$@,$(PDN_DB) flow/kit.tcl flow/place.tcl flow/spares.tcl flow/spare_reach.tcl flow/settings.tcl flow/timing.tcl $(FLOW_SDC),$(TOOLS))
 
 $(PLACE_DB): $(BUILD_DIR)/place/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place/log.txt
@@ -300,7 +300,8 @@ gray-bus-fault: $(GRAY_FAULT_DB) $(FINAL_DB)
 SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP)
 OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-share slvt-share-fault \
               scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault \
-              check-floorplan check-floorplan-fault views check-lef-fault liberty-compare liberty-compare-fault
+              check-floorplan check-floorplan-fault views check-lef-fault liberty-compare liberty-compare-fault \
+              spare-cells spare-cells-fault
 
 .PHONY: signoff signoff-run own-checks
 
@@ -323,6 +324,24 @@ four-state:
 
 four-state-fault:
 	$(call must_fail,scripts/four_state.sh $(FOUR_STATE_DIR)/fault $(FOUR_STATE_FAULT),four-state on $(FOUR_STATE_FAULT))
+
+# spare cells of the latest layout database against the islands that placement made; the check must fail
+# on a copy with one spare removed and one spare input on a live net
+SPARE_DB       ?= $(firstword $(wildcard $(FINAL_DB) $(ROUTE_DB) $(GROUTE_DB) $(CTS_DB) $(PLACE_DB)))
+SPARE_FAULT_DB  = $(BUILD_DIR)/faults/spare_broken.odb
+
+.PHONY: spare-cells spare-cells-fault
+
+spare-cells:
+	$(STAGE_ENV) FLOW_DB=$(abspath $(SPARE_DB)) $(OPENROAD) scripts/spare_cells.tcl
+
+$(SPARE_FAULT_DB): $(SPARE_DB) tests/faults/spare_broken.tcl
+	@mkdir -p $(dir $@)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(SPARE_DB)) FAULT_DB=$(abspath $@) $(OPENROAD) tests/faults/spare_broken.tcl \
+		> $(BUILD_DIR)/faults/spare_broken.log
+
+spare-cells-fault: $(SPARE_FAULT_DB)
+	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(SPARE_FAULT_DB)) $(OPENROAD) scripts/spare_cells.tcl,spare-cells with a spare removed and one rewired)
 
 # SLVT share of the cells on the latest layout database; the check must fail below the measured share
 SLVT_DB ?= $(firstword $(wildcard $(FINAL_DB) $(ROUTE_DB) $(CTS_DB) $(PLACE_DB)))

@@ -308,8 +308,9 @@ estimate_parasitics -placement
 write_clock_table [clock_table] $reports/clocks_before_repair.txt
 write_db $build/cts/julgoldite_ddc.tree.odb
 
-# setup at the slow corner, then hold at the fast one with a margin for routing
-set hold_margin 10
+# setup at the slow corner, then hold at the fast one with a margin for routing and for flat timing
+# at the top, which reads hold inside a block 4 to 6 ps worse
+set hold_margin 16
 repair_design -verbose
 repair_timing -setup -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -34,7 +34,9 @@ foreach corner {slow fast} {
 report_stage_timing $reports/before
 set setup [sta::worst_slack -max -corner slow]
 set hold [sta::worst_slack -min -corner fast]
-if {($mode ne "func" || $setup >= 0) && $hold >= 0} {
+# hold is kept 10 ps clear for flat timing at the top
+set hold_target 10
+if {($mode ne "func" || $setup >= 0) && $hold >= $hold_target} {
   puts "eco: $mode met, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps; nothing changed"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   # the copy keeps the input's date, which would leave the stage older than its inputs for make
@@ -51,8 +53,8 @@ global_route -start_incremental
 if {$mode eq "func" && $setup < 0} {
   repair_timing -setup -max_iterations 100 -verbose
 }
-if {$hold < 0} {
-  repair_timing -hold -hold_margin 5 -verbose
+if {$hold < $hold_target} {
+  repair_timing -hold -hold_margin [expr {$hold_target + 2}] -verbose
 }
 
 # new and resized cells find legal sites around the others, which stay put

@@ -30,7 +30,8 @@ estimate_parasitics -global_routing
 report_stage_timing $reports/global
 
 # repair on the global routes' parasitics, then the moved cells are routed again
-set hold_margin 10
+# routing took 5 ps from the global routes' hold slack in release 1.0, and sign-off must keep 10 ps
+set hold_margin 16
 # repair_design skips nets held by case analysis, so scan_en and test_mode are freed for it, as in placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -verbose

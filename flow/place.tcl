@@ -95,6 +95,7 @@ set_dont_use {SDF* ICG*}
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+source $::env(FLOW_DIR)/spares.tcl
 estimate_parasitics -placement
 
 # repair_design skips nets held by case analysis, so scan_en (one load on every scan flop) and test_mode
@@ -106,6 +107,13 @@ read_sdc $::env(FLOW_SDC)
 # legal sites in the rows, which stop at the macro halos
 detailed_placement
 check_placement -verbose
+
+# spares stay where they were legalized
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # saved under another name until the checks below pass
 write_db $build/place/julgoldite_ddc.unchecked.odb

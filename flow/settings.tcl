@@ -28,3 +28,22 @@ set clock_layers M4-M7
 
 # placement
 set place_density 0.60
+
+# spare cells: islands on a grid over the rows, with extra ones around the register bank, the output
+# stream and the engines
+set spare_pitch 20.0
+set spare_reach 15.0
+set spare_dense_units {u_regs.* u_frontend.u_stream_out.* u_frontend.g_engine*}
+set spare_dense_offset 6.0
+set spare_mix {
+  SDFHx1_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  INVx1_ASAP7_75t_L 2
+  AOI22x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L

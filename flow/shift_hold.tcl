@@ -56,8 +56,8 @@ write_clock_table [clock_table] $reports/clocks.txt
 puts [format "shift_hold: hold WNS %.1f ps, TNS %.1f ps (fast)" [sta::worst_slack -min -corner fast] \
   [sta::total_negative_slack -min -corner fast]]
 
-# a small margin: scan paths stay inside leaf nets, and the ECO stage repairs what routing leaves
-repair_timing -hold -hold_margin 5 -verbose
+# scan paths stay inside leaf nets, and the ECO stage repairs what routing leaves
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

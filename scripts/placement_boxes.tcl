@@ -11,6 +11,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set group macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set group spare
   } elseif {[$master getType] ne "CORE"} {
     continue
   } else {

@@ -13,6 +13,7 @@ colors = {
     "frontend": (90, 174, 97),
     "regs": (153, 112, 171),
     "other": (120, 120, 120),
+    "spare": (230, 0, 200),
     "macro": (40, 40, 40),
 }
 
@@ -22,14 +23,16 @@ width = int((die[2] - die[0]) * scale) + 1
 height = int((die[3] - die[1]) * scale) + 1
 image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
 
-# cells first, macros on top
-for kind in ("cells", "macros"):
+# cells first, then spares widened by a micron so that each island shows, macros on top
+for kind in ("cell", "spare", "macro"):
     for group, *corners in rows[1:]:
-        if (group == "macro") != (kind == "macros"):
+        if {"macro": "macro", "spare": "spare"}.get(group, "cell") != kind:
             continue
         x0, y0, x1, y1 = ((float(value) - die[index % 2]) * scale for index, value in enumerate(corners))
-        left, right = int(x0), max(int(x1), int(x0) + 1)
-        top, bottom = height - max(int(y1), int(y0) + 1), height - int(y0)
+        if kind == "spare":
+            x0, y0, x1, y1 = x0 - scale, y0 - scale, x1 + scale, y1 + scale
+        left, right = max(int(x0), 0), max(int(x1), int(x0) + 1)
+        top, bottom = max(height - max(int(y1), int(y0) + 1), 0), height - max(int(y0), 0)
         image[top:bottom, left:right] = colors[group]
 
 # die outline
