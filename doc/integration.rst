@@ -298,42 +298,110 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into ``build/views``, with a MANIFEST.txt
-that gives each file's origin and checksum. In run 020 ``make signoff`` built them from the final
-layout, and the GDS, netlist, SPEF and constraints that they copy were checked by that run's
-sign-off. ``make liberty-compare`` compared the Liberty views' port arcs with the block's own timing
-on run 020's views (run record "Timing views against the block's own timing").
+that gives each file's origin and checksum. The GDS, netlist, SPEF and constraints are copies of
+what run 020's sign-off checked. The timing views are generated from the same database and SPEF, and
+``make liberty-compare`` compares them with the block's own timing (run record "Timing views against
+the block's own timing").
 
-================================  ==================================================  =================================================
-View                              Content                                             Checked in run 020
-================================  ==================================================  =================================================
-julgoldite_ddc.gds                the final GDS, streamed from the final DEF with     sign-off's routing check: 0 violations, 0 shorts,
-                                  the kit's cell layouts. The memories are empty      0 open nets; DRC: 0 markers in the 60 of 300
-                                  cells, because the kit has no layout for them.      windows that the deck ran on; LVS (the GDS's
-                                                                                      metal traced to the cells' pins, no device
-                                                                                      extraction in the kit): 0 shorts, 0 opens. No
-                                                                                      wire lies on a reserved M7 track.
-julgoldite_ddc.lef                the abstract. M1 to M8 are obstructed over the      ``make check-lef``: 1,011 reserved M7 tracks, none
-                                  die except at the signal pins, M7 stays open on     closed, 347 signal pins on their edges and
-                                  every reserved track, and M9 holds only the         layers, 2 supply pins; it fails on each of three
-                                  supply pins.                                        damaged copies.
-julgoldite_ddc_MODE_CORNER.lib    timing models for func and scan_shift at SS and     built, each in a session with that corner's
-                                  FF, from the final database and SPEF. The clock     libraries alone. The func views' input checks
-                                  pins carry the insertion delay.                     equal the block's timing without OCV; their
-                                                                                      early clock-to-output of m_axis_tvalid is 124.1
-                                                                                      ps late at SS. Arcs through the memories are
-                                                                                      estimates, and the models carry no OCV.
-julgoldite_ddc.v                  the final netlist with the scan chains, fill and    every bench run passes on the synthesized and the
-                                  tap cells                                           final netlists, which are equivalent to the RTL
-                                                                                      with scan_en at 0 and the scan outputs left out.
-julgoldite_ddc_CORNER.spef        the extracted parasitics, one file for SS and one   every loaded net has parasitics at SS, TT and FF.
-                                  for FF. ASAP7 has one set of extraction rules, so
-                                  both are the same.
-julgoldite_ddc_MODE.sdc           the constraints of the mode (constraints/MODE.sdc)  the sign-off command's sdc, constrained and
-                                  without the board's drive and load, the derates     exceptions checks pass on the constraints, with 14
-                                  and the reference to the block's own registers.     exceptions over 232 endpoints
-                                  The port budgets count from the clock, and the
-                                  timing models give the path from the pin to the
-                                  registers.
-================================  ==================================================  =================================================
+====================================  ==================================================  =================================================
+View                                  Content                                             Checked
+====================================  ==================================================  =================================================
+julgoldite_ddc.gds                    the final GDS, streamed from the final DEF with     run 020's sign-off: routing 0 violations, 0
+                                      the kit's cell layouts. The memories are empty      shorts, 0 open nets; DRC 0 markers in the 60 of
+                                      cells, because the kit has no layout for them.      300 windows that the deck ran on; LVS (the GDS's
+                                                                                          metal traced to the cells' pins, no device
+                                                                                          extraction in the kit) 0 shorts, 0 opens. No
+                                                                                          wire lies on a reserved M7 track.
+julgoldite_ddc.lef                    the abstract. M1 to M8 are obstructed over the      ``make check-lef`` in run 020: 1,011 reserved M7
+                                      die except at the signal pins, M7 stays open on     tracks, none closed, 347 signal pins on their
+                                      every reserved track, and M9 holds only the         edges and layers, 2 supply pins; it fails on
+                                      supply pins.                                        each of three damaged copies.
+julgoldite_ddc_MODE_CORNER_SIDE.lib   timing views, early and late (SIDE), for func and   ``make liberty-compare`` on run 021's layout:
+                                      scan_shift at SS and FF, generated from the final   every compared arc within 0.005 ps of the block's
+                                      database and SPEF with the block's OCV. Arcs        timing with OCV; it fails on three bad views.
+                                      through the memories are estimates.
+julgoldite_ddc.v                      the final netlist with the scan chains, fill and    every bench run passes on the synthesized and the
+                                      tap cells                                           final netlists, which are equivalent to the RTL
+                                                                                          with scan_en at 0 and the scan outputs left out.
+julgoldite_ddc_CORNER.spef            the extracted parasitics, one file for SS and one   every loaded net has parasitics at SS, TT and FF.
+                                      for FF. ASAP7 has one set of extraction rules, so
+                                      both are the same.
+julgoldite_ddc_MODE.sdc               the constraints of the mode (constraints/MODE.sdc)  the sign-off command's sdc, constrained and
+                                      without the board's drive and load, the derates     exceptions checks pass on the constraints, with 14
+                                      and the reference to the block's own registers.     exceptions over 232 endpoints
+                                      The port budgets count from the clock pin.
+====================================  ==================================================  =================================================
 
-Timing at the top is an estimate wherever a path passes through a kit memory.
+Timing views
+~~~~~~~~~~~~
+
+Each mode and corner has two Liberty views of the block, an early and a late one. They have the same
+pins, pin capacitance and checks, and differ in their clock-to-output arcs. The top times one mode
+and corner at a time and reads both, the early view for the early (hold) analysis and the late view
+for the late (setup) analysis:
+
+.. code-block:: tcl
+
+   read_liberty -min julgoldite_ddc_func_ss_early.lib
+   read_liberty -max julgoldite_ddc_func_ss_late.lib
+
+With both corners in one session, each pair is read for its corner:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -min julgoldite_ddc_func_ss_early.lib
+   read_liberty -corner ss -max julgoldite_ddc_func_ss_late.lib
+   read_liberty -corner ff -min julgoldite_ddc_func_ff_early.lib
+   read_liberty -corner ff -max julgoldite_ddc_func_ff_late.lib
+
+OpenSTA then takes the earliest clock-to-output and the hold checks from the early view, and the
+latest clock-to-output and the setup checks from the late view. A top that reads one view for both analyses, or the late
+view alone, times hold behind the block's outputs from the latest path, which in release 1.0's views
+read m_axis_tvalid up to 100 ps too late.
+
+=========================  =======================================  =======================================
+Arc                        Early view                               Late view
+=========================  =======================================  =======================================
+clock to output            earliest path, early derate              latest path, late derate
+setup at an input          latest data less earliest clock, plus    the same
+                           the register's setup time, worst over
+                           the registers that capture the input
+hold at an input           latest clock less earliest data, plus    the same
+                           the register's hold time, worst over
+                           those registers
+clock tree path            earliest register, early derate (min),   the same
+                           latest register, late derate (max)
+=========================  =======================================  =======================================
+
+Every arc carries the block's own OCV, which is the sign-off's: 5% early and late on cells and wires,
+and 10% on the memory cells. The top keeps its own derates on its own cells and wires, those to and
+from the block's pins included, and must not derate the block's arcs or checks again:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -cell_check -early 1.0 [get_cells $block_instances]
+   set_timing_derate -cell_delay -cell_check -late 1.0 [get_cells $block_instances]
+
+An instance derate takes precedence over the top's global one. Without it, the top's 5% would be
+applied a second time to the clock-to-output arcs.
+
+Each arc counts from the clock at the block's pin. The checks assume data with zero slew at the pin,
+because the views are written without the board's driving cell. A clock-to-output table is indexed by
+the whole load on the pin, its own capacitance included, and is exact with 5 fF beyond the pin, the
+sign-off's load. Away from it the table follows the output's driving cell. The reset ports have a
+setup arc only, their recovery at the synchronizer's flops, and no hold arc. test_mode, scan_en,
+bit 0 of s_axil_bresp and bit 0 of s_axil_rresp have no arcs, and in scan shift the resets have none
+either, since case analysis holds them.
+
+In the scan-shift views, m_axis_tdata, m_axis_tuser, scan_in[5] to scan_in[7], scan_out[0] and
+scan_out[7] have no arcs. Their registers sit behind clock gates, and OpenSTA passes no clock edge
+through a clock gate whose test enable is held at 1, so the block's own timing in OpenSTA leaves those
+paths untimed as well. The sign-off command times them in the block. At the top, their timing in
+scan shift must be taken from flat timing.
+
+``make liberty-compare`` reads the views in this way, with the top's derates of 5% and the instance
+derate of 1.0, against the block's own timing with OCV on the final database and SPEF. On run 021's
+layout every compared arc of both modes at SS and FF lay within 0.005 ps of the block's (one bit of
+each bus, every port group). Timing at the top is an estimate wherever a path passes through a kit
+memory.

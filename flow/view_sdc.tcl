@@ -1,13 +1,16 @@
 lassign $argv kind input_file output_file
 
 # model: the timing views' SDC. write_timing_model adds a port's driving cell to every arc from it and
-# a port's load to its pin capacitance, so the board's drive and load go.
+# a port's load to its pin capacitance, so the board's drive and load go. The views time each port from
+# the clock at its pin, so the port budgets go as well.
 # top: what the top takes over. The board, the derates and the port references to the block's own
 # registers are the block's sign-off, so they go too.
 set dropped {{^\s*set_driving_cell\s} {^\s*set_load\s}}
 if {$kind eq "top"} {
   lappend dropped {^\s*set_timing_derate\s} {^\s*source\s+/opt/signoff/}
-} elseif {$kind ne "model"} {
+} elseif {$kind eq "model"} {
+  lappend dropped {^\s*set_input_delay\s} {^\s*set_output_delay\s}
+} else {
   error "view_sdc: the kind is model or top, not '$kind'"
 }
 
@@ -47,6 +50,10 @@ foreach paragraph $paragraphs {
     if {$drop} {
       if {[string index [string trimright $line] end] eq "\\"} {
         error "view_sdc: a continued line can't be left out: $line"
+      }
+      # its own comment goes with it
+      while {[llength $lines] && [regexp {^\s*#} [lindex $lines end]]} {
+        set lines [lrange $lines 0 end-1]
       }
       incr removed
       continue

@@ -6,7 +6,7 @@ VIEW_CORNERS  = ss ff
 FINAL_SPEF    = $(BUILD_DIR)/final/$(TOP).spef
 FINAL_NETLIST = $(BUILD_DIR)/final/$(TOP).v
 VIEW_LEF      = $(VIEWS_DIR)/$(TOP).lef
-VIEW_LIBS     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_LIBS     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,early late,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_$(side).lib)))
 VIEW_COPIES   = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEW_SDCS     = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 MODEL_SDCS    = $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(mode).model.sdc)
@@ -46,12 +46,14 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc flow/view_sdc.tcl
 $(VIEWS_WORK)/timing.inputs: $(FINAL_DB) $(MODEL_SDCS) FORCE
 	$(call record_inputs,$@,$(FINAL_DB) $(FINAL_SPEF) $(MODEL_SDCS) flow/kit.tcl flow/timing_view.tcl,$(TOOLS))
 
-# one session for each mode and corner, with only that corner's libraries loaded
+# one session for each mode and corner, with only that corner's libraries loaded, writes its early and
+# its late view
 define timing_view
-$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEWS_WORK)/timing.inputs
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2)_early.lib $(VIEWS_DIR)/$(TOP)_$(1)_$(2)_late.lib &: $(VIEWS_WORK)/timing.inputs
 	$(STAGE_ENV) FLOW_SDC=$(abspath $(VIEWS_WORK)/$(1).model.sdc) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
 		$(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(VIEWS_WORK)/$(1)_$(2).log
-	@test -s $$@
+	@test -s $(VIEWS_DIR)/$(TOP)_$(1)_$(2)_early.lib
+	@test -s $(VIEWS_DIR)/$(TOP)_$(1)_$(2)_late.lib
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
@@ -83,21 +85,39 @@ check-lef-fault: $(VIEW_LEF)
 		echo "check-lef failed with $$name, as it must"; \
 	done
 
-# port arcs of the func views against the block's own timing at SS and FF, one session for each corner
-# and side; it must fail without the SS view, and with the scan-shift view, which times s_axil_wdata[0]
-# on core_clk
+# Port arcs of the views, read as the integration notes say, against the block's own timing with OCV in
+# both modes at SS and FF, one session for each mode, corner and side. It must fail without the SS view,
+# with the scan-shift view in place of the functional one, which times s_axil_wdata[0] on core_clk, and
+# with an early view whose clock-to-output comes from the latest path, as release 1.0's did.
 STA                  = sta -no_init -no_splash -exit -threads $(NUM_CORES)
 LIBERTY_COMPARE      = python3 scripts/liberty_compare.py --openroad "$(OPENROAD)" --sta "$(STA)"
 LIBERTY_COMPARE_WORK = $(VIEWS_WORK)/liberty_compare
 LIBERTY_FAULT_DIR    = $(BUILD_DIR)/faults/liberty_compare
+FUNC_SS_VIEW         = $(abspath $(VIEWS_DIR))/$(TOP)_func_ss
+SHIFT_SS_VIEW        = $(abspath $(VIEWS_DIR))/$(TOP)_scan_shift_ss
 
 # No prerequisites: the script holds the database, SPEF and views to the manifest itself, and the
-# views' prerequisites would start the layout stages again wherever a flow file has changed.
+# views' prerequisites would start the layout stages again wherever a flow file has changed. Release
+# 1.0's views can be added as columns: LIBERTY_COMPARE_OPTIONS="--before MODE_CORNER=FILE ...".
+LIBERTY_COMPARE_OPTIONS ?=
+
 liberty-compare:
-	$(STAGE_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_COMPARE_WORK) $(VIEWS_DIR)/liberty_comparison.txt
+	$(STAGE_ENV) $(LIBERTY_COMPARE) $(LIBERTY_COMPARE_OPTIONS) --work $(LIBERTY_COMPARE_WORK) $(VIEWS_DIR)/liberty_comparison.txt
+
+# $(call liberty_fault,CASE,ARGUMENTS,MESSAGE): the compare of the SS functional view must end with
+# status 1 and name its fault
+define liberty_fault
+	@mkdir -p $(LIBERTY_FAULT_DIR)
+	@env $(STAGE_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_FAULT_DIR)/$(1) --only func_ss $(2) \
+		$(LIBERTY_FAULT_DIR)/$(1).txt > $(LIBERTY_FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "liberty-compare with $(1): ended with status $$status, not 1"; exit 1; fi; \
+	if ! grep -q "$(3)" $(LIBERTY_FAULT_DIR)/$(1).log; then \
+		echo "liberty-compare failed with $(1), but not for its fault:"; tail -20 $(LIBERTY_FAULT_DIR)/$(1).log; exit 1; \
+	fi; \
+	echo "liberty-compare with $(1): failed, as it must"
+endef
 
 liberty-compare-fault:
-	$(call must_fail,env $(STAGE_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_FAULT_DIR) \
-		--liberty ss=$(abspath $(VIEWS_DIR))/$(TOP)_func_missing.lib $(LIBERTY_FAULT_DIR)/missing_view.txt,liberty-compare without the SS view)
-	$(call must_fail,env $(STAGE_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_FAULT_DIR) \
-		--liberty ss=$(abspath $(VIEWS_DIR))/$(TOP)_scan_shift_ss.lib $(LIBERTY_FAULT_DIR)/shift_view.txt,liberty-compare with the scan-shift view at SS)
+	$(call liberty_fault,missing_view,--early func_ss=$(FUNC_SS_VIEW)_missing.lib,FAIL early view of func at SS .* is missing)
+	$(call liberty_fault,shift_view,--early func_ss=$(SHIFT_SS_VIEW)_early.lib --late func_ss=$(SHIFT_SS_VIEW)_late.lib,^func SS s_axil_wdata\[0\] ctrl_clk setup rise: block)
+	$(call liberty_fault,latest_path_early,--early func_ss=$(FUNC_SS_VIEW)_late.lib,^func SS m_axis_tvalid core_clk early rise: view)

@@ -1,70 +1,258 @@
 Timing views against the block's own timing
 ===========================================
 
-The timing views of julgoldite_ddc were written by ``make views`` from the final layout of run 020,
-one OpenROAD session for each mode and corner with only that corner's libraries loaded, from the
-functional and scan-shift constraints without the board's driving cell and load. This record compares
-a few of their port arcs at SS and FF with the block's own timing on its final netlist and SPEF, as
-``make liberty-compare`` writes it (scripts/liberty_compare.tcl and .py, one session for each corner
-and side). Run 020's detailed routing converged to zero violations. The views of run 011 and of run
-017 (whose routing was unfinished) gave the same pattern, with the early clock-to-output of
-m_axis_tvalid 100.7 and 118.6 ps late at SS.
+The Liberty views of julgoldite_ddc are compared here with the block's own timing on the final
+layout database of run 021 (release 1.0), in a build folder copied from run 021's. The layout was
+not built again. Release 1.0's views, one library for each mode and corner written by
+write_timing_model, are set beside the views that flow/timing_view.tcl now generates from the same
+database and SPEF, an early and a late library for each mode and corner.
 
-Both sides were timed under the same constraints: core_clk and ctrl_clk with the specification's
-periods and uncertainty, propagated, the functional case analysis, a zero input or output delay on
-four ports against the clock at the block's pin, 5 fF on the two outputs, and no driving cell. The
-block was timed in OpenROAD on the final database with the corner's libraries and the extracted SPEF,
-once with the sign-off's derates (5%, and 10% on the memories) and once without. The view was timed
-in OpenSTA on a wrapper that holds the block as its Liberty cell. For an input the table gives the
-slack at zero input delay, and for an output the arrival, which is the clock-to-output time. The last
-column is the view less the block with OCV.
+Release 1.0's views
+-------------------
 
-======  =====================  ==============  =================  ========  ================
-Corner  Arc                    Block with OCV  Block without OCV  View      View less block
-======  =====================  ==============  =================  ========  ================
-SS      sysref setup           956.70          977.40             977.40    +20.7
-SS      sysref hold            -147.00         -127.72            -127.72   +19.3
-SS      s_axil_wdata[0] setup  1,840.34        1,860.62           1,860.62  +20.3
-SS      s_axil_wdata[0] hold   -118.35         -99.62             -99.62    +18.7
-SS      m_axis_tvalid late     524.86          499.86             498.50    -26.4
-SS      m_axis_tvalid early    358.67          377.55             482.73    +124.1
-SS      s_axil_rvalid late     398.32          379.35             378.54    -19.8
-SS      s_axil_rvalid early    335.70          353.37             368.26    +32.6
-FF      sysref setup           986.18          998.66             998.66    +12.5
-FF      sysref hold            -128.72         -116.05            -116.05   +12.7
-FF      s_axil_wdata[0] setup  1,872.22        1,883.83           1,883.83  +11.6
-FF      s_axil_wdata[0] hold   -99.24          -88.05             -88.05    +11.2
-FF      m_axis_tvalid late     315.70          300.67             299.38    -16.3
-FF      m_axis_tvalid early    220.97          232.60             292.99    +72.0
-FF      s_axil_rvalid late     232.84          221.75             220.89    -12.0
-FF      s_axil_rvalid early    201.60          212.21             219.50    +17.9
-======  =====================  ==============  =================  ========  ================
+The func view put the early clock-to-output of m_axis_tvalid 124.1 ps later than the block's own
+timing at SS, and its input checks left out the block's OCV. write_timing_model writes one
+clock-to-output arc for each output and clock edge, from the latest arrival at the output, and the
+early analysis at the top reads the same arc. For m_axis_tvalid the two paths are:
 
-All figures are in ps. The input checks of the view equal the block's timing without OCV to 0.01 ps
-at both corners, because write_timing_model leaves the SDC's set_timing_derate out. The top derates
-the view's delay arcs but not its setup and hold constraints, so an input check into the block is
-read 11 to 21 ps better at the top than flat. The late clock-to-output of the view lies within 1.4 ps
-of the block's without OCV, and the top's own late derate brings it to within 1.5 ps of the block's
-with OCV (498.50 ps times 1.05 is 523.43 ps, against 524.86 ps).
+.. code-block:: text
 
-The early clock-to-output differs most. The view has one arc for each output and edge, taken from
-the output's latest path, and the early analysis reads the smaller of its rise and fall. The latest
-path to m_axis_tvalid starts at the second stage of the core reset synchronizer and the earliest at
-the stream's valid register, so the view puts the earliest change 124.1 ps too late at SS and 72.0
-ps too late at FF. After the top's early derate the view is still 99.9 ps (SS) and 57.4 ps (FF)
-later than the block's own timing, and hold at the top's registers behind m_axis_tvalid is read that
-much too well. On s_axil_rvalid the same gap is 14.1 ps and 6.9 ps.
+   latest    u_core_reset_sync.reset_stage2$_DFF_PN0_/QN to m_axis_tvalid
+   earliest  u_frontend.u_stream_out.output_valid$_SDFFE_PN0P_/QN to m_axis_tvalid
 
-Hold at the block's outputs and the input checks into it must therefore be judged by flat timing of
-the top, with the block's netlist and SPEF, and not by the views alone. The views remain right for
-setup at the outputs, for the clock insertion that the top's tree must match (min_clock_tree_path
-and max_clock_tree_path on each clock pin), and for pin capacitance.
+The tool also moves the SDC's derates out while it writes. With ``set_timing_derate -early 0.5`` and
+``-late 2.0`` set before it, write_timing_model wrote a library identical, line for line, to the one
+without. Its options (``-scene``, ``-library_name``, ``-cell_name``) select neither the earliest
+path nor the derates.
 
-A first set of views, written from an SDC that still had the board's set_load of 5 fF, carried that
-load twice: every pin capacitance was 5 fF larger, and the clock-to-output tables, indexed by the
-external load, were 5 to 35 ps later (m_axis_tvalid +5.8 ps, s_axil_arready +34.4 ps at 0.72 fF).
-The view SDC therefore leaves out the board's load as well as its driving cell. The input and output
-delays of the SDC do not enter the views, which came out identical with other budgets.
+In OpenSTA 3.1.0, ``read_liberty -min`` and ``-max`` read a library for the early and for the late
+analysis of a corner. A test on the release 1.0 func view at SS and a copy of it whose clock-to-output
+arc of m_axis_tvalid was 100 ps earlier and whose sysref checks were 50 ps larger showed the early
+analysis taking the clock-to-output arc and the hold check from the ``-min`` library, and the late
+analysis the clock-to-output arc and the setup check from the ``-max`` library. ``set_timing_derate
+-cell_delay -cell_check`` of 1.0 on the block's instance took precedence over a global derate, for
+the block's arcs and its checks.
 
-The lane inputs, the reset inputs and the scan-shift views were not compared, and no top-level
-placement or routing has read the abstract yet.
+Generated views
+---------------
+
+flow/timing_view.tcl therefore writes the tool's model as a template and times every arc of it again
+on the block, in the same OpenROAD session with one corner's libraries loaded. Setup and hold at an
+input are formed as the tool forms them, from the clock at the pin over every register that captures
+the input. Without the derates, each of the model's tables (1,362 in each func view, 1,156 in each
+scan-shift view) must equal the tool's to 0.01 ps, and all did. With the mode's derates (5%, 10% on
+the memory cells) and the sign-off load of 5 fF on every output, the checks, the clock tree paths and
+the clock-to-output arcs are timed again and written in, the earliest path into the early library and
+the latest into the late one. A clock-to-output table is exact at 5 fF beyond the pin capacitance and
+follows the tool's table over the load, scaled by the arc's derate. Both libraries say in their
+comment that they are generated. ``make views`` (three jobs of one thread each) took 17 minutes,
+the abstract and the copies included, and ``make liberty-compare`` 6 minutes at three threads.
+
+Comparison
+----------
+
+``make liberty-compare`` times each view in OpenSTA on a wrapper that holds the block as its Liberty
+cell, read as the integration notes say: the early view with ``-min``, the late view with ``-max``,
+the top's global derates of 5% and a derate of 1.0 on the block's instance. Release 1.0's view was
+read alone for both analyses, with the top's 5% on it. The block was timed in OpenROAD on the final
+database with the corner's libraries, the SPEF and the mode's constraints without the port budgets,
+the board's drive and the board's load. On both sides every compared port had a zero budget against
+its clock at the pin, each output 5 fF, and clocks were propagated.
+
+Setup at an input is the latest data less the earliest clock at the capturing register plus its setup
+time, and hold the latest clock less the earliest data plus its hold time, the worst over the
+registers that the clock captures. For a reset port the setup figure is its recovery at the
+synchronizer's flops, and it has no hold check. Late and
+early are the latest and earliest arrival at an output from the rising clock edge at the pin. Each
+figure is the worse of rise and fall, but every rise and fall figure was judged, and one bit stands
+for each bus (bit 1 of the AXI4-Lite responses, whose bit 0 is constant). The columns headed "less
+block" give the view's figure less the block's.
+
+==========  ================  ==========  =====  ========  =================  ==================  ========  =================  ==================
+Mode        Port              Clock       Check  SS block  SS 1.0 less block  SS view less block  FF block  FF 1.0 less block  FF view less block
+==========  ================  ==========  =====  ========  =================  ==================  ========  =================  ==================
+func        lane_data_0[0]    lane_clk_0  setup  37.15     -13.29             +0.00               -1.80     -7.23              +0.00
+func        lane_data_0[0]    lane_clk_0  hold   39.60     -11.98             +0.00               36.73     -7.35              +0.00
+func        lane_data_1[0]    lane_clk_1  setup  33.00     -13.49             +0.00               -5.00     -7.41              +0.00
+func        lane_data_1[0]    lane_clk_1  hold   44.98     -12.23             +0.00               40.78     -7.55              +0.00
+func        lane_data_2[0]    lane_clk_2  setup  35.46     -13.63             +0.00               -2.65     -7.41              +0.00
+func        lane_data_2[0]    lane_clk_2  hold   42.33     -12.33             +0.00               37.79     -7.53              +0.00
+func        lane_data_3[0]    lane_clk_3  setup  41.95     -13.28             +0.00               1.48      -7.17              +0.00
+func        lane_data_3[0]    lane_clk_3  hold   34.02     -11.94             +0.00               32.65     -7.27              +0.00
+func        sysref            core_clk    setup  -43.76    -20.70             +0.00               -73.24    -12.48             +0.00
+func        sysref            core_clk    hold   139.00    -19.28             +0.00               120.72    -12.68             +0.00
+func        sync_n            core_clk    late   492.76    -0.37              +0.00               293.82    -0.34              +0.00
+func        sync_n            core_clk    early  421.12    +15.26             +0.00               256.11    +8.16              +0.00
+func        m_axis_tready     core_clk    setup  186.20    -31.10             +0.00               55.54     -18.08             +0.00
+func        m_axis_tready     core_clk    hold   180.56    -16.27             +0.00               135.23    -10.39             +0.00
+func        m_axis_tdata[0]   core_clk    late   385.15    -0.39              +0.00               236.08    -0.41              +0.00
+func        m_axis_tdata[0]   core_clk    early  326.12    +14.21             +0.00               205.53    +7.28              +0.00
+func        m_axis_tuser[0]   core_clk    late   387.03    -0.64              +0.00               238.48    -0.61              +0.00
+func        m_axis_tuser[0]   core_clk    early  326.53    +14.80             +0.00               206.91    +7.87              +0.00
+func        m_axis_tvalid     core_clk    late   524.86    -1.43              +0.00               315.70    -1.35              -0.00
+func        m_axis_tvalid     core_clk    early  358.67    +99.93             +0.00               220.97    +57.38             +0.00
+func        slot_strobe       core_clk    late   503.45    -4.24              +0.00               306.26    -5.16              +0.00
+func        slot_strobe       core_clk    early  436.48    +11.08             +0.00               268.18    +2.75              +0.00
+func        s_axil_awaddr[0]  ctrl_clk    setup  166.07    -28.67             +0.00               49.71     -16.02             +0.00
+func        s_axil_awaddr[0]  ctrl_clk    hold   154.14    -16.20             +0.00               117.40    -10.14             +0.00
+func        s_axil_awvalid    ctrl_clk    setup  486.14    -43.91             +0.00               225.19    -24.37             +0.00
+func        s_axil_awvalid    ctrl_clk    hold   118.95    -18.73             +0.00               96.86     -11.12             +0.00
+func        s_axil_wdata[0]   ctrl_clk    setup  -14.47    -20.27             +0.00               -46.35    -11.60             -0.00
+func        s_axil_wdata[0]   ctrl_clk    hold   110.35    -18.73             +0.00               91.24     -11.19             -0.00
+func        s_axil_wstrb[0]   ctrl_clk    setup  89.72     -24.66             +0.00               8.62      -13.74             +0.00
+func        s_axil_wstrb[0]   ctrl_clk    hold   80.68     -20.62             +0.00               80.82     -11.83             +0.00
+func        s_axil_wvalid     ctrl_clk    setup  490.34    -44.11             +0.00               227.65    -24.49             +0.00
+func        s_axil_wvalid     ctrl_clk    hold   115.77    -18.89             +0.00               95.09     -11.22             +0.00
+func        s_axil_bready     ctrl_clk    setup  -61.92    -18.03             +0.00               -65.61    -10.46             +0.00
+func        s_axil_bready     ctrl_clk    hold   170.96    -16.02             +0.00               123.38    -9.77              +0.00
+func        s_axil_araddr[0]  ctrl_clk    setup  207.88    -30.66             +0.00               70.70     -17.02             +0.00
+func        s_axil_araddr[0]  ctrl_clk    hold   121.38    -18.67             +0.00               102.88    -10.90             +0.00
+func        s_axil_arvalid    ctrl_clk    setup  474.74    -43.37             +0.00               218.28    -24.04             +0.00
+func        s_axil_arvalid    ctrl_clk    hold   141.75    -16.41             +0.00               108.82    -10.19             +0.00
+func        s_axil_rready     ctrl_clk    setup  8.24      -20.84             +0.00               -33.48    -11.81             +0.00
+func        s_axil_rready     ctrl_clk    hold   112.94    -19.04             +0.00               94.99     -11.25             +0.00
+func        s_axil_awready    ctrl_clk    late   398.61    -0.38              +0.00               231.47    -0.39              +0.00
+func        s_axil_awready    ctrl_clk    early  336.56    +14.82             +0.00               200.14    +7.64              +0.00
+func        s_axil_wready     ctrl_clk    late   450.18    -43.20             +0.00               255.97    -17.87             +0.00
+func        s_axil_wready     ctrl_clk    early  383.20    -17.40             +0.00               222.81    -7.94              +0.00
+func        s_axil_bresp[1]   ctrl_clk    late   425.91    -0.37              +0.00               245.39    -0.33              +0.00
+func        s_axil_bresp[1]   ctrl_clk    early  361.19    +14.15             +0.00               214.25    +6.75              +0.00
+func        s_axil_bvalid     ctrl_clk    late   384.43    -0.34              +0.00               226.55    -0.35              +0.00
+func        s_axil_bvalid     ctrl_clk    early  328.55    +12.94             +0.00               197.50    +6.50              +0.00
+func        s_axil_arready    ctrl_clk    late   398.26    -0.35              -0.00               233.53    -0.34              +0.00
+func        s_axil_arready    ctrl_clk    early  343.25    +13.62             +0.00               203.83    +6.72              +0.00
+func        s_axil_rdata[0]   ctrl_clk    late   416.46    -1.11              +0.00               238.93    -1.07              +0.00
+func        s_axil_rdata[0]   ctrl_clk    early  349.78    +10.29             -0.00               207.60    +5.19              +0.00
+func        s_axil_rresp[1]   ctrl_clk    late   426.16    -0.37              +0.00               245.82    -0.33              +0.00
+func        s_axil_rresp[1]   ctrl_clk    early  361.42    +14.19             +0.00               214.58    +6.78              +0.00
+func        s_axil_rvalid     ctrl_clk    late   398.32    -0.85              +0.00               232.84    -0.91              +0.00
+func        s_axil_rvalid     ctrl_clk    early  335.70    +14.15             +0.00               201.60    +6.93              +0.00
+func        core_rst_n        core_clk    setup  -199.35   -14.71             +0.00               -134.59   -9.92              +0.00
+func        core_rst_n        core_clk    hold   none                                             none
+func        ctrl_rst_n        ctrl_clk    setup  -184.88   -14.23             +0.00               -119.19   -9.28              +0.00
+func        ctrl_rst_n        ctrl_clk    hold   none                                             none
+func        lane_rst_n_0      lane_clk_0  setup  -105.35   -8.60              +0.00               -62.82    -5.34              +0.00
+func        lane_rst_n_0      lane_clk_0  hold   none                                             none
+func        lane_rst_n_0      core_clk    setup  -160.00   -14.32             +0.00               -117.56   -9.64              +0.00
+func        lane_rst_n_0      core_clk    hold   none                                             none
+func        lane_rst_n_1      lane_clk_1  setup  -108.73   -8.20              +0.00               -66.88    -5.03              +0.00
+func        lane_rst_n_1      lane_clk_1  hold   none                                             none
+func        lane_rst_n_1      core_clk    setup  -166.72   -13.91             +0.00               -121.44   -9.32              +0.00
+func        lane_rst_n_1      core_clk    hold   none                                             none
+func        lane_rst_n_2      lane_clk_2  setup  -115.53   -8.39              +0.00               -71.99    -5.18              +0.00
+func        lane_rst_n_2      lane_clk_2  hold   none                                             none
+func        lane_rst_n_2      core_clk    setup  -193.68   -15.07             +0.00               -147.34   -10.52             +0.00
+func        lane_rst_n_2      core_clk    hold   none                                             none
+func        lane_rst_n_3      lane_clk_3  setup  -102.36   -8.29              +0.00               -62.85    -5.09              +0.00
+func        lane_rst_n_3      lane_clk_3  hold   none                                             none
+func        lane_rst_n_3      core_clk    setup  -166.01   -14.62             +0.00               -126.58   -10.02             +0.00
+func        lane_rst_n_3      core_clk    hold   none                                             none
+func        scan_in[0]        core_clk    setup  -105.62   -17.22             +0.00               -65.39    -12.04             +0.00
+func        scan_in[0]        core_clk    hold   191.29    -17.61             +0.00               121.52    -12.30             +0.00
+func        scan_out[0]       core_clk    late   506.09    -0.49              +0.00               315.09    -0.48              +0.00
+func        scan_out[0]       core_clk    early  442.23    +15.12             +0.00               273.14    +8.54              +0.00
+scan_shift  lane_data_0[0]    scan_clk    setup  -67.21    -18.78             +0.00               -73.58    -11.01             +0.00
+scan_shift  lane_data_0[0]    scan_clk    hold   158.13    -17.62             +0.00               118.20    -11.22             +0.00
+scan_shift  lane_data_1[0]    scan_clk    setup  -67.27    -18.77             +0.00               -71.60    -10.92             +0.00
+scan_shift  lane_data_1[0]    scan_clk    hold   158.85    -17.65             -0.00               116.34    -11.15             +0.00
+scan_shift  lane_data_2[0]    scan_clk    setup  -60.49    -18.68             +0.00               -65.56    -10.72             +0.00
+scan_shift  lane_data_2[0]    scan_clk    hold   151.11    -17.51             +0.00               108.97    -10.92             +0.00
+scan_shift  lane_data_3[0]    scan_clk    setup  -59.66    -18.62             +0.00               -63.73    -10.60             +0.00
+scan_shift  lane_data_3[0]    scan_clk    hold   149.12    -17.42             +0.00               106.37    -10.78             +0.00
+scan_shift  sysref            scan_clk    setup  -43.76    -20.70             +0.00               -73.24    -12.48             +0.00
+scan_shift  sysref            scan_clk    hold   139.00    -19.28             +0.00               120.72    -12.68             +0.00
+scan_shift  sync_n            scan_clk    late   492.76    -0.37              +0.00               293.82    -0.34              +0.00
+scan_shift  sync_n            scan_clk    early  421.12    +15.26             +0.00               256.11    +8.16              +0.00
+scan_shift  m_axis_tready     scan_clk    setup  186.20    -31.10             +0.00               55.54     -18.08             +0.00
+scan_shift  m_axis_tready     scan_clk    hold   180.56    -16.27             +0.00               135.23    -10.39             +0.00
+scan_shift  m_axis_tdata[0]   scan_clk    late   none                                             none
+scan_shift  m_axis_tdata[0]   scan_clk    early  none                                             none
+scan_shift  m_axis_tuser[0]   scan_clk    late   none                                             none
+scan_shift  m_axis_tuser[0]   scan_clk    early  none                                             none
+scan_shift  m_axis_tvalid     scan_clk    late   419.97    -1.43              +0.00               258.34    -1.35              +0.00
+scan_shift  m_axis_tvalid     scan_clk    early  358.67    +14.85             +0.00               220.97    +7.39              +0.00
+scan_shift  slot_strobe       scan_clk    late   503.45    -4.24              +0.00               306.26    -5.16              +0.00
+scan_shift  slot_strobe       scan_clk    early  436.48    +11.08             +0.00               268.18    +2.75              +0.00
+scan_shift  s_axil_awaddr[0]  scan_clk    setup  144.87    -29.79             +0.00               34.91     -16.80             +0.00
+scan_shift  s_axil_awaddr[0]  scan_clk    hold   179.14    -17.39             +0.00               134.83    -10.97             +0.00
+scan_shift  s_axil_awvalid    scan_clk    setup  464.93    -45.03             +0.00               210.39    -25.15             +0.00
+scan_shift  s_axil_awvalid    scan_clk    hold   143.95    -19.92             +0.00               114.29    -11.95             -0.00
+scan_shift  s_axil_wdata[0]   scan_clk    setup  -35.67    -21.39             +0.00               -61.15    -12.38             +0.00
+scan_shift  s_axil_wdata[0]   scan_clk    hold   135.35    -19.92             +0.00               108.68    -12.02             +0.00
+scan_shift  s_axil_wstrb[0]   scan_clk    setup  68.52     -25.78             +0.00               -6.19     -14.52             +0.00
+scan_shift  s_axil_wstrb[0]   scan_clk    hold   105.68    -21.81             +0.00               98.25     -12.66             +0.00
+scan_shift  s_axil_wvalid     scan_clk    setup  469.14    -45.23             +0.00               212.85    -25.27             +0.00
+scan_shift  s_axil_wvalid     scan_clk    hold   140.77    -20.09             +0.00               112.53    -12.05             +0.00
+scan_shift  s_axil_bready     scan_clk    setup  -83.12    -19.14             +0.00               -80.42    -11.24             +0.00
+scan_shift  s_axil_bready     scan_clk    hold   195.97    -17.21             +0.00               140.82    -10.60             +0.00
+scan_shift  s_axil_araddr[0]  scan_clk    setup  186.68    -31.78             +0.00               55.90     -17.80             +0.00
+scan_shift  s_axil_araddr[0]  scan_clk    hold   146.39    -19.86             +0.00               120.32    -11.73             +0.00
+scan_shift  s_axil_arvalid    scan_clk    setup  453.54    -44.49             +0.00               203.48    -24.82             +0.00
+scan_shift  s_axil_arvalid    scan_clk    hold   166.76    -17.60             +0.00               126.26    -11.02             +0.00
+scan_shift  s_axil_rready     scan_clk    setup  -12.97    -21.96             +0.00               -48.29    -12.59             +0.00
+scan_shift  s_axil_rready     scan_clk    hold   137.94    -20.23             +0.00               112.42    -12.08             +0.00
+scan_shift  s_axil_awready    scan_clk    late   423.62    -0.38              +0.00               248.90    -0.39              +0.00
+scan_shift  s_axil_awready    scan_clk    early  357.77    +16.24             +0.00               214.95    +8.61              +0.00
+scan_shift  s_axil_wready     scan_clk    late   475.19    -43.20             +0.00               273.41    -17.87             +0.00
+scan_shift  s_axil_wready     scan_clk    early  404.41    -15.98             +0.00               237.62    -6.97              +0.00
+scan_shift  s_axil_bresp[1]   scan_clk    late   450.92    -0.37              +0.00               262.83    -0.33              -0.00
+scan_shift  s_axil_bresp[1]   scan_clk    early  382.39    +15.57             +0.00               229.05    +7.72              +0.00
+scan_shift  s_axil_bvalid     scan_clk    late   409.44    -0.34              +0.00               243.98    -0.35              +0.00
+scan_shift  s_axil_bvalid     scan_clk    early  349.75    +14.36             +0.00               212.30    +7.47              +0.00
+scan_shift  s_axil_arready    scan_clk    late   423.26    -0.35              +0.00               250.97    -0.34              +0.00
+scan_shift  s_axil_arready    scan_clk    early  364.46    +15.04             +0.00               218.63    +7.69              +0.00
+scan_shift  s_axil_rdata[0]   scan_clk    late   441.46    -1.11              +0.00               256.37    -1.07              -0.00
+scan_shift  s_axil_rdata[0]   scan_clk    early  370.98    +11.71             +0.00               222.41    +6.16              +0.00
+scan_shift  s_axil_rresp[1]   scan_clk    late   451.17    -0.37              +0.00               263.25    -0.33              +0.00
+scan_shift  s_axil_rresp[1]   scan_clk    early  382.62    +15.62             +0.00               229.39    +7.75              +0.00
+scan_shift  s_axil_rvalid     scan_clk    late   423.33    -0.85              +0.00               250.27    -0.91              +0.00
+scan_shift  s_axil_rvalid     scan_clk    early  356.90    +15.58             +0.00               216.40    +7.90              +0.00
+scan_shift  core_rst_n        scan_clk    setup  none                                             none
+scan_shift  core_rst_n        scan_clk    hold   none                                             none
+scan_shift  ctrl_rst_n        scan_clk    setup  none                                             none
+scan_shift  ctrl_rst_n        scan_clk    hold   none                                             none
+scan_shift  lane_rst_n_0      scan_clk    setup  none                                             none
+scan_shift  lane_rst_n_0      scan_clk    hold   none                                             none
+scan_shift  scan_in[0]        scan_clk    setup  -105.62   -17.22             +0.00               -65.39    -12.04             +0.00
+scan_shift  scan_in[0]        scan_clk    hold   191.29    -17.61             +0.00               121.52    -12.30             +0.00
+scan_shift  scan_in[5]        scan_clk    setup  none                                             none
+scan_shift  scan_in[5]        scan_clk    hold   none                                             none
+scan_shift  scan_out[0]       scan_clk    late   none                                             none
+scan_shift  scan_out[0]       scan_clk    early  none                                             none
+scan_shift  scan_out[1]       scan_clk    late   503.58    -0.45              +0.00               310.34    -0.40              +0.00
+scan_shift  scan_out[1]       scan_clk    early  440.34    +14.64             +0.00               270.03    +7.74              +0.00
+==========  ================  ==========  =====  ========  =================  ==================  ========  =================  ==================
+
+The generated views lie within 0.005 ps of the block's own timing in every compared rise and fall
+figure of both modes at SS and FF, and ``make liberty-compare`` passes (its limit is 2 ps). Read as
+release 1.0's notes implied, release 1.0's view put m_axis_tvalid's early clock-to-output 99.9 ps (SS)
+and 57.4 ps (FF) late after the top's early derate, and most other outputs' up to 16.2 ps late. Its
+input checks were 5.0 to 45.2 ps smaller than the block's, and it put s_axil_wready's late
+clock-to-output 43.2 ps early at SS.
+
+``make liberty-compare-fault`` runs the comparison of the func view at SS three times on bad views,
+and each must end with status 1 and name its fault: without the SS view, with the scan-shift views in
+place of the func views (s_axil_wdata[0] is then captured by core_clk, not ctrl_clk), and with the
+late view read as the early one, which gives m_axis_tvalid's early clock-to-output from the latest
+path as release 1.0's view did.
+
+Not compared
+------------
+
+* In scan shift, m_axis_tdata, m_axis_tuser, scan_in[5] to scan_in[7], scan_out[0] and scan_out[7]
+  have no arcs in either release's views, and the block's timing in OpenSTA has no path at them either.
+  Their registers sit behind clock gates, and OpenSTA passes no clock edge through a clock gate whose
+  test enable is held at 1. The table shows m_axis_tdata[0], m_axis_tuser[0], scan_in[5] and
+  scan_out[0] as "none" on both sides.
+* Bits other than the one in the table, the TT corner, and loads other than 5 fF.
+* Input slew. The views' checks assume data with zero slew at the pin, as the views' constraints have
+  no driving cell, and the comparison has none either.
+* The clock tree path arcs, which were checked only against the tool's without the derates.
+* Top-level timing, placement and routing with the views.
+
+The table above is the one that ``make liberty-compare`` wrote to ``build/views/liberty_comparison.txt``,
+pasted unchanged, and the figures in the text are read from it. Release 1.0's columns come from
+``make liberty-compare LIBERTY_COMPARE_OPTIONS="--before func_ss=FILE --before func_ff=FILE --before
+scan_shift_ss=FILE --before scan_shift_ff=FILE"`` with release 1.0's four views from run 021's build.
+The database was run 021's ``build/final/julgoldite_ddc.odb`` (sha256 cc335529...). On the release 1.1
+layout, ``make views`` followed by the same command gives the table again.

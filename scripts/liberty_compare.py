@@ -10,22 +10,61 @@ import time
 
 TOP = "julgoldite_ddc"
 CORNERS = ("ss", "ff")
-ARCS = (
-    ("sysref", "setup"),
-    ("sysref", "hold"),
-    ("s_axil_wdata[0]", "setup"),
-    ("s_axil_wdata[0]", "hold"),
-    ("m_axis_tvalid", "late"),
-    ("m_axis_tvalid", "early"),
-    ("s_axil_rvalid", "late"),
-    ("s_axil_rvalid", "early"),
-)
+MODES = ("func", "scan_shift")
+TOLERANCE_PS = 2.0
 SESSION_TIMEOUT = 3600
-FIGURE_LINE = re.compile(
-    r"^liberty_compare: figure (ss|ff) (block|view) (ocv|plain) (\S+) (setup|hold|late|early) (-?\d+\.\d+)$")
-HEADINGS = ("Corner", "Arc", "Block with OCV", "Block without OCV", "View", "View less block")
-# the widths of the run record's table, widened for longer figures
-WIDTHS = (6, 21, 14, 17, 8, 16)
+
+# one bit of each bus, bit 1 of the responses, whose bit 0 is constant: (port, clock, clock pin,
+# direction, checks that have no path in the block)
+AXIL_INPUTS = ("s_axil_awaddr[0]", "s_axil_awvalid", "s_axil_wdata[0]", "s_axil_wstrb[0]", "s_axil_wvalid",
+               "s_axil_bready", "s_axil_araddr[0]", "s_axil_arvalid", "s_axil_rready")
+AXIL_OUTPUTS = ("s_axil_awready", "s_axil_wready", "s_axil_bresp[1]", "s_axil_bvalid", "s_axil_arready",
+                "s_axil_rdata[0]", "s_axil_rresp[1]", "s_axil_rvalid")
+STREAM_OUTPUTS = ("m_axis_tdata[0]", "m_axis_tuser[0]", "m_axis_tvalid", "slot_strobe")
+LANES = range(4)
+
+
+def func_arcs():
+    arcs = [(f"lane_data_{lane}[0]", f"lane_clk_{lane}", f"lane_clk_{lane}", "input", ()) for lane in LANES]
+    arcs += [("sysref", "core_clk", "core_clk", "input", ()),
+             ("sync_n", "core_clk", "core_clk", "output", ()),
+             ("m_axis_tready", "core_clk", "core_clk", "input", ())]
+    arcs += [(port, "core_clk", "core_clk", "output", ()) for port in STREAM_OUTPUTS]
+    arcs += [(port, "ctrl_clk", "ctrl_clk", "input", ()) for port in AXIL_INPUTS]
+    arcs += [(port, "ctrl_clk", "ctrl_clk", "output", ()) for port in AXIL_OUTPUTS]
+    # the resets are released through synchronizers and have no hold check
+    arcs += [("core_rst_n", "core_clk", "core_clk", "input", ("hold",)),
+             ("ctrl_rst_n", "ctrl_clk", "ctrl_clk", "input", ("hold",))]
+    for lane in LANES:
+        arcs += [(f"lane_rst_n_{lane}", f"lane_clk_{lane}", f"lane_clk_{lane}", "input", ("hold",)),
+                 (f"lane_rst_n_{lane}", "core_clk", "core_clk", "input", ("hold",))]
+    arcs += [("scan_in[0]", "core_clk", "core_clk", "input", ()),
+             ("scan_out[0]", "core_clk", "core_clk", "output", ())]
+    return arcs
+
+
+def scan_shift_arcs():
+    clock = ("scan_clk", "core_clk")
+    # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift it
+    # leaves the registers behind the gates untimed, the stream's data and the chains that start or end
+    # there among them
+    gated = ("setup", "hold", "late", "early")
+    arcs = [(f"lane_data_{lane}[0]", *clock, "input", ()) for lane in LANES]
+    arcs += [("sysref", *clock, "input", ()), ("sync_n", *clock, "output", ()), ("m_axis_tready", *clock, "input", ())]
+    arcs += [("m_axis_tdata[0]", *clock, "output", gated), ("m_axis_tuser[0]", *clock, "output", gated),
+             ("m_axis_tvalid", *clock, "output", ()), ("slot_strobe", *clock, "output", ())]
+    arcs += [(port, *clock, "input", ()) for port in AXIL_INPUTS]
+    arcs += [(port, *clock, "output", ()) for port in AXIL_OUTPUTS]
+    # shift holds every reset port deasserted by case analysis
+    arcs += [(port, *clock, "input", ("setup", "hold")) for port in ("core_rst_n", "ctrl_rst_n", "lane_rst_n_0")]
+    arcs += [("scan_in[0]", *clock, "input", ()), ("scan_in[5]", *clock, "input", gated),
+             ("scan_out[0]", *clock, "output", gated), ("scan_out[1]", *clock, "output", ())]
+    return arcs
+
+
+ARCS = {"func": func_arcs(), "scan_shift": scan_shift_arcs()}
+FIGURE_LINE = re.compile(r"^liberty_compare: figure (\S+) (ss|ff) (block|view|before) (\S+) (\S+) "
+                         r"(setup|hold|late|early) (rise|fall) (-?\d+\.\d+|none)$")
 
 
 def fail(message):
@@ -103,72 +142,150 @@ def session(command, script, variables, log_path):
     return result.stdout, time.monotonic() - started
 
 
-def read_figures(output, log_path, corner, side, figures):
-    variants = ("ocv", "plain") if side == "block" else ("plain",)
-    expected = {(corner, side, variant, port, check) for variant in variants for port, check in ARCS}
+def read_figures(output, log_path, mode, corner, side, figures):
+    expected = set()
+    for port, clock, _, direction, _ in ARCS[mode]:
+        for check in (("setup", "hold") if direction == "input" else ("late", "early")):
+            for rise_fall in ("rise", "fall"):
+                expected.add((mode, corner, side, port, clock, check, rise_fall))
     for line in output.splitlines():
         if not line.startswith("liberty_compare: figure"):
             continue
         match = FIGURE_LINE.match(line)
         if not match:
             fail(f"{log_path}: unparsed figure line: {line}")
-        key = match.groups()[:5]
+        key = match.groups()[:7]
         if key not in expected or key in figures:
             fail(f"{log_path}: unexpected or repeated figure: {line}")
-        figures[key] = float(match.group(6))
-    missing = [key for key in expected if key not in figures]
+        figures[key] = None if match.group(8) == "none" else float(match.group(8))
+    missing = sorted(expected - set(figures))
     if missing:
         fail(f"{log_path}: no figure for {' '.join(missing[0])}")
 
 
-def table(figures):
+def worst(check, values):
+    values = [value for value in values if value is not None]
+    if not values:
+        return None
+    return min(values) if check == "early" else max(values)
+
+
+def judge(figures, modes):
+    """Every rise and fall figure of the view within the tolerance of the block's, and no figure on
+    one side alone. Returns the faults and the largest difference."""
+    faults = []
+    largest = (0.0, None)
+    for mode, corner in modes:
+        for port, clock, _, direction, untimed in ARCS[mode]:
+            for check in (("setup", "hold") if direction == "input" else ("late", "early")):
+                block_values = []
+                for rise_fall in ("rise", "fall"):
+                    block = figures[(mode, corner, "block", port, clock, check, rise_fall)]
+                    view = figures[(mode, corner, "view", port, clock, check, rise_fall)]
+                    block_values.append(block)
+                    name = f"{mode} {corner.upper()} {port} {clock} {check} {rise_fall}"
+                    if (block is None) != (view is None):
+                        faults.append(f"{name}: block {block}, view {view}")
+                    elif block is not None:
+                        difference = view - block
+                        if abs(difference) > abs(largest[0]):
+                            largest = (difference, name)
+                        if abs(difference) > TOLERANCE_PS:
+                            faults.append(f"{name}: view {view:.2f} ps, block {block:.2f} ps, {difference:+.2f} ps")
+                timed = any(value is not None for value in block_values)
+                if timed == (check in untimed):
+                    faults.append(f"{mode} {corner.upper()} {port} {clock} {check}: the block "
+                                  f"{'times' if timed else 'does not time'} it")
+    return faults, largest
+
+
+def table(figures, modes, before):
+    corners = [corner for corner in CORNERS if any(corner == view[1] for view in modes)]
+    headings = ["Mode", "Port", "Clock", "Check"]
+    for corner in corners:
+        headings += [f"{corner.upper()} block"]
+        headings += [f"{corner.upper()} 1.0 less block"] if before else []
+        headings += [f"{corner.upper()} view less block"]
+    text = lambda value: "none" if value is None else f"{value:,.2f}"
+    difference = lambda value, block: "" if value is None or block is None else f"{value - block:+,.2f}"
     rows = []
-    for corner in CORNERS:
-        for port, check in ARCS:
-            ocv = figures[(corner, "block", "ocv", port, check)]
-            plain = figures[(corner, "block", "plain", port, check)]
-            view = figures[(corner, "view", "plain", port, check)]
-            rows.append((corner.upper(), f"{port} {check}", f"{ocv:,.2f}", f"{plain:,.2f}", f"{view:,.2f}",
-                         f"{view - ocv:+,.1f}"))
-    widths = [max([width, len(heading)] + [len(row[column]) for row in rows])
-              for column, (width, heading) in enumerate(zip(WIDTHS, HEADINGS))]
+    for mode in MODES:
+        if not any(mode == view[0] for view in modes):
+            continue
+        for port, clock, _, direction, _ in ARCS[mode]:
+            for check in (("setup", "hold") if direction == "input" else ("late", "early")):
+                row = [mode, port, clock, check]
+                for corner in corners:
+                    values = {}
+                    for side in ("block", "view", "before"):
+                        key = (mode, corner, side, port, clock, check)
+                        values[side] = worst(check, [figures.get(key + (rise_fall,)) for rise_fall in ("rise", "fall")])
+                    row += [text(values["block"])]
+                    if before:
+                        row += [difference(values["before"], values["block"]) if (mode, corner) in before else "-"]
+                    row += [difference(values["view"], values["block"])]
+                rows.append(row)
+    widths = [max([len(heading)] + [len(row[column]) for row in rows]) for column, heading in enumerate(headings)]
     rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(HEADINGS, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(headings, widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
     lines.append(rule)
     return lines
 
 
+def replacements(values, option):
+    files = {}
+    for value in values:
+        view, _, path = value.partition("=")
+        if view not in [f"{mode}_{corner}" for mode in MODES for corner in CORNERS] or not path:
+            fail(f"{option} {value} is not MODE_CORNER=FILE")
+        files[view] = os.path.abspath(path)
+    return files
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Port arcs of the func timing views against the block's own timing")
+    parser = argparse.ArgumentParser(description="Port arcs of the timing views against the block's own timing")
     parser.add_argument("output", help="table file")
     parser.add_argument("--work", required=True, help="folder for the wrapper netlists and session logs")
     parser.add_argument("--openroad", default="openroad -exit -no_init -no_splash -threads 2")
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit -threads 2")
-    parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
-                        help="a view of the manifest to read in place of the corner's func view")
+    parser.add_argument("--early", action="append", default=[], metavar="MODE_CORNER=FILE",
+                        help="a library of the manifest to read as the early view")
+    parser.add_argument("--late", action="append", default=[], metavar="MODE_CORNER=FILE",
+                        help="a library of the manifest to read as the late view")
+    parser.add_argument("--before", action="append", default=[], metavar="MODE_CORNER=FILE",
+                        help="a view of release 1.0, one library for both analyses, for a column of its own")
+    parser.add_argument("--only", action="append", default=[], metavar="MODE_CORNER",
+                        help="compare only this view")
     arguments = parser.parse_args()
 
     build = os.path.abspath(environment("FLOW_BUILD"))
     flow = os.path.abspath(environment("FLOW_DIR"))
-    sdc = readable(os.path.abspath(environment("FLOW_SDC")), "constraints")
     script = readable(os.path.join(os.path.dirname(os.path.abspath(__file__)), "liberty_compare.tcl"), "script")
+    repository = os.path.dirname(os.path.dirname(script))
+    sdcs = {mode: readable(os.path.join(repository, "constraints", f"{mode}.sdc"), "constraints") for mode in MODES}
     views = os.path.join(build, "views")
     database = readable(os.path.join(build, "final", f"{TOP}.odb"), "database")
     manifest = readable(os.path.join(views, "MANIFEST.txt"), "views manifest")
     spefs = {corner: readable(os.path.join(views, f"{TOP}_{corner}.spef"), f"{corner.upper()} SPEF")
              for corner in CORNERS}
-    libraries = {corner: os.path.join(views, f"{TOP}_func_{corner}.lib") for corner in CORNERS}
-    for replacement in arguments.liberty:
-        corner, _, path = replacement.partition("=")
-        if corner not in CORNERS or not path:
-            fail(f"--liberty {replacement} is not CORNER=FILE with a corner of {', '.join(CORNERS)}")
-        libraries[corner] = os.path.abspath(path)
-    for corner in CORNERS:
-        readable(libraries[corner], f"{corner.upper()} Liberty view")
+    modes = [(mode, corner) for mode in MODES for corner in CORNERS]
+    for view in arguments.only:
+        if view not in [f"{mode}_{corner}" for mode, corner in modes]:
+            fail(f"--only {view} is not MODE_CORNER")
+    if arguments.only:
+        modes = [(mode, corner) for mode, corner in modes if f"{mode}_{corner}" in arguments.only]
+    libraries = {}
+    for side in ("early", "late"):
+        files = replacements(getattr(arguments, side), f"--{side}")
+        for mode, corner in modes:
+            path = files.get(f"{mode}_{corner}", os.path.join(views, f"{TOP}_{mode}_{corner}_{side}.lib"))
+            libraries[(mode, corner, side)] = readable(path, f"{side} view of {mode} at {corner.upper()}")
+    before = {tuple(view.rsplit("_", 1)): path for view, path in replacements(arguments.before, "--before").items()}
+    for (mode, corner), path in before.items():
+        readable(path, f"release 1.0 view of {mode} at {corner.upper()}")
 
-    # every file read must be the one that make views recorded for this database
+    # every file read but release 1.0's views must be the one that make views recorded for this database
     database_checksum, checksums = manifest_checksums(manifest)
     if sha256(database) != database_checksum:
         fail(f"{database} is not the database that {manifest} was made from")
@@ -176,43 +293,62 @@ def main():
         name = os.path.basename(path)
         if os.path.dirname(path) != views or checksums.get(name) != sha256(path):
             fail(f"{path} is not the {name} of {manifest}")
-    revision = commit(os.path.dirname(os.path.dirname(script)))
+    revision = commit(repository)
 
     os.makedirs(arguments.work, exist_ok=True)
     work = os.path.abspath(arguments.work)
-    common = {"FLOW_DIR": flow, "FLOW_SDC": sdc, "COMPARE_WORK": work}
 
     # the views first, since they take seconds and the block takes minutes
     figures = {}
-    for side, command in (("view", arguments.sta), ("block", arguments.openroad)):
-        for corner in CORNERS:
-            variables = {**common, "COMPARE_SIDE": side, "COMPARE_CORNER": corner}
+    sides = [("view", arguments.sta), ("before", arguments.sta), ("block", arguments.openroad)]
+    for side, command in sides:
+        for mode, corner in modes:
+            if side == "before" and (mode, corner) not in before:
+                continue
+            variables = {"FLOW_DIR": flow, "COMPARE_WORK": work, "COMPARE_SIDE": side, "COMPARE_MODE": mode,
+                         "COMPARE_CORNER": corner, "COMPARE_SDC": sdcs[mode],
+                         "COMPARE_ARCS": ";".join(" ".join(arc[:4]) for arc in ARCS[mode])}
             if side == "view":
-                variables["COMPARE_LIBERTY"] = libraries[corner]
+                variables.update(COMPARE_EARLY=libraries[(mode, corner, "early")],
+                                 COMPARE_LATE=libraries[(mode, corner, "late")])
+            elif side == "before":
+                variables["COMPARE_BEFORE"] = before[(mode, corner)]
             else:
                 variables.update(COMPARE_DB=database, COMPARE_SPEF=spefs[corner])
-            log_path = os.path.join(work, f"{side}_{corner}.log")
+            log_path = os.path.join(work, f"{side}_{mode}_{corner}.log")
             output, seconds = session(command, script, variables, log_path)
-            read_figures(output, log_path, corner, side, figures)
-            print(f"liberty_compare: {corner.upper()} {side} timed in {seconds:.0f} s")
+            read_figures(output, log_path, mode, corner, side, figures)
+            print(f"liberty_compare: {mode} {corner.upper()} {side} timed in {seconds:.0f} s")
 
+    faults, largest = judge(figures, modes)
     real = os.path.realpath
     lines = [
-        "Port arcs of the func timing views against the block's own timing, in ps",
+        "Port arcs of the timing views against the block's own timing with OCV, in ps",
         "",
         f"database     {real(database)}",
-        f"constraints  {real(sdc)}",
     ]
+    for mode in MODES:
+        lines.append(f"{mode} constraints  {real(sdcs[mode])}")
     for corner in CORNERS:
         lines.append(f"{corner.upper()} SPEF      {real(spefs[corner])}")
-        lines.append(f"{corner.upper()} view      {real(libraries[corner])}")
-    lines += [f"commit       {revision}", ""] + table(figures)
+    for mode, corner in modes:
+        for side in ("early", "late"):
+            lines.append(f"{mode} {corner.upper()} {side} view  {real(libraries[(mode, corner, side)])}")
+        if (mode, corner) in before:
+            lines.append(f"{mode} {corner.upper()} release 1.0 view  {real(before[(mode, corner)])}"
+                         f" (sha256 {sha256(before[(mode, corner)])})")
+    lines += [f"commit       {revision}", ""] + table(figures, modes, before)
+    if largest[1]:
+        lines += ["", f"largest difference of a rise or fall figure: {largest[0]:+.2f} ps ({largest[1]})"]
+    lines += [f"{len(faults)} figures beyond {TOLERANCE_PS} ps or on one side alone"] + faults
     text = "\n".join(lines) + "\n"
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     with open(arguments.output + ".new", "w") as file:
         file.write(text)
     os.replace(arguments.output + ".new", arguments.output)
     print(text, end="")
+    if faults:
+        fail(f"{len(faults)} figures of the views differ from the block's, see {arguments.output}")
 
 
 if __name__ == "__main__":
