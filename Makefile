@@ -92,8 +92,10 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place/log.txt
 	@test -s $@
 
+EARLY_JOBS ?= $(NUM_CORES)
+
 early: $(PLACE_DB)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --early $(PLACE_DB) --out $(EARLY_DIR)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(EARLY_JOBS) --early $(PLACE_DB) --out $(EARLY_DIR)
 
 check-floorplan: $(PLACE_DB)
 	$(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl
@@ -139,7 +141,10 @@ restart-table:
 restart-table-fault:
 	$(call must_fail,python3 scripts/restart_table.py tests/restart/bad_output.txt > /dev/null,restart-table on a damaged log)
 
-ci: function four-state four-state-fault ci-flow
+# the flow to placement beside the function checks; the four-state, early sign-off and floorplan checks
+# then take the function checks' threads, so that the flow never waits for one
+ci: place function
+	$(MAKE) --no-print-directory four-state four-state-fault ci-flow
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(EARLY_DIR)
@@ -301,7 +306,7 @@ SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP)
 OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-share slvt-share-fault \
               scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault \
               check-floorplan check-floorplan-fault views check-lef-fault liberty-compare liberty-compare-fault \
-              spare-cells spare-cells-fault
+              spare-cells spare-cells-fault hold-paths
 
 .PHONY: signoff signoff-run own-checks
 
@@ -324,6 +329,16 @@ four-state:
 
 four-state-fault:
 	$(call must_fail,scripts/four_state.sh $(FOUR_STATE_DIR)/fault $(FOUR_STATE_FAULT),four-state on $(FOUR_STATE_FAULT))
+
+# the worst hold paths of the final layout at FF in each mode, a report for the run records
+.PHONY: hold-paths
+
+hold-paths: $(FINAL_DB)
+	for mode in func scan_shift; do \
+		env $(STAGE_ENV) FLOW_SDC=$(abspath constraints)/$$mode.sdc FLOW_DB=$(abspath $(FINAL_DB)) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) \
+			$(OPENROAD) scripts/hold_paths.tcl > $(BUILD_DIR)/final/hold_paths_$$mode.log || exit 1; \
+		grep -v '^\[' $(BUILD_DIR)/final/hold_paths_$$mode.log > $(BUILD_DIR)/final/hold_paths_$$mode.txt; \
+	done
 
 # spare cells of the latest layout database against the islands that placement made; the check must fail
 # on a copy with one spare removed and one spare input on a live net
