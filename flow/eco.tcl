@@ -11,13 +11,6 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 read_kit_timing
 set ::clock_tree_built 1
-if {$mode eq "func"} {
-  read_stage_constraints
-} else {
-  read_sdc [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
-  # as in the tree stage, scan_en is left free so that gated registers are timed
-  unset_case_analysis [get_ports scan_en]
-}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
@@ -31,13 +24,27 @@ exec env FLOW_DB=$::env(ECO_INPUT) SPEF_OUT=$reports/before.spef openroad -exit 
 foreach corner {slow fast} {
   read_spef -corner $corner $reports/before.spef
 }
+# the constraints are read once the extracted parasitics are in, so that at_mean_arrival picks its
+# reference registers from the routed clock arrivals, as sign-off does. Read before them, it picked
+# other registers, and the shift round read hold at FF as 10.6 ps where sign-off read 5.4 ps on the
+# AXI4-Lite inputs (run 023).
+if {$mode eq "func"} {
+  read_stage_constraints
+} else {
+  read_sdc [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
+  # as in the tree stage, scan_en is left free so that gated registers are timed
+  unset_case_analysis [get_ports scan_en]
+}
 report_stage_timing $reports/before
 set setup [sta::worst_slack -max -corner slow]
 set hold [sta::worst_slack -min -corner fast]
 # hold is kept 10 ps clear for flat timing at the top
 set hold_target 10
-if {($mode ne "func" || $setup >= 0) && $hold >= $hold_target} {
-  puts "eco: $mode met, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps; nothing changed"
+# routing can lengthen a net past the slew limit that the global routes met: a scan connection in run
+# 023 reached 329.6 ps at the SI pin of u_link.u_sample_path.take_held against 320 ps
+set slew_violations [sta::max_slew_violation_count]
+if {($mode ne "func" || $setup >= 0) && $hold >= $hold_target && $slew_violations == 0} {
+  puts "eco: $mode met, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, no slew violation; nothing changed"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   # the copy keeps the input's date, which would leave the stage older than its inputs for make
   file mtime $::env(ECO_OUTPUT) [clock seconds]
@@ -50,6 +57,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+if {$slew_violations > 0} {
+  puts "eco: $mode has $slew_violations pins over their slew limit"
+  repair_design -verbose
+}
 if {$mode eq "func" && $setup < 0} {
   repair_timing -setup -max_iterations 100 -verbose
 }
