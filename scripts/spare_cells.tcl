@@ -37,7 +37,24 @@ if {[dict size $islands] != $expected_islands} {
   lappend faults "[dict size $islands] islands, placement made $expected_islands"
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+# the repairs buffer scan_en, so a spare flop's SE may sit on the port's net or on any net below it
+# through buffers (run 023 found 20 spare flops behind repair buffers of scan_en)
+set scan_enable_nets [dict create]
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $scan_enable_nets $net]} continue
+  dict set scan_enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend queue [$pin getNet]
+      }
+    }
+  }
+}
 set centres {}
 dict for {island insts} $islands {
   set tie [$block findInst ${island}_tie]
@@ -61,7 +78,7 @@ dict for {island insts} $islands {
       if {[[$inst findITerm D] getNet] ne $tie_net} {
         lappend faults "$name: D is not on the tie net"
       }
-      if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      if {![dict exists $scan_enable_nets [[$inst findITerm SE] getNet]]} {
         lappend faults "$name: SE is not on scan_en"
       }
       foreach pin {CLK SI QN} {
