@@ -7,8 +7,10 @@ foreach lib [corner_libs FF] {
   read_liberty $lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+# the parasitics go in before the constraints, so that the port budgets' reference registers are picked
+# from the routed clock arrivals, as sign-off picks them
 read_spef $::env(FLOW_SPEF)
+read_sdc $::env(FLOW_SDC)
 set count [expr {[info exists ::env(HOLD_PATHS)] ? $::env(HOLD_PATHS) : 20}]
 
 # the register clock pin's arrival, read off the report, is the first clock arrival of each half
