@@ -3,6 +3,8 @@ lassign $argv kind input_file output_file
 # model: the timing views' SDC. write_timing_model adds a port's driving cell to every arc from it and
 # a port's load to its pin capacitance, so the board's drive and load go. The views time each port from
 # the clock at its pin, so the port budgets go as well.
+# The model also holds scan_en at its loads other than the clock gates, not at the port, so that the
+# clock passes the gates in shift (see scan_enable_case.tcl).
 # top: what the top takes over. The board, the derates and the port references to the block's own
 # registers are the block's sign-off, so they go too.
 set dropped {{^\s*set_driving_cell\s} {^\s*set_load\s}}
@@ -13,6 +15,11 @@ if {$kind eq "top"} {
 } else {
   error "view_sdc: the kind is model or top, not '$kind'"
 }
+
+set scan_enable_case {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$}
+set input [open [file join [file dirname [info script]] scan_enable_case.tcl]]
+set scan_enable_lines [split [read -nonewline $input] \n]
+close $input
 
 set input [open $input_file]
 set paragraphs {}
@@ -31,6 +38,7 @@ close $input
 # a paragraph whose commands all go is left out with its comments
 set kept {}
 set references 0
+set replaced 0
 foreach paragraph $paragraphs {
   set commands 0
   set removed 0
@@ -57,6 +65,14 @@ foreach paragraph $paragraphs {
       }
       incr removed
       continue
+    }
+    if {$kind eq "model" && [regexp $scan_enable_case $line]} {
+      lappend lines {*}$scan_enable_lines
+      incr replaced
+      continue
+    }
+    if {$kind eq "model" && [regexp {set_case_analysis\s+1\s.*scan_en} $line]} {
+      error "view_sdc: $input_file holds scan_en in a form that the model does not replace: $line"
     }
     if {$kind eq "top"} {
       incr references [regsub -all {\[at_mean_arrival ([^\]]+)\]} $line {[list -clock \1]} line]

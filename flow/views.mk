@@ -35,7 +35,7 @@ $(VIEW_LEF): $(VIEWS_WORK)/abstract.inputs
 	$(STAGE_ENV) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
 	@test -s $@
 
-$(VIEWS_WORK)/%.model.sdc: constraints/%.sdc flow/view_sdc.tcl
+$(VIEWS_WORK)/%.model.sdc: constraints/%.sdc flow/view_sdc.tcl flow/scan_enable_case.tcl
 	@mkdir -p $(dir $@)
 	tclsh flow/view_sdc.tcl model $< $@
 
@@ -87,8 +87,10 @@ check-lef-fault: $(VIEW_LEF)
 
 # Port arcs of the views, read as the integration notes say, against the block's own timing with OCV in
 # both modes at SS and FF, one session for each mode, corner and side. It must fail without the SS view,
-# with the scan-shift view in place of the functional one, which times s_axil_wdata[0] on core_clk, and
-# with an early view whose clock-to-output comes from the latest path, as release 1.0's did.
+# with the scan-shift view in place of the functional one, which times s_axil_wdata[0] on core_clk,
+# with an early view whose clock-to-output comes from the latest path, as release 1.0's did, and with
+# shift constraints that hold scan_en at the port, under which the block does not time the registers
+# behind the clock gates.
 STA                  = sta -no_init -no_splash -exit -threads $(NUM_CORES)
 LIBERTY_COMPARE      = python3 scripts/liberty_compare.py --openroad "$(OPENROAD)" --sta "$(STA)"
 LIBERTY_COMPARE_WORK = $(VIEWS_WORK)/liberty_compare
@@ -104,11 +106,11 @@ LIBERTY_COMPARE_OPTIONS ?=
 liberty-compare:
 	$(STAGE_ENV) $(LIBERTY_COMPARE) $(LIBERTY_COMPARE_OPTIONS) --work $(LIBERTY_COMPARE_WORK) $(VIEWS_DIR)/liberty_comparison.txt
 
-# $(call liberty_fault,CASE,ARGUMENTS,MESSAGE): the compare of the SS functional view must end with
-# status 1 and name its fault
+# $(call liberty_fault,CASE,ARGUMENTS,MESSAGE): the compare of one view must end with status 1 and
+# name its fault
 define liberty_fault
 	@mkdir -p $(LIBERTY_FAULT_DIR)
-	@env $(STAGE_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_FAULT_DIR)/$(1) --only func_ss $(2) \
+	@env $(STAGE_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_FAULT_DIR)/$(1) $(2) \
 		$(LIBERTY_FAULT_DIR)/$(1).txt > $(LIBERTY_FAULT_DIR)/$(1).log 2>&1; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "liberty-compare with $(1): ended with status $$status, not 1"; exit 1; fi; \
 	if ! grep -q "$(3)" $(LIBERTY_FAULT_DIR)/$(1).log; then \
@@ -118,6 +120,7 @@ define liberty_fault
 endef
 
 liberty-compare-fault:
-	$(call liberty_fault,missing_view,--early func_ss=$(FUNC_SS_VIEW)_missing.lib,FAIL early view of func at SS .* is missing)
-	$(call liberty_fault,shift_view,--early func_ss=$(SHIFT_SS_VIEW)_early.lib --late func_ss=$(SHIFT_SS_VIEW)_late.lib,^func SS s_axil_wdata\[0\] ctrl_clk setup rise: block)
-	$(call liberty_fault,latest_path_early,--early func_ss=$(FUNC_SS_VIEW)_late.lib,^func SS m_axis_tvalid core_clk early rise: view)
+	$(call liberty_fault,missing_view,--only func_ss --early func_ss=$(FUNC_SS_VIEW)_missing.lib,FAIL early view of func at SS .* is missing)
+	$(call liberty_fault,shift_view,--only func_ss --early func_ss=$(SHIFT_SS_VIEW)_early.lib --late func_ss=$(SHIFT_SS_VIEW)_late.lib,^func SS s_axil_wdata\[0\] ctrl_clk setup rise: block)
+	$(call liberty_fault,latest_path_early,--only func_ss --early func_ss=$(FUNC_SS_VIEW)_late.lib,^func SS m_axis_tvalid core_clk early rise: view)
+	$(call liberty_fault,scan_enable_at_port,--only scan_shift_ss --sdc scan_shift=$(abspath constraints/scan_shift.sdc),^scan_shift SS m_axis_tdata\[0\] scan_clk late: the block does not time it)

@@ -45,20 +45,19 @@ def func_arcs():
 
 def scan_shift_arcs():
     clock = ("scan_clk", "core_clk")
-    # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift it
-    # leaves the registers behind the gates untimed, the stream's data and the chains that start or end
-    # there among them
-    gated = ("setup", "hold", "late", "early")
     arcs = [(f"lane_data_{lane}[0]", *clock, "input", ()) for lane in LANES]
     arcs += [("sysref", *clock, "input", ()), ("sync_n", *clock, "output", ()), ("m_axis_tready", *clock, "input", ())]
-    arcs += [("m_axis_tdata[0]", *clock, "output", gated), ("m_axis_tuser[0]", *clock, "output", gated),
+    # the stream's data and the chains that start or end there have their registers behind clock gates
+    arcs += [("m_axis_tdata[0]", *clock, "output", ()), ("m_axis_tuser[0]", *clock, "output", ()),
              ("m_axis_tvalid", *clock, "output", ()), ("slot_strobe", *clock, "output", ())]
     arcs += [(port, *clock, "input", ()) for port in AXIL_INPUTS]
     arcs += [(port, *clock, "output", ()) for port in AXIL_OUTPUTS]
     # shift holds every reset port deasserted by case analysis
     arcs += [(port, *clock, "input", ("setup", "hold")) for port in ("core_rst_n", "ctrl_rst_n", "lane_rst_n_0")]
-    arcs += [("scan_in[0]", *clock, "input", ()), ("scan_in[5]", *clock, "input", gated),
-             ("scan_out[0]", *clock, "output", gated), ("scan_out[1]", *clock, "output", ())]
+    arcs += [("scan_in[0]", *clock, "input", ()), ("scan_in[5]", *clock, "input", ()),
+             ("scan_out[0]", *clock, "output", ()), ("scan_out[1]", *clock, "output", ())]
+    # the clock gates' SE pins are left free in shift, which gives scan_en a clock gating check
+    arcs += [("scan_en", *clock, "input", ())]
     return arcs
 
 
@@ -233,12 +232,13 @@ def table(figures, modes, before):
     return lines
 
 
-def replacements(values, option):
+def replacements(values, option, names=None):
+    names = names or [f"{mode}_{corner}" for mode in MODES for corner in CORNERS]
     files = {}
     for value in values:
         view, _, path = value.partition("=")
-        if view not in [f"{mode}_{corner}" for mode in MODES for corner in CORNERS] or not path:
-            fail(f"{option} {value} is not MODE_CORNER=FILE")
+        if view not in names or not path:
+            fail(f"{option} {value} is not {'MODE' if names == MODES else 'MODE_CORNER'}=FILE")
         files[view] = os.path.abspath(path)
     return files
 
@@ -255,6 +255,8 @@ def main():
                         help="a library of the manifest to read as the late view")
     parser.add_argument("--before", action="append", default=[], metavar="MODE_CORNER=FILE",
                         help="a view of release 1.0, one library for both analyses, for a column of its own")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="constraints to read in place of the mode's model constraints")
     parser.add_argument("--only", action="append", default=[], metavar="MODE_CORNER",
                         help="compare only this view")
     arguments = parser.parse_args()
@@ -264,6 +266,8 @@ def main():
     script = readable(os.path.join(os.path.dirname(os.path.abspath(__file__)), "liberty_compare.tcl"), "script")
     repository = os.path.dirname(os.path.dirname(script))
     sdcs = {mode: readable(os.path.join(repository, "constraints", f"{mode}.sdc"), "constraints") for mode in MODES}
+    view_sdc = readable(os.path.join(repository, "flow", "view_sdc.tcl"), "script")
+    replaced = replacements(arguments.sdc, "--sdc", MODES)
     views = os.path.join(build, "views")
     database = readable(os.path.join(build, "final", f"{TOP}.odb"), "database")
     manifest = readable(os.path.join(views, "MANIFEST.txt"), "views manifest")
@@ -298,6 +302,19 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     work = os.path.abspath(arguments.work)
 
+    # both sides read the views' own model constraints, in which scan_en is held at its loads other
+    # than the clock gates, so that the block also times the registers behind the gates in shift
+    models = {}
+    for mode in MODES:
+        if mode in replaced:
+            models[mode] = readable(replaced[mode], f"{mode} constraints")
+            continue
+        models[mode] = os.path.join(work, f"{mode}.model.sdc")
+        result = subprocess.run(["tclsh", view_sdc, "model", sdcs[mode], models[mode]],
+                                capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.isfile(models[mode]):
+            fail(f"view_sdc.tcl cannot write the {mode} model constraints: {result.stderr.strip()}")
+
     # the views first, since they take seconds and the block takes minutes
     figures = {}
     sides = [("view", arguments.sta), ("before", arguments.sta), ("block", arguments.openroad)]
@@ -306,7 +323,7 @@ def main():
             if side == "before" and (mode, corner) not in before:
                 continue
             variables = {"FLOW_DIR": flow, "COMPARE_WORK": work, "COMPARE_SIDE": side, "COMPARE_MODE": mode,
-                         "COMPARE_CORNER": corner, "COMPARE_SDC": sdcs[mode],
+                         "COMPARE_CORNER": corner, "COMPARE_SDC": models[mode],
                          "COMPARE_ARCS": ";".join(" ".join(arc[:4]) for arc in ARCS[mode])}
             if side == "view":
                 variables.update(COMPARE_EARLY=libraries[(mode, corner, "early")],
@@ -328,7 +345,8 @@ def main():
         f"database     {real(database)}",
     ]
     for mode in MODES:
-        lines.append(f"{mode} constraints  {real(sdcs[mode])}")
+        source = "" if mode in replaced else f", the model of {real(sdcs[mode])}"
+        lines.append(f"{mode} constraints  {real(models[mode])}{source}")
     for corner in CORNERS:
         lines.append(f"{corner.upper()} SPEF      {real(spefs[corner])}")
     for mode, corner in modes:
