@@ -7,7 +7,9 @@ cases through it. Each finding below has its failing case, its severity, the fix
 plan. R13 to R17 come from a second reading of the plan and requirements, with nothing run at the
 time; each was then checked against the design as built. R18 to R23 come from reading the first full
 layout (run 011) against the requirements, and each was confirmed on its reports before the fix.
-R24 to R30 come from runs 014 to 018 and were confirmed the same way.
+R24 to R30 come from runs 014 to 018 and were confirmed the same way. R31 to R33 come from reading release
+1.0's hand-off views and layout against the requirements' hand-off, ECO and sign-off paragraphs, and
+each was confirmed on the 1.0 layout (run 021) before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +267,43 @@ R24 to R30 come from runs 014 to 018 and were confirmed the same way.
      - detailed routing in run 018 (iteration 0 in 8 minutes with 14,034 violations, 0 violations
        after 21 minutes 50 seconds) and in run 020, from an empty build (the same figures); sign-off's
        routing, drc and lvs in run 020 (0 violations, 0 markers, 0 shorts and opens)
+   * - R31
+     - The func view of release 1.0 puts m_axis_tvalid's earliest change 124.1 ps later than the
+       block's own timing at SS and 72.0 ps at FF (s_axil_rvalid 32.6 and 17.9 ps), because
+       write_timing_model takes each output's one arc from its latest path (the core reset tree). Hold
+       at the top's registers behind these outputs reads up to 100 ps too well. Its input checks leave
+       the block's 5% OCV out, 11 to 21 ps in the top's favour.
+     - high
+     - Each mode and corner is written in a session of its own, as an early and a late view: the
+       generator re-times every arc of the tool's timing model from the block's earliest paths (early)
+       and latest paths (late) with the block's 5% OCV in the arcs. The top reads them with
+       read_liberty -min and -max and an instance derate of 1.0 on the block (integration notes,
+       "Timing views").
+     - ``make liberty-compare`` on run 024's layout: every port group of both modes at SS and FF,
+       the largest difference +0.00 ps and none beyond 2 ps (run 024, commit 5a4bd87); ``make liberty-compare-fault`` fails on the 1.0 form (early arc from the latest
+       path), a missing view and a shift view read as func.
+   * - R32
+     - Hold at FF in release 1.0 is met by 5.1 ps (u_frontend.start_context[0] to
+       g_engine[0].u_engine.stage_a[180], one inverter of 44.6 ps behind a launch clock at 164.7 ps
+       and a capture clock, behind an engine clock gate, at 195.7 ps). Flat timing at a top reads
+       hold inside a block 4 to 6 ps worse, so the block alone must keep 10 ps. Routing took 4.9 ps
+       from the global routes' 10.0 ps.
+     - medium
+     - Hold repair aims at 16 ps at the tree and global-route stages and 10 ps in shift repair; the
+       ECO stage repairs any mode whose FF hold is under 10 ps after routing.
+     - Run 023 (sign-off: func +12.0 ps, scan_shift +5.4 ps at FF) showed the ECO stage reading the
+       constraints before the extracted parasitics, so that the port budgets' reference registers
+       were not sign-off's; the stage now reads them after (commit faf0b86). Run 024 by sign-off:
+       hold +12.0 ps at FF in func and in scan_shift, setup +19.6 ps at SS; the 20 worst hold paths of each mode before and after are in its run record.
+   * - R33
+     - Release 1.0 has no spare cells, so no change after tape-out can be made in metal alone (a
+       status field or a counter would need new cells and new base layers).
+     - medium
+     - Placement adds islands of two scan flops, two NAND2, two NOR2, two inverters, AOI22, OAI22,
+       AO22, XNOR2 and a buffer with a tie-low cell, on a grid over the rows and at the register
+       bank, the output stream and the engines, until every row point is within 15 um of one. Gates
+       are dont_touch with inputs tied; flops sit on their domain's clock tree and on the scan chains.
+     - ``make spare-cells`` and ``make spare-cells-fault`` on run 024's final database (90 islands, 1,260 cells, 1.57% of the cell area, every row point within 12.9 um);
+       sign-off's structure, equivalence and crossing checks pass with the spares present and need no
+       entry for them, and ``make scan-shift`` shifts through chains that hold the spare flops
+       (run 024).

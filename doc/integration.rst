@@ -6,11 +6,10 @@ block in ASAP7 with its own supply pins, clock trees and scan chains. These note
 needs to place, supply, clock and time the two instances. The ports and registers are specified in
 the interface document, and the behaviour in the specification.
 
-Every measured figure below comes from run 020, which the run record "make signoff from an empty
-build: routed to zero, failed only on stale pending rows" describes, unless it names another run.
-Run 021 (release 1.0, run record "Release 1.0: make signoff from an empty build gives SIGNOFF PASS,
-and the release run passes") built the same layout again, with the same final DEF and netlist and
-the same figures, and signed it off: its sign-off and its release run ended SIGNOFF PASS. Figures
+Every measured figure below comes from run 024 (release 1.1, run record "Release 1.1: make signoff
+from an empty build gives SIGNOFF PASS with hold of +12.0 ps at FF and spare cells"), unless it names
+another run: its sign-off and its release run ended SIGNOFF PASS. Figures that name run 020 (release
+1.0's layout) are of parts that release 1.1 did not change: the outline, pins and supplies. Figures
 marked as estimates rest on the kit memories, whose models are typical only, with 10% derating for
 timing and an assumed power for the supply.
 
@@ -111,12 +110,14 @@ lane_clk_N   25.6 MHz       the recovered clock of lane N, asynchronous to every
 
 Every path between core_clk and ctrl_clk is timed in one core period with no synchronizer, and the
 block's timing takes the two rising edges as simultaneous at its pins. Any misalignment between the
-pins comes off the slack of those paths, and the worst functional slack of the whole block in run 020
-is +14.4 ps for setup at SS and +5.1 ps for hold at FF (estimates). The lane clocks are asynchronous.
+pins comes off the slack of those paths, and the worst functional slack of the whole block in run 024
+is +19.6 ps for setup at SS and +12.0 ps for hold at FF (estimates). The block keeps hold at FF at
++10 ps or more in both modes, because flat timing at a top reads hold inside a block 4 to 6 ps worse
+than the block alone; the top should not spend that margin. The lane clocks are asynchronous.
 Each lane clock must run whenever its lane is out of reset. It may stop only while lane_rst_n_N is
 low, and it must run again before lane_rst_n_N rises.
 
-The trees were measured on the extracted layout of run 020 by the project's clock report, at the
+The trees were measured on the extracted layout of run 024 by the project's clock report, at the
 slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). Insertion is from the clock pin to the
 active edge of a register, midway between its early and late arrival. The mean insertion is also the
 point from which the port budgets below count.
@@ -124,22 +125,22 @@ point from which the port budgets below count.
 ===========  ======  ====================================  ====================================
 Clock        Sinks   SS: mean, largest insertion, skew     FF: mean, largest insertion, skew
 ===========  ======  ====================================  ====================================
-core_clk     10,343  272.9, 319.2, 67.5 ps                 179.3, 212.2, 47.6 ps
-ctrl_clk     94      256.3, 282.9, 30.9 ps                 159.9, 167.9, 11.6 ps
-lane_clk_0   251     160.9, 176.3, 18.8 ps                 93.8, 98.0, 7.2 ps
-lane_clk_1   251     161.5, 178.6, 22.8 ps                 95.1, 100.7, 9.7 ps
-lane_clk_2   251     163.2, 178.9, 21.3 ps                 95.8, 100.4, 8.5 ps
-lane_clk_3   251     160.6, 172.7, 16.1 ps                 94.0, 96.9, 6.1 ps
-scan_clk     11,441  272.5, 319.2, 67.5 ps                 178.1, 212.2, 53.7 ps
+core_clk     10,515  274.9, 311.7, 58.6 ps                 181.1, 200.0, 34.0 ps
+ctrl_clk     102     268.6, 300.5, 38.3 ps                 171.3, 185.2, 19.9 ps
+lane_clk_0   251     159.6, 174.8, 17.9 ps                 93.2, 97.0, 6.1 ps
+lane_clk_1   251     163.3, 180.4, 23.0 ps                 96.1, 101.9, 10.0 ps
+lane_clk_2   251     160.7, 176.9, 22.2 ps                 94.1, 99.0, 8.9 ps
+lane_clk_3   251     161.0, 171.5, 15.2 ps                 94.1, 97.7, 7.1 ps
+scan_clk     11,621  274.4, 319.7, 66.6 ps                 179.7, 200.0, 41.9 ps
 ===========  ======  ====================================  ====================================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew on every clock, scan_clk in
 scan shift included (measured in shift, through the clock muxes' test inputs). The ctrl_clk tree is
-delayed at its root to arrive with core_clk's, and its mean lies 16.6 ps before core_clk's at SS and
-19.4 ps before at FF; the paths between the two domains are timed with these arrivals and met. The
-registers on the port paths lie within 20.3 ps (core_clk) and 4.2 ps (ctrl_clk) of their clock's
-mean at SS, and within 14.1 ps and 3.6 ps at FF. Sign-off's clock check passes, with a clock slew of
-23.8 ps at TT against its 60 ps limit. Each memory's clock pins have a buffer of their own beside
+delayed at its root to arrive with core_clk's, and its mean lies 6.3 ps before core_clk's at SS and
+9.8 ps before at FF; the paths between the two domains are timed with these arrivals and met. The
+registers on the port paths lie within 20.9 ps (core_clk) and 6.4 ps (ctrl_clk) of their clock's
+mean at SS, and within 14.4 ps and 6.0 ps at FF. Sign-off's clock check passes, with a clock slew of
+27.9 ps at TT against its 60 ps limit. Each memory's clock pins have a buffer of their own beside
 them, and the memories are clocked up to 35 ps after core_clk's mean at SS.
 
 Port timing
@@ -226,20 +227,20 @@ Gray pointer buses
 Each elastic buffer passes its write pointer from lane_clk_N to core_clk and its read pointer back in
 Gray code, six bits each. The specification bounds the delay from the launching register's clock pin
 to the first synchronizer stage to 470 ps and its spread across the bits to 120 ps. ``make gray-bus``
-measured them on run 020's extracted layout with 5% OCV; worst is the latest bit, spread is the
+measured them on run 024's extracted layout with 5% OCV; worst is the latest bit, spread is the
 latest late arrival less the earliest early arrival, in ps. The check judges the slow corner.
 
 ======================  ========================  ======================  ======================  ========================
 Bus                     Clocks                    SS: worst, spread       FF: worst, spread       Result at SS
 ======================  ========================  ======================  ======================  ========================
-lane 0 read pointer     core_clk to lane_clk_0    102.3, 29.1             51.7, 14.0              PASS
-lane 0 write pointer    lane_clk_0 to core_clk    109.8, 39.0             56.6, 19.9              PASS
-lane 1 read pointer     core_clk to lane_clk_1    105.0, 31.9             53.1, 15.4              PASS
-lane 1 write pointer    lane_clk_1 to core_clk    110.7, 40.0             57.3, 20.6              PASS
-lane 2 read pointer     core_clk to lane_clk_2    99.7, 25.9              50.8, 12.7              PASS
-lane 2 write pointer    lane_clk_2 to core_clk    109.4, 37.3             56.5, 19.2              PASS
-lane 3 read pointer     core_clk to lane_clk_3    115.6, 27.9             58.2, 13.5              PASS
-lane 3 write pointer    lane_clk_3 to core_clk    109.6, 37.6             56.4, 19.1              PASS
+lane 0 read pointer     core_clk to lane_clk_0    104.4, 30.1             52.6, 14.4              PASS
+lane 0 write pointer    lane_clk_0 to core_clk    109.8, 40.5             56.6, 20.6              PASS
+lane 1 read pointer     core_clk to lane_clk_1    103.1, 30.5             52.0, 14.6              PASS
+lane 1 write pointer    lane_clk_1 to core_clk    112.9, 43.5             58.2, 22.2              PASS
+lane 2 read pointer     core_clk to lane_clk_2    100.7, 26.6             51.0, 12.9              PASS
+lane 2 write pointer    lane_clk_2 to core_clk    111.1, 39.3             57.4, 20.2              PASS
+lane 3 read pointer     core_clk to lane_clk_3    109.5, 22.9             55.0, 11.0              PASS
+lane 3 write pointer    lane_clk_3 to core_clk    110.2, 39.7             56.7, 20.2              PASS
 ======================  ========================  ======================  ======================  ========================
 
 Every bus passes. In run 014 the write pointers of lanes 2 and 3 spread over 132.0 and 137.9 ps,
@@ -284,15 +285,46 @@ straight through in test mode, so core_rst_n, ctrl_rst_n and lane_rst_n_N are he
 shift. The other inputs may take any value. scan_in is sampled and scan_out is launched on core_clk
 with 3000 ps budgets, counted like the functional ones.
 
-In run 020 there are eight chains, scan_in[k] to scan_out[k], of 1,427 or 1,428 flops, so a full
-load takes 1,428 shift cycles (14.28 us). Each chain starts and ends on core_clk registers, and a
+In run 024 there are eight chains, scan_in[k] to scan_out[k], of 1,449 or 1,450 flops (the spare
+flops included), so a full load takes 1,450 shift cycles (14.50 us). Each chain starts and ends on core_clk registers, and a
 lockup latch joins it wherever it passes into or out of the ctrl or lane domain. ASAP7's scan flop
 has only an inverted output, so every flop's scan input takes the inverted value of the flop before
 it, and a pattern arrives at scan_out inverted once for each flop it passed. The project's scan-shift
-simulation shifts random, all-0 and all-1 patterns through all eight chains at 100 MHz on run 020's
-netlist. The timing of shift is met at every corner in run 020 (hold +23.3 ps at SS and +5.1 ps at
+simulation shifts random, all-0 and all-1 patterns through all eight chains at 100 MHz on run 024's
+netlist. The timing of shift is met at every corner in run 024 (hold +23.1 ps at SS and +12.0 ps at
 FF). scan_clk reaches the ctrl and lane trees through repeater feeds to the clock muxes' test inputs,
 balanced to core_clk's tree in shift, and the resets are held deasserted during shift as above.
+
+Spare cells
+-----------
+
+The layout holds islands of spare cells for changes made in metal alone after tape-out. Each island
+has two scan flops (SDFHx1), two NAND2, two NOR2, two inverters, one each of AOI22, OAI22, AO22, XNOR2
+and a BUFx2, all LVT, and a tie-low cell. The mix serves the changes that a block like this one is
+likely to need: a small status register or counter in the core or ctrl domain (the flops, with
+NAND/NOR/XNOR for an increment or a compare), a field added to a register read path (AO22 and AOI22
+as a 2-input mux, OAI22 for the inverse), and a buffer for a long new connection. Instances are named
+spare_NN_TYPE_K, and island NN's tie net is spare_NN_low.
+
+Placement puts an island at the centre of each cell of an equal grid over the core, no cell wider or
+taller than 20 um, then four more around the centre of each of the register bank, the output stream
+and the engines (6 um from it), where changes to registers and the stream are most likely, and then
+one more at a time at the row point farthest from every island until none is farther than 15 um.
+In run 024 this gives 90 islands of 1,260 cells, 169.3 um2 or 1.57% of the standard-cell area,
+with every row point within 12.9 um of an island (``runs/spares.png``).
+
+The gates are dont_touch, with every input on the island's tie net and the output open, so no repair
+uses or removes them. The spare flops are on the clock trees and the scan chains. Each takes the
+clock net of the nearest core_clk or ctrl_clk register and scan_en, with D on the tie net, so the tree
+builder balances it with the other sinks of its leaf, and the scan stage stitches it into a chain.
+The reason: a spare flop used later needs a clock that is already balanced, and a flop left off the
+tree would need a new clock wire in metal, unbalanced against its neighbours; on a chain, the flop and
+its wiring are tested by every shift pattern. To use one, connect D (and, for a gate, its inputs)
+to the new logic in metal; the flop stays on its chain and its clock. The scan-shift check flushes
+patterns through the chains with the spare flops in them, and sign-off's structure, equivalence and
+crossing checks pass with them present and need no entry for them (run 024). ``make spare-cells``
+checks the islands on the latest layout database (count, mix, ties, dont_touch, flops on a clock,
+scan_en and a chain, reach) and fails on a copy with a spare removed and spares rewired.
 
 Hand-off views
 --------------
@@ -316,9 +348,9 @@ julgoldite_ddc.lef                    the abstract. M1 to M8 are obstructed over
                                       die except at the signal pins, M7 stays open on     tracks, none closed, 347 signal pins on their
                                       every reserved track, and M9 holds only the         edges and layers, 2 supply pins; it fails on
                                       supply pins.                                        each of three damaged copies.
-julgoldite_ddc_MODE_CORNER_SIDE.lib   timing views, early and late (SIDE), for func and   ``make liberty-compare`` on run 021's layout:
+julgoldite_ddc_MODE_CORNER_SIDE.lib   timing views, early and late (SIDE), for func and   ``make liberty-compare`` on run 024's layout:
                                       scan_shift at SS and FF, generated from the final   every compared arc within 0.005 ps of the block's
-                                      database and SPEF with the block's OCV. Arcs        timing with OCV; it fails on three bad views.
+                                      database and SPEF with the block's OCV. Arcs        timing with OCV; it fails on four bad cases.
                                       through the memories are estimates.
 julgoldite_ddc.v                      the final netlist with the scan chains, fill and    every bench run passes on the synthesized and the
                                       tap cells                                           final netlists, which are equivalent to the RTL
@@ -390,18 +422,24 @@ Each arc counts from the clock at the block's pin. The checks assume data with z
 because the views are written without the board's driving cell. A clock-to-output table is indexed by
 the whole load on the pin, its own capacitance included, and is exact with 5 fF beyond the pin, the
 sign-off's load. Away from it the table follows the output's driving cell. The reset ports have a
-setup arc only, their recovery at the synchronizer's flops, and no hold arc. test_mode, scan_en,
-bit 0 of s_axil_bresp and bit 0 of s_axil_rresp have no arcs, and in scan shift the resets have none
-either, since case analysis holds them.
+setup arc only, their recovery at the synchronizer's flops, and no hold arc. test_mode, bit 0 of
+s_axil_bresp and bit 0 of s_axil_rresp have no arcs, nor has scan_en in the functional views. In scan
+shift the resets have none either, since case analysis holds them.
 
-In the scan-shift views, m_axis_tdata, m_axis_tuser, scan_in[5] to scan_in[7], scan_out[0] and
-scan_out[7] have no arcs. Their registers sit behind clock gates, and OpenSTA passes no clock edge
-through a clock gate whose test enable is held at 1, so the block's own timing in OpenSTA leaves those
-paths untimed as well. The sign-off command times them in the block. At the top, their timing in
-scan shift must be taken from flat timing.
+The registers of m_axis_tdata, m_axis_tuser, scan_in[5] to scan_in[7], scan_out[0] and scan_out[7]
+sit behind clock gates. OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1 by
+a constant, so the scan-shift views are written with scan_en held at its other loads (the scan flops'
+SE pins), found through its buffers, and not at the port. The gates' SE pins stay free, the clock
+passes CLK to GCLK, and those ports get their arcs to scan_clk in the scan-shift views. The same
+constraints time the block for ``make liberty-compare``. The constraints of the flow and of the
+sign-off are not changed.
+
+The free SE pins give scan_en a setup and a hold arc to core_clk in the scan-shift views, the clock
+gating check of the gates. It is the gates' real requirement on a change of scan_en. In shift the top
+holds scan_en at 1, which disables the arc.
 
 ``make liberty-compare`` reads the views in this way, with the top's derates of 5% and the instance
-derate of 1.0, against the block's own timing with OCV on the final database and SPEF. On run 021's
+derate of 1.0, against the block's own timing with OCV on the final database and SPEF. On run 024's
 layout every compared arc of both modes at SS and FF lay within 0.005 ps of the block's (one bit of
 each bus, every port group). Timing at the top is an estimate wherever a path passes through a kit
 memory.

@@ -1,6 +1,193 @@
 Timing views against the block's own timing
 ===========================================
 
+Release 1.1 (run 024)
+---------------------
+
+``make liberty-compare`` on run 024's final database and SPEF (commit 5a4bd87, views rebuilt on the
+build of ``make signoff`` at commit d5e8d87, whose layout is the same): every compared arc of both
+modes at SS and FF, one bit of each bus and every port group, matches the block's own timing with
+OCV. The compare ended
+
+.. code-block:: text
+
+   largest difference of a rise or fall figure: +0.00 ps (func SS m_axis_tuser[0] core_clk late fall)
+   0 figures beyond 2.0 ps or on one side alone
+
+and ``make liberty-compare-fault`` failed, as it must, on each of its four cases: the SS view
+missing, the scan-shift view read as func, an early view whose clock-to-output comes from the
+latest path (release 1.0's form), and shift constraints that hold scan_en at the port. In
+scan_shift the views now time m_axis_tdata, m_axis_tuser, scan_in[1] and scan_in[5] to [7],
+scan_out[0] and scan_out[7], which sit behind clock gates: the views' constraints hold scan_en at
+its loads other than the clock gates, so the clock passes the gates, and the gates add a clock
+gating check on scan_en (setup 1,499 ps at SS, which the top meets by holding scan_en through
+shift). The table, as scripts/liberty_compare.py wrote it (generated; view less block in ps):
+
+.. code-block:: text
+
+   ==========  ================  ==========  =====  ========  ==================  ========  ==================
+   Mode        Port              Clock       Check  SS block  SS view less block  FF block  FF view less block
+   ==========  ================  ==========  =====  ========  ==================  ========  ==================
+   func        lane_data_0[0]    lane_clk_0  setup  37.47     +0.00               -1.72     +0.00
+   func        lane_data_0[0]    lane_clk_0  hold   39.14     +0.00               36.59     +0.00
+   func        lane_data_1[0]    lane_clk_1  setup  30.99     +0.00               -6.25     +0.00
+   func        lane_data_1[0]    lane_clk_1  hold   47.29     +0.00               42.19     +0.00
+   func        lane_data_2[0]    lane_clk_2  setup  37.52     +0.00               -1.43     +0.00
+   func        lane_data_2[0]    lane_clk_2  hold   40.11     +0.00               36.52     +0.00
+   func        lane_data_3[0]    lane_clk_3  setup  41.11     +0.00               0.96      +0.00
+   func        lane_data_3[0]    lane_clk_3  hold   34.72     +0.00               33.29     +0.00
+   func        sysref            core_clk    setup  -37.90    +0.00               -66.80    +0.00
+   func        sysref            core_clk    hold   131.95    +0.00               112.34    +0.00
+   func        sync_n            core_clk    late   493.67    +0.00               294.70    +0.00
+   func        sync_n            core_clk    early  422.22    +0.00               257.03    +0.00
+   func        m_axis_tready     core_clk    setup  177.61    +0.00               53.49     +0.00
+   func        m_axis_tready     core_clk    hold   154.12    +0.00               121.99    +0.00
+   func        m_axis_tdata[0]   core_clk    late   488.31    +0.00               285.36    +0.00
+   func        m_axis_tdata[0]   core_clk    early  419.48    +0.00               249.32    +0.00
+   func        m_axis_tuser[0]   core_clk    late   389.97    +0.00               241.32    +0.00
+   func        m_axis_tuser[0]   core_clk    early  328.59    +0.00               209.07    +0.00
+   func        m_axis_tvalid     core_clk    late   537.13    +0.00               323.90    +0.00
+   func        m_axis_tvalid     core_clk    early  367.05    +0.00               227.39    +0.00
+   func        slot_strobe       core_clk    late   495.47    +0.00               301.16    -0.00
+   func        slot_strobe       core_clk    early  427.90    +0.00               263.16    +0.00
+   func        s_axil_awaddr[0]  ctrl_clk    setup  164.15    +0.00               46.32     +0.00
+   func        s_axil_awaddr[0]  ctrl_clk    hold   165.63    +0.00               128.75    +0.00
+   func        s_axil_awvalid    ctrl_clk    setup  482.52    +0.00               219.49    +0.00
+   func        s_axil_awvalid    ctrl_clk    hold   136.35    +0.00               112.97    +0.00
+   func        s_axil_wdata[0]   ctrl_clk    setup  -25.84    +0.00               -57.06    +0.00
+   func        s_axil_wdata[0]   ctrl_clk    hold   123.38    +0.00               103.95    +0.00
+   func        s_axil_wstrb[0]   ctrl_clk    setup  67.66     +0.00               -8.47     -0.00
+   func        s_axil_wstrb[0]   ctrl_clk    hold   104.85    +0.00               100.65    +0.00
+   func        s_axil_wvalid     ctrl_clk    setup  485.74    +0.00               221.36    +0.00
+   func        s_axil_wvalid     ctrl_clk    hold   134.04    +0.00               111.70    +0.00
+   func        s_axil_bready     ctrl_clk    setup  -68.79    +0.00               -71.23    +0.00
+   func        s_axil_bready     ctrl_clk    hold   178.52    +0.00               129.38    +0.00
+   func        s_axil_araddr[0]  ctrl_clk    setup  204.36    +0.00               66.64     +0.00
+   func        s_axil_araddr[0]  ctrl_clk    hold   133.60    +0.00               114.93    +0.00
+   func        s_axil_arvalid    ctrl_clk    setup  472.53    +0.00               213.30    +0.00
+   func        s_axil_arvalid    ctrl_clk    hold   153.23    +0.00               119.59    +0.00
+   func        s_axil_rready     ctrl_clk    setup  2.81      +0.00               -38.44    +0.00
+   func        s_axil_rready     ctrl_clk    hold   118.38    +0.00               100.25    +0.00
+   func        s_axil_awready    ctrl_clk    late   406.27    +0.00               240.02    +0.00
+   func        s_axil_awready    ctrl_clk    early  342.64    +0.00               207.48    +0.00
+   func        s_axil_wready     ctrl_clk    late   458.82    +0.00               265.25    +0.00
+   func        s_axil_wready     ctrl_clk    early  389.93    +0.00               230.74    +0.00
+   func        s_axil_bresp[1]   ctrl_clk    late   449.56    +0.00               264.15    +0.00
+   func        s_axil_bresp[1]   ctrl_clk    early  379.58    +0.00               229.47    +0.00
+   func        s_axil_bvalid     ctrl_clk    late   389.18    +0.00               231.21    +0.00
+   func        s_axil_bvalid     ctrl_clk    early  332.81    +0.00               201.88    +0.00
+   func        s_axil_arready    ctrl_clk    late   400.51    +0.00               239.02    +0.00
+   func        s_axil_arready    ctrl_clk    early  344.60    +0.00               208.38    +0.00
+   func        s_axil_rdata[0]   ctrl_clk    late   421.73    +0.00               249.87    +0.00
+   func        s_axil_rdata[0]   ctrl_clk    early  350.73    +0.00               215.75    +0.00
+   func        s_axil_rresp[1]   ctrl_clk    late   449.35    +0.00               264.44    +0.00
+   func        s_axil_rresp[1]   ctrl_clk    early  379.47    +0.00               229.67    +0.00
+   func        s_axil_rvalid     ctrl_clk    late   407.38    +0.00               239.63    +0.00
+   func        s_axil_rvalid     ctrl_clk    early  343.28    +0.00               207.64    +0.00
+   func        core_rst_n        core_clk    setup  -192.81   +0.00               -132.85   +0.00
+   func        core_rst_n        core_clk    hold   none                          none
+   func        ctrl_rst_n        ctrl_clk    setup  -191.09   +0.00               -124.05   +0.00
+   func        ctrl_rst_n        ctrl_clk    hold   none                          none
+   func        lane_rst_n_0      lane_clk_0  setup  -103.34   +0.00               -61.82    +0.00
+   func        lane_rst_n_0      lane_clk_0  hold   none                          none
+   func        lane_rst_n_0      core_clk    setup  -162.57   +0.00               -120.58   +0.00
+   func        lane_rst_n_0      core_clk    hold   none                          none
+   func        lane_rst_n_1      lane_clk_1  setup  -109.52   +0.00               -67.19    +0.00
+   func        lane_rst_n_1      lane_clk_1  hold   none                          none
+   func        lane_rst_n_1      core_clk    setup  -169.13   +0.00               -125.41   +0.00
+   func        lane_rst_n_1      core_clk    hold   none                          none
+   func        lane_rst_n_2      lane_clk_2  setup  -113.35   +0.00               -70.25    +0.00
+   func        lane_rst_n_2      lane_clk_2  hold   none                          none
+   func        lane_rst_n_2      core_clk    setup  -168.66   +0.00               -121.99   +0.00
+   func        lane_rst_n_2      core_clk    hold   none                          none
+   func        lane_rst_n_3      lane_clk_3  setup  -102.20   +0.00               -62.82    +0.00
+   func        lane_rst_n_3      lane_clk_3  hold   none                          none
+   func        lane_rst_n_3      core_clk    setup  -157.71   +0.00               -117.46   +0.00
+   func        lane_rst_n_3      core_clk    hold   none                          none
+   func        scan_in[0]        core_clk    setup  -115.72   +0.00               -76.48    +0.00
+   func        scan_in[0]        core_clk    hold   197.27    +0.00               128.41    +0.00
+   func        scan_out[0]       core_clk    late   520.57    +0.00               323.17    +0.00
+   func        scan_out[0]       core_clk    early  453.93    +0.00               280.15    +0.00
+   scan_shift  lane_data_0[0]    scan_clk    setup  -64.27    +0.00               -71.48    +0.00
+   scan_shift  lane_data_0[0]    scan_clk    hold   154.64    +0.00               115.81    +0.00
+   scan_shift  lane_data_1[0]    scan_clk    setup  -69.79    +0.00               -73.19    +0.00
+   scan_shift  lane_data_1[0]    scan_clk    hold   161.57    +0.00               118.13    +0.00
+   scan_shift  lane_data_2[0]    scan_clk    setup  -60.47    +0.00               -65.69    +0.00
+   scan_shift  lane_data_2[0]    scan_clk    hold   151.09    +0.00               109.14    +0.00
+   scan_shift  lane_data_3[0]    scan_clk    setup  -61.27    +0.00               -64.69    +0.00
+   scan_shift  lane_data_3[0]    scan_clk    hold   150.55    +0.00               107.49    +0.00
+   scan_shift  sysref            scan_clk    setup  -37.90    +0.00               -66.80    +0.00
+   scan_shift  sysref            scan_clk    hold   131.95    +0.00               112.34    +0.00
+   scan_shift  sync_n            scan_clk    late   493.67    +0.00               294.70    +0.00
+   scan_shift  sync_n            scan_clk    early  422.22    +0.00               257.03    +0.00
+   scan_shift  m_axis_tready     scan_clk    setup  177.61    +0.00               53.49     +0.00
+   scan_shift  m_axis_tready     scan_clk    hold   154.12    +0.00               121.99    +0.00
+   scan_shift  m_axis_tdata[0]   scan_clk    late   488.31    +0.00               285.36    +0.00
+   scan_shift  m_axis_tdata[0]   scan_clk    early  419.48    +0.00               249.32    +0.00
+   scan_shift  m_axis_tuser[0]   scan_clk    late   389.97    +0.00               241.32    +0.00
+   scan_shift  m_axis_tuser[0]   scan_clk    early  328.59    +0.00               209.07    +0.00
+   scan_shift  m_axis_tvalid     scan_clk    late   430.69    +0.00               265.99    +0.00
+   scan_shift  m_axis_tvalid     scan_clk    early  367.05    +0.00               227.39    +0.00
+   scan_shift  slot_strobe       scan_clk    late   495.47    +0.00               301.16    -0.00
+   scan_shift  slot_strobe       scan_clk    early  427.90    +0.00               263.16    +0.00
+   scan_shift  s_axil_awaddr[0]  scan_clk    setup  146.71    +0.00               34.90     +0.00
+   scan_shift  s_axil_awaddr[0]  scan_clk    hold   186.52    +0.00               142.54    +0.00
+   scan_shift  s_axil_awvalid    scan_clk    setup  465.08    +0.00               208.08    +0.00
+   scan_shift  s_axil_awvalid    scan_clk    hold   157.24    +0.00               126.76    +0.00
+   scan_shift  s_axil_wdata[0]   scan_clk    setup  -43.28    +0.00               -68.47    +0.00
+   scan_shift  s_axil_wdata[0]   scan_clk    hold   144.27    +0.00               117.74    +0.00
+   scan_shift  s_axil_wstrb[0]   scan_clk    setup  50.22     +0.00               -19.88    +0.00
+   scan_shift  s_axil_wstrb[0]   scan_clk    hold   125.74    +0.00               114.44    +0.00
+   scan_shift  s_axil_wvalid     scan_clk    setup  468.30    +0.00               209.95    +0.00
+   scan_shift  s_axil_wvalid     scan_clk    hold   154.93    +0.00               125.49    +0.00
+   scan_shift  s_axil_bready     scan_clk    setup  -86.24    +0.00               -82.65    +0.00
+   scan_shift  s_axil_bready     scan_clk    hold   199.40    +0.00               143.17    +0.00
+   scan_shift  s_axil_araddr[0]  scan_clk    setup  186.91    +0.00               55.22     +0.00
+   scan_shift  s_axil_araddr[0]  scan_clk    hold   154.48    +0.00               128.72    +0.00
+   scan_shift  s_axil_arvalid    scan_clk    setup  455.09    +0.00               201.89    -0.00
+   scan_shift  s_axil_arvalid    scan_clk    hold   174.12    +0.00               133.39    +0.00
+   scan_shift  s_axil_rready     scan_clk    setup  -14.64    +0.00               -49.85    +0.00
+   scan_shift  s_axil_rready     scan_clk    hold   139.27    +0.00               114.04    +0.00
+   scan_shift  s_axil_awready    scan_clk    late   427.15    +0.00               253.81    +0.00
+   scan_shift  s_axil_awready    scan_clk    early  360.09    +0.00               218.89    +0.00
+   scan_shift  s_axil_wready     scan_clk    late   479.70    -0.00               279.04    +0.00
+   scan_shift  s_axil_wready     scan_clk    early  407.37    +0.00               242.15    +0.00
+   scan_shift  s_axil_bresp[1]   scan_clk    late   470.44    +0.00               277.95    +0.00
+   scan_shift  s_axil_bresp[1]   scan_clk    early  397.03    +0.00               240.88    +0.00
+   scan_shift  s_axil_bvalid     scan_clk    late   410.07    -0.00               245.01    +0.00
+   scan_shift  s_axil_bvalid     scan_clk    early  350.26    +0.00               213.29    +0.00
+   scan_shift  s_axil_arready    scan_clk    late   421.40    +0.00               252.81    -0.00
+   scan_shift  s_axil_arready    scan_clk    early  362.04    +0.00               219.79    +0.00
+   scan_shift  s_axil_rdata[0]   scan_clk    late   442.61    +0.00               263.66    +0.00
+   scan_shift  s_axil_rdata[0]   scan_clk    early  368.18    +0.00               227.16    +0.00
+   scan_shift  s_axil_rresp[1]   scan_clk    late   470.24    +0.00               278.23    +0.00
+   scan_shift  s_axil_rresp[1]   scan_clk    early  396.92    +0.00               241.08    +0.00
+   scan_shift  s_axil_rvalid     scan_clk    late   428.26    +0.00               253.42    +0.00
+   scan_shift  s_axil_rvalid     scan_clk    early  360.72    +0.00               219.06    +0.00
+   scan_shift  core_rst_n        scan_clk    setup  none                          none
+   scan_shift  core_rst_n        scan_clk    hold   none                          none
+   scan_shift  ctrl_rst_n        scan_clk    setup  none                          none
+   scan_shift  ctrl_rst_n        scan_clk    hold   none                          none
+   scan_shift  lane_rst_n_0      scan_clk    setup  none                          none
+   scan_shift  lane_rst_n_0      scan_clk    hold   none                          none
+   scan_shift  scan_in[0]        scan_clk    setup  -115.72   +0.00               -76.48    +0.00
+   scan_shift  scan_in[0]        scan_clk    hold   197.27    +0.00               128.41    +0.00
+   scan_shift  scan_in[5]        scan_clk    setup  -85.95    +0.00               -63.22    +0.00
+   scan_shift  scan_in[5]        scan_clk    hold   169.25    +0.00               115.96    +0.00
+   scan_shift  scan_out[0]       scan_clk    late   520.57    +0.00               323.17    +0.00
+   scan_shift  scan_out[0]       scan_clk    early  453.93    +0.00               280.15    +0.00
+   scan_shift  scan_out[1]       scan_clk    late   494.10    +0.00               305.21    +0.00
+   scan_shift  scan_out[1]       scan_clk    early  433.70    +0.00               266.61    +0.00
+   scan_shift  scan_en           scan_clk    setup  1,519.20  +0.00               876.97    +0.00
+   scan_shift  scan_en           scan_clk    hold   93.10     +0.00               75.98     +0.00
+   ==========  ================  ==========  =====  ========  ==================  ========  ==================
+
+   largest difference of a rise or fall figure: +0.00 ps (func SS m_axis_tuser[0] core_clk late fall)
+   0 figures beyond 2.0 ps or on one side alone
+
+The rest of this record is the comparison on release 1.0's layout (run 021), kept as the failing
+case of the 1.0 views.
+
 The Liberty views of julgoldite_ddc are compared here with the block's own timing on the final
 layout database of run 021 (release 1.0), in a build folder copied from run 021's. The layout was
 not built again. Release 1.0's views, one library for each mode and corner written by

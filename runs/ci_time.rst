@@ -1,0 +1,32 @@
+CI time: the early sign-off takes the function checks' threads
+==============================================================
+
+``.ci/run`` of commit 44f80b6 ran on a clean clone with an empty HOME at ``CI_THREADS=4`` and passed
+in 644 seconds (10.7 minutes), with the layout run 023 beside it on eleven threads (synthesis to
+global routing, most of it on one thread). Per step, in seconds from the start of ``.ci/run`` (package
+install and tool checks took 4):
+
+==============================================  =========  ==========================================
+Step                                            Ends at s  Threads
+==============================================  =========  ==========================================
+synthesis                                       75         1
+floorplan                                       88         1
+power grid                                      125        1
+placement                                       513        1 (388 s)
+``make function``: lock, design (5 s), bench    180        3
+(176 s), coverage (177 s), mutants (519 s)      524
+four-state and its failing case                 531        1
+early sign-off on the placed database           644        3 (112 s)
+floorplan check and its three failing cases     558        1, beside the early sign-off
+==============================================  =========  ==========================================
+
+Cause of the earlier figure. Commit 869d7e8's ``make -j 2 ci`` gave the flow one thread for every
+step after the function checks, so the early sign-off (placement, constraint and exception checks)
+ran on one thread once the function checks were done, and the four-state check ran in the flow's
+queue. Now ``make ci`` runs the flow to placement beside the function checks, then a second make
+runs the four-state checks, the early sign-off at ``EARLY_JOBS`` (three threads at ``CI_THREADS=4``)
+and the floorplan check. Every check of commit 869d7e8's CI is still run.
+
+Not measured: commit 869d7e8's ``.ci/run`` on this machine. Its 28.6 minutes were measured on the
+machine that this one replaced, where placement alone took about 13 minutes on one thread against
+6.5 here, so part of the difference is the machine and is not separated from the change above.

@@ -88,14 +88,14 @@ arrival, in ps, against 470 and 120 ps, judged at SS:
 
 | Bus | Clocks | SS: worst, spread (ps) | FF: worst, spread (ps) | Result at SS |
 |---|---|---|---|---|
-| lane 0 read pointer | core_clk to lane_clk_0 | 102.3, 29.1 | 51.7, 14.0 | PASS |
-| lane 0 write pointer | lane_clk_0 to core_clk | 109.8, 39.0 | 56.6, 19.9 | PASS |
-| lane 1 read pointer | core_clk to lane_clk_1 | 105.0, 31.9 | 53.1, 15.4 | PASS |
-| lane 1 write pointer | lane_clk_1 to core_clk | 110.7, 40.0 | 57.3, 20.6 | PASS |
-| lane 2 read pointer | core_clk to lane_clk_2 | 99.7, 25.9 | 50.8, 12.7 | PASS |
-| lane 2 write pointer | lane_clk_2 to core_clk | 109.4, 37.3 | 56.5, 19.2 | PASS |
-| lane 3 read pointer | core_clk to lane_clk_3 | 115.6, 27.9 | 58.2, 13.5 | PASS |
-| lane 3 write pointer | lane_clk_3 to core_clk | 109.6, 37.6 | 56.4, 19.1 | PASS |
+| lane 0 read pointer | core_clk to lane_clk_0 | 104.4, 30.1 | 52.6, 14.4 | PASS |
+| lane 0 write pointer | lane_clk_0 to core_clk | 109.8, 40.5 | 56.6, 20.6 | PASS |
+| lane 1 read pointer | core_clk to lane_clk_1 | 103.1, 30.5 | 52.0, 14.6 | PASS |
+| lane 1 write pointer | lane_clk_1 to core_clk | 112.9, 43.5 | 58.2, 22.2 | PASS |
+| lane 2 read pointer | core_clk to lane_clk_2 | 100.7, 26.6 | 51.0, 12.9 | PASS |
+| lane 2 write pointer | lane_clk_2 to core_clk | 111.1, 39.3 | 57.4, 20.2 | PASS |
+| lane 3 read pointer | core_clk to lane_clk_3 | 109.5, 22.9 | 55.0, 11.0 | PASS |
+| lane 3 write pointer | lane_clk_3 to core_clk | 110.2, 39.7 | 56.7, 20.2 | PASS |
 
 The eight link restarts of the bench's restart run on the RTL frozen at commit e414849 (`make
 restart-table`, table in `doc/parts/restart_table.rst`) release at count 2545 and land their first
