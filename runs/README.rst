@@ -27,6 +27,8 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 018_tree_without_ndr        d0235dd        detailed route  +0.5    0       +10.0    0         routed, 0 violations
 020_clean_make_signoff      9f93a5e        final layout    +14.4   0       +5.1     0         16,129
 021_release                 957efb9        final layout    +14.4   0       +5.1     0         16,129
+023_first_1_1_run           44f80b6        final layout    +18.5   0       +5.4     0         16,518
+024_release_1_1             d5e8d87        final layout    +19.6   0       +12.0    0         16,518
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -44,3 +46,7 @@ Run 020's slack is sign-off's, on the layout that ``make signoff`` built from an
 routed to zero violations.
 Run 021 built run 020's layout again from an empty build and signed it off: ``make signoff`` and
 ``signoff run --release`` both ended SIGNOFF PASS (release 1.0).
+Run 023's slack and hold are sign-off's (hold is scan_shift's at FF, +12.0 ps in func); its sign-off
+failed on one slew miss, which commit faf0b86 repairs in the ECO stage. Run 024 is release 1.1:
+``make signoff`` and ``signoff run --release`` both ended SIGNOFF PASS, hold +12.0 ps at FF in both
+modes.

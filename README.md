@@ -9,16 +9,16 @@ four asynchronous lane clocks closed into the core clock.
 
 ![Routed block, M2 to M7; the kit memories, which have no layout, are the empty rectangles](runs/layout.png)
 
-The picture is the GDS of run 020, which run 021 built again with the same final DEF and netlist
-(M2 to M7 drawn, west edge left), drawn by `scripts/layout_picture.py`; `runs/placed.png` shows the
-placement by subsystem (run 003).
+The picture is the GDS of run 024 (M2 to M7 drawn, west edge left), drawn by
+`scripts/layout_picture.py`; `runs/spares.png` shows the placement by subsystem with the spare-cell
+islands in magenta (run 024), and `runs/placed.png` the placement of run 003.
 
 ## Status
 
-**Release 1.0.** The block is signed off. Run 021 (`runs/021_release.rst`) ran `make signoff
-NUM_CORES=14` on a clean checkout of commit 957efb9 with an empty build folder, in one command of
-145 minutes: every stage to the GDS, `signoff run` in full, then every own check with its failing
-cases. Its sign-off ended
+**Release 1.1.** The block is signed off. Run 024 (`runs/024_release_1_1.rst`) ran `make signoff
+NUM_CORES=12` on a clean checkout of commit d5e8d87 with an empty build folder, in one command of 95
+minutes: every stage to the GDS, `signoff run` in full, then every own check with its failing cases.
+Its sign-off ended
 
     SIGNOFF PASS julgoldite_ddc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -27,13 +27,26 @@ then ended
 
     SIGNOFF PASS julgoldite_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The layout flow and constraints of commit 957efb9 are run 018's (commit d0235dd) with comments
-changed, and this commit differs from 957efb9 only in documents and run records, in no file of
-`rtl/`, `constraints/`, `flow/`, `scripts/`, `tests/` or `signoff/`. Run 020, the same
-command on commit 9f93a5e, built the same layout (the same final DEF and netlist) and failed only on
-the three pending rows that run 017 had left for routing, drc and lvs, which then went. Detailed
-routing converges to zero violations in 19 to 23 minutes at fourteen threads since the clock trees
-are built without the tree builder's double-spacing rule (`runs/018_tree_without_ndr.rst`).
+Commit 5a4bd87 then changed only the timing views' constraints and the Liberty compare (scan_shift
+views that time the registers behind the clock gates); `make views liberty-compare
+liberty-compare-fault hold-paths` rebuilt the views on run 024's build, with no layout stage run
+again, and passed. This commit differs from 5a4bd87 only in documents and run records.
+
+Release 1.1 against 1.0:
+
+- Timing views: an early and a late Liberty view for each mode and corner, each written in a
+  session of its own, with the block's OCV in the arcs. The top reads them with `read_liberty -min`
+  (early) and `-max` (late) and puts an instance derate of 1.0 on the block (integration notes,
+  "Timing views"). `make liberty-compare` compares every port group of both modes at SS and FF with
+  the block's own timing: largest difference +0.00 ps, none beyond 2 ps (run 024); release 1.0's
+  views put m_axis_tvalid's early clock-to-output 124.1 ps late at SS.
+- Hold at FF is +12.0 ps in func and in scan_shift (release 1.0: +5.1 ps), so that the 4 to 6 ps
+  that flat timing at a top loses inside a block leaves hold met.
+- Spare cells: 90 islands of 1,260 cells (scan flops, NAND2, NOR2, inverters, AOI22, OAI22, AO22,
+  XNOR2, buffers, all LVT, with a tie-low cell each), 1.57% of the cell area, every row point within
+  12.9 um of an island; the spare flops are on the clock trees and the scan chains (integration
+  notes, "Spare cells").
+- CI: 10.7 minutes at four threads with an empty HOME (`runs/ci_time.rst`, commit 44f80b6).
 
 Nothing is open in the sign-off's list. What the sign-off notes and the project keeps in view:
 
@@ -48,32 +61,31 @@ Nothing is open in the sign-off's list. What the sign-off notes and the project 
   one clock that it does not prove; the scan-shift check proves on the final netlist that each of
   those flops lies on a chain and takes its scan enable from scan_en.
 - Equivalence and the RTL comparison hold with scan_en at 0 and leave the scan outputs out; 4 of
-  35,862 compare points of the RTL comparison rest on 20,000 random cycles, not a proof.
-- The Liberty views carry no OCV and give m_axis_tvalid's early clock-to-output 124.1 ps late at
-  SS, so hold at the block's outputs and input checks into it are for flat timing at the top
-  (`runs/views_liberty_comparison.rst`).
-- Hold at FF is met by +5.1 ps, inside the engine's stage-a registers.
+  35,963 compare points of the RTL comparison rest on 20,000 random cycles, not a proof.
+- No metal-only change has yet been made with the spare cells.
+- Row use at global route rose from 55.6% to 57.7% overall, with 6 of 81 windows at 80% or more
+  (densest 84.6%, the output stream) against 2, from the islands and the hold buffers of the larger
+  margin; detailed routing still converges to zero violations.
 
-Every figure below is run 021's, which equals run 020's to the last digit (layout flow of commit
-957efb9, documents at this commit).
+Every figure below is run 024's (layout flow of commit d5e8d87, documents at this commit).
 
 RTL freeze: the RTL is frozen at commit e414849 (the last change to `rtl/`); later RTL changes need a
 reason from a report, a review or a failing test. At 53% starting utilization the frozen RTL gives a
 core of 185.220 x 142.560 um in a die of 193.952 x 149.040 um (28,907 um2, 1.3013:1), as the
-floorplans of runs 020 and 021 measure it (floorplan check, commits 9f93a5e and 957efb9).
+floorplan check of run 024 measures it.
 
-| Target (specification) | Measured in run 021 |
+| Target (specification) | Measured in run 024 |
 |---|---|
-| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met in func at every corner by `signoff run`: setup +14.4 ps at SS, hold +5.1 ps at FF |
-| scan shift at 100 MHz, timing | met at every corner: hold +23.3 ps at SS and +5.1 ps at FF, setup +4,493 ps at SS |
-| scan shift through every chain | 8 chains of 1,427 and 1,428 flops shift random, all-0 and all-1 patterns at 100 MHz (`make scan-shift`) |
+| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met in func at every corner by `signoff run`: setup +19.6 ps at SS, hold +12.0 ps at FF |
+| scan shift at 100 MHz, timing | met at every corner: hold +23.1 ps at SS and +12.0 ps at FF, setup +4,479 ps at SS |
+| scan shift through every chain | 8 chains of 1,449 and 1,450 flops (spare flops included) shift random, all-0 and all-1 patterns at 100 MHz (`make scan-shift`) |
 | ctrl_clk 531.25 MHz, lane clocks 25.6 MHz | met (`signoff run`, func) |
-| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | worst 115.6 ps, spread at most 40.0 ps, at SS, extracted (`make gray-bus`) |
-| insertion delay 350 ps, skew 80 ps per domain | largest insertion 319.2 ps (core_clk and scan_clk at SS), skew at most 67.5 ps, clock slew 23.8 ps at TT against 60 ps (`signoff run`, `make clock-report`) |
-| port registers within 30 ps of their mean | 20.3 ps at most (`signoff run`) |
-| SLVT at most 28% of cells | 16.2% of 69,227 cells (`make slvt-share`) |
-| static IR drop 3% per rail | 1.25% on VDD (8.8 mV), 1.05% on VSS at 105.8 mW (`signoff run`) |
-| routing on M1 to M7, every reserved M7 track empty | 0 violations, 0 shorts, 0 of 70,342 signal nets open (`signoff run`); no wire on a reserved track (`make check-routed`) |
+| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | worst 112.9 ps, spread at most 43.5 ps, at SS, extracted (`make gray-bus`) |
+| insertion delay 350 ps, skew 80 ps per domain | largest insertion 319.7 ps (scan_clk at SS; core_clk 311.7 ps), skew at most 66.6 ps, clock slew 27.9 ps at TT against 60 ps (`signoff run`, `make clock-report`) |
+| port registers within 30 ps of their mean | 20.9 ps at most (`signoff run`) |
+| SLVT at most 28% of cells | 15.5% of 72,586 cells (`make slvt-share`) |
+| static IR drop 3% per rail | 1.25% on VDD (8.8 mV) at 106.4 mW (`signoff run`) |
+| routing on M1 to M7, every reserved M7 track empty | 0 violations, 0 shorts and opens (`signoff run`); no wire on a reserved track (`make check-routed`) |
 | DRC and LVS | 0 DRC markers in the 60 of 300 windows that the deck ran on, 0 LVS shorts and opens (`signoff run`) |
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) |
@@ -82,7 +94,7 @@ floorplans of runs 020 and 021 measure it (floorplan check, commits 9f93a5e and 
 
 ### Gray pointer buses and link restarts
 
-Launch to first synchronizer stage of each Gray pointer bus, on run 021's extracted layout with 5%
+Launch to first synchronizer stage of each Gray pointer bus, on run 024's extracted layout with 5%
 OCV (`make gray-bus`); worst is the latest bit, spread the latest late arrival less the earliest early
 arrival, in ps, against 470 and 120 ps, judged at SS:
 
@@ -100,7 +112,7 @@ arrival, in ps, against 470 and 120 ps, judged at SS:
 The eight link restarts of the bench's restart run on the RTL frozen at commit e414849 (`make
 restart-table`, table in `doc/parts/restart_table.rst`) release at count 2545 and land their first
 sample at count 5202 after the captured SYSREF edge, every one, so the spread is 0 cycles; lane skews
-reach 59 of the 64 code groups of a multiframe. On run 021's final netlist, sign-off's gate simulation
+reach 59 of the 64 code groups of a multiframe. On run 021's final netlist (release 1.0), sign-off's gate simulation
 ran the same bench from three random starts and from all ones, and each of its four restart runs,
 put through `scripts/restart_table.py`, gives the same table line for line.
 
@@ -111,11 +123,13 @@ mutant checks on the RTL, the four-state reset check in Icarus and its failing c
 floorplan, power grid and placement, the early sign-off on the placed database, and the floorplan
 check with its three bad inputs. Stages rebuild only when their inputs' content changes. `.ci/run`
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
-image provides, and runs the function checks beside the flow (`make -j 2 ci`). On a clean copy with an
-empty HOME it passed in 21.7 minutes at four threads (`CI_THREADS=4`, the `.ci/run` of commit
-9f93a5e, at the lowest priority beside run 020), and in 28.6 minutes on commit 869d7e8 (the same
-checks and flow, alone on the machine; the cause of the difference was not looked into); placement,
-about 13 minutes on one thread, sets most of that time.
+image provides, and runs the flow to placement beside the function checks (`make -j 2 ci`); the
+four-state check, the early sign-off (on the function checks' threads) and the floorplan check follow.
+On a clean copy with an empty HOME, `.ci/run` of commit 44f80b6 passed in 10.7 minutes at four
+threads (`CI_THREADS=4`), beside the first stages of run 023; the function checks (mutants last, 524
+s) and placement (388 s on one thread) set most of it (`runs/ci_time.rst`). The 28.6 minutes of
+commit 869d7e8 were measured on an earlier, slower machine, and that `.ci/run` was not timed again
+here.
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
@@ -137,7 +151,9 @@ anything failed.
 | `make gray-bus gray-bus-fault` | per Gray bus, launch to first synchronizer stage and spread across bits |
 | `make clock-report clock-report-fault` | insertion delay, skew and port-register spread per clock at both corners, in func and for scan_clk in scan_shift |
 | `make views check-lef check-lef-fault` | hand-off views under `build/views/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC by mode, manifest) and the LEF check with its three bad LEFs |
-| `make liberty-compare liberty-compare-fault` | port arcs of the func timing views against the block's own timing at SS and FF (`build/views/liberty_comparison.txt`) |
+| `make liberty-compare liberty-compare-fault` | port arcs of the early and late timing views of both modes against the block's own timing with OCV at SS and FF (`build/views/liberty_comparison.txt`), and its four failing cases |
+| `make spare-cells spare-cells-fault` | the spare-cell islands of the latest layout database, and the check's failing case |
+| `make hold-paths` | the 20 worst hold paths at FF of the final layout in each mode, with clock arrivals and data delay |
 | `make restart-table restart-table-fault` | the table of the bench's eight link restarts, and the script's failing case |
 | `make slvt-share slvt-share-fault` | SLVT share of the cells on the latest layout database |
 
@@ -156,6 +172,6 @@ tclsh and Python 3 with NumPy.
 | `tb/`, `tests/` | the top-level testbench, generated cases and their generator, unit benches |
 | `constraints/` | SDC for the modes func and scan_shift |
 | `flow/`, `scripts/` | synthesis settings, the stages from floorplan to final layout, own checks |
-| `signoff/` | sign-off configuration and the locked limits; a pending list of open items when there are any (none at release 1.0) |
+| `signoff/` | sign-off configuration and the locked limits; a pending list of open items when there are any (none at release 1.1) |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and a record of each run that decided something |
