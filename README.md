@@ -39,8 +39,8 @@ Release 1.1 against 1.0:
   (early) and `-max` (late) and puts an instance derate of 1.0 on the block (integration notes,
   "Timing views"). `make liberty-compare` compares every port group of both modes at SS and FF with
   the block's own timing: largest difference +0.00 ps, none beyond 2 ps (run 024); release 1.0's
-  views put m_axis_tvalid's early clock-to-output 124.1 ps late at SS.
-- Hold at FF is +12.0 ps in func and in scan_shift (release 1.0: +5.1 ps), so that the 4 to 6 ps
+  views (run 021) put m_axis_tvalid's early clock-to-output 124.1 ps late at SS.
+- Hold at FF is +12.0 ps in func and in scan_shift (release 1.0, run 021: +5.1 ps), so that the 4 to 6 ps
   that flat timing at a top loses inside a block leaves hold met.
 - Spare cells: 90 islands of 1,260 cells (scan flops, NAND2, NOR2, inverters, AOI22, OAI22, AO22,
   XNOR2, buffers, all LVT, with a tie-low cell each), 1.57% of the cell area, every row point within
@@ -63,8 +63,8 @@ Nothing is open in the sign-off's list. What the sign-off notes and the project 
 - Equivalence and the RTL comparison hold with scan_en at 0 and leave the scan outputs out; 4 of
   35,963 compare points of the RTL comparison rest on 20,000 random cycles, not a proof.
 - No metal-only change has yet been made with the spare cells.
-- Row use at global route rose from 55.6% to 57.7% overall, with 6 of 81 windows at 80% or more
-  (densest 84.6%, the output stream) against 2, from the islands and the hold buffers of the larger
+- Row use at global route rose from 55.6% (run 021) to 57.7% (run 024) overall, with 6 of 81 windows
+  at 80% or more (densest 84.6%, the output stream) against 2, from the islands and the hold buffers of the larger
   margin; detailed routing still converges to zero violations.
 
 Every figure below is run 024's (layout flow of commit d5e8d87, documents at this commit).
