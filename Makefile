@@ -142,9 +142,10 @@ restart-table-fault:
 	$(call must_fail,python3 scripts/restart_table.py tests/restart/bad_output.txt > /dev/null,restart-table on a damaged log)
 
 # the flow to placement beside the function checks; the four-state, early sign-off and floorplan checks
-# then take the function checks' threads, so that the flow never waits for one
+# then take the function checks' threads, so that the flow never waits for one, and release 1.2's
+# function checks follow
 ci: place function
-	$(MAKE) --no-print-directory four-state four-state-fault ci-flow
+	$(MAKE) --no-print-directory four-state four-state-fault ci-flow function-eco1
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(EARLY_DIR)
@@ -301,7 +302,8 @@ gray-bus-fault: $(GRAY_FAULT_DB) $(FINAL_DB)
 	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) GRAY_SPREAD_LIMIT_PS=1 $(OPENROAD) scripts/gray_bus.tcl,gray-bus with a spread limit of 1 ps)
 
 # everything from a clean checkout: the layout to GDS, the sign-off command in full, then the own
-# checks; -k lets every check run and report although an earlier one failed
+# checks, then the same for release 1.2's change; -k lets every check run and report although an
+# earlier one failed
 SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP)
 OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-share slvt-share-fault \
               scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault \
@@ -311,7 +313,7 @@ OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-s
 .PHONY: signoff signoff-run own-checks
 
 signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory -k signoff-run own-checks
+	$(MAKE) --no-print-directory -k signoff-run own-checks signoff-run-eco1 own-checks-eco1
 
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --record --out $(SIGNOFF_DIR)
@@ -383,3 +385,4 @@ clock-report-fault: $(CLOCK_FAULT_DB)
 	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR))/faults/missing.odb $(OPENROAD) scripts/clock_report.tcl,clock-report on a missing database)
 
 include flow/views.mk
+include eco/eco1.mk

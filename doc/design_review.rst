@@ -9,7 +9,9 @@ time; each was then checked against the design as built. R18 to R23 come from re
 layout (run 011) against the requirements, and each was confirmed on its reports before the fix.
 R24 to R30 come from runs 014 to 018 and were confirmed the same way. R31 to R33 come from reading release
 1.0's hand-off views and layout against the requirements' hand-off, ECO and sign-off paragraphs, and
-each was confirmed on the 1.0 layout (run 021) before the fix.
+each was confirmed on the 1.0 layout (run 021) before the fix. R34 to R41 come from the review of
+release 1.2's change to the specification (HIGH_WATER in STREAM_STATUS) by a reviewer given only the
+requirements and the changed interface specification, before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +309,65 @@ each was confirmed on the 1.0 layout (run 021) before the fix.
        sign-off's structure, equivalence and crossing checks pass with the spares present and need no
        entry for them, and ``make scan-shift`` shifts through chains that hold the spare flops
        (run 024).
+   * - R34
+     - The FIFO is full and a sample moves into the output register at the edge at which an engine
+       offers a sample. "A sample dropped at a full FIFO leaves the fill at 64" and "a sample moved
+       out lowers it by one" disagree, and whether the offered sample is dropped is not stated.
+     - high
+     - The offered sample is dropped whenever the fill before the edge is 64, even with a pop at that
+       edge, and a dropped sample does not change the fill (63 after that edge). A row for this
+       meeting is added to "Requests that meet".
+     - The reference model's worked case "drop with a pop" (``make eco1-stream-model``). No bench run
+       places an offered sample on the edge of a pop at a full FIFO; the high_water run checks
+       HIGH_WATER 64 with OVERFLOW and DROPPED after a long stall.
+   * - R35
+     - With m_axis_tready always high, the text allows a sample to go straight into the output
+       register (HIGH_WATER 0) or to pass through the FIFO (HIGH_WATER 1), and does not tie the move
+       into the output register to the handshake.
+     - medium
+     - Every sample enters the FIFO first. The move into the output register happens at an edge at
+       which the FIFO is not empty and the register is empty or its handshake completes, so an always
+       ready sink reads 1.
+     - The workload run reads exactly 0x00020000 (HIGH_WATER 1) during and after traffic; the
+       high_water run reads 31 after a stall over a window of 32 samples.
+   * - R36
+     - With three engines two samples could arrive at one edge, and the drop rule and HIGH_WATER do not
+       say what happens to the second.
+     - medium
+     - The engines offer at most one sample at each edge (stated).
+     - The high_water run checks that OVERFLOW never reads 1 without HIGH_WATER 64 after its stall.
+   * - R37
+     - The core_clk edges at which the restarting write acts and a read samples are not tied to the
+       bus, so the same-edge rows can only be checked with internal probes.
+     - medium
+     - The access taken at ctrl_clk edge t reaches the frontend at core_clk edge t + 1 and is
+       answered at t + 3; a read returns DROPPED and OVERFLOW after edge t + 2 and HIGH_WATER after
+       t + 3; a restarting write acts at t + 4.
+     - The high_water run's restart sweep: 16 trials, each a restarting write with one pop from 2
+       edges before to 13 after the taking edge, compared exactly with the rule. A mark that takes the
+       fill after the edge, and a restart that clears to 0 first, both fail it.
+   * - R38
+     - "fill n of the edge before" leaves n unbound, and n is also the bus timing's delay.
+     - low
+     - "At the edge n + 1 at which it acts, HIGH_WATER takes fill n."
+     - Wording; the restart sweep of R37 checks the rule.
+   * - R39
+     - "Every later read returns the restarted HIGH_WATER or a larger one" is false after a core
+       reset or a second restart at a lower fill.
+     - low
+     - The sentence is limited to the time until the next core reset or restarting write.
+     - The high_water run reads 0 in the first cycle after a core reset in mid-traffic.
+   * - R40
+     - "A ctrl reset leaves HIGH_WATER as it is" reads as frozen, and a restarting write launched
+       before the ctrl reset still acts.
+     - low
+     - A ctrl reset does not restart HIGH_WATER, and a restarting write dropped after its launch
+       still acts.
+     - The high_water run reads the unchanged word in the first cycle after a ctrl reset in
+       mid-traffic. The dropped restarting write is not tested.
+   * - R41
+     - A write of 1 to OVERFLOW while OVERFLOW is 0 clears nothing, and the text tied the restart to
+       the clearing.
+     - low
+     - The restart happens at the edge at which the write acts, whether or not OVERFLOW is set.
+     - The high_water run's restarting writes in the gaps between windows (OVERFLOW 0) read 0 and 27.

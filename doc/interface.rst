@@ -67,6 +67,33 @@ equalizer accepts at least one sample every 20 cycles on average, over any 1328 
 m_axis_tvalid is high, the FIFO never overflows. A sample that finds the FIFO full is dropped and
 counted in STREAM_STATUS. Other samples and the context's own state are not affected.
 
+HIGH_WATER in STREAM_STATUS (added by release 1.2) gives the largest fill of the FIFO, so software
+can see how close the back-pressure came to dropping samples. Every sample enters the FIFO first, and
+the engines offer at most one sample at each core_clk edge. The fill counts the samples that the FIFO
+holds and has not yet moved into the output register. The sample in the output register, which
+m_axis_tvalid presents, is not counted, so the fill runs from 0 to 64 and a full FIFO reads 64.
+
+Fill n is the fill after core_clk edge n. A sample offered at edge n is accepted when fill n - 1 is
+below 64 and raises fill n by one. It is dropped when fill n - 1 is 64, even if a sample moves out at
+edge n, and a dropped sample does not change the fill. A sample moves from the FIFO into the output
+register at edge n, lowering fill n by one, when fill n - 1 is above 0 and the output register is
+empty or m_axis_tvalid and m_axis_tready are both high. A core reset makes the fill 0. With a sink
+that holds m_axis_tready high, every sample leaves the FIFO at the edge after it was accepted, so
+HIGH_WATER reads 1 once a sample has passed.
+
+At every edge n + 1, HIGH_WATER takes the larger of its own value and fill n, so a sample is counted
+one edge after the edge that accepts it. A core reset sets HIGH_WATER to 0. The restarting write is
+a write of 1 to OVERFLOW, whether or not OVERFLOW is set. At the edge n + 1 at which it acts, which is
+the edge at which it clears OVERFLOW and DROPPED, HIGH_WATER takes fill n whatever its own value, and
+the maximum starts again from there. A write of 0 to OVERFLOW, a ctrl reset and a link restart do not
+restart HIGH_WATER, although a restarting write that a ctrl reset drops after its launch into the core
+domain still acts.
+
+A STREAM_STATUS access taken at ctrl_clk edge t reaches the frontend at the first core_clk edge after
+t, and the frontend answers at the third (n = 1 in the bus timing below). A read returns DROPPED and
+OVERFLOW as they are after the second core_clk edge after t, and HIGH_WATER as it is after the third.
+A restarting write acts at the fourth.
+
 slot_strobe pulses for one cycle for each slot boundary, about 1330 to 2660 cycles after the history
 write of the boundary's sample and before the first swap of that boundary. It also starts the hold-off
 of the hop-table and correction writes.
@@ -120,7 +147,7 @@ Address            Register             Access  Reset           Function
 0x001C             FIRST_DATA_AT        RO      0x00000000      count of the last first data write into history
 0x0100             SLOT_LENGTH          RW      0x00000BB8      slot length (3000)
 0x0104             SLOT_ADJUST          WO      \-              moves the next slot boundary
-0x0108             STREAM_STATUS        RO/W1C  0x00000000      dropped output samples
+0x0108             STREAM_STATUS        RO/W1C  0x00000000      dropped output samples, FIFO high-water mark
 0x010C             SWAP_STATUS          RO      0x00000000      swap state and duration
 0x0200 + 4c        HOP_TABLE[c]         RW      0x00000000      next bin of carrier c, c = 0 to 31
 0x0400 + 4x        CORRECTION[x]        RW      0x00000000      corrections of context x = 32 antenna + carrier
@@ -184,6 +211,7 @@ SLOT_ADJUST       23:8    SAMPLES        WO      signed move in input samples
 SLOT_ADJUST       3:0     THIRTEENTHS    WO      further move in thirteenths of an input sample, 0 to 12
 STREAM_STATUS     15:0    DROPPED        RO      samples dropped at a full FIFO, saturating at 65535
 STREAM_STATUS     16      OVERFLOW       W1C     a sample was dropped, writing 1 also clears DROPPED
+STREAM_STATUS     23:17   HIGH_WATER     RO      largest FIFO fill since the core reset or the last write of 1 to OVERFLOW (release 1.2)
 SWAP_STATUS       0       HOLDOFF        RO      hop-table and correction writes are held off
 SWAP_STATUS       1       ACTIVE         RO      at least one context has swapped since the release
 SWAP_STATUS       15:8    STROBES        RO      slot strobes since the release, modulo 256
@@ -263,6 +291,16 @@ outcome depends on an order, the order is stated or stated to be free.
      - No meeting. A step reads the tables only when it is a swap.
    * - LINK_STATUS or STREAM_STATUS clear against an event in the same cycle
      - The bit stays set. For STREAM_STATUS, DROPPED restarts at 1.
+   * - Restarting write of STREAM_STATUS against a FIFO push, pop or drop at the same edge
+       (added by release 1.2)
+     - HIGH_WATER takes the fill before that edge. A sample accepted at that edge is counted at the
+       next edge, and a sample moved out at that edge is still counted.
+   * - Read of STREAM_STATUS against the restarting write (added by release 1.2)
+     - No meeting. The slave carries out one access at a time, and the write acts in the core domain
+       before the slave raises AWREADY and WREADY, so every later read, until the next core reset or
+       restarting write, returns the restarted HIGH_WATER or a larger one.
+   * - FIFO push against a pop at a full FIFO (added by release 1.2)
+     - The offered sample is dropped and counted in DROPPED, and the fill falls to 63.
    * - SYNC_POINT or RELEASE_COUNT write against a link start
      - A start keeps the values taken at its captured SYSREF edge. The write applies from the next
        captured edge.

@@ -12,6 +12,21 @@ set report_file [file join $::env(FLOW_BUILD) place spares.txt]
 if {[info exists ::env(SPARE_REPORT)]} {
   set report_file $::env(SPARE_REPORT)
 }
+# spares joined by a metal change (SPARE_USED, a list with one instance name a line) must be wholly
+# connected instead: every input off the tie net, every output driving
+set used [dict create]
+if {[info exists ::env(SPARE_USED)]} {
+  set list [open $::env(SPARE_USED)]
+  foreach line [split [read $list] \n] {
+    if {[llength $line]} {
+      dict set used [lindex $line 0] 1
+    }
+  }
+  close $list
+  if {![dict size $used]} {
+    error "spare_cells: no instance in $::env(SPARE_USED)"
+  }
+}
 set report [open $report_file]
 if {![regexp {^islands (\d+),} [gets $report] -> expected_islands]} {
   error "spare_cells: no island count in $report_file"
@@ -74,6 +89,20 @@ dict for {island insts} $islands {
     incr sum_x $x
     incr sum_y $y
     if {$inst eq $tie} continue
+    if {[dict exists $used $name]} {
+      dict unset used $name
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || $net eq $tie_net)} {
+          lappend faults "$name/$pin, used, is open or on the tie net"
+        }
+        if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+          lappend faults "$name/$pin, used, drives nothing"
+        }
+      }
+      continue
+    }
     if {[string match SDF* $master_name]} {
       if {[[$inst findITerm D] getNet] ne $tie_net} {
         lappend faults "$name: D is not on the tie net"
@@ -109,6 +138,9 @@ dict for {island insts} $islands {
   lappend centres [list $island [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
+foreach name [dict keys $used] {
+  lappend faults "$name is listed as used but is no spare of an island"
+}
 # reach
 lassign [farthest_sample [row_samples $block] $centres] worst worst_x worst_y
 set worst [expr {$worst / double($dbu)}]
