@@ -54,8 +54,11 @@ signoff-run-eco1: $(ECO1_GDS) eco1-synth
 
 own-checks-eco1: $(ECO1_CHECKS)
 
+# the four-state check takes the patch's RTL part alone
 eco1-four-state:
-	scripts/four_state.sh $(ECO1_DIR)/four_state $(ECO1_PATCH)
+	mkdir -p $(ECO1_DIR)
+	awk '/^diff --git/ { keep = ($$3 ~ /^a\/rtl\//) } keep' $(ECO1_PATCH) > $(ECO1_DIR)/rtl.patch
+	scripts/four_state.sh $(ECO1_DIR)/four_state $(ECO1_DIR)/rtl.patch
 
 eco1-check-routed: $(ECO1_DB)
 	$(STAGE_ENV) FLOW_DB=$(abspath $(ECO1_DB)) $(OPENROAD) scripts/check_floorplan.tcl

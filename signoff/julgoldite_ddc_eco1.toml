@@ -112,3 +112,14 @@ name = "*"
 modes = ["scan_shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# deliberate test bugs in the new logic, planted in the patched copy
+[[fault]]
+name = "high_water_clear_ignored"
+build = "python3 eco/plant_fault.py clear_ignored"
+fails = "bench"
+
+[[fault]]
+name = "high_water_fill_after_edge"
+build = "python3 eco/plant_fault.py fill_after_edge"
+fails = "bench"
