@@ -191,6 +191,45 @@ test_mode      test_mode high throughout. The lanes send /K/ for 600 cycles in r
                set.
 =============  ================================================================================  ============
 
+Release 1.2 bench
+-----------------
+
+Release 1.2's bench is the patch in ``eco/`` applied to a copy of the sources (``make eco1-source``),
+and its runs are the twelve of the table above with a run high_water added. Every bring-up reads
+STREAM_STATUS as 0 before the first sample, the workload run reads exactly 0x00020000 (HIGH_WATER 1)
+after each strobe's writes and at its end, and the backpressure run reads HIGH_WATER 64 after its
+first stall.
+
+=============  ================================================================================  ============
+Run            Checks                                                                            Review item
+=============  ================================================================================  ============
+high_water     Steady case with TREADY high: HIGH_WATER 1 once a sample has passed. A window of  R35, R36,
+               32 samples that follows an empty gap: a restarting write in the gap reads 0,      R37, R39,
+               TREADY is held low over the window, and STREAM_STATUS reads HIGH_WATER 31 (the    R40, R41
+               first sample in the output register); four samples out, a restarting write reads
+               27; a write of 0xFFFE_FFFF changes nothing. Sixteen restarting writes, each with
+               one pop from 2 edges before to 13 after the ctrl_clk edge that takes the write,
+               compared exactly with the rule (a pop at the acting edge is counted, one before
+               it is not), the data handshake 8 core cycles after the taking edge. A 6,000-cycle
+               stall: 0x0081 in bits 31:16 during the stall and after the drain, DROPPED above
+               0. A ctrl reset in mid-traffic: the read in the first cycle after it returns the
+               word from before. A core reset in mid-traffic: the read in the first cycle after
+               it returns OKAY and 0.
+=============  ================================================================================  ============
+
+Two deliberate faults in the new logic stand in the ECO's sign-off configuration and must fail the
+bench there: a mark that ignores the restarting write, and a mark that takes the fill after the
+edge. While the bench was written, nine hand-planted faults of the rule were run against it (the
+clear ignored, the fill taken after the edge, a restart to 0 before the maximum, the output register
+counted, saturation at 63, no core reset, a clear on any write, the fill in place of the maximum, a
+reset value of 1). Seven failed the first version of the bench; the other two passed it and fail the
+final one, whose restart sweep compares exactly. The seven were not run again against the final
+bench, whose checks that caught them are unchanged. Sign-off's mutant
+draw on the patched sources did not land in the new logic. No run offers a sample at the edge of a
+pop at a full FIFO (R34), and a restarting write dropped by a ctrl reset after its launch is not run.
+The reference model's FIFO rule has worked cases of its own (``make eco1-stream-model``), which fail
+with the mark taken after the edge (``make eco1-stream-model-fault``).
+
 R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
 assertion in the sample path checks the latency of every sample, and the restart run checks that
 FIRST_DATA_AT minus RELEASE_AT never changes.

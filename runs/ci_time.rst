@@ -30,3 +30,14 @@ and the floorplan check. Every check of commit 869d7e8's CI is still run.
 Not measured: commit 869d7e8's ``.ci/run`` on this machine. Its 28.6 minutes were measured on the
 machine that this one replaced, where placement alone took about 13 minutes on one thread against
 6.5 here, so part of the difference is the machine and is not separated from the change above.
+
+Release 1.2's function checks
+-----------------------------
+
+From commit dd30827 on, ``make ci`` also runs the function checks on release 1.2's patched sources
+(``make function-eco1``: lock, design, bench, coverage and mutants of the ECO configuration) after the
+early sign-off. ``.ci/run`` of commit dd30827 on a clean clone with an empty HOME passed in 26.3
+minutes at ``CI_THREADS=3``, beside the layout stages of run 026 on twelve threads, so the machine had
+no free thread during it. The function runs took 683 s (release 1.1's sources) and 886 s (release 1.2's) with two threads each. The time at
+``CI_THREADS=4`` on an idle machine was not measured; it exceeds the 20 minutes that CI aims at by an
+amount not known.

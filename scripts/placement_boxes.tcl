@@ -7,10 +7,24 @@ set out [open $::env(PICTURE_BOXES) w]
 set die [$block getDieArea]
 puts $out "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
 
+# spares that a metal change joined (PICTURE_USED, one name a line) are drawn apart
+set used [dict create]
+if {[info exists ::env(PICTURE_USED)]} {
+  set list [open $::env(PICTURE_USED)]
+  foreach line [split [read $list] \n] {
+    if {[llength $line]} {
+      dict set used [lindex $line 0] 1
+    }
+  }
+  close $list
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set group macro
+  } elseif {[dict exists $used [$inst getName]]} {
+    set group used
   } elseif {[string match spare_* [$inst getName]]} {
     set group spare
   } elseif {[$master getType] ne "CORE"} {

@@ -14,6 +14,7 @@ colors = {
     "regs": (153, 112, 171),
     "other": (120, 120, 120),
     "spare": (230, 0, 200),
+    "used": (0, 0, 0),
     "macro": (40, 40, 40),
 }
 
@@ -24,12 +25,12 @@ height = int((die[3] - die[1]) * scale) + 1
 image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
 
 # cells first, then spares widened by a micron so that each island shows, macros on top
-for kind in ("cell", "spare", "macro"):
+for kind in ("cell", "spare", "used", "macro"):
     for group, *corners in rows[1:]:
-        if {"macro": "macro", "spare": "spare"}.get(group, "cell") != kind:
+        if {"macro": "macro", "spare": "spare", "used": "used"}.get(group, "cell") != kind:
             continue
         x0, y0, x1, y1 = ((float(value) - die[index % 2]) * scale for index, value in enumerate(corners))
-        if kind == "spare":
+        if kind in ("spare", "used"):
             x0, y0, x1, y1 = x0 - scale, y0 - scale, x1 + scale, y1 + scale
         left, right = max(int(x0), 0), max(int(x1), int(x0) + 1)
         top, bottom = max(height - max(int(y1), int(y0) + 1), 0), height - max(int(y0), 0)
