@@ -326,7 +326,7 @@ crossing checks pass with them present and need no entry for them (run 024). ``m
 checks the islands on the latest layout database (count, mix, ties, dont_touch, flops on a clock,
 scan_en and a chain, reach) and fails on a copy with a spare removed and spares rewired.
 
-Release 1.2 uses 63 of the 1,260 spares for HIGH_WATER in STREAM_STATUS (``eco/high_water.tcl``):
+Release 1.2 uses 63 of the 1,260 spares for HIGH_WATER in STREAM_STATUS (``eco/high_water.tcl``, run 026):
 seven islands around the output FIFO's fill register hold the mark's registers, its compare stages and
 its selects, one island next to the clear register buffers the clear, and seven islands around the
 register bridge's response register hold the read path. By type: 7 SDFHx1, 11 NAND2, 7 NOR2, 10

@@ -28,7 +28,7 @@ Read path
 
 The first layout put the read cut (an inverter of the old next value and an OAI22 a bit) in front of
 the frontend's own read data register, resp_rdata[17..23]. Its D paths come from the correction
-table's read mux and end 20 to 40 ps short of the period in release 1.1, and the cut missed setup by
+table's read mux and keep only 20 to 40 ps of setup slack in release 1.1, and the cut missed setup by
 57.0 ps at SS::
 
     u_frontend.resp_rdata[20]$_SDFFCE_PP0P_/D (SDFHx1_ASAP7_75t_L) 1167.71 1224.68  -56.97 (VIOLATED)
@@ -65,8 +65,8 @@ hold-path report passed; the four-state check first failed to start because the 
 given to it, and passed once given the RTL part alone.
 
 The worst setup path stays release 1.1's, m_axis_tready to u_stream_out.fill[4], at +13.0 ps
-against 1.1's +19.6 ps (run 024); its cells are unchanged, and the cause of the 6.6 ps was not
-traced. Paths through the new logic, from the flow's extraction of the second layout:
+against 1.1's +19.6 ps (run 024); its cells are unchanged, and run 026's record traces the
+6.6 ps. Paths through the new logic, from the flow's extraction of the second layout:
 
 ===================================================  ============  ===========
 Endpoint                                             Setup SS ps   Hold FF ps

@@ -29,6 +29,8 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 021_release                 957efb9        final layout    +14.4   0       +5.1     0         16,129
 023_first_1_1_run           44f80b6        final layout    +18.5   0       +5.4     0         16,518
 024_release_1_1             d5e8d87        final layout    +19.6   0       +12.0    0         16,518
+025_eco_high_water          10f6e0c        ECO layout      +13.0   0       +12.0    0         16,518
+026_release_1_2             dd30827        ECO layout      +13.0   0       +12.0    0         16,518
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -50,3 +52,8 @@ Run 023's slack and hold are sign-off's (hold is scan_shift's at FF, +12.0 ps in
 failed on one slew miss, which commit faf0b86 repairs in the ECO stage. Run 024 is release 1.1:
 ``make signoff`` and ``signoff run --release`` both ended SIGNOFF PASS, hold +12.0 ps at FF in both
 modes.
+Run 025 rebuilt release 1.1's layout from an empty build and ran release 1.2's metal-only ECO on it
+twice; its row gives the second layout's sign-off figures (the first missed setup by 57.0 ps in the
+flow's timing). Run 026 is release 1.2: ``make signoff`` built release 1.1's layout again, applied the
+ECO and signed off both configurations; its row is the ECO configuration's, and release 1.1's on
+the same build gave +19.6 ps and +12.0 ps.

@@ -9,28 +9,57 @@ four asynchronous lane clocks closed into the core clock.
 
 ![Routed block, M2 to M7; the kit memories, which have no layout, are the empty rectangles](runs/layout.png)
 
-The picture is the GDS of run 024 (M2 to M7 drawn, west edge left), drawn by
+The picture is the GDS of release 1.2 from run 026 (M2 to M7 drawn, west edge left), drawn by
 `scripts/layout_picture.py`; `runs/spares.png` shows the placement by subsystem with the spare-cell
-islands in magenta (run 024), and `runs/placed.png` the placement of run 003.
+islands in magenta (run 024), `runs/eco_spares.png` the spares that release 1.2 joined in black (run
+026), and `runs/placed.png` the placement of run 003.
 
 ## Status
 
-**Release 1.1.** The block is signed off. Run 024 (`runs/024_release_1_1.rst`) ran `make signoff
-NUM_CORES=12` on a clean checkout of commit d5e8d87 with an empty build folder, in one command of 95
-minutes: every stage to the GDS, `signoff run` in full, then every own check with its failing cases.
-Its sign-off ended
+**Release 1.2** is release 1.1 with one metal-only ECO: STREAM_STATUS gains HIGH_WATER in bits 23:17,
+the largest fill of the output FIFO since the core reset or the last write of 1 to OVERFLOW
+(interface specification, "Output stream"). It is built from 63 of release 1.1's spare cells,
+reconnected in metal, with no cell added, moved, resized or removed, and 103 nets rerouted
+(`runs/026_release_1_2.rst`). Release 1.1's RTL, constraints and flow are unchanged; the RTL, model
+and bench change is the patch `eco/high_water.patch`, which make applies to a copy
+(`build/eco1/src`), and the layout change is `eco/high_water.tcl` on release 1.1's final database.
+
+Run 026 ran `make signoff NUM_CORES=12` on a clean checkout of commit dd30827 with an empty build
+folder, in one command of 136 minutes: release 1.1's layout to the GDS, the ECO, the patched
+sources' synthesis, `signoff run` on both configurations and every own check of both releases with
+its failing cases. Its sign-offs ended
 
     SIGNOFF PASS julgoldite_ddc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS julgoldite_ddc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-and every own check passed and failed on its bad inputs. `signoff run --release` on the same build
-then ended
+and every own check passed and failed on its bad inputs. `signoff run --release` on the ECO
+configuration then ended
 
-    SIGNOFF PASS julgoldite_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS julgoldite_ddc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
-Commit 5a4bd87 then changed only the timing views' constraints and the Liberty compare (scan_shift
-views that time the registers behind the clock gates); `make views liberty-compare
-liberty-compare-fault hold-paths` rebuilt the views on run 024's build, with no layout stage run
-again, and passed. This commit differs from 5a4bd87 only in documents and run records.
+The commits after dd30827 change only documents, run records and pictures.
+
+Which build gives which release:
+
+| Release | Database and GDS | Sign-off configuration | Built by |
+|---|---|---|---|
+| 1.1 | `build/final/julgoldite_ddc.{odb,gds}` | `signoff/julgoldite_ddc.toml` | `make finish` |
+| 1.2 | `build/eco1/final/julgoldite_ddc.{odb,gds}` | `signoff/julgoldite_ddc_eco1.toml` | `make eco1-gds` (on release 1.1's database) |
+
+Release 1.2 against 1.1 (run 026, both configurations signed off on the same build):
+
+- Setup at SS +13.0 ps (1.1: +19.6 ps), on the same worst path, m_axis_tready to the FIFO's
+  fill register; hold at FF +12.0 ps in both modes (1.1: +12.0 ps). Paths through the new logic keep
+  at least +70 ps of setup and +31 ps of hold.
+- Sign-off's frozen check: base layers, ports, pins, pin order and outline equal to release 1.1's;
+  cells added, removed, moved and resized 0; nets rerouted 103 against a goal of at most 200.
+- The new registers are spare scan flops already on the chains, so the chains keep their 1,449 and
+  1,450 flops and no scan coverage is given up.
+- Open for release 1.2: the hand-off views (`make views`) are built from release 1.1's database only;
+  the ECO's netlist, SPEF and GDS are in `build/eco1/final`, and its timing views were not generated.
+  The ECO script names two cells of release 1.1's netlist by their synthesized names and stops if
+  either is missing. Sign-off's mutant draw did not land in the new logic; two planted faults stand in
+  the ECO configuration and fail the bench.
 
 Release 1.1 against 1.0:
 
@@ -46,9 +75,8 @@ Release 1.1 against 1.0:
   XNOR2, buffers, all LVT, with a tie-low cell each), 1.57% of the cell area, every row point within
   12.9 um of an island; the spare flops are on the clock trees and the scan chains (integration
   notes, "Spare cells").
-- CI: 10.7 minutes at four threads with an empty HOME (`runs/ci_time.rst`, commit 44f80b6).
 
-Nothing is open in the sign-off's list. What the sign-off notes and the project keeps in view:
+Nothing is open in the sign-off's lists. What the sign-off notes and the project keeps in view:
 
 - Paths through the five kit memories, their power and the IR drop over them are estimates: the
   memories' timing views are typical only (derated by 10%) and their power is what Liberty gives
@@ -60,41 +88,49 @@ Nothing is open in the sign-off's list. What the sign-off notes and the project 
   which load their scan input in shift. Sign-off's exceptions check notes it as a false path inside
   one clock that it does not prove; the scan-shift check proves on the final netlist that each of
   those flops lies on a chain and takes its scan enable from scan_en.
-- Equivalence and the RTL comparison hold with scan_en at 0 and leave the scan outputs out; 4 of
-  35,963 compare points of the RTL comparison rest on 20,000 random cycles, not a proof.
-- No metal-only change has yet been made with the spare cells.
+- Equivalence and the RTL comparison hold with scan_en at 0 and leave the scan outputs out; some
+  compare points of the RTL comparison rest on 20,000 random cycles, not a proof.
 - Row use at global route rose from 55.6% (run 021) to 57.7% (run 024) overall, with 6 of 81 windows
   at 80% or more (densest 84.6%, the output stream) against 2, from the islands and the hold buffers of the larger
   margin; detailed routing still converges to zero violations.
+- CI runs the function checks on both releases' sources; with them it is estimated at about 20
+  minutes at four threads, and measured 26.3 minutes at three threads beside a layout run
+  (`runs/ci_time.rst`).
 
-Every figure below is run 024's (layout flow of commit d5e8d87, documents at this commit).
+Every figure below is run 026's sign-off of release 1.2 (ECO configuration, commit dd30827), unless
+it names another run.
 
-RTL freeze: the RTL is frozen at commit e414849 (the last change to `rtl/`); later RTL changes need a
-reason from a report, a review or a failing test. At 53% starting utilization the frozen RTL gives a
+RTL freeze: release 1.1's RTL is frozen at commit e414849 (the last change to `rtl/`); release 1.2
+changes it only through `eco/high_water.patch`. At 53% starting utilization the frozen RTL gives a
 core of 185.220 x 142.560 um in a die of 193.952 x 149.040 um (28,907 um2, 1.3013:1), as the
-floorplan check of run 024 measures it.
+floorplan check measures it; the ECO keeps the outline.
 
-| Target (specification) | Measured in run 024 |
+| Target (specification) | Measured in run 026, release 1.2 |
 |---|---|
-| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met in func at every corner by `signoff run`: setup +19.6 ps at SS, hold +12.0 ps at FF |
-| scan shift at 100 MHz, timing | met at every corner: hold +23.1 ps at SS and +12.0 ps at FF, setup +4,479 ps at SS |
-| scan shift through every chain | 8 chains of 1,449 and 1,450 flops (spare flops included) shift random, all-0 and all-1 patterns at 100 MHz (`make scan-shift`) |
+| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met in func at every corner by `signoff run`: setup +13.0 ps at SS, hold +12.0 ps at FF |
+| scan shift at 100 MHz, timing | met at every corner: hold +25.1 ps at SS and +12.0 ps at FF, setup +4,479 ps at SS |
+| scan shift through every chain | 8 chains of 1,449 and 1,450 flops (spare flops, the new mark's included) shift random, all-0 and all-1 patterns at 100 MHz (`make eco1-scan-shift`) |
 | ctrl_clk 531.25 MHz, lane clocks 25.6 MHz | met (`signoff run`, func) |
-| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | worst 112.9 ps, spread at most 43.5 ps, at SS, extracted (`make gray-bus`) |
-| insertion delay 350 ps, skew 80 ps per domain | largest insertion 319.7 ps (scan_clk at SS; core_clk 311.7 ps), skew at most 66.6 ps, clock slew 27.9 ps at TT against 60 ps (`signoff run`, `make clock-report`) |
-| port registers within 30 ps of their mean | 20.9 ps at most (`signoff run`) |
-| SLVT at most 28% of cells | 15.5% of 72,586 cells (`make slvt-share`) |
+| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | worst 112.9 ps, spread at most 43.5 ps, at SS, extracted (`make eco1-gray-bus`) |
+| insertion delay 350 ps, skew 80 ps per domain | largest insertion 319.8 ps (scan_clk at SS; core_clk 311.7 ps), skew at most 66.5 ps (`signoff run`, `make eco1-clock-report`) |
+| port registers within 30 ps of their mean | 20.8 ps at most (`signoff run`) |
+| SLVT at most 28% of cells | 15.5% of 72,586 cells (`make eco1-slvt-share`) |
 | static IR drop 3% per rail | 1.25% on VDD (8.8 mV) at 106.4 mW (`signoff run`) |
-| routing on M1 to M7, every reserved M7 track empty | 0 violations, 0 shorts and opens (`signoff run`); no wire on a reserved track (`make check-routed`) |
+| routing on M1 to M7, every reserved M7 track empty | 0 violations, 0 shorts and opens (`signoff run`); no wire on a reserved track (`make eco1-check-routed`) |
 | DRC and LVS | 0 DRC markers in the 60 of 300 windows that the deck ran on, 0 LVS shorts and opens (`signoff run`) |
+| metal-only ECO | base layers, ports, pins, pin order and outline equal to release 1.1's; 0 cells added, removed, moved or resized; 103 nets rerouted (`signoff run`, frozen and goals) |
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) |
-| about 51,000 instances, FE_ENGINES 1 to 3 | 63,621 cells in sign-off's count of the synthesized netlist with FE_ENGINES = 1 |
+| about 51,000 instances, FE_ENGINES 1 to 3 | 63,374 cells in sign-off's count of the patched sources' synthesized netlist with FE_ENGINES = 1 (release 1.1: 63,621) |
 | 53% starting utilization, 1.3:1, die at most 29,350 um2 | 53.0% at the start, die 1.3013:1, 28,907 um2 (goal met) |
+
+Release 1.1's own sign-off on the same build (run 026) gave setup +19.6 ps at SS and hold +12.0 ps at
+FF in both modes; its other figures are those of run 024 (`runs/024_release_1_1.rst`).
 
 ### Gray pointer buses and link restarts
 
-Launch to first synchronizer stage of each Gray pointer bus, on run 024's extracted layout with 5%
+Launch to first synchronizer stage of each Gray pointer bus, on run 026's extracted ECO layout (equal
+to run 024's figures for release 1.1) with 5%
 OCV (`make gray-bus`); worst is the latest bit, spread the latest late arrival less the earliest early
 arrival, in ps, against 470 and 120 ps, judged at SS:
 
@@ -120,8 +156,8 @@ put through `scripts/restart_table.py`, gives the same table line for line.
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and
 mutant checks on the RTL, the four-state reset check in Icarus and its failing case, then synthesis,
-floorplan, power grid and placement, the early sign-off on the placed database, and the floorplan
-check with its three bad inputs. Stages rebuild only when their inputs' content changes. `.ci/run`
+floorplan, power grid and placement, the early sign-off on the placed database, the floorplan
+check with its three bad inputs, and last the same function checks on release 1.2's patched sources. Stages rebuild only when their inputs' content changes. `.ci/run`
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
 image provides, and runs the flow to placement beside the function checks (`make -j 2 ci`); the
 four-state check, the early sign-off (on the function checks' threads) and the floorplan check follow.
@@ -144,7 +180,11 @@ anything failed.
 | `make ci-flow` | the flow, `early` and the floorplan check with its failing cases |
 | `make scan cts groute route eco finish` | scan chains, clock trees with the shift session, global routing with repair, detailed routing (`DROUTE_END_ITER` bounds it), the ECO round in each mode, final database and GDS |
 | `make row-density` | cell area against row area in 20 x 15 um windows of a layout database (`DENSITY_DB`, the global-route database by default), for judging a layout before detailed routing |
-| `make signoff` | all of the above, `signoff run` in full, and every own check below |
+| `make signoff` | all of the above, `signoff run` in full, and every own check below, then the same for release 1.2 |
+| `make eco1-source eco1-synth` | release 1.2's sources (the patch applied to a copy in `build/eco1/src`) and their synthesis, the reference for equivalence |
+| `make eco1 eco1-gds` | release 1.2's layout: `eco/high_water.tcl` on release 1.1's final database, then its GDS |
+| `make function-eco1 signoff-run-eco1` | the function checks, and `signoff run` in full, of the ECO configuration |
+| `make own-checks-eco1` | the own checks on release 1.2: four-state on the patched RTL, reserved tracks, scan shift, Gray buses, clock report, SLVT share, spare cells with the used list and its failing case, hold paths, and the model's FIFO rule with its failing case |
 | `make four-state four-state-fault` | no control output unknown after reset (Icarus), and the check's failing case |
 | `make check-routed check-routed-fault` | the floorplan check on the routed database, reserved M7 tracks included |
 | `make scan-shift scan-shift-fault` | patterns shifted through all eight chains at 100 MHz (Verilator), and the trace that every first synchronizer stage of the link takes SE from scan_en, on which the shift-mode hold waiver rests |
@@ -172,6 +212,7 @@ tclsh and Python 3 with NumPy.
 | `tb/`, `tests/` | the top-level testbench, generated cases and their generator, unit benches |
 | `constraints/` | SDC for the modes func and scan_shift |
 | `flow/`, `scripts/` | synthesis settings, the stages from floorplan to final layout, own checks |
-| `signoff/` | sign-off configuration and the locked limits; a pending list of open items when there are any (none at release 1.1) |
+| `signoff/` | sign-off configurations of release 1.1 and of release 1.2's ECO, and the locked limits; a pending list of open items when there are any (none at release 1.2) |
+| `eco/` | release 1.2: the patch to the sources, the layout script, its make rules and helpers |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and a record of each run that decided something |
