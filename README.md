@@ -213,6 +213,6 @@ tclsh and Python 3 with NumPy.
 | `constraints/` | SDC for the modes func and scan_shift |
 | `flow/`, `scripts/` | synthesis settings, the stages from floorplan to final layout, own checks |
 | `signoff/` | sign-off configurations of release 1.1 and of release 1.2's ECO, and the locked limits; a pending list of open items when there are any (none at release 1.2) |
-| `eco/` | release 1.2: the patch to the sources, the layout script, its make rules and helpers |
+| `eco/` | release 1.2: the patch to the sources, the layout script, its make rules and two small Python scripts (design.json of the copy, planted faults) |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and a record of each run that decided something |
