@@ -78,10 +78,14 @@ eco1-slvt-share: $(ECO1_DB)
 eco1-spare-cells: $(ECO1_DB)
 	$(STAGE_ENV) FLOW_DB=$(abspath $(ECO1_DB)) SPARE_USED=$(abspath $(ECO1_USED)) $(OPENROAD) scripts/spare_cells.tcl
 
-# the used list with one more spare, still on its tie net, must fail
+# the used list with one more spare, still on its tie net, must fail, and so must a used flop whose SE
+# left scan_en
 eco1-spare-cells-fault: $(ECO1_DB)
 	{ cat $(ECO1_USED); echo spare_00_nand2_0; } > $(ECO1_DIR)/spares_used_fault.txt
 	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(ECO1_DB)) SPARE_USED=$(abspath $(ECO1_DIR))/spares_used_fault.txt $(OPENROAD) scripts/spare_cells.tcl,spare-cells with an unused spare listed as used)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(ECO1_DB)) FAULT_DB=$(abspath $(ECO1_DIR))/spare_used_fault.odb \
+		$(OPENROAD) tests/faults/spare_used_scan_enable.tcl > $(ECO1_DIR)/spare_used_fault.log
+	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(ECO1_DIR))/spare_used_fault.odb SPARE_USED=$(abspath $(ECO1_USED)) $(OPENROAD) scripts/spare_cells.tcl,spare-cells with a used flop off scan_en)
 
 eco1-hold-paths: $(ECO1_DB)
 	for mode in func scan_shift; do \

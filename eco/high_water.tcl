@@ -93,7 +93,7 @@ set status_address [net_of _094249_ Y]
 
 # islands: bit k of the mark and its compare stage near the fill register, its read-path cut near
 # the bridge's response_rdata[17 + k]. The frontend's own read data has no room for another gate: its
-# paths from the correction table end 20 to 40 ps short of the period.
+# paths from the correction table have only 20 to 40 ps of setup slack.
 set mark_island {59 60 61 84 82 68 83}
 set read_island {23 80 81 78 79 15 31}
 set clear_island 22
@@ -149,7 +149,7 @@ connect $spare(6)_nand2_1 A high_water_keep
 connect $spare(6)_nand2_1 B $reset_n
 connect $spare(6)_nand2_1 Y high_water_select_fill
 
-# next mark: fill where select_fill is low, the mark where select_mark is low
+# next mark: the fill where select_mark is low (a load), the mark where select_fill is low (a keep)
 for {set bit 0} {$bit < 7} {incr bit} {
   connect $spare($bit)_oai22_0 A1 $fill_n($bit)
   connect $spare($bit)_oai22_0 A2 high_water_select_mark

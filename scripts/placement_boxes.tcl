@@ -8,15 +8,10 @@ set die [$block getDieArea]
 puts $out "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
 
 # spares that a metal change joined (PICTURE_USED, one name a line) are drawn apart
+source [file join [file dirname [info script]] name_list.tcl]
 set used [dict create]
 if {[info exists ::env(PICTURE_USED)]} {
-  set list [open $::env(PICTURE_USED)]
-  foreach line [split [read $list] \n] {
-    if {[llength $line]} {
-      dict set used [lindex $line 0] 1
-    }
-  }
-  close $list
+  set used [read_name_list $::env(PICTURE_USED)]
 }
 
 foreach inst [$block getInsts] {

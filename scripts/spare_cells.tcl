@@ -14,15 +14,10 @@ if {[info exists ::env(SPARE_REPORT)]} {
 }
 # spares joined by a metal change (SPARE_USED, a list with one instance name a line) must be wholly
 # connected instead: every input off the tie net, every output driving
+source [file join [file dirname [info script]] name_list.tcl]
 set used [dict create]
 if {[info exists ::env(SPARE_USED)]} {
-  set list [open $::env(SPARE_USED)]
-  foreach line [split [read $list] \n] {
-    if {[llength $line]} {
-      dict set used [lindex $line 0] 1
-    }
-  }
-  close $list
+  set used [read_name_list $::env(SPARE_USED)]
   if {![dict size $used]} {
     error "spare_cells: no instance in $::env(SPARE_USED)"
   }
@@ -89,8 +84,17 @@ dict for {island insts} $islands {
     incr sum_x $x
     incr sum_y $y
     if {$inst eq $tie} continue
+    # a used spare stays on its island's terms otherwise: a flop on scan_en and its clock and chain,
+    # a gate dont_touch
     if {[dict exists $used $name]} {
       dict unset used $name
+      if {[string match SDF* $master_name]} {
+        if {![dict exists $scan_enable_nets [[$inst findITerm SE] getNet]]} {
+          lappend faults "$name: SE is not on scan_en"
+        }
+      } elseif {![$inst isDoNotTouch]} {
+        lappend faults "$name is not dont_touch"
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]

@@ -37,7 +37,11 @@ configuration then ended
 
     SIGNOFF PASS julgoldite_ddc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
-The commits after dd30827 change only documents, run records and pictures.
+The commits after dd30827 change documents, run records and pictures, and these scripts: the
+spare-cell check also holds a used spare flop to scan_en and a used gate to dont_touch, with a
+failing case for the first (run on run 026's ECO database, where it passes and its failing case
+fails), the picture script marks used spares, and two comments in `eco/high_water.tcl` were
+corrected. The layout and sign-off figures are dd30827's.
 
 Which build gives which release:
 
@@ -50,7 +54,8 @@ Release 1.2 against 1.1 (run 026, both configurations signed off on the same bui
 
 - Setup at SS +13.0 ps (1.1: +19.6 ps), on the same worst path, m_axis_tready to the FIFO's
   fill register; hold at FF +12.0 ps in both modes (1.1: +12.0 ps). Paths through the new logic keep
-  at least +70 ps of setup and +31 ps of hold.
+  at least +70 ps of setup and +31 ps of hold (the flow's timing of run 025's ECO layout, commit
+  10f6e0c, whose layout equals run 026's).
 - Sign-off's frozen check: base layers, ports, pins, pin order and outline equal to release 1.1's;
   cells added, removed, moved and resized 0; nets rerouted 103 against a goal of at most 200.
 - The new registers are spare scan flops already on the chains, so the chains keep their 1,449 and
@@ -76,7 +81,9 @@ Release 1.1 against 1.0:
   12.9 um of an island; the spare flops are on the clock trees and the scan chains (integration
   notes, "Spare cells").
 
-Nothing is open in the sign-off's lists. What the sign-off notes and the project keeps in view:
+Nothing is open in the sign-off's lists: no check of `signoff run` or of the project's own scripts
+fails, so `signoff/pending` does not exist. What is open is the release 1.2 list above. What the
+sign-off notes and the project keeps in view:
 
 - Paths through the five kit memories, their power and the IR drop over them are estimates: the
   memories' timing views are typical only (derated by 10%) and their power is what Liberty gives
@@ -103,7 +110,7 @@ it names another run.
 RTL freeze: release 1.1's RTL is frozen at commit e414849 (the last change to `rtl/`); release 1.2
 changes it only through `eco/high_water.patch`. At 53% starting utilization the frozen RTL gives a
 core of 185.220 x 142.560 um in a die of 193.952 x 149.040 um (28,907 um2, 1.3013:1), as the
-floorplan check measures it; the ECO keeps the outline.
+floorplan check of run 026 measures it; the ECO keeps the outline.
 
 | Target (specification) | Measured in run 026, release 1.2 |
 |---|---|
