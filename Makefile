@@ -308,7 +308,7 @@ SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP)
 OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-share slvt-share-fault \
               scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault \
               check-floorplan check-floorplan-fault views check-lef-fault liberty-compare liberty-compare-fault \
-              spare-cells spare-cells-fault hold-paths
+              spare-cells spare-cells-fault hold-paths power-report power-report-fault
 
 .PHONY: signoff signoff-run own-checks
 
@@ -341,6 +341,29 @@ hold-paths: $(FINAL_DB)
 			$(OPENROAD) scripts/hold_paths.tcl > $(BUILD_DIR)/final/hold_paths_$$mode.log || exit 1; \
 		grep -v '^\[' $(BUILD_DIR)/final/hold_paths_$$mode.log > $(BUILD_DIR)/final/hold_paths_$$mode.txt; \
 	done
+
+# sign-off's power figures split by kind, module and clock gate, from a sign-off run's power folder and
+# workload activity (POWER_SIGNOFF) on its database (POWER_DB); a report for the run records. It must fail
+# when the instances' power and the assumed memory power do not add up to sign-off's total.
+POWER_SIGNOFF    ?= $(SIGNOFF_DIR)
+POWER_DB         ?= $(FINAL_DB)
+POWER_REPORT_DIR ?= $(BUILD_DIR)/power_report
+POWER_REPORT      = python3 scripts/power_report.py
+
+.PHONY: power-report power-report-fault
+
+power-report: $(POWER_DB)
+	@mkdir -p $(POWER_REPORT_DIR)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(POWER_DB)) POWER_ACTIVITY=$(abspath $(POWER_SIGNOFF))/activity/activity.tcl \
+		POWER_REPORT_DIR=$(abspath $(POWER_REPORT_DIR)) $(OPENROAD) scripts/power_hierarchy.tcl > $(POWER_REPORT_DIR)/hierarchy.log
+	$(POWER_REPORT) $(POWER_SIGNOFF) $(POWER_REPORT_DIR) signoff/$(TOP).limits.toml $(POWER_REPORT_DIR)/power_report.txt
+
+power-report-fault: power-report
+	rm -rf $(POWER_REPORT_DIR)/fault
+	mkdir -p $(POWER_REPORT_DIR)/fault/power
+	cp $(POWER_SIGNOFF)/report.json $(POWER_REPORT_DIR)/fault/
+	grep -v '\.u_macro\s' $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_REPORT_DIR)/fault/power/instances.tsv
+	$(call must_fail,$(POWER_REPORT) $(POWER_REPORT_DIR)/fault $(POWER_REPORT_DIR) signoff/$(TOP).limits.toml $(POWER_REPORT_DIR)/fault/power_report.txt,power-report without the memories' rows)
 
 # spare cells of the latest layout database against the islands that placement made; the check must fail
 # on a copy with one spare removed and one spare input on a live net

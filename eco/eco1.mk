@@ -45,7 +45,8 @@ $(ECO1_GDS): $(ECO1_DB)
 ECO1_SPEF   = $(ECO1_DIR)/final/$(TOP).spef
 ECO1_USED   = $(ECO1_DIR)/final/spares_used.txt
 ECO1_CHECKS = eco1-four-state eco1-check-routed eco1-scan-shift eco1-gray-bus eco1-clock-report eco1-slvt-share \
-              eco1-spare-cells eco1-spare-cells-fault eco1-hold-paths eco1-stream-model eco1-stream-model-fault
+              eco1-spare-cells eco1-spare-cells-fault eco1-hold-paths eco1-stream-model eco1-stream-model-fault \
+              eco1-views eco1-view-diff eco1-view-diff-fault eco1-power-report
 
 .PHONY: signoff-run-eco1 own-checks-eco1 $(ECO1_CHECKS)
 
@@ -53,6 +54,13 @@ signoff-run-eco1: $(ECO1_GDS) eco1-synth
 	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(NUM_CORES) --record --out $(BUILD_DIR)/signoff/$(TOP)_eco1
 
 own-checks-eco1: $(ECO1_CHECKS)
+
+# the release bars on both configurations, after make signoff
+.PHONY: signoff-release
+
+signoff-release: $(FINAL_GDS) $(ECO1_GDS) eco1-synth
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --release --out $(BUILD_DIR)/signoff/release
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(NUM_CORES) --release --out $(BUILD_DIR)/signoff/release_eco1
 
 # the four-state check takes the patch's RTL part alone
 eco1-four-state:
@@ -93,6 +101,26 @@ eco1-hold-paths: $(ECO1_DB)
 			$(OPENROAD) scripts/hold_paths.tcl > $(ECO1_DIR)/final/hold_paths_$$mode.log || exit 1; \
 		grep -v '^\[' $(ECO1_DIR)/final/hold_paths_$$mode.log > $(ECO1_DIR)/final/hold_paths_$$mode.txt; \
 	done
+
+# release 1.2's hand-off views from its own final database, in build/eco1/views, with the LEF check, the
+# compare against the ECO layout's own timing and their failing cases
+ECO1_VIEWS_DIR = $(ECO1_DIR)/views
+eco1-views: $(ECO1_GDS)
+	$(MAKE) --no-print-directory VIEWS_BUILD=$(ECO1_DIR) VIEWS_RELEASE=1.2 views check-lef-fault liberty-compare liberty-compare-fault
+
+# every arc of release 1.2's views against release 1.1's, and the two abstracts; it must fail on a
+# functional view set against a scan-shift one
+VIEW_DIFF = python3 scripts/view_diff.py
+eco1-view-diff: eco1-views views
+	$(VIEW_DIFF) $(VIEWS_DIR) $(ECO1_VIEWS_DIR) $(ECO1_VIEWS_DIR)/view_diff.txt
+
+eco1-view-diff-fault: eco1-views
+	$(call must_fail,$(VIEW_DIFF) --pair func_ss_late=scan_shift_ss_late $(ECO1_VIEWS_DIR) $(ECO1_VIEWS_DIR) $(ECO1_DIR)/view_diff_fault.txt,view-diff on a functional view against a scan-shift view)
+
+# sign-off's power of the ECO layout, split as for release 1.1
+eco1-power-report: $(ECO1_DB)
+	$(MAKE) --no-print-directory power-report POWER_SIGNOFF=$(BUILD_DIR)/signoff/$(TOP)_eco1 POWER_DB=$(ECO1_DB) \
+		POWER_REPORT_DIR=$(ECO1_DIR)/power_report
 
 # the reference model's FIFO rule against its worked cases; it must fail with the mark taken after the edge
 eco1-stream-model: $(ECO1_SRC)/design.json

@@ -1,10 +1,16 @@
-# hand-off views of the final layout
-VIEWS_DIR     = $(BUILD_DIR)/views
+# hand-off views of a final layout: release 1.1's from build/final into build/views, release 1.2's from
+# build/eco1/final into build/eco1/views (VIEWS_BUILD=build/eco1 VIEWS_RELEASE=1.2, see eco/eco1.mk)
+VIEWS_BUILD   ?= $(BUILD_DIR)
+VIEWS_RELEASE ?= 1.1
+VIEWS_ENV     = $(STAGE_ENV) FLOW_BUILD=$(abspath $(VIEWS_BUILD))
+VIEWS_DIR     = $(VIEWS_BUILD)/views
 VIEWS_WORK    = $(VIEWS_DIR)/work
 VIEW_MODES    = func scan_shift
 VIEW_CORNERS  = ss ff
-FINAL_SPEF    = $(BUILD_DIR)/final/$(TOP).spef
-FINAL_NETLIST = $(BUILD_DIR)/final/$(TOP).v
+VIEWS_DB      = $(VIEWS_BUILD)/final/$(TOP).odb
+VIEWS_GDS     = $(VIEWS_BUILD)/final/$(TOP).gds
+VIEWS_SPEF    = $(VIEWS_BUILD)/final/$(TOP).spef
+VIEWS_NETLIST = $(VIEWS_BUILD)/final/$(TOP).v
 VIEW_LEF      = $(VIEWS_DIR)/$(TOP).lef
 VIEW_LIBS     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,early late,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_$(side).lib)))
 VIEW_COPIES   = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
@@ -15,24 +21,24 @@ MODEL_SDCS    = $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(mode).model.sdc)
 
 views: $(VIEWS_DIR)/MANIFEST.txt check-lef
 
-$(VIEWS_WORK)/copies.inputs: $(FINAL_GDS) FORCE
-	$(call record_inputs,$@,$(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF),)
+$(VIEWS_WORK)/copies.inputs: $(VIEWS_GDS) FORCE
+	$(call record_inputs,$@,$(VIEWS_GDS) $(VIEWS_NETLIST) $(VIEWS_SPEF),)
 
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_WORK)/copies.inputs
-	cp $(FINAL_GDS) $@
+	cp $(VIEWS_GDS) $@
 
 $(VIEWS_DIR)/$(TOP).v: $(VIEWS_WORK)/copies.inputs
-	cp $(FINAL_NETLIST) $@
+	cp $(VIEWS_NETLIST) $@
 
 # ASAP7 has one set of extraction rules, so each corner gets the same SPEF
 $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/copies.inputs
-	cp $(FINAL_SPEF) $@
+	cp $(VIEWS_SPEF) $@
 
-$(VIEWS_WORK)/abstract.inputs: $(FINAL_DB) FORCE
-	$(call record_inputs,$@,$(FINAL_DB) flow/settings.tcl flow/abstract.tcl,$(TOOLS))
+$(VIEWS_WORK)/abstract.inputs: $(VIEWS_DB) FORCE
+	$(call record_inputs,$@,$(VIEWS_DB) flow/settings.tcl flow/abstract.tcl,$(TOOLS))
 
 $(VIEW_LEF): $(VIEWS_WORK)/abstract.inputs
-	$(STAGE_ENV) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
+	$(VIEWS_ENV) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
 	@test -s $@
 
 $(VIEWS_WORK)/%.model.sdc: constraints/%.sdc flow/view_sdc.tcl flow/scan_enable_case.tcl
@@ -43,14 +49,14 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc flow/view_sdc.tcl
 	@mkdir -p $(dir $@)
 	tclsh flow/view_sdc.tcl top $< $@
 
-$(VIEWS_WORK)/timing.inputs: $(FINAL_DB) $(MODEL_SDCS) FORCE
-	$(call record_inputs,$@,$(FINAL_DB) $(FINAL_SPEF) $(MODEL_SDCS) flow/kit.tcl flow/timing_view.tcl,$(TOOLS))
+$(VIEWS_WORK)/timing.inputs: $(VIEWS_DB) $(MODEL_SDCS) FORCE
+	$(call record_inputs,$@,$(VIEWS_DB) $(VIEWS_SPEF) $(MODEL_SDCS) flow/kit.tcl flow/timing_view.tcl,$(TOOLS))
 
 # one session for each mode and corner, with only that corner's libraries loaded, writes its early and
 # its late view
 define timing_view
 $(VIEWS_DIR)/$(TOP)_$(1)_$(2)_early.lib $(VIEWS_DIR)/$(TOP)_$(1)_$(2)_late.lib &: $(VIEWS_WORK)/timing.inputs
-	$(STAGE_ENV) FLOW_SDC=$(abspath $(VIEWS_WORK)/$(1).model.sdc) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	$(VIEWS_ENV) FLOW_SDC=$(abspath $(VIEWS_WORK)/$(1).model.sdc) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
 		$(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(VIEWS_WORK)/$(1)_$(2).log
 	@test -s $(VIEWS_DIR)/$(TOP)_$(1)_$(2)_early.lib
 	@test -s $(VIEWS_DIR)/$(TOP)_$(1)_$(2)_late.lib
@@ -58,24 +64,24 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
 $(VIEWS_DIR)/MANIFEST.txt: $(VIEW_COPIES) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) flow/views_manifest.tcl
-	FLOW_DIR=$(abspath flow) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) VIEW_TOOLS="OpenROAD $(strip $(shell openroad -version))" \
+	FLOW_DIR=$(abspath flow) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(VIEWS_DB) VIEWS_RELEASE=$(VIEWS_RELEASE) VIEW_TOOLS="OpenROAD $(strip $(shell openroad -version))" \
 		tclsh flow/views_manifest.tcl
 	@cat $@
 
 # the abstract keeps every reserved track open and every pin on its edge and layer; the check must
 # fail on copies with an obstruction across a reserved track, a west pin on M5 and a pin off its edge
-LEF_FAULT_DIR = $(BUILD_DIR)/faults/lef
+LEF_FAULT_DIR = $(VIEWS_BUILD)/faults/lef
 LEF_FAULTS    = reserved_obstruction:closed.by.obstruction west_pin_layer:on.M5,.not.M4 north_pin_off_edge:off.the.die.edge
 
 check-lef: $(VIEW_LEF)
-	$(STAGE_ENV) LEF_FILE=$(abspath $(VIEW_LEF)) $(OPENROAD) scripts/check_lef.tcl
+	$(VIEWS_ENV) LEF_FILE=$(abspath $(VIEW_LEF)) $(OPENROAD) scripts/check_lef.tcl
 
 check-lef-fault: $(VIEW_LEF)
 	rm -rf $(LEF_FAULT_DIR)
 	FLOW_DIR=$(abspath flow) LEF_FILE=$(VIEW_LEF) FAULT_DIR=$(LEF_FAULT_DIR) tclsh tests/faults/lef_faults.tcl
 	@for fault in $(LEF_FAULTS); do \
 		name=$${fault%%:*}; message=$${fault#*:}; \
-		if env $(STAGE_ENV) LEF_FILE=$(abspath $(LEF_FAULT_DIR))/$$name.lef $(OPENROAD) scripts/check_lef.tcl \
+		if env $(VIEWS_ENV) LEF_FILE=$(abspath $(LEF_FAULT_DIR))/$$name.lef $(OPENROAD) scripts/check_lef.tcl \
 			> $(LEF_FAULT_DIR)/$$name.log 2>&1; then \
 			echo "check-lef passed with $$name"; exit 1; \
 		fi; \
@@ -94,7 +100,7 @@ check-lef-fault: $(VIEW_LEF)
 STA                  = sta -no_init -no_splash -exit -threads $(NUM_CORES)
 LIBERTY_COMPARE      = python3 scripts/liberty_compare.py --openroad "$(OPENROAD)" --sta "$(STA)"
 LIBERTY_COMPARE_WORK = $(VIEWS_WORK)/liberty_compare
-LIBERTY_FAULT_DIR    = $(BUILD_DIR)/faults/liberty_compare
+LIBERTY_FAULT_DIR    = $(VIEWS_BUILD)/faults/liberty_compare
 FUNC_SS_VIEW         = $(abspath $(VIEWS_DIR))/$(TOP)_func_ss
 SHIFT_SS_VIEW        = $(abspath $(VIEWS_DIR))/$(TOP)_scan_shift_ss
 
@@ -104,13 +110,13 @@ SHIFT_SS_VIEW        = $(abspath $(VIEWS_DIR))/$(TOP)_scan_shift_ss
 LIBERTY_COMPARE_OPTIONS ?=
 
 liberty-compare:
-	$(STAGE_ENV) $(LIBERTY_COMPARE) $(LIBERTY_COMPARE_OPTIONS) --work $(LIBERTY_COMPARE_WORK) $(VIEWS_DIR)/liberty_comparison.txt
+	$(VIEWS_ENV) $(LIBERTY_COMPARE) $(LIBERTY_COMPARE_OPTIONS) --work $(LIBERTY_COMPARE_WORK) $(VIEWS_DIR)/liberty_comparison.txt
 
 # $(call liberty_fault,CASE,ARGUMENTS,MESSAGE): the compare of one view must end with status 1 and
 # name its fault
 define liberty_fault
 	@mkdir -p $(LIBERTY_FAULT_DIR)
-	@env $(STAGE_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_FAULT_DIR)/$(1) $(2) \
+	@env $(VIEWS_ENV) $(LIBERTY_COMPARE) --work $(LIBERTY_FAULT_DIR)/$(1) $(2) \
 		$(LIBERTY_FAULT_DIR)/$(1).txt > $(LIBERTY_FAULT_DIR)/$(1).log 2>&1; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "liberty-compare with $(1): ended with status $$status, not 1"; exit 1; fi; \
 	if ! grep -q "$(3)" $(LIBERTY_FAULT_DIR)/$(1).log; then \

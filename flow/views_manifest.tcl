@@ -62,7 +62,7 @@ foreach library [lsort [glob -directory $views $top\_*.lib]] {
     first equals the tool's to 0.01 ps. The top reads it with read_liberty $reading, and does not derate\
     the block's cell again."]
 }
-lappend rows [list $top.v "Copy of the final netlist (write_verilog after fill), with fill and tap cells and no supply pins."]
+lappend rows [list $top.v "Copy of the final netlist (write_verilog on the final database), with fill and tap cells and no supply pins."]
 foreach corner {ss ff} {
   lappend rows [list ${top}_$corner.spef \
     "Copy of the final SPEF, which extract_parasitics wrote with the kit's rcx_patterns.rules. ASAP7 has one\
@@ -76,9 +76,10 @@ foreach mode {func scan_shift} {
 }
 
 set output [open $views/MANIFEST.txt w]
-puts $output "$top hand-off views\n"
-puts $output [wrap "make views made these views from the final layout, database $database (sha256\
-  [sha256 $database]), by $::env(VIEW_TOOLS)."]
+set release $::env(VIEWS_RELEASE)
+puts $output "$top hand-off views of release $release\n"
+puts $output [wrap "make views made these views of release $release from its final layout, database $database\
+  (sha256 [sha256 $database]), by $::env(VIEW_TOOLS)."]
 puts $output ""
 foreach row $rows {
   lassign $row file_name text
