@@ -308,7 +308,7 @@ SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP)
 OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-share slvt-share-fault \
               scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault \
               check-floorplan check-floorplan-fault views check-lef-fault liberty-compare liberty-compare-fault \
-              spare-cells spare-cells-fault hold-paths power-report power-report-fault
+              spare-cells spare-cells-fault hold-paths power-report power-report-fault layout-facts
 
 .PHONY: signoff signoff-run own-checks
 
@@ -349,6 +349,18 @@ POWER_SIGNOFF    ?= $(SIGNOFF_DIR)
 POWER_DB         ?= $(FINAL_DB)
 POWER_REPORT_DIR ?= $(BUILD_DIR)/power_report
 POWER_REPORT      = python3 scripts/power_report.py
+
+# outline, pin spans and supply straps of a layout database, for the integration notes
+LAYOUT_FACTS_DB  ?= $(FINAL_DB)
+LAYOUT_FACTS_OUT ?= $(BUILD_DIR)/final/layout_facts.txt
+
+.PHONY: layout-facts
+
+layout-facts: $(LAYOUT_FACTS_DB)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(LAYOUT_FACTS_DB)) $(OPENROAD) scripts/layout_facts.tcl > $(LAYOUT_FACTS_OUT).log 2>&1 \
+		|| { tail -20 $(LAYOUT_FACTS_OUT).log; exit 1; }
+	grep '^layout_facts: ' $(LAYOUT_FACTS_OUT).log > $(LAYOUT_FACTS_OUT)
+	@cat $(LAYOUT_FACTS_OUT)
 
 .PHONY: power-report power-report-fault
 

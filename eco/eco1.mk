@@ -46,7 +46,7 @@ ECO1_SPEF   = $(ECO1_DIR)/final/$(TOP).spef
 ECO1_USED   = $(ECO1_DIR)/final/spares_used.txt
 ECO1_CHECKS = eco1-four-state eco1-check-routed eco1-scan-shift eco1-gray-bus eco1-clock-report eco1-slvt-share \
               eco1-spare-cells eco1-spare-cells-fault eco1-hold-paths eco1-stream-model eco1-stream-model-fault \
-              eco1-views eco1-view-diff eco1-view-diff-fault eco1-power-report
+              eco1-views eco1-view-diff eco1-view-diff-fault eco1-power-report eco1-layout-facts
 
 .PHONY: signoff-run-eco1 own-checks-eco1 $(ECO1_CHECKS)
 
@@ -55,11 +55,15 @@ signoff-run-eco1: $(ECO1_GDS) eco1-synth
 
 own-checks-eco1: $(ECO1_CHECKS)
 
-# the release bars on both configurations, after make signoff
-.PHONY: signoff-release
+# the release bars on both configurations, after make signoff; make -j 2 runs the two side by side
+.PHONY: signoff-release signoff-release-base signoff-release-eco1
 
-signoff-release: $(FINAL_GDS) $(ECO1_GDS) eco1-synth
+signoff-release: signoff-release-base signoff-release-eco1
+
+signoff-release-base: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --release --out $(BUILD_DIR)/signoff/release
+
+signoff-release-eco1: $(ECO1_GDS) eco1-synth
 	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(NUM_CORES) --release --out $(BUILD_DIR)/signoff/release_eco1
 
 # the four-state check takes the patch's RTL part alone
@@ -121,6 +125,9 @@ eco1-view-diff-fault: eco1-views
 eco1-power-report: $(ECO1_DB)
 	$(MAKE) --no-print-directory power-report POWER_SIGNOFF=$(BUILD_DIR)/signoff/$(TOP)_eco1 POWER_DB=$(ECO1_DB) \
 		POWER_REPORT_DIR=$(ECO1_DIR)/power_report
+
+eco1-layout-facts: $(ECO1_DB)
+	$(MAKE) --no-print-directory layout-facts LAYOUT_FACTS_DB=$(ECO1_DB) LAYOUT_FACTS_OUT=$(ECO1_DIR)/final/layout_facts.txt
 
 # the reference model's FIFO rule against its worked cases; it must fail with the mark taken after the edge
 eco1-stream-model: $(ECO1_SRC)/design.json

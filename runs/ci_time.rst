@@ -36,9 +36,40 @@ Release 1.2's function checks
 
 From commit dd30827 on, ``make ci`` also runs the function checks on release 1.2's patched sources
 (``make function-eco1``: lock, design, bench, coverage and mutants of the ECO configuration) after the
-early sign-off. ``.ci/run`` of commit dd30827 on a clean clone with an empty HOME passed in 26.3
-minutes at ``CI_THREADS=3``, beside the layout stages of run 026 on twelve threads, so the machine had
-no free thread during it. The function runs took 683 s (release 1.1's sources) and 886 s (release
-1.2's) with two threads each. The time at ``CI_THREADS=4`` on an idle machine was not measured. The
-10.7 minutes above plus a second function run of about the first one's length give an estimate of
-about 20 minutes, at the time that CI aims at.
+early sign-off. ``.ci/run`` of commit dd30827 passed in 26.3 minutes at ``CI_THREADS=3`` beside the
+layout stages of run 026 on twelve threads.
+
+``.ci/run`` of commit cd93707 ran on a clean clone with an empty HOME at ``CI_THREADS=4`` on an
+otherwise idle machine (no layout run, no other job), and passed in 1,406 seconds (23.4 minutes). Per
+step, in seconds from the start of ``.ci/run`` (package install and tool checks took 4):
+
+==============================================  =========  =========  ==========================
+Step                                            Starts at  Ends at s  Threads
+==============================================  =========  =========  ==========================
+synthesis                                       4          88         1
+floorplan                                       88         105        1
+power grid                                      105        150        1
+placement                                       150        645        1
+``make function`` (release 1.1): bench 299 s,   4          643        3
+coverage 303 s, mutants 638 s
+four-state and its failing case                 644        647        1
+early sign-off on the placed database           647        787        3
+floorplan check and its three failing cases     787        826        1
+``make function-eco1`` (release 1.2): bench     647        1,405      3
+362 s, coverage 363 s, mutants 758 s
+==============================================  =========  =========  ==========================
+
+The two function runs lie in series on the critical path (643 s and 758 s), and each is set by its
+bench's two longest runs (lane_slow and test_mode, about 200 s after a 90 s Verilator build) and by
+the mutant draw, about 50 mutants with a proof and a bench run each. The flow to placement ends with
+the first function run, so no thread waits in the first 645 s. After it, the early sign-off and the
+second function run overlap for 140 s on six threads, two more than ``CI_THREADS``, and the second
+function run then has three of the four threads for 580 s.
+
+Not brought to 20 minutes. The work itself is about 5,300 thread-seconds (2,580 in the first 645 s,
+2,270 for the second function run, 460 for the early sign-off and the floorplan checks), which is 22
+minutes on four threads packed without a gap. Another order of the same steps gains at most about 1.3
+minutes, and only by running more threads than ``CI_THREADS`` gives, so ``make ci`` was not changed. The
+time falls only with less work, and every check is kept: both releases' sources are checked in full
+as long as both configurations stand. With one sign-off configuration again, CI runs the function
+checks once, which removes the 758 s run.
