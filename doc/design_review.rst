@@ -317,9 +317,11 @@ requirements and the changed interface specification, before its RTL was written
      - The offered sample is dropped whenever the fill before the edge is 64, even with a pop at that
        edge, and a dropped sample does not change the fill (63 after that edge). A row for this
        meeting is added to "Requests that meet".
-     - The reference model's worked case "drop with a pop" (``make eco1-stream-model``). No bench run
-       places an offered sample on the edge of a pop at a full FIFO; the high_water run checks
-       HIGH_WATER 64 with OVERFLOW and DROPPED after a long stall.
+     - The reference model's worked case "drop with a pop" (``make eco1-stream-model``), and the
+       high_water run's full FIFO with a pop: a pop on the predicted push of an offered sample at a
+       full FIFO, which the samples that come out prove to meet it, with STREAM_STATUS against the
+       model's rule and a restarting write that reads the fill of 63. The fault
+       drop_missed_with_pop fails it.
    * - R35
      - With m_axis_tready always high, the text allows a sample to go straight into the output
        register (HIGH_WATER 0) or to pass through the FIFO (HIGH_WATER 1), and does not tie the move
@@ -364,7 +366,10 @@ requirements and the changed interface specification, before its RTL was written
      - A ctrl reset does not restart HIGH_WATER, and a restarting write dropped after its launch
        still acts.
      - The high_water run reads the unchanged word in the first cycle after a ctrl reset in
-       mid-traffic. The dropped restarting write is not tested.
+       mid-traffic, and its ctrl reset sweep asserts the reset before each core_clk edge from the
+       one that takes a restarting write to the one at which the master completes it: every
+       launched write acts, and the read in the first cycle after the reset returns the restarted
+       word. The fault restart_lost_with_ctrl_reset fails it.
    * - R41
      - A write of 1 to OVERFLOW while OVERFLOW is 0 clears nothing, and the text tied the restart to
        the clearing.

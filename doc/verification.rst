@@ -203,32 +203,132 @@ first stall.
 =============  ================================================================================  ============
 Run            Checks                                                                            Review item
 =============  ================================================================================  ============
-high_water     Steady case with TREADY high: HIGH_WATER 1 once a sample has passed. A window of  R35, R36,
-               32 samples that follows an empty gap: a restarting write in the gap reads 0,      R37, R39,
-               TREADY is held low over the window, and STREAM_STATUS reads HIGH_WATER 31 (the    R40, R41
-               first sample in the output register); four samples out, a restarting write reads
+high_water     Steady case with TREADY high: HIGH_WATER 1 once a sample has passed. A window of  R34, R35,
+               32 samples that follows an empty gap: a restarting write in the gap reads 0,      R36, R37,
+               TREADY is held low over the window, and STREAM_STATUS reads HIGH_WATER 31 (the    R39, R40,
+               first sample in the output register); four samples out, a restarting write reads  R41
                27; a write of 0xFFFE_FFFF changes nothing. Sixteen restarting writes, each with
                one pop from 2 edges before to 13 after the ctrl_clk edge that takes the write,
                compared exactly with the rule (a pop at the acting edge is counted, one before
                it is not), the data handshake 8 core cycles after the taking edge. A 6,000-cycle
                stall: 0x0081 in bits 31:16 during the stall and after the drain, DROPPED above
                0. A ctrl reset in mid-traffic: the read in the first cycle after it returns the
-               word from before. A core reset in mid-traffic: the read in the first cycle after
-               it returns OKAY and 0.
+               word from before. Full FIFO with a pop, and the restarting write against a ctrl
+               reset, both described below. A core reset in mid-traffic: the read in the first
+               cycle after it returns OKAY and 0.
 =============  ================================================================================  ============
 
-Two deliberate faults in the new logic stand in the ECO's sign-off configuration and must fail the
-bench there: a mark that ignores the restarting write, and a mark that takes the fill after the
-edge. While the bench was written, nine hand-planted faults of the rule were run against it (the
-clear ignored, the fill taken after the edge, a restart to 0 before the maximum, the output register
-counted, saturation at 63, no core reset, a clear on any write, the fill in place of the maximum, a
-reset value of 1). Seven failed the first version of the bench; the other two passed it and fail the
-final one, whose restart sweep compares exactly. The seven were not run again against the final
-bench, whose checks that caught them are unchanged. Sign-off's mutant
-draw on the patched sources did not land in the new logic. No run offers a sample at the edge of a
-pop at a full FIFO (R34), and a restarting write dropped by a ctrl reset after its launch is not run.
-The reference model's FIFO rule has worked cases of its own (``make eco1-stream-model``), which fail
-with the mark taken after the edge (``make eco1-stream-model-fault``).
+Full FIFO with a pop
+~~~~~~~~~~~~~~~~~~~~
+
+A sample offered at the edge at which a full FIFO moves one into the output register must be dropped
+and counted, and the fill then falls to 63 (R34). The offered push is not seen at the ports, so the
+bench predicts it from the step schedule of the frontend. With one engine carrier c is dispatched
+12 c cycles after the first dispatch of its window, and its first and second outputs enter the FIFO
+44 and 46 cycles after its dispatch. A sample pushed at edge n into an empty FIFO leaves at edge
+n + 2 with TREADY high, so every window delivered that way gives an anchor, the arrival of a sample
+less its offset. A window counts only when all its samples arrived, at least four, and all give the
+same anchor. The release reads a lane word every 10625/256 cycles, so the anchor of a window lies
+exactly 10,625 cycles after that of the window eight earlier, and the run fails when two measured
+anchors break this.
+
+The case takes a window whose push schedule is known in this way and whose samples, with those of
+the one or more windows before it, exceed 68. TREADY is low from the gap before those windows, after
+a restarting write that reads 0. The bench then raises TREADY for exactly two edges: one edge before
+the predicted push of a sample a that comes after at least one drop, and at the predicted push of
+the window's last sample b. The first pop lets a in only if a comes no earlier than predicted, and
+the second drops b only if b comes no later, so a delivered and b lost prove that the second pop met
+the push of b. Neither a nor b may equal a neighbouring sample of its context, because the sink
+cannot tell two equal samples apart.
+
+From the restarting write on, the bench steps a copy of the FIFO rule of model/stream.py at every
+rising edge, with the predicted pushes, the sink's TREADY and the acting edge of each restarting
+write. m_axis_tvalid must equal the rule's output valid at every edge. Every STREAM_STATUS read must
+equal the rule's DROPPED and OVERFLOW after the second edge after the taking edge and its HIGH_WATER
+after the third. The rule must see exactly one push against a pop at a full FIFO, at the second pop.
+After the pop STREAM_STATUS reads 0x0081 in bits 31:16, and a restarting write then reads
+0x007E0000 (fill 63). After the drain every offered sample must have come out exactly when the rule
+accepted it. In the run the stall covers windows 32 and 33, 96 samples are offered and 30 dropped,
+5 equal a neighbour and are not compared, and STREAM_STATUS reads 0x0081001C before the pop,
+0x0081001E after it (the pop's push and the one two edges before it) and 0x007E0000 after the
+restarting write.
+
+Restarting write against a ctrl reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A restarting write launched into the core domain must act even when a ctrl reset drops it (R40).
+The write taken at ctrl_clk edge t is launched at core_clk edge t + 1 and acts at t + 4, and its
+AWREADY and WREADY rise at t + 6. The sweep has nine trials, with ctrl_rst_n asserted half a core
+cycle before edge t + k for k = 0 to 8. At k = 0 the reset meets the taking edge, so the write is
+not taken and must have no effect. From k = 1 on the first ctrl_clk edge of the reset comes after
+the launch.
+
+Each trial follows a window that ran the full FIFO over since the last restart, so it starts with
+OVERFLOW set, DROPPED above 0 and HIGH_WATER 64 (a trial is skipped for a window too small to do
+so). In the gap after the window 2 + k samples are taken out, the write is made and the reset is
+asserted, held for about eight core cycles and released just after a ctrl_clk edge. The read is
+presented from the first ctrl_clk edge r after ctrl_rst_n rises. The copy of the FIFO rule is
+started from the state that the first read gives, with the acting edge t + 4 for k of 1 or more,
+and the read must equal it and the explicit value: HIGH_WATER 62 - k, OVERFLOW 0 and DROPPED 0, or
+the word from before the trial for k = 0. The run prints the sweep as a table:
+
+.. code-block:: text
+
+     t      reset from  first ctrl edge  READY high before it  pops  read taken  STREAM_STATUS  expected    HIGH_WATER  OVERFLOW  DROPPED
+     67585  t + 0       t + 0          0 cycles               2    r + 4       0x0081003f     0x0081003f   64         1         63
+     70245  t + 1       t + 2          0 cycles               3    r + 4       0x007a0000     0x007a0000   61         0         0
+     71571  t + 2       t + 2          0 cycles               4    r + 4       0x00780000     0x00780000   60         0         0
+     72913  t + 3       t + 4          0 cycles               5    r + 4       0x00760000     0x00760000   59         0         0
+     74243  t + 4       t + 4          0 cycles               6    r + 4       0x00740000     0x00740000   58         0         0
+     75557  t + 5       t + 6          0 cycles               7    r + 4       0x00720000     0x00720000   57         0         0
+     78215  t + 6       t + 6          0 cycles               8    r + 4       0x00700000     0x00700000   56         0         0
+     79549  t + 7       t + 8          2 cycles               9    r + 4       0x006e0000     0x006e0000   55         0         0
+     80887  t + 8       t + 8          1 cycles              10    r + 4       0x006c0000     0x006c0000   54         0         0
+
+Every read is taken at r + 4, the first ctrl_clk edge after the synchronized reset ends. The READY
+column counts the falling core_clk edges at which AWREADY, WREADY or ARREADY was high with
+ctrl_rst_n low before the first ctrl_clk edge of the reset. The interface allows this, because the
+READY outputs are low from that edge, so the port check of every run fails only on READY high from
+the first ctrl_clk edge of a ctrl reset on. At k = 7 and 8 AWREADY and WREADY are high when the
+reset is asserted, and the master completes the write handshake at the first edge of the reset.
+The specification's statement that no port accepts a transfer while the logic behind it is in reset
+does not say whether that edge counts.
+
+Faults and run time
+~~~~~~~~~~~~~~~~~~~
+
+Four deliberate faults stand in the ECO's sign-off configuration, planted by ``eco/plant_fault.py``
+in the patched copy, and each must fail the bench there.
+
+=============================  ======================================================  ==============================
+Fault                          Change                                                  Caught by
+=============================  ======================================================  ==============================
+high_water_clear_ignored       the mark ignores the restarting write                   high_water, restart sweep
+high_water_fill_after_edge     the mark takes the fill after the edge                  high_water, restart sweep
+drop_missed_with_pop           drop = push_valid && full && !take, so the offered      high_water, full FIFO with a
+                               sample vanishes uncounted when a pop meets it           pop (read after the pop)
+restart_lost_with_ctrl_reset   the frontend passes the clear to the FIFO only while    high_water, ctrl reset sweep
+                               the core sees no ctrl reset                             (k = 1 and 2)
+=============================  ======================================================  ==============================
+
+The last two fail only high_water, and the bench without the two cases passes all twelve runs
+with either of them. While the bench was written, nine hand-planted faults of the rule were run
+against it (the clear ignored, the fill taken after the edge, a restart to 0 before the maximum, the
+output register counted, saturation at 63, no core reset, a clear on any write, the fill in place of
+the maximum, a reset value of 1). Seven failed the first version of the bench; the other two passed
+it and fail the final one, whose restart sweep compares exactly. The seven were not run again
+against the final bench, whose checks that caught them are unchanged. Sign-off's mutant draw on the patched sources did not land in the new logic: of its 50 mutants, the one in the output FIFO (accept stuck at 0 at the write pointer) is caught by the ctrl_reset run, and none changes the mark or its read path. The reference
+model's FIFO rule has worked cases of its own (``make eco1-stream-model``), which fail with the mark
+taken after the edge (``make eco1-stream-model-fault``).
+
+The two cases add 30 us of simulated time to the high_water run (76 us against 46 us), which took
+0.78 s against 0.50 s under Verilator 5.046 on this machine, and the twelve runs took 10.1 s
+together.
+
+The frontend's unit testbench runs on the patched sources with ``make eco1-frontend-bench`` (one,
+two and three engines). Its stall check reads HIGH_WATER 64 with OVERFLOW, and its restarting
+write, made while the FIFO is still full, reads 0x00800000. It passes for all three engine counts
+in about 25 s, most of it the three Verilator builds.
 
 R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
 assertion in the sample path checks the latency of every sample, and the restart run checks that

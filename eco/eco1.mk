@@ -46,7 +46,7 @@ ECO1_SPEF   = $(ECO1_DIR)/final/$(TOP).spef
 ECO1_USED   = $(ECO1_DIR)/final/spares_used.txt
 ECO1_CHECKS = eco1-four-state eco1-check-routed eco1-scan-shift eco1-gray-bus eco1-clock-report eco1-slvt-share \
               eco1-spare-cells eco1-spare-cells-fault eco1-hold-paths eco1-stream-model eco1-stream-model-fault \
-              eco1-views eco1-view-diff eco1-view-diff-fault eco1-power-report eco1-layout-facts
+              eco1-views eco1-view-diff eco1-view-diff-fault eco1-power-report eco1-layout-facts eco1-frontend-bench
 
 .PHONY: signoff-run-eco1 own-checks-eco1 $(ECO1_CHECKS)
 
@@ -139,6 +139,12 @@ eco1-stream-model-fault: $(ECO1_SRC)/design.json
 	sed -i 's/^        self.fill += int(accept) - int(take)$$/&\n        self.high_water = max(self.high_water, self.fill)/' $(ECO1_DIR)/model_fault/model/stream.py
 	grep -q 'max(self.high_water, self.fill)' $(ECO1_DIR)/model_fault/model/stream.py
 	$(call must_fail,python3 -B $(ECO1_DIR)/model_fault/tests/stream/test_stream.py,stream model with the mark taken after the edge)
+
+# the frontend unit bench on the patched sources, with the renamed answer port
+.PHONY: eco1-frontend-bench
+
+eco1-frontend-bench: $(ECO1_SRC)/design.json
+	$(MAKE) --no-print-directory -C $(ECO1_SRC)/tests/frontend BUILD=$(abspath $(ECO1_DIR))/tests/frontend
 
 signoff: $(ECO1_GDS) eco1-synth
 

@@ -123,3 +123,13 @@ fails = "bench"
 name = "high_water_fill_after_edge"
 build = "python3 eco/plant_fault.py fill_after_edge"
 fails = "bench"
+
+[[fault]]
+name = "drop_missed_with_pop"
+build = "python3 eco/plant_fault.py drop_missed_with_pop"
+fails = "bench"
+
+[[fault]]
+name = "restart_lost_with_ctrl_reset"
+build = "python3 eco/plant_fault.py restart_lost_with_ctrl_reset"
+fails = "bench"
