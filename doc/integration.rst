@@ -6,18 +6,23 @@ block in ASAP7 with its own supply pins, clock trees and scan chains. These note
 needs to place, supply, clock and time the two instances. The ports and registers are specified in
 the interface document, and the behaviour in the specification.
 
-Every measured figure below comes from run 024 (release 1.1, run record "Release 1.1: make signoff
-from an empty build gives SIGNOFF PASS with hold of +12.0 ps at FF and spare cells"), unless it names
-another run: its sign-off and its release run ended SIGNOFF PASS. Figures that name run 020 (release
-1.0's layout) are of parts that release 1.1 did not change: the outline, pins and supplies. Figures
-marked as estimates rest on the kit memories, whose models are typical only, with 10% derating for
-timing and an assumed power for the supply.
+These notes serve release 1.2, release 1.1's layout with HIGH_WATER added in metal alone, and the
+outline, pins, supplies, clock trees, scan chains and spare islands are the same in both releases.
+Every measured figure names its release and run. Most come from run 027 (commit 3f04de4, run record
+"Run 027: release 1.2 hand-off"), in which ``make signoff`` built both releases from an empty build
+and signed off both, and ``signoff run --release`` passed on both. Figures that name run 024 are
+release 1.1's (run record "Release 1.1: make signoff from an empty build gives SIGNOFF PASS with hold
+of +12.0 ps at FF and spare cells"), and those that name run 020 are release 1.0's, of parts that
+neither later release changed. Figures marked as estimates rest on the kit memories, whose models are
+typical only, with 10% derating for timing and an assumed power for the supply.
 
 Outline and placement
 ---------------------
 
-From run 012 on the die is 193.952 um east to west and 149.040 um north to south (28,907 um2,
-1.3013:1). The core is 185.220 x 142.560 um with its lower-left corner at (4.320, 4.320). The block uses M1 to M9. The
+The die is 193.952 um east to west and 149.040 um north to south (28,907 um2, 1.3013:1), and the
+core is 185.220 x 142.560 um with its lower-left corner at (4.320, 4.320), as ``make
+eco1-layout-facts`` reads them from release 1.2's final database in run 027. Release 1.1's database
+in that run gives the same, and the outline has not changed since run 012. The block uses M1 to M9. The
 signal pins lie in a 0.4 um strip along the die edge, and the supply pins are the M9 straps.
 
 The block routes on M1 to M7 and leaves every third M7 track to the top. Its reserved tracks lie at
@@ -55,10 +60,11 @@ Pins
 
 The pins are 0.024 um wide and 0.4 um deep, one every 0.192 um (four routing tracks), on M4 at the
 west and east edges and on M5 at the north and south edges. Each bus starts with bit 0. The spans
-are run 020's (the same as run 011's), in block coordinates.
+are the pins' centres in block coordinates, read by ``make eco1-layout-facts`` from release 1.2's
+final database in run 027 (the same in release 1.1's database, and unchanged since run 011).
 
 =====  =====  ==================================================================  =========================
-Edge   Layer  Pins in order                                                       Span (run 020)
+Edge   Layer  Pins in order                                                       Span (run 027)
 =====  =====  ==================================================================  =========================
 west   M4     lane_clk_0, lane_rst_n_0, lane_data_0[0] to [39], north to south    y 112.668 to 104.796
 west   M4     the same for lane 1                                                 y 80.652 to 72.780
@@ -81,17 +87,18 @@ pins at that channel's mouth.
 Supplies
 --------
 
-VDD and VSS are ten M9 straps each, 1.6 um wide at a pitch of 19.2 um. In run 020 the VSS straps
-are centred at x = 8.32 + 19.2k um and the VDD straps at x = 11.92 + 19.2k um (k = 0 to 9), and they
-run over the core height (y 4.311 to 146.889 um). The top
-connects its grid to these shapes. With both instances at x positions that differ by a multiple of
+VDD and VSS are ten M9 straps each, 1.6 um wide at a pitch of 19.2 um. The VSS straps are centred
+at x = 8.32 + 19.2k um and the VDD straps at x = 11.92 + 19.2k um (k = 0 to 9), and they run over
+the core height (y 4.311 to 146.889 um), as ``make eco1-layout-facts`` reads the supply pins of
+release 1.2's database in run 027. The top connects its grid to these shapes. With both instances at x positions that differ by a multiple of
 19.2 um, one M9 mesh of that pitch meets the straps of both.
 
 The specification allows a static drop of 3% of the supply on each rail. The block's own drop, from
-its M9 pins with ideal supplies there, is 1.25% on VDD (8.8 mV, at lane 3's elastic buffer) and
-1.05% on VSS (7.4 mV, at lane 1's elastic buffer) in run 020 (estimate). It was computed for 105.8
-mW, the power at the typical corner on the bench's workload, most of it the memories' power (83.9 mW
-of 105.8 mW: what their Liberty gives and the assumed power of the sign-off configuration). The grid
+its M9 pins with ideal supplies there, is 1.25% on VDD (8.76 mV, at lane 3's elastic buffer) and
+1.05% on VSS (7.37 mV, at lane 1's elastic buffer) in sign-off's IR check of release 1.2 in run 027
+(estimate), the same as release 1.1's in that run. It was computed for 106.4 mW, the power at the
+typical corner on the bench's workload, most of it the memories' power (83.9 mW of 106.4 mW: what
+their Liberty gives and the assumed power of the sign-off configuration). The grid
 over the register files, the M7 straps every 0.768 um and the M8 straps every 9.6 um brought it down
 from 3.59% and 3.60% in run 011. The drop in the top's grid up to the M9 pins adds to the block's,
 so the top has 1.75% of the supply on VDD and 1.95% on VSS for its own grid.
@@ -110,14 +117,16 @@ lane_clk_N   25.6 MHz       the recovered clock of lane N, asynchronous to every
 
 Every path between core_clk and ctrl_clk is timed in one core period with no synchronizer, and the
 block's timing takes the two rising edges as simultaneous at its pins. Any misalignment between the
-pins comes off the slack of those paths, and the worst functional slack of the whole block in run 024
-is +19.6 ps for setup at SS and +12.0 ps for hold at FF (estimates). The block keeps hold at FF at
+pins comes off the slack of those paths, and the worst functional slack of the whole block is +13.0
+ps for setup at SS and +12.0 ps for hold at FF in release 1.2 (run 027; release 1.1 +19.6 ps and
++12.0 ps, estimates). The block keeps hold at FF at
 +10 ps or more in both modes, because flat timing at a top reads hold inside a block 4 to 6 ps worse
 than the block alone; the top should not spend that margin. The lane clocks are asynchronous.
 Each lane clock must run whenever its lane is out of reset. It may stop only while lane_rst_n_N is
 low, and it must run again before lane_rst_n_N rises.
 
-The trees were measured on the extracted layout of run 024 by the project's clock report, at the
+The trees were measured on release 1.2's extracted layout in run 027 by the project's clock report
+(``make eco1-clock-report``), at the
 slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). Insertion is from the clock pin to the
 active edge of a register, midway between its early and late arrival. The mean insertion is also the
 point from which the port budgets below count.
@@ -125,23 +134,23 @@ point from which the port budgets below count.
 ===========  ======  ====================================  ====================================
 Clock        Sinks   SS: mean, largest insertion, skew     FF: mean, largest insertion, skew
 ===========  ======  ====================================  ====================================
-core_clk     10,515  274.9, 311.7, 58.6 ps                 181.1, 200.0, 34.0 ps
-ctrl_clk     102     268.6, 300.5, 38.3 ps                 171.3, 185.2, 19.9 ps
+core_clk     10,515  275.0, 311.7, 58.5 ps                 181.1, 200.0, 34.0 ps
+ctrl_clk     102     268.7, 300.6, 38.4 ps                 171.4, 185.3, 20.0 ps
 lane_clk_0   251     159.6, 174.8, 17.9 ps                 93.2, 97.0, 6.1 ps
 lane_clk_1   251     163.3, 180.4, 23.0 ps                 96.1, 101.9, 10.0 ps
 lane_clk_2   251     160.7, 176.9, 22.2 ps                 94.1, 99.0, 8.9 ps
 lane_clk_3   251     161.0, 171.5, 15.2 ps                 94.1, 97.7, 7.1 ps
-scan_clk     11,621  274.4, 319.7, 66.6 ps                 179.7, 200.0, 41.9 ps
+scan_clk     11,621  274.4, 319.8, 66.5 ps                 179.8, 200.0, 42.0 ps
 ===========  ======  ====================================  ====================================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew on every clock, scan_clk in
 scan shift included (measured in shift, through the clock muxes' test inputs). The ctrl_clk tree is
 delayed at its root to arrive with core_clk's, and its mean lies 6.3 ps before core_clk's at SS and
-9.8 ps before at FF; the paths between the two domains are timed with these arrivals and met. The
-registers on the port paths lie within 20.9 ps (core_clk) and 6.4 ps (ctrl_clk) of their clock's
+9.7 ps before at FF; the paths between the two domains are timed with these arrivals and met. The
+registers on the port paths lie within 20.8 ps (core_clk) and 6.4 ps (ctrl_clk) of their clock's
 mean at SS, and within 14.4 ps and 6.0 ps at FF. Sign-off's clock check passes, with a clock slew of
-27.9 ps at TT against its 60 ps limit. Each memory's clock pins have a buffer of their own beside
-them, and the memories are clocked up to 35 ps after core_clk's mean at SS.
+28.0 ps at TT against its 60 ps limit. Each memory's clock pins have a buffer of their own beside
+them, and the memories are clocked 8 to 26 ps after core_clk's mean at SS.
 
 Port timing
 -----------
@@ -162,8 +171,8 @@ scan_in, scan_out (scan shift only)                                scan_clk    3
 =================================================================  ==========  =============================
 
 Every output is driven by a register, except m_axis_tvalid, which is also gated by the synchronized
-core reset and so falls at once when core_rst_n falls. In run 020 these budgets are met at every
-corner in the functional mode (estimates). The reset ports have no clock. Each is bounded to 470 ps
+core reset and so falls at once when core_rst_n falls. In run 027 these budgets are met at every
+corner in the functional mode by both releases' sign-off (estimates). The reset ports have no clock. Each is bounded to 470 ps
 from the pin to the first stage of its synchronizer.
 
 Resets
@@ -227,7 +236,8 @@ Gray pointer buses
 Each elastic buffer passes its write pointer from lane_clk_N to core_clk and its read pointer back in
 Gray code, six bits each. The specification bounds the delay from the launching register's clock pin
 to the first synchronizer stage to 470 ps and its spread across the bits to 120 ps. ``make gray-bus``
-measured them on run 024's extracted layout with 5% OCV; worst is the latest bit, spread is the
+measured them on release 1.2's extracted layout in run 027 with 5% OCV (``make eco1-gray-bus``, the
+same figures as release 1.1's in run 024); worst is the latest bit, spread is the
 latest late arrival less the earliest early arrival, in ps. The check judges the slow corner.
 
 ======================  ========================  ======================  ======================  ========================
@@ -285,14 +295,15 @@ straight through in test mode, so core_rst_n, ctrl_rst_n and lane_rst_n_N are he
 shift. The other inputs may take any value. scan_in is sampled and scan_out is launched on core_clk
 with 3000 ps budgets, counted like the functional ones.
 
-In run 024 there are eight chains, scan_in[k] to scan_out[k], of 1,449 or 1,450 flops (the spare
-flops included), so a full load takes 1,450 shift cycles (14.50 us). Each chain starts and ends on core_clk registers, and a
+Release 1.2 has eight chains, scan_in[k] to scan_out[k], of 1,449 or 1,450 flops (the spare flops
+included, the used ones too), as release 1.1 has, so a full load takes 1,450 shift cycles (14.50
+us). Each chain starts and ends on core_clk registers, and a
 lockup latch joins it wherever it passes into or out of the ctrl or lane domain. ASAP7's scan flop
 has only an inverted output, so every flop's scan input takes the inverted value of the flop before
 it, and a pattern arrives at scan_out inverted once for each flop it passed. The project's scan-shift
-simulation shifts random, all-0 and all-1 patterns through all eight chains at 100 MHz on run 024's
-netlist. The timing of shift is met at every corner in run 024 (hold +23.1 ps at SS and +12.0 ps at
-FF). scan_clk reaches the ctrl and lane trees through repeater feeds to the clock muxes' test inputs,
+simulation shifts random, all-0 and all-1 patterns through all eight chains at 100 MHz on release
+1.2's final netlist in run 027 (``make eco1-scan-shift``). The timing of shift is met at every corner
+in release 1.2's sign-off in run 027 (hold +25.1 ps at SS and +12.0 ps at FF). scan_clk reaches the ctrl and lane trees through repeater feeds to the clock muxes' test inputs,
 balanced to core_clk's tree in shift, and the resets are held deasserted during shift as above.
 
 Spare cells
@@ -310,8 +321,9 @@ Placement puts an island at the centre of each cell of an equal grid over the co
 taller than 20 um, then four more around the centre of each of the register bank, the output stream
 and the engines (6 um from it), where changes to registers and the stream are most likely, and then
 one more at a time at the row point farthest from every island until none is farther than 15 um.
-In run 024 this gives 90 islands of 1,260 cells, 169.3 um2 or 1.57% of the standard-cell area,
-with every row point within 12.9 um of an island (``runs/spares.png``).
+In release 1.1's layout (run 027, as in run 024) this gives 90 islands of 1,260 cells, 169.3 um2 or
+1.57% of the standard-cell area, with every row point within 12.9 um of an island
+(``runs/spares.png``).
 
 The gates are dont_touch, with every input on the island's tie net and the output open, so no repair
 uses or removes them. The spare flops are on the clock trees and the scan chains. Each takes the
@@ -326,7 +338,8 @@ crossing checks pass with them present and need no entry for them (run 024). ``m
 checks the islands on the latest layout database (count, mix, ties, dont_touch, flops on a clock,
 scan_en and a chain, reach) and fails on a copy with a spare removed and spares rewired.
 
-Release 1.2 uses 63 of the 1,260 spares for HIGH_WATER in STREAM_STATUS (``eco/high_water.tcl``, run 026):
+Release 1.2 uses 63 of the 1,260 spares for HIGH_WATER in STREAM_STATUS (``eco/high_water.tcl``, run
+026, the same 63 in run 027):
 seven islands around the output FIFO's fill register hold the mark's registers, its compare stages and
 its selects, one island next to the clear register buffers the clear, and seven islands around the
 register bridge's response register hold the read path. By type: 7 SDFHx1, 11 NAND2, 7 NOR2, 10
@@ -339,40 +352,79 @@ scanned like any other.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into ``build/views``, with a MANIFEST.txt
-that gives each file's origin and checksum. The GDS, netlist, SPEF and constraints are copies of
-what run 020's sign-off checked. The timing views are generated from the same database and SPEF, and
-``make liberty-compare`` compares them with the block's own timing (run record "Timing views against
-the block's own timing").
+Each release has its own views, built from its own final database, and a top takes the set of the
+release whose GDS it places. The MANIFEST.txt of each folder names the release and gives each file's
+origin and checksum.
+
+=======  ====================  ======================  ==========================================
+Release  Folder                Built from              Make target
+=======  ====================  ======================  ==========================================
+1.1      ``build/views``       ``build/final``         ``make views``
+1.2      ``build/eco1/views``  ``build/eco1/final``    ``make eco1-views`` (views, LEF check and
+                                                       compare of release 1.2, with failing cases)
+=======  ====================  ======================  ==========================================
+
+The GDS, netlist, SPEF and constraints are copies of what the release's sign-off checked. The
+timing views are generated from the same database and SPEF, and ``make liberty-compare`` compares
+them with the block's own timing (run record "Timing views against the block's own timing"). The
+figures below are run 027's, in which both sets were built on one build and checked.
 
 ====================================  ==================================================  =================================================
 View                                  Content                                             Checked
 ====================================  ==================================================  =================================================
-julgoldite_ddc.gds                    the final GDS, streamed from the final DEF with     run 020's sign-off: routing 0 violations, 0
-                                      the kit's cell layouts. The memories are empty      shorts, 0 open nets; DRC 0 markers in the 60 of
-                                      cells, because the kit has no layout for them.      300 windows that the deck ran on; LVS (the GDS's
-                                                                                          metal traced to the cells' pins, no device
-                                                                                          extraction in the kit) 0 shorts, 0 opens. No
-                                                                                          wire lies on a reserved M7 track.
-julgoldite_ddc.lef                    the abstract. M1 to M8 are obstructed over the      ``make check-lef`` in run 020: 1,011 reserved M7
-                                      die except at the signal pins, M7 stays open on     tracks, none closed, 347 signal pins on their
-                                      every reserved track, and M9 holds only the         edges and layers, 2 supply pins; it fails on
-                                      supply pins.                                        each of three damaged copies.
-julgoldite_ddc_MODE_CORNER_SIDE.lib   timing views, early and late (SIDE), for func and   ``make liberty-compare`` on run 024's layout:
-                                      scan_shift at SS and FF, generated from the final   every compared arc within 0.005 ps of the block's
-                                      database and SPEF with the block's OCV. Arcs        timing with OCV; it fails on four bad cases.
-                                      through the memories are estimates.
+julgoldite_ddc.gds                    the final GDS, streamed from the final DEF with     each release's sign-off in run 027: routing 0
+                                      the kit's cell layouts. The memories are empty      violations, 0 shorts, 0 open nets; DRC 0 markers
+                                      cells, because the kit has no layout for them.      in the 60 of 300 windows that the deck ran on;
+                                                                                          LVS (the GDS's metal traced to the cells' pins,
+                                                                                          no device extraction in the kit) 0 shorts, 0
+                                                                                          opens. No wire lies on a reserved M7 track.
+julgoldite_ddc.lef                    the abstract. M1 to M8 are obstructed over the      ``make check-lef`` on each release in run 027:
+                                      die except at the signal pins, M7 stays open on     1,011 reserved M7 tracks, none closed, 347 signal
+                                      every reserved track, and M9 holds only the         pins on their edges and layers, 2 supply pins; it
+                                      supply pins.                                        fails on each of three damaged copies.
+julgoldite_ddc_MODE_CORNER_SIDE.lib   timing views, early and late (SIDE), for func and   ``make liberty-compare`` on each release in run
+                                      scan_shift at SS and FF, generated from the final   027: every compared arc within 0.005 ps of that
+                                      database and SPEF with the block's OCV. Arcs        release's own timing with OCV; it fails on four
+                                      through the memories are estimates.                 bad cases.
 julgoldite_ddc.v                      the final netlist with the scan chains, fill and    every bench run passes on the synthesized and the
                                       tap cells                                           final netlists, which are equivalent to the RTL
-                                                                                          with scan_en at 0 and the scan outputs left out.
+                                                                                          with scan_en at 0 and the scan outputs left out
+                                                                                          (each release's sign-off, run 027).
 julgoldite_ddc_CORNER.spef            the extracted parasitics, one file for SS and one   every loaded net has parasitics at SS, TT and FF.
                                       for FF. ASAP7 has one set of extraction rules, so
                                       both are the same.
 julgoldite_ddc_MODE.sdc               the constraints of the mode (constraints/MODE.sdc)  the sign-off command's sdc, constrained and
                                       without the board's drive and load, the derates     exceptions checks pass on the constraints, with 14
-                                      and the reference to the block's own registers.     exceptions over 232 endpoints
-                                      The port budgets count from the clock pin.
+                                      and the reference to the block's own registers.     exceptions over 232 endpoints. Both releases have
+                                      The port budgets count from the clock pin.          the same constraints.
 ====================================  ==================================================  =================================================
+
+Differences between the releases' views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF abstracts of both releases are the same, line for line: the ECO's wires lie under the
+obstructions, no reserved M7 track is closed, and no pin moved. The GDS, netlist and SPEF differ by
+the ECO's connections. ``make eco1-view-diff`` compares every table of every arc, and every pin
+capacitance, of release 1.2's timing views with release 1.1's (``build/eco1/views/view_diff.txt``).
+In run 027 the arcs that changed by 0.5 ps or more are these, the same in the early and late view:
+
+=========================  ==========  ======================  ======================  ==================
+Arc                        Clock       func at SS (ps)         func at FF (ps)         scan_shift at SS
+=========================  ==========  ======================  ======================  ==================
+m_axis_tready setup        core_clk    +4.63 fall, +1.43 rise  +1.77 fall, +1.77 rise  as func
+m_axis_tready hold         core_clk    +0.51 fall, +0.52 rise  under 0.5               as func
+s_axil_araddr[11] hold     ctrl_clk    -0.60 fall, -0.69 rise  under 0.5               -0.63, -0.71
+s_axil_awaddr[11] hold     ctrl_clk    -0.60 fall, -0.69 rise  under 0.5               -0.63, -0.71
+s_axil_wdata[23] setup     ctrl_clk    +0.51 fall, +0.56 rise  under 0.5               +0.53, +0.58
+=========================  ==========  ======================  ======================  ==================
+
+m_axis_tready's setup grows with the slower slew on the FIFO's fill logic, whose fill[0] net the ECO
+loads with two spare inputs (run record 026). The address and write-data arcs move with the new
+STREAM_STATUS decode and the rerouted read-path nets. The STREAM_STATUS read path itself ends at the
+register bridge's response register inside the block, so s_axil_rdata's clock-to-output arcs change
+by 0.11 ps at most. Every other table differs by less than 0.5 ps, and m_axis_tvalid's pin
+capacitance grows by 0.0017 fF. A top that was timed with release 1.1's views keeps at least the
+slack that it had less these differences.
 
 Timing views
 ~~~~~~~~~~~~
@@ -449,7 +501,8 @@ gating check of the gates. It is the gates' real requirement on a change of scan
 holds scan_en at 1, which disables the arc.
 
 ``make liberty-compare`` reads the views in this way, with the top's derates of 5% and the instance
-derate of 1.0, against the block's own timing with OCV on the final database and SPEF. On run 024's
-layout every compared arc of both modes at SS and FF lay within 0.005 ps of the block's (one bit of
-each bus, every port group). Timing at the top is an estimate wherever a path passes through a kit
+derate of 1.0, against the block's own timing with OCV on the final database and SPEF. In run 027,
+every compared arc of both modes at SS and FF lay within 0.005 ps of the block's (one bit of each
+bus, every port group), in release 1.1's views against release 1.1's layout and in release 1.2's
+against release 1.2's. Timing at the top is an estimate wherever a path passes through a kit
 memory.

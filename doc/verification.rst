@@ -210,12 +210,12 @@ high_water     Steady case with TREADY high: HIGH_WATER 1 once a sample has pass
                27; a write of 0xFFFE_FFFF changes nothing. Sixteen restarting writes, each with
                one pop from 2 edges before to 13 after the ctrl_clk edge that takes the write,
                compared exactly with the rule (a pop at the acting edge is counted, one before
-               it is not), the data handshake 8 core cycles after the taking edge. A 6,000-cycle
-               stall: 0x0081 in bits 31:16 during the stall and after the drain, DROPPED above
-               0. A ctrl reset in mid-traffic: the read in the first cycle after it returns the
-               word from before. Full FIFO with a pop, and the restarting write against a ctrl
-               reset, both described below. A core reset in mid-traffic: the read in the first
-               cycle after it returns OKAY and 0.
+               it is not), the data handshake 8 core cycles after the taking edge. A
+               6,000-cycle stall: 0x0081 in bits 31:16 during the stall and after the drain,
+               DROPPED above 0. A ctrl reset in mid-traffic: the read in the first cycle after
+               it returns the word from before. Full FIFO with a pop, and the restarting write
+               against a ctrl reset, both described below. A core reset in mid-traffic: the
+               read in the first cycle after it returns OKAY and 0.
 =============  ================================================================================  ============
 
 Full FIFO with a pop
@@ -270,9 +270,7 @@ asserted, held for about eight core cycles and released just after a ctrl_clk ed
 presented from the first ctrl_clk edge r after ctrl_rst_n rises. The copy of the FIFO rule is
 started from the state that the first read gives, with the acting edge t + 4 for k of 1 or more,
 and the read must equal it and the explicit value: HIGH_WATER 62 - k, OVERFLOW 0 and DROPPED 0, or
-the word from before the trial for k = 0. The run prints the sweep as a table:
-
-.. code-block:: text
+the word from before the trial for k = 0. The run prints the sweep as a table::
 
      t      reset from  first ctrl edge  READY high before it  pops  read taken  STREAM_STATUS  expected    HIGH_WATER  OVERFLOW  DROPPED
      67585  t + 0       t + 0          0 cycles               2    r + 4       0x0081003f     0x0081003f   64         1         63
@@ -287,12 +285,13 @@ the word from before the trial for k = 0. The run prints the sweep as a table:
 
 Every read is taken at r + 4, the first ctrl_clk edge after the synchronized reset ends. The READY
 column counts the falling core_clk edges at which AWREADY, WREADY or ARREADY was high with
-ctrl_rst_n low before the first ctrl_clk edge of the reset. The interface allows this, because the
-READY outputs are low from that edge, so the port check of every run fails only on READY high from
-the first ctrl_clk edge of a ctrl reset on. At k = 7 and 8 AWREADY and WREADY are high when the
-reset is asserted, and the master completes the write handshake at the first edge of the reset.
-The specification's statement that no port accepts a transfer while the logic behind it is in reset
-does not say whether that edge counts.
+ctrl_rst_n low before the first ctrl_clk edge of the reset. The interface allows this, because it
+holds the READY outputs low only from that edge, so release 1.2's port check fails on READY high
+in a ctrl reset only from that edge on. At k = 7 and 8 AWREADY and WREADY are high when the reset is
+asserted, and the master completes the write handshake at the first edge of the reset. The
+specification's rule that no port accepts a transfer while the logic behind it is in reset does not
+say whether that edge counts. Release 1.1's bench keeps the stricter port check, which none of its
+runs meets.
 
 Faults and run time
 ~~~~~~~~~~~~~~~~~~~
@@ -300,26 +299,29 @@ Faults and run time
 Four deliberate faults stand in the ECO's sign-off configuration, planted by ``eco/plant_fault.py``
 in the patched copy, and each must fail the bench there.
 
-=============================  ======================================================  ==============================
-Fault                          Change                                                  Caught by
-=============================  ======================================================  ==============================
-high_water_clear_ignored       the mark ignores the restarting write                   high_water, restart sweep
-high_water_fill_after_edge     the mark takes the fill after the edge                  high_water, restart sweep
-drop_missed_with_pop           drop = push_valid && full && !take, so the offered      high_water, full FIFO with a
-                               sample vanishes uncounted when a pop meets it           pop (read after the pop)
-restart_lost_with_ctrl_reset   the frontend passes the clear to the FIFO only while    high_water, ctrl reset sweep
-                               the core sees no ctrl reset                             (k = 1 and 2)
-=============================  ======================================================  ==============================
+============================  ====================================================  =========================================
+Fault                         Change                                                First failing check in high_water
+============================  ====================================================  =========================================
+high_water_clear_ignored      the mark ignores the restarting write                 the restarting write in the gap reads
+                                                                                    0x00020000, not 0
+high_water_fill_after_edge    the mark takes the fill after the edge                the restart sweep, pop at the acting edge
+drop_missed_with_pop          drop = push_valid && full && !take, so the offered    full FIFO with a pop, the read after the
+                              sample vanishes uncounted when a pop meets it         pop (DROPPED 0x1D, the rule 0x1E)
+restart_lost_with_ctrl_reset  the frontend passes the clear to the FIFO only while  the ctrl reset sweep at k = 1 and 2,
+                              the core sees no ctrl reset                           which read the word from before
+============================  ====================================================  =========================================
 
-The last two fail only high_water, and the bench without the two cases passes all twelve runs
-with either of them. While the bench was written, nine hand-planted faults of the rule were run
-against it (the clear ignored, the fill taken after the edge, a restart to 0 before the maximum, the
-output register counted, saturation at 63, no core reset, a clear on any write, the fill in place of
-the maximum, a reset value of 1). Seven failed the first version of the bench; the other two passed
-it and fail the final one, whose restart sweep compares exactly. The seven were not run again
-against the final bench, whose checks that caught them are unchanged. Sign-off's mutant draw on the patched sources did not land in the new logic: of its 50 mutants, the one in the output FIFO (accept stuck at 0 at the write pointer) is caught by the ctrl_reset run, and none changes the mark or its read path. The reference
-model's FIFO rule has worked cases of its own (``make eco1-stream-model``), which fail with the mark
-taken after the edge (``make eco1-stream-model-fault``).
+Each fault fails high_water alone. The last two pass all twelve runs of the bench without the two
+cases above. While the bench was written, nine hand-planted faults of the rule were run against it
+(the clear ignored, the fill taken after the edge, a restart to 0 before the maximum, the output
+register counted, saturation at 63, no core reset, a clear on any write, the fill in place of the
+maximum, a reset value of 1). Seven failed the first version of the bench; the other two passed it
+and fail the final one, whose restart sweep compares exactly. The seven were not run again against
+the final bench, whose checks that caught them are unchanged. Sign-off's mutant draw on the patched
+sources does not land in the new logic, and the bench catches 29 of its 30 mutants and 18 of the 20
+in control logic. The reference model's FIFO rule has worked cases of its own
+(``make eco1-stream-model``), which fail with the mark taken after the edge
+(``make eco1-stream-model-fault``).
 
 The two cases add 30 us of simulated time to the high_water run (76 us against 46 us), which took
 0.78 s against 0.50 s under Verilator 5.046 on this machine, and the twelve runs took 10.1 s

@@ -31,6 +31,7 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 024_release_1_1             d5e8d87        final layout    +19.6   0       +12.0    0         16,518
 025_eco_high_water          10f6e0c        ECO layout      +13.0   0       +12.0    0         16,518
 026_release_1_2             dd30827        ECO layout      +13.0   0       +12.0    0         16,518
+027_release_1_2_handoff     3f04de4        ECO layout      +13.0   0       +12.0    0         16,518
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -57,3 +58,9 @@ twice; its row gives the second layout's sign-off figures (the first missed setu
 flow's timing). Run 026 is release 1.2: ``make signoff`` built release 1.1's layout again, applied the
 ECO and signed off both configurations; its row is the ECO configuration's, and release 1.1's on
 the same build gave +19.6 ps and +12.0 ps.
+Run 027 built release 1.1's layout again from an empty build at commit 3f04de4, applied the ECO,
+signed off both configurations with every own check, release 1.2's hand-off views among them, and
+ran ``signoff run --release`` on both; every sign-off figure equals run 026's, and its row is the
+ECO configuration's. ``signoff.csv`` is the file that run 027's ``signoff run --record`` wrote: its
+rows named julgoldite_ddc are release 1.1's figures, and those named julgoldite_ddc_eco1 release
+1.2's.

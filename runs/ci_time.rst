@@ -68,8 +68,9 @@ function run then has three of the four threads for 580 s.
 
 Not brought to 20 minutes. The work itself is about 5,300 thread-seconds (2,580 in the first 645 s,
 2,270 for the second function run, 460 for the early sign-off and the floorplan checks), which is 22
-minutes on four threads packed without a gap. Another order of the same steps gains at most about 1.3
-minutes, and only by running more threads than ``CI_THREADS`` gives, so ``make ci`` was not changed. The
+minutes on four threads packed without a gap. The measured 23.4 minutes lie 1.3 minutes above that,
+so another order of the same steps could gain at most that much, and ``make ci`` was not changed. The
 time falls only with less work, and every check is kept: both releases' sources are checked in full
-as long as both configurations stand. With one sign-off configuration again, CI runs the function
+as long as both configurations stand. Commit 3f04de4 adds the two bench cases to release 1.2's
+high_water run (0.3 s more simulation in each of its runs), and its ``.ci/run`` was not timed. With one sign-off configuration again, CI runs the function
 checks once, which removes the 758 s run.
