@@ -63,8 +63,10 @@ Release 1.2 against 1.1 (run 027, both configurations signed off on the same bui
   1,450 flops and no scan coverage is given up.
 - Hand-off views of release 1.2 in `build/eco1/views`, built from its own final database, with the
   LEF check (1,011 reserved tracks open, 347 signal pins) and the Liberty compare against release
-  1.2's own timing: largest difference +0.00 ps, none beyond 2 ps (run 027). Against release 1.1's views, the LEF is the same line for line, and the largest arc change is m_axis_tready's setup, +4.63 ps at SS and +1.77 ps at FF; s_axil_rdata's arcs change by at most 0.11 ps
-  (`make eco1-view-diff`, integration notes, "Hand-off views").
+  1.2's own timing: largest difference +0.00 ps, none beyond 2 ps (run 027). Against release 1.1's
+  views, the LEF is the same line for line, and the largest arc change is m_axis_tready's setup,
+  +4.63 ps at SS and +1.77 ps at FF; s_axil_rdata's arcs change by at most 0.11 ps (`make
+  eco1-view-diff`, integration notes, "Hand-off views").
 - Bench: a sample offered at the pop of a full FIFO is dropped and counted and the fill falls to 63;
   a ctrl reset at each edge of a launched restarting write leaves the write acting, read in the first
   ctrl cycle after the reset. Four planted faults fail the bench in the ECO configuration, two of
@@ -156,9 +158,8 @@ FF in both modes, and its other sign-off figures equal run 024's (`runs/024_rele
 
 ### Gray pointer buses and link restarts
 
-Launch to first synchronizer stage of each Gray pointer bus, on run 026's extracted ECO layout (equal
-to run 024's figures for release 1.1) with 5%
-OCV (`make gray-bus`); worst is the latest bit, spread the latest late arrival less the earliest early
+Launch to first synchronizer stage of each Gray pointer bus, on release 1.2's extracted layout in run
+027 (`make eco1-gray-bus`; release 1.1's figures in run 024 are the same) with 5% OCV; worst is the latest bit, spread the latest late arrival less the earliest early
 arrival, in ps, against 470 and 120 ps, judged at SS:
 
 | Bus | Clocks | SS: worst, spread (ps) | FF: worst, spread (ps) | Result at SS |
