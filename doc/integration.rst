@@ -22,7 +22,8 @@ Outline and placement
 The die is 193.952 um east to west and 149.040 um north to south (28,907 um2, 1.3013:1), and the
 core is 185.220 x 142.560 um with its lower-left corner at (4.320, 4.320), as ``make
 eco1-layout-facts`` reads them from release 1.2's final database in run 027. Release 1.1's database
-in that run gives the same, and the outline has not changed since run 012. The block uses M1 to M9. The
+in that run gives the same, and the outline has not changed since run 012. The block uses M1 to M9.
+The
 signal pins lie in a 0.4 um strip along the die edge, and the supply pins are the M9 straps.
 
 The block routes on M1 to M7 and leaves every third M7 track to the top. Its reserved tracks lie at
@@ -90,8 +91,9 @@ Supplies
 VDD and VSS are ten M9 straps each, 1.6 um wide at a pitch of 19.2 um. The VSS straps are centred
 at x = 8.32 + 19.2k um and the VDD straps at x = 11.92 + 19.2k um (k = 0 to 9), and they run over
 the core height (y 4.311 to 146.889 um), as ``make eco1-layout-facts`` reads the supply pins of
-release 1.2's database in run 027. The top connects its grid to these shapes. With both instances at x positions that differ by a multiple of
-19.2 um, one M9 mesh of that pitch meets the straps of both.
+release 1.2's database in run 027. The top connects its grid to these shapes. With both instances
+at x positions that differ by a multiple of 19.2 um, one M9 mesh of that pitch meets the straps of
+both.
 
 The specification allows a static drop of 3% of the supply on each rail. The block's own drop, from
 its M9 pins with ideal supplies there, is 1.25% on VDD (8.76 mV, at lane 3's elastic buffer) and
@@ -119,11 +121,11 @@ Every path between core_clk and ctrl_clk is timed in one core period with no syn
 block's timing takes the two rising edges as simultaneous at its pins. Any misalignment between the
 pins comes off the slack of those paths, and the worst functional slack of the whole block is +13.0
 ps for setup at SS and +12.0 ps for hold at FF in release 1.2 (run 027; release 1.1 +19.6 ps and
-+12.0 ps, estimates). The block keeps hold at FF at
-+10 ps or more in both modes, because flat timing at a top reads hold inside a block 4 to 6 ps worse
-than the block alone; the top should not spend that margin. The lane clocks are asynchronous.
-Each lane clock must run whenever its lane is out of reset. It may stop only while lane_rst_n_N is
-low, and it must run again before lane_rst_n_N rises.
++12.0 ps, estimates). The block keeps hold at FF at +10 ps or more in both modes, because flat
+timing at a top reads hold inside a block 4 to 6 ps worse than the block alone; the top should not
+spend that margin. The lane clocks are asynchronous. Each lane clock must run whenever its lane is
+out of reset. It may stop only while lane_rst_n_N is low, and it must run again before lane_rst_n_N
+rises.
 
 The trees were measured on release 1.2's extracted layout in run 027 by the project's clock report
 (``make eco1-clock-report``), at the
@@ -172,7 +174,8 @@ scan_in, scan_out (scan shift only)                                scan_clk    3
 
 Every output is driven by a register, except m_axis_tvalid, which is also gated by the synchronized
 core reset and so falls at once when core_rst_n falls. In run 027 these budgets are met at every
-corner in the functional mode by both releases' sign-off (estimates). The reset ports have no clock. Each is bounded to 470 ps
+corner in the functional mode by both releases' sign-off (estimates). The reset ports have no
+clock. Each is bounded to 470 ps
 from the pin to the first stage of its synchronizer.
 
 Resets
@@ -303,7 +306,8 @@ has only an inverted output, so every flop's scan input takes the inverted value
 it, and a pattern arrives at scan_out inverted once for each flop it passed. The project's scan-shift
 simulation shifts random, all-0 and all-1 patterns through all eight chains at 100 MHz on release
 1.2's final netlist in run 027 (``make eco1-scan-shift``). The timing of shift is met at every corner
-in release 1.2's sign-off in run 027 (hold +25.1 ps at SS and +12.0 ps at FF). scan_clk reaches the ctrl and lane trees through repeater feeds to the clock muxes' test inputs,
+in release 1.2's sign-off in run 027 (hold +25.1 ps at SS and +12.0 ps at FF). scan_clk reaches the
+ctrl and lane trees through repeater feeds to the clock muxes' test inputs,
 balanced to core_clk's tree in shift, and the resets are held deasserted during shift as above.
 
 Spare cells
