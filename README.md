@@ -95,9 +95,13 @@ Release 1.1 against 1.0:
   12.9 um of an island; the spare flops are on the clock trees and the scan chains (integration
   notes, "Spare cells").
 
-Nothing is open in the sign-off's lists: no check of `signoff run` or of the project's own scripts
-fails, so `signoff/pending` does not exist. What is open is the release 1.2 list above. What the
-sign-off notes and the project keeps in view:
+No check of `signoff run` or of the project's own scripts fails, so `signoff/pending` holds no row
+of a sign-off check. It lists the project's own open items, each with its figure, under keys of the
+form `project:ITEM`, which `signoff run` reads and does not judge: the CI time, READY at a ctrl
+reset's first edge, the mutant draw that misses the new logic, the ECO script's two synthesized cell
+names and the new bench cases' single engine count (the release 1.2 list above and the list below).
+`signoff run --release` passed on both configurations with this file in place (run 027's build,
+commit 3f04de4 with the file added). What the sign-off notes and the project keeps in view:
 
 - Paths through the five kit memories, their power and the IR drop over them are estimates: the
   memories' timing views are typical only (derated by 10%) and their power is what Liberty gives
@@ -244,7 +248,7 @@ tclsh and Python 3 with NumPy.
 | `tb/`, `tests/` | the top-level testbench, generated cases and their generator, unit benches |
 | `constraints/` | SDC for the modes func and scan_shift |
 | `flow/`, `scripts/` | synthesis settings, the stages from floorplan to final layout, own checks |
-| `signoff/` | sign-off configurations of release 1.1 and of release 1.2's ECO, and the locked limits; a pending list of open items when there are any (none at release 1.2) |
+| `signoff/` | sign-off configurations of release 1.1 and of release 1.2's ECO, and the locked limits; `pending`, the project's own open items with their figures |
 | `eco/` | release 1.2: the patch to the sources, the layout script, its make rules and two small Python scripts (design.json of the copy, planted faults) |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and a record of each run that decided something |
