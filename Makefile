@@ -142,10 +142,9 @@ restart-table-fault:
 	$(call must_fail,python3 scripts/restart_table.py tests/restart/bad_output.txt > /dev/null,restart-table on a damaged log)
 
 # the flow to placement beside the function checks; the four-state, early sign-off and floorplan checks
-# then take the function checks' threads, so that the flow never waits for one, and release 1.2's
-# function checks follow
+# then take the function checks' threads, so that the flow never waits for one
 ci: place function
-	$(MAKE) --no-print-directory four-state four-state-fault ci-flow function-eco1
+	$(MAKE) --no-print-directory four-state four-state-fault ci-flow
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(EARLY_DIR)
@@ -302,23 +301,48 @@ gray-bus-fault: $(GRAY_FAULT_DB) $(FINAL_DB)
 	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) GRAY_SPREAD_LIMIT_PS=1 $(OPENROAD) scripts/gray_bus.tcl,gray-bus with a spread limit of 1 ps)
 
 # everything from a clean checkout: the layout to GDS, the sign-off command in full, then the own
-# checks, then the same for release 1.2's change; -k lets every check run and report although an
-# earlier one failed
+# checks; -k lets every check run and report although an earlier one failed
 SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP)
 OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-share slvt-share-fault \
               scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault \
               check-floorplan check-floorplan-fault views check-lef-fault liberty-compare liberty-compare-fault \
-              spare-cells spare-cells-fault hold-paths power-report power-report-fault layout-facts
+              spare-cells spare-cells-fault hold-paths power-report power-report-fault layout-facts \
+              stream-model stream-model-fault frontend-bench
 
-.PHONY: signoff signoff-run own-checks
+.PHONY: signoff signoff-run signoff-release own-checks
 
 signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory -k signoff-run own-checks signoff-run-eco1 own-checks-eco1
+	$(MAKE) --no-print-directory -k signoff-run own-checks
 
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --record --out $(SIGNOFF_DIR)
 
+# the release bars, after make signoff
+signoff-release: $(FINAL_GDS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --release --out $(BUILD_DIR)/signoff/release
+
 own-checks: $(OWN_CHECKS)
+
+# the reference model's output FIFO rule against its worked cases; it must fail with the high-water
+# mark taken after the edge
+STREAM_FAULT_DIR = $(BUILD_DIR)/faults/stream_model
+
+.PHONY: stream-model stream-model-fault frontend-bench
+
+stream-model:
+	python3 -B tests/stream/test_stream.py
+
+stream-model-fault:
+	rm -rf $(STREAM_FAULT_DIR)
+	mkdir -p $(STREAM_FAULT_DIR)
+	cp -r model tests $(STREAM_FAULT_DIR)/
+	sed -i 's/^        self.fill += int(accept) - int(take)$$/&\n        self.high_water = max(self.high_water, self.fill)/' $(STREAM_FAULT_DIR)/model/stream.py
+	grep -q 'max(self.high_water, self.fill)' $(STREAM_FAULT_DIR)/model/stream.py
+	$(call must_fail,python3 -B $(STREAM_FAULT_DIR)/tests/stream/test_stream.py,stream model with the mark taken after the edge)
+
+# the frontend unit bench for one, two and three engines
+frontend-bench:
+	$(MAKE) --no-print-directory -C tests/frontend BUILD=$(abspath $(BUILD_DIR))/tests/frontend
 
 # four-state reset check in Icarus; it must fail on a control register without its reset
 FOUR_STATE_DIR = $(BUILD_DIR)/four_state
@@ -420,4 +444,3 @@ clock-report-fault: $(CLOCK_FAULT_DB)
 	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR))/faults/missing.odb $(OPENROAD) scripts/clock_report.tcl,clock-report on a missing database)
 
 include flow/views.mk
-include eco/eco1.mk

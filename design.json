@@ -133,7 +133,8 @@
       "+test=backpressure",
       "+test=lane_drift",
       "+test=lane_slow",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=high_water"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,6 @@
-# hand-off views of a final layout: release 1.1's from build/final into build/views, release 1.2's from
-# build/eco1/final into build/eco1/views (VIEWS_BUILD=build/eco1 VIEWS_RELEASE=1.2, see eco/eco1.mk)
+# hand-off views of the final layout in build/final, written to build/views
 VIEWS_BUILD   ?= $(BUILD_DIR)
-VIEWS_RELEASE ?= 1.1
+VIEWS_RELEASE ?= 1.3
 VIEWS_ENV     = $(STAGE_ENV) FLOW_BUILD=$(abspath $(VIEWS_BUILD))
 VIEWS_DIR     = $(VIEWS_BUILD)/views
 VIEWS_WORK    = $(VIEWS_DIR)/work
@@ -130,3 +129,17 @@ liberty-compare-fault:
 	$(call liberty_fault,shift_view,--only func_ss --early func_ss=$(SHIFT_SS_VIEW)_early.lib --late func_ss=$(SHIFT_SS_VIEW)_late.lib,^func SS s_axil_wdata\[0\] ctrl_clk setup rise: block)
 	$(call liberty_fault,latest_path_early,--only func_ss --early func_ss=$(FUNC_SS_VIEW)_late.lib,^func SS m_axis_tvalid core_clk early rise: view)
 	$(call liberty_fault,scan_enable_at_port,--only scan_shift_ss --sdc scan_shift=$(abspath constraints/scan_shift.sdc),^scan_shift SS m_axis_tdata\[0\] scan_clk late: the block does not time it)
+
+# every arc and the abstract against another release's views (VIEWS_BEFORE, a views folder); it must
+# fail on a functional view set against a scan-shift one
+VIEW_DIFF    = python3 scripts/view_diff.py
+VIEWS_BEFORE ?=
+
+.PHONY: view-diff view-diff-fault
+
+view-diff:
+	@test -n "$(VIEWS_BEFORE)" || { echo "view-diff: VIEWS_BEFORE names no views folder"; exit 1; }
+	$(VIEW_DIFF) $(VIEWS_BEFORE) $(VIEWS_DIR) $(VIEWS_DIR)/view_diff.txt
+
+view-diff-fault:
+	$(call must_fail,$(VIEW_DIFF) --pair func_ss_late=scan_shift_ss_late $(VIEWS_DIR) $(VIEWS_DIR) $(VIEWS_WORK)/view_diff_fault.txt,view-diff on a functional view against a scan-shift view)

@@ -282,6 +282,7 @@ module frontend #(
   logic        clear_stream_status;
   logic [15:0] dropped;
   logic        overflow;
+  logic [6:0]  high_water;
 
   stream_out u_stream_out (
     .clk           (clk),
@@ -293,6 +294,7 @@ module frontend #(
     .clear_status  (clear_stream_status),
     .dropped       (dropped),
     .overflow      (overflow),
+    .high_water    (high_water),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tvalid (m_axis_tvalid),
@@ -347,6 +349,8 @@ module frontend #(
   logic request_ready;
   logic request_done;
   logic [31:0] request_rdata;
+  logic [31:0] read_data;
+  logic        read_high_water;
 
   assign is_slot_length = creq_addr == 16'h0100;
   assign is_slot_adjust = creq_addr == 16'h0104;
@@ -417,10 +421,15 @@ module frontend #(
   always_ff @(posedge clk) begin
     if (request_done) begin
       resp_error <= request_error;
-      resp_rdata <= creq_write || request_error ? 32'd0 : request_rdata;
+      read_data <= creq_write || request_error ? 32'd0 : request_rdata;
+      read_high_water <= !creq_write && is_stream_status;
     end
     adjust_amount <= 21'($signed(creq_wdata[23:8])) * 21'sd13 + 21'(creq_wdata[3:0]);
   end
+
+  // HIGH_WATER is read as it is after the answering edge, one edge later than the other fields, so it
+  // joins the answer behind the read data register, selected by a register of its own
+  assign resp_rdata = read_data | {8'd0, read_high_water ? high_water : 7'd0, 17'd0};
 
   // a window must not open while the other antenna's window is still being dispatched
   assert property (@(posedge clk) disable iff (!rst_n) !(window_start != 2'b00 && dispatching));

@@ -8,6 +8,7 @@ module stream_out (
   input  logic        clear_status,
   output logic [15:0] dropped,
   output logic        overflow,
+  output logic [6:0]  high_water,
   output logic [31:0] m_axis_tdata,
   output logic [5:0]  m_axis_tuser,
   output logic        m_axis_tvalid,
@@ -105,6 +106,14 @@ module stream_out (
 
   always_ff @(posedge output_clk) begin
     {m_axis_tuser, m_axis_tdata} <= head;
+  end
+
+  // largest fill since the reset or the last clear
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      high_water <= '0;
+    else if (clear_status || fill > high_water)
+      high_water <= fill;
   end
 
   // dropped samples

@@ -85,3 +85,24 @@ name = "*"
 modes = ["scan_shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# deliberate test bugs in the output FIFO's status fields, which only the high_water run's cases catch
+[[fault]]
+name = "high_water_clear_ignored"
+patch = "tests/faults/high_water_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "high_water_fill_after_edge"
+patch = "tests/faults/high_water_fill_after_edge.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_missed_with_pop"
+patch = "tests/faults/drop_missed_with_pop.patch"
+fails = "bench"
+
+[[fault]]
+name = "restart_lost_with_ctrl_reset"
+patch = "tests/faults/restart_lost_with_ctrl_reset.patch"
+fails = "bench"

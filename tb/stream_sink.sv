@@ -32,6 +32,7 @@ module stream_sink #(
   int     overruns;
   int     protocol_errors;
   int     total;
+  longint last_transfer;
   bit     checking;
   bit     allow_drops;
   int     ready_percent;
@@ -62,6 +63,7 @@ module stream_sink #(
     overruns = 0;
     protocol_errors = 0;
     total = 0;
+    last_transfer = -1;
     held_valid = 1'b0;
     throttled = 1'b0;
     ready_every = 0;
@@ -111,6 +113,43 @@ module stream_sink #(
     return last;
   endfunction
 
+  // samples of one model window, and how many of them have arrived
+  function automatic int window_count(input int window);
+    int count;
+    count = 0;
+    for (int index = 0; index < 64 * DEPTH; index++)
+      if (expected_window[index] == 8'(window))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int window_arrived(input int window);
+    int count;
+    count = 0;
+    for (int index = 0; index < 64 * DEPTH; index++)
+      if (expected_window[index] == 8'(window) && arrival[index] >= 0)
+        count++;
+    return count;
+  endfunction
+
+  // place of a model sample among its context's samples of the same window
+  function automatic int window_ordinal(input int index);
+    int ordinal;
+    ordinal = 0;
+    while ((index - ordinal) % DEPTH > 0 && expected_window[index - ordinal - 1] == expected_window[index])
+      ordinal++;
+    return ordinal;
+  endfunction
+
+  // a sample equal to a neighbour of its context cannot be told apart from it when one is dropped
+  function automatic bit distinct(input int index);
+    if (index % DEPTH > 0 && expected[index - 1] === expected[index])
+      return 1'b0;
+    if (index % DEPTH + 1 < int'(expected_count[index / DEPTH]) && expected[index + 1] === expected[index])
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic string name_of(input int context_index);
     return $sformatf("antenna %0d carrier %0d", context_index / 32, context_index % 32);
   endfunction
@@ -147,6 +186,7 @@ module stream_sink #(
     if (monitoring && tvalid && tready) begin
       context_index = int'(tuser);
       total++;
+      last_transfer = core_cycle + 1;
       if (checking) begin
         int  found;
         int  limit;

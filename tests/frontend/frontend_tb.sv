@@ -371,12 +371,14 @@ module frontend_tb #(
     ready_random = 1'b0;
     run_windows(3);
     read_register(16'h0108, status, 1'b0);
-    if (!status[16] || status[15:0] == 16'd0)
+    if (!status[16] || status[15:0] == 16'd0 || status[23:17] != 7'd64)
       fail($sformatf("no overflow seen: %h", status));
     else
       $display("stalled stream dropped %0d samples", status[15:0]);
+
+    // the FIFO is still full, so the restarting write reads HIGH_WATER 64
     write_register(16'h0108, 32'h0001_0000, 1'b0);
-    expect_register(16'h0108, 32'd0);
+    expect_register(16'h0108, 32'h0080_0000);
     ready_random = 1'b1;
 
     // reset in mid-traffic
