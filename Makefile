@@ -366,6 +366,25 @@ hold-paths: $(FINAL_DB)
 		grep -v '^\[' $(BUILD_DIR)/final/hold_paths_$$mode.log > $(BUILD_DIR)/final/hold_paths_$$mode.txt; \
 	done
 
+# worst setup at SS and hold at FF in func of the paths into and out of the high-water mark, its read
+# select and the read data bits that they reach; a report for the run records
+PATH_REGISTERS ?= u_frontend.u_stream_out.high_water* u_frontend.read_high_water*
+PATH_ENDPOINTS ?= $(foreach bit,17 18 19 20 21 22 23,u_regs.u_reg_bridge.response_rdata?$(bit)?*)
+PATH_DB        ?= $(FINAL_DB)
+PATH_SPEF      ?= $(BUILD_DIR)/final/$(TOP).spef
+PATH_REPORT    ?= $(BUILD_DIR)/final/register_paths.txt
+
+.PHONY: register-paths
+
+register-paths: $(PATH_DB)
+	rm -f $(PATH_REPORT)
+	for corner in SS FF; do \
+		env $(STAGE_ENV) FLOW_DB=$(abspath $(PATH_DB)) FLOW_SPEF=$(abspath $(PATH_SPEF)) PATH_CORNER=$$corner \
+			PATH_REGISTERS='$(PATH_REGISTERS)' PATH_ENDPOINTS='$(PATH_ENDPOINTS)' $(OPENROAD) scripts/register_paths.tcl > $(PATH_REPORT).$$corner.log || exit 1; \
+		grep -v '^\[' $(PATH_REPORT).$$corner.log >> $(PATH_REPORT); \
+	done
+	@cat $(PATH_REPORT)
+
 # sign-off's power figures split by kind, module and clock gate, from a sign-off run's power folder and
 # workload activity (POWER_SIGNOFF) on its database (POWER_DB); a report for the run records. It must fail
 # when the instances' power and the assumed memory power do not add up to sign-off's total.

@@ -11,7 +11,9 @@ R24 to R30 come from runs 014 to 018 and were confirmed the same way. R31 to R33
 1.0's hand-off views and layout against the requirements' hand-off, ECO and sign-off paragraphs, and
 each was confirmed on the 1.0 layout (run 021) before the fix. R34 to R41 come from the review of
 release 1.2's change to the specification (HIGH_WATER in STREAM_STATUS) by a reviewer given only the
-requirements and the changed interface specification, before its RTL was written.
+requirements and the changed interface specification, before its RTL was written. R42 and R43 record
+two choices made when release 1.3 took that change into its RTL and a fresh layout, each with the
+failing case that it avoids; no separate review was held for them.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +319,7 @@ requirements and the changed interface specification, before its RTL was written
      - The offered sample is dropped whenever the fill before the edge is 64, even with a pop at that
        edge, and a dropped sample does not change the fill (63 after that edge). A row for this
        meeting is added to "Requests that meet".
-     - The reference model's worked case "drop with a pop" (``make eco1-stream-model``), and the
+     - The reference model's worked case "drop with a pop" (``make stream-model``), and the
        high_water run's full FIFO with a pop: a pop on the predicted push of an offered sample at a
        full FIFO, which the samples that come out prove to meet it, with STREAM_STATUS against the
        model's rule and a restarting write that reads the fill of 63. The fault
@@ -376,3 +378,24 @@ requirements and the changed interface specification, before its RTL was written
      - low
      - The restart happens at the edge at which the write acts, whether or not OVERFLOW is set.
      - The high_water run's restarting writes in the gaps between windows (OVERFLOW 0) read 0 and 27.
+   * - R42
+     - HIGH_WATER placed in the read multiplexer ahead of the frontend's read data register is
+       sampled at edge t + 2 with DROPPED and OVERFLOW. A read answered at t + 3 then misses a fill
+       reached at t + 3, against the bus timing of the interface specification, and the register's
+       paths from the correction table get one more input.
+     - medium
+     - HIGH_WATER joins the answer behind the read data register. A select register
+       (``read_high_water``), loaded with the read data, gates the mark into bits 23:17, so the added
+       logic is one AND-OR between registers and the read timing is unchanged from release 1.2.
+     - The high_water run's restart sweep, which compares each read exactly with the rule, and the
+       frontend unit bench for one to three engines; the paths through the new logic in run 028.
+   * - R43
+     - Release 1.2's change took the only OAI22 of each of 14 islands and the only AO22 of 6, so its
+       seven read-path bits were spread over seven islands, while no island's AOI22 or XNOR2 was used.
+       A change of the same size in one place would run out of these two types.
+     - low
+     - Each island has two OAI22 and two AO22 and no AOI22. AO22 serves as a 2-input multiplexer and
+       OAI22 as its inverse, so AOI22 is not needed. XNOR2 stays, because it is the only XOR function
+       of the mix and an increment or a compare of equality needs it.
+     - ``make spare-cells`` on run 028's final database (the mix, ties, flops on their trees and
+       chains, and reach).

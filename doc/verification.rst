@@ -191,14 +191,13 @@ test_mode      test_mode high throughout. The lanes send /K/ for 600 cycles in r
                set.
 =============  ================================================================================  ============
 
-Release 1.2 bench
------------------
+Output FIFO status
+------------------
 
-Release 1.2's bench is the patch in ``eco/`` applied to a copy of the sources (``make eco1-source``),
-and its runs are the twelve of the table above with a run high_water added. Every bring-up reads
-STREAM_STATUS as 0 before the first sample, the workload run reads exactly 0x00020000 (HIGH_WATER 1)
-after each strobe's writes and at its end, and the backpressure run reads HIGH_WATER 64 after its
-first stall.
+HIGH_WATER in STREAM_STATUS came with release 1.2 and is part of the RTL from release 1.3 on. Every
+bring-up reads STREAM_STATUS as 0 before the first sample, the workload run reads exactly 0x00020000
+(HIGH_WATER 1) after each strobe's writes and at its end, and the backpressure run reads HIGH_WATER
+64 after its first stall. The run high_water checks the rest.
 
 =============  ================================================================================  ============
 Run            Checks                                                                            Review item
@@ -286,18 +285,17 @@ the word from before the trial for k = 0. The run prints the sweep as a table::
 Every read is taken at r + 4, the first ctrl_clk edge after the synchronized reset ends. The READY
 column counts the falling core_clk edges at which AWREADY, WREADY or ARREADY was high with
 ctrl_rst_n low before the first ctrl_clk edge of the reset. The interface allows this, because it
-holds the READY outputs low only from that edge, so release 1.2's port check fails on READY high
-in a ctrl reset only from that edge on. At k = 7 and 8 AWREADY and WREADY are high when the reset is
-asserted, and the master completes the write handshake at the first edge of the reset. The
-specification's rule that no port accepts a transfer while the logic behind it is in reset does not
-say whether that edge counts. Release 1.1's bench keeps the stricter port check, which none of its
-runs meets.
+holds the READY outputs low only from that edge, so the port check fails on READY high in a ctrl
+reset only from that edge on. At k = 7 and 8 AWREADY and WREADY are high when the reset is asserted,
+and the master completes the write handshake at the first edge of the reset. The specification's
+rule that no port accepts a transfer while the logic behind it is in reset does not say whether that
+edge counts. Release 1.1's bench had the stricter port check, which none of its runs met.
 
 Faults and run time
 ~~~~~~~~~~~~~~~~~~~
 
-Four deliberate faults stand in the ECO's sign-off configuration, planted by ``eco/plant_fault.py``
-in the patched copy, and each must fail the bench there.
+Four deliberate faults stand in the sign-off configuration as patches in tests/faults, and each must
+fail the bench.
 
 ============================  ====================================================  =========================================
 Fault                         Change                                                First failing check in high_water
@@ -320,15 +318,14 @@ and fail the final one, whose restart sweep compares exactly. The seven were not
 the final bench, whose checks that caught them are unchanged. Sign-off's mutant draw on the patched
 sources does not land in the new logic, and the bench catches 29 of its 30 mutants and 18 of the 20
 in control logic. The reference model's FIFO rule has worked cases of its own
-(``make eco1-stream-model``), which fail with the mark taken after the edge
-(``make eco1-stream-model-fault``).
+(``make stream-model``), which fail with the mark taken after the edge
+(``make stream-model-fault``).
 
 The two cases add 30 us of simulated time to the high_water run (76 us against 46 us), which took
 0.78 s against 0.50 s under Verilator 5.046 on this machine, and the twelve runs took 10.1 s
 together.
 
-The frontend's unit testbench runs on the patched sources with ``make eco1-frontend-bench`` (one,
-two and three engines). Its stall check reads HIGH_WATER 64 with OVERFLOW, and its restarting
+The frontend's unit testbench runs with ``make frontend-bench`` (one, two and three engines). Its stall check reads HIGH_WATER 64 with OVERFLOW, and its restarting
 write, made while the FIFO is still full, reads 0x00800000. It passes for all three engine counts
 in about 25 s, most of it the three Verilator builds.
 

@@ -29,6 +29,8 @@ module stream_out (
   logic        empty;
   logic        accept;
   logic        take;
+  logic [6:0]  fill_kept;
+  logic [6:0]  fill_taken;
 
   assign full = fill[6];
   assign empty = fill == 7'd0;
@@ -36,6 +38,10 @@ module stream_out (
 
   // the output register loads whenever it is empty or being emptied
   assign take = !empty && (!output_valid || m_axis_tready);
+
+  // m_axis_tready comes late in the cycle, so both next fills are formed ahead and take only selects
+  assign fill_kept = accept ? fill + 7'd1 : fill;
+  assign fill_taken = accept ? fill : fill - 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -47,7 +53,7 @@ module stream_out (
         write_pointer <= write_pointer + 6'd1;
       if (take)
         read_pointer <= read_pointer + 6'd1;
-      fill <= fill + 7'(accept) - 7'(take);
+      fill <= take ? fill_taken : fill_kept;
     end
   end
 

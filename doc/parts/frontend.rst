@@ -202,6 +202,15 @@ second, so the stream runs window by window in carrier order for any FE_ENGINES.
 output stage follows the FIFO, and m_axis_tvalid falls with rst_n itself. A sample that finds the
 FIFO full is dropped and counted.
 
+stream_out also keeps the high-water mark, a 7-bit register that takes the fill before each edge
+when it is larger, or whatever it is at the edge at which a restarting write acts. A register read
+samples the other fields of STREAM_STATUS into the frontend's read data register one edge before
+the answer, but HIGH_WATER must be read as it is after the answering edge. The mark therefore joins
+the answer behind that register, through an AND-OR gated by read_high_water, a register loaded
+with the read data that marks a STREAM_STATUS read. The frontend adds one gate ahead of the
+bridge's answer multiplexer, and the read data register's paths from the correction table keep
+their length.
+
 Clock gates
 -----------
 
