@@ -315,6 +315,12 @@ repair_design -verbose
 repair_timing -setup -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
+
+# legalizing the hold cells moves their neighbours, which can undo the setup repair, so setup is
+# repaired once more on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -max_iterations 300 -verbose
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -40,6 +40,15 @@ repair_timing -setup -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# the moved cells' new routes can undo the setup repair, so setup and hold are repaired once more on
+# the routes of the legal placement
+repair_timing -setup -max_iterations 300 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage_timing $reports/repaired

@@ -122,12 +122,9 @@ module frontend #(
   // hop table and corrections
   logic        table_write_hop;
   logic        table_write_correction;
-  logic [5:0]  table_read_index;
   logic [7:0]  hop_data;
   logic [31:0] correction_data;
   logic [5:0]  request_index;
-
-  assign table_read_index = dispatch_slot ? dispatch_context : request_index;
 
   swap_registers u_swap_registers (
     .clk              (clk),
@@ -135,9 +132,10 @@ module frontend #(
     .scan_en          (scan_en),
     .hop_write        (table_write_hop),
     .correction_write (table_write_correction),
-    .write_index      (request_index),
+    .request_index    (request_index),
     .write_data       (creq_wdata),
-    .read_index       (table_read_index),
+    .swap_read        (dispatch_slot),
+    .swap_index       (dispatch_context),
     .hop_data         (hop_data),
     .correction_data  (correction_data)
   );

@@ -4,9 +4,10 @@ module swap_registers (
   input  logic        scan_en,
   input  logic        hop_write,
   input  logic        correction_write,
-  input  logic [5:0]  write_index,
+  input  logic [5:0]  request_index,
   input  logic [31:0] write_data,
-  input  logic [5:0]  read_index,
+  input  logic        swap_read,
+  input  logic [5:0]  swap_index,
   output logic [7:0]  hop_data,
   output logic [31:0] correction_data
 );
@@ -25,7 +26,7 @@ module swap_registers (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (hop_write && write_index[4:0] == 5'(index))),
+      .enable      (!rst_n || (hop_write && request_index[4:0] == 5'(index))),
       .test_enable (scan_en),
       .gated_clk   (hop_clk)
     );
@@ -46,7 +47,7 @@ module swap_registers (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (correction_write && write_index == 6'(index))),
+      .enable      (!rst_n || (correction_write && request_index == 6'(index))),
       .test_enable (scan_en),
       .gated_clk   (correction_clk)
     );
@@ -58,10 +59,15 @@ module swap_registers (
     assign correction[index] = value;
   end
 
-  // read as an and-or tree on a decoded index
+  // read as an and-or tree on a decoded index; both indices are decoded ahead, because swap_read
+  // comes late in the cycle
+  logic [63:0] request_select;
+  logic [63:0] swap_select;
   logic [63:0] read_select;
 
-  assign read_select = 64'd1 << read_index;
+  assign request_select = 64'd1 << request_index;
+  assign swap_select = 64'd1 << swap_index;
+  assign read_select = swap_read ? swap_select : request_select;
 
   always_comb begin
     hop_data = '0;
