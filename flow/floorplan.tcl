@@ -41,10 +41,7 @@ set pitch_step $row_height
 while {$pitch_step % $m4_pitch} {
   incr pitch_step $row_height
 }
-set core [$block getCoreArea]
 set die [$block getDieArea]
-set height [expr {[$core yMax] - [$core yMin]}]
-set aligned_height [expr {(($height + $pitch_step - 1) / $pitch_step) * $pitch_step}]
 
 # the die is 1.3:1 as well. Its width keeps the reserved tracks symmetric about the centre, so a mirrored copy
 # keeps them on the top's tracks, and its height is a whole number of rows on the M2 track pitch. The core
@@ -62,12 +59,29 @@ set die_width [expr {2 * $reserved_first + round(($die_width - 2 * $reserved_fir
 set m2_pitch [[[ord::get_db_tech] findLayer M2] getPitch]
 set height_step [expr {$row_height * $m2_pitch / [gcd $row_height $m2_pitch]}]
 set die_height [expr {round($die_width / $core_aspect / $height_step) * $height_step}]
-set margin [expr {([$core xMin] - [$die xMin]) / double($dbu)}]
+
+# The outline is frozen with the RTL, so a later netlist keeps the die, core, pins and grid. The one
+# derived above must still lie within 1% of its area, or the netlist has changed enough to need a new
+# outline.
+set frozen_width [expr {round([lindex $outline_die 0] * $dbu)}]
+set frozen_height [expr {round([lindex $outline_die 1] * $dbu)}]
+puts [format "floorplan: derived die %.3f x %.3f um, frozen die %.3f x %.3f um" [expr {$die_width / double($dbu)}] \
+  [expr {$die_height / double($dbu)}] [expr {$frozen_width / double($dbu)}] [expr {$frozen_height / double($dbu)}]]
+if {abs(double($frozen_width) * $frozen_height / (double($die_width) * $die_height) - 1.0) > 0.01} {
+  error "floorplan: the derived die differs from the frozen outline by more than 1% of its area"
+}
+set die_width $frozen_width
+set die_height $frozen_height
+if {($die_width - 2 * $reserved_first) % $reserved_track || $die_height % $height_step} {
+  error "floorplan: the frozen die is off the reserved tracks or off the rows on the M2 pitch"
+}
 initialize_floorplan -die_area [list 0 0 [expr {$die_width / double($dbu)}] [expr {$die_height / double($dbu)}]] \
-  -core_area [list $margin $margin [expr {[$core xMax] / double($dbu)}] [expr {$margin + $aligned_height / double($dbu)}]] \
-  -site $site
+  -core_area $outline_core -site $site
 set core [$block getCoreArea]
-if {[$core yMin] % $m4_pitch || [$core yMax] - [$core yMin] != $aligned_height} {
+if {[$core xMin] != [$core yMin] || [$core xMin] != round($core_margin * $dbu)} {
+  error "floorplan: the frozen core does not start at the core margin"
+}
+if {[$core yMin] % $m4_pitch || ([$core yMax] - [$core yMin]) % $pitch_step} {
   error "floorplan: the core is off the M4 pitch"
 }
 source $platform/openRoad/make_tracks.tcl

@@ -16,6 +16,9 @@ proc near {value target tolerance} {
 # targets of the specification
 set target_utilization 53.0
 set target_aspect 1.3
+# outline frozen with release 1.1's RTL: die width and height, core box, in um
+set target_die {193.952 149.040}
+set target_core {4.320 4.320 189.540 146.880}
 set target_spacing 14.0
 set target_history_channel 20.0
 set target_context_channel 15.0
@@ -82,6 +85,22 @@ if {![near [expr {$die_width / $die_height}] $target_aspect 0.005]} {
   fail [format "outline: die %.3f x %.3f um is not %.1f:1" $die_width $die_height $target_aspect]
 }
 puts [format "check_floorplan: die %.3f x %.3f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
+if {![info exists outline_die] || ![info exists outline_core]} {
+  fail "settings: no frozen outline"
+} elseif {$outline_die ne $target_die || $outline_core ne $target_core} {
+  fail "settings: outline $outline_die, core $outline_core, the frozen ones are $target_die and $target_core"
+}
+lassign $target_die frozen_width frozen_height
+if {![near $die_width $frozen_width 0.0005] || ![near $die_height $frozen_height 0.0005] || [um [$die xMin]] != 0 || [um [$die yMin]] != 0} {
+  fail [format "outline: die %.3f x %.3f um is not the frozen %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
+}
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+foreach value $core_box target $target_core {
+  if {![near $value $target 0.0005]} {
+    fail [format "outline: core %s um is not the frozen %s um" $core_box $target_core]
+    break
+  }
+}
 set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -3,6 +3,8 @@
 set core_utilization 60
 set core_aspect 1.3
 set core_margin 4.32
+set outline_die {193.952 149.040}
+set outline_core {4.320 4.320 189.540 146.880}
 set site asap7sc7p5t
 set macro_spacing 14
 set macro_halo 2.0

@@ -188,18 +188,16 @@ put through `scripts/restart_table.py`, gives the same table line for line.
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and
 mutant checks on the RTL, the four-state reset check in Icarus and its failing case, then synthesis,
-floorplan, power grid and placement, the early sign-off on the placed database, the floorplan
-check with its three bad inputs, and last the same function checks on release 1.2's patched sources. Stages rebuild only when their inputs' content changes. `.ci/run`
+floorplan, power grid and placement, the early sign-off on the placed database, and the floorplan
+check with its three bad inputs. Stages rebuild only when their inputs' content changes. `.ci/run`
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
 image provides, and runs the flow to placement beside the function checks (`make -j 2 ci`); the
 four-state check, the early sign-off (on the function checks' threads) and the floorplan check follow.
-On a clean copy with an empty HOME, `.ci/run` of commit cd93707 passed in 23.4 minutes at four
-threads (`CI_THREADS=4`) on an otherwise idle machine; the two releases' function checks (643 s and
-758 s, one after the other) set most of it (`runs/ci_time.rst`).
+CI_TIME_SENTENCE
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
-anything failed.
+anything failed. `make signoff-release` then runs `signoff run --release` on the same build.
 
 | Target | What it does |
 |---|---|
@@ -210,15 +208,8 @@ anything failed.
 | `make ci-flow` | the flow, `early` and the floorplan check with its failing cases |
 | `make scan cts groute route eco finish` | scan chains, clock trees with the shift session, global routing with repair, detailed routing (`DROUTE_END_ITER` bounds it), the ECO round in each mode, final database and GDS |
 | `make row-density` | cell area against row area in 20 x 15 um windows of a layout database (`DENSITY_DB`, the global-route database by default), for judging a layout before detailed routing |
-| `make signoff` | all of the above, `signoff run` in full, and every own check below, then the same for release 1.2 |
-| `make eco1-source eco1-synth` | release 1.2's sources (the patch applied to a copy in `build/eco1/src`) and their synthesis, the reference for equivalence |
-| `make eco1 eco1-gds` | release 1.2's layout: `eco/high_water.tcl` on release 1.1's final database, then its GDS |
-| `make function-eco1 signoff-run-eco1` | the function checks, and `signoff run` in full, of the ECO configuration |
-| `make own-checks-eco1` | the own checks on release 1.2: four-state on the patched RTL, reserved tracks, scan shift, Gray buses, clock report, SLVT share, spare cells with the used list and its failing case, hold paths, the model's FIFO rule with its failing case, the hand-off views with their checks, the view diff, the power split, the layout facts and the frontend unit bench on the patched sources |
-| `make eco1-views` | release 1.2's hand-off views from `build/eco1/final` into `build/eco1/views`, with the LEF check and the Liberty compare and the failing cases of both |
-| `make eco1-view-diff eco1-view-diff-fault` | every arc and pin capacitance of release 1.2's views against release 1.1's, and the LEF abstracts (`build/eco1/views/view_diff.txt`); it must fail on a functional view paired with a scan-shift view |
-| `make eco1-frontend-bench` | the frontend unit bench (`tests/frontend`, one to three engines) on the patched sources |
-| `make signoff-release` | `signoff run --release` on both configurations (`make -j 2` runs them side by side), after `make signoff` |
+| `make signoff` | all of the above, `signoff run` in full, and every own check below |
+| `make signoff-release` | `signoff run --release` on the build of `make signoff` |
 | `make four-state four-state-fault` | no control output unknown after reset (Icarus), and the check's failing case |
 | `make check-routed check-routed-fault` | the floorplan check on the routed database, reserved M7 tracks included |
 | `make scan-shift scan-shift-fault` | patterns shifted through all eight chains at 100 MHz (Verilator), and the trace that every first synchronizer stage of the link takes SE from scan_en, on which the shift-mode hold waiver rests |
@@ -226,12 +217,16 @@ anything failed.
 | `make clock-report clock-report-fault` | insertion delay, skew and port-register spread per clock at both corners, in func and for scan_clk in scan_shift |
 | `make views check-lef check-lef-fault` | hand-off views under `build/views/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC by mode, manifest) and the LEF check with its three bad LEFs |
 | `make liberty-compare liberty-compare-fault` | port arcs of the early and late timing views of both modes against the block's own timing with OCV at SS and FF (`build/views/liberty_comparison.txt`), and its four failing cases |
+| `make view-diff view-diff-fault` | every arc and pin capacitance of the views against another release's views (`VIEWS_BEFORE`), and the LEF abstracts (`build/views/view_diff.txt`); it must fail on a functional view paired with a scan-shift view |
 | `make spare-cells spare-cells-fault` | the spare-cell islands of the latest layout database, and the check's failing case |
 | `make hold-paths` | the 20 worst hold paths at FF of the final layout in each mode, with clock arrivals and data delay |
+| `make register-paths` | worst setup at SS and hold at FF in func of the paths into and out of the high-water mark and its read select, and into the read data bits 23:17 of the register bridge |
 | `make restart-table restart-table-fault` | the table of the bench's eight link restarts, and the script's failing case |
 | `make slvt-share slvt-share-fault` | SLVT share of the cells on the latest layout database |
-| `make power-report power-report-fault` | sign-off's power split by kind (internal, switching, leakage, clock, sequential, combinational, macro), by module and by clock gate with its enable duty (`build/power_report/power_report.txt`; `make eco1-power-report` for release 1.2), and its failing case without the memories' rows |
-| `make layout-facts` | outline, pin spans by group and supply straps of a layout database (`LAYOUT_FACTS_DB`), as the integration notes give them; `make eco1-layout-facts` for release 1.2 |
+| `make power-report power-report-fault` | sign-off's power split by kind (internal, switching, leakage, clock, sequential, combinational, macro), by module and by clock gate with its enable duty (`build/power_report/power_report.txt`), and its failing case without the memories' rows |
+| `make layout-facts` | outline, pin spans by group and supply straps of a layout database (`LAYOUT_FACTS_DB`), as the integration notes give them |
+| `make stream-model stream-model-fault` | the reference model's output FIFO rule against its worked cases, and its failing case with the high-water mark taken after the edge |
+| `make frontend-bench` | the frontend unit bench (`tests/frontend`) for one, two and three engines |
 
 The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
 signed off), OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
@@ -244,11 +239,10 @@ tclsh and Python 3 with NumPy.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; top `julgoldite_ddc` |
 | `macros/` | simulation models of the five kit memories, written from their LEF pins |
-| `model/` | bit-exact reference model from lane words to the output stream |
-| `tb/`, `tests/` | the top-level testbench, generated cases and their generator, unit benches |
+| `model/` | bit-exact reference model from lane words to the output stream, and the output FIFO's rule |
+| `tb/`, `tests/` | the top-level testbench, generated cases and their generator, unit benches, the failing cases of the own checks and the planted faults |
 | `constraints/` | SDC for the modes func and scan_shift |
 | `flow/`, `scripts/` | synthesis settings, the stages from floorplan to final layout, own checks |
-| `signoff/` | sign-off configurations of release 1.1 and of release 1.2's ECO, and the locked limits; `pending`, the project's own open items with their figures |
-| `eco/` | release 1.2: the patch to the sources, the layout script, its make rules and two small Python scripts (design.json of the copy, planted faults) |
+| `signoff/` | the sign-off configuration and the locked limits; `pending`, the project's own open items with their figures |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and a record of each run that decided something |
