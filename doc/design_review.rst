@@ -388,7 +388,7 @@ failing case that it avoids; no separate review was held for them.
        (``read_high_water``), loaded with the read data, gates the mark into bits 23:17, so the added
        logic is one AND-OR between registers and the read timing is unchanged from release 1.2.
      - The high_water run's restart sweep, which compares each read exactly with the rule, and the
-       frontend unit bench for one to three engines; the paths through the new logic in run 028.
+       frontend unit bench for one to three engines; the paths through the new logic in run 031.
    * - R43
      - Release 1.2's change took the only OAI22 of each of 14 islands and the only AO22 of 6, so its
        seven read-path bits were spread over seven islands, while no island's AOI22 or XNOR2 was used.
@@ -397,5 +397,5 @@ failing case that it avoids; no separate review was held for them.
      - Each island has two OAI22 and two AO22 and no AOI22. AO22 serves as a 2-input multiplexer and
        OAI22 as its inverse, so AOI22 is not needed. XNOR2 stays, because it is the only XOR function
        of the mix and an increment or a compare of equality needs it.
-     - ``make spare-cells`` on run 028's final database (the mix, ties, flops on their trees and
+     - ``make spare-cells`` on run 031's final database (the mix, ties, flops on their trees and
        chains, and reach).

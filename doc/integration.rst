@@ -6,7 +6,13 @@ block in ASAP7 with its own supply pins, clock trees and scan chains. These note
 needs to place, supply, clock and time the two instances. The ports and registers are specified in
 the interface document, and the behaviour in the specification.
 
-These notes serve release 1.2, release 1.1's layout with HIGH_WATER added in metal alone, and the
+These notes serve release 1.2, the last signed-off release, built from commit 3f04de4 with the
+commands that the README's table of releases gives. Release 1.3, which the head of the repository
+builds, takes HIGH_WATER into the RTL on a fresh layout with the same outline, pins, supply straps and
+LEF abstract, but it is not signed off (run 031 missed setup by 59.0 ps), so none of its figures
+replaces those below. The make targets named eco1-* below exist only up to commit 3f04de4.
+
+Release 1.2 is release 1.1's layout with HIGH_WATER added in metal alone, and the
 outline, pins, supplies, clock trees, scan chains and spare islands are the same in both releases.
 Every measured figure names its release and run. Most come from run 027 (commit 3f04de4, run record
 "Run 027: release 1.2 hand-off"), in which ``make signoff`` built both releases from an empty build

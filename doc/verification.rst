@@ -309,17 +309,16 @@ restart_lost_with_ctrl_reset  the frontend passes the clear to the FIFO only whi
                               the core sees no ctrl reset                           which read the word from before
 ============================  ====================================================  =========================================
 
-Each fault fails high_water alone. The last two pass all twelve runs of the bench without the two
-cases above. While the bench was written, nine hand-planted faults of the rule were run against it
-(the clear ignored, the fill taken after the edge, a restart to 0 before the maximum, the output
-register counted, saturation at 63, no core reset, a clear on any write, the fill in place of the
-maximum, a reset value of 1). Seven failed the first version of the bench; the other two passed it
-and fail the final one, whose restart sweep compares exactly. The seven were not run again against
-the final bench, whose checks that caught them are unchanged. Sign-off's mutant draw on the patched
-sources does not land in the new logic, and the bench catches 29 of its 30 mutants and 18 of the 20
-in control logic. The reference model's FIFO rule has worked cases of its own
-(``make stream-model``), which fail with the mark taken after the edge
-(``make stream-model-fault``).
+Each fault fails high_water alone. The last two pass all twelve runs of the bench without the two cases
+above. While the bench was written, nine hand-planted faults of the rule were run against it (the clear
+ignored, the fill taken after the edge, a restart to 0 before the maximum, the output register counted,
+saturation at 63, no core reset, a clear on any write, the fill in place of the maximum, a reset value
+of 1). Seven failed the first version of the bench; the other two passed it and fail the final one,
+whose restart sweep compares exactly. The seven were not run again against the final bench, whose
+checks that caught them are unchanged. Sign-off's mutant draw on release 1.3's sources (run 031) does
+not land in the high-water logic, and the bench catches 29 of its 30 mutants and 18 of the 20 in
+control logic. The reference model's FIFO rule has worked cases of its own (``make stream-model``),
+which fail with the mark taken after the edge (``make stream-model-fault``).
 
 The two cases add 30 us of simulated time to the high_water run (76 us against 46 us), which took
 0.78 s against 0.50 s under Verilator 5.046 on this machine, and the twelve runs took 10.1 s

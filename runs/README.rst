@@ -32,6 +32,10 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 025_eco_high_water          10f6e0c        ECO layout      +13.0   0       +12.0    0         16,518
 026_release_1_2             dd30827        ECO layout      +13.0   0       +12.0    0         16,518
 027_release_1_2_handoff     3f04de4        ECO layout      +13.0   0       +12.0    0         16,518
+028_first_1_3_placement     9816f2a        placement       -30.2   -50.9   -11.9    \-        15,254
+029_table_spread            a5cc7fb        global route    -111.0  -463.8  +14.9    0         stopped
+030_outline_moved           5f915aa        final layout    -43.7   -229.9  +12.4    0         16,656
+031_release_1_3_not_closed  c7a9f1c        final layout    -59.0   -993.5  +12.2    0         16,698
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -64,3 +68,8 @@ ran ``signoff run --release`` on both; every sign-off figure equals run 026's, a
 ECO configuration's. ``signoff.csv`` is the file that run 027's ``signoff run --record`` wrote: its
 rows named julgoldite_ddc are release 1.1's figures, and those named julgoldite_ddc_eco1 release
 1.2's.
+Runs 028 to 031 build release 1.3, with HIGH_WATER in the RTL, from an empty build. Run 028 was
+stopped at placement and run 029 at global route (their rows give those stages). Run 030 was routed
+and signed off on a die one reserved-track step narrower than the frozen outline, and run 031 on the
+frozen outline; their rows are sign-off's, with hold at FF, and both failed on setup and on clock-gate
+SE slew in the correction table.
