@@ -74,3 +74,11 @@ time falls only with less work, and every check is kept: both releases' sources 
 as long as both configurations stand. Commit 3f04de4 adds the two bench cases to release 1.2's
 high_water run (0.3 s more simulation in each of its runs), and its ``.ci/run`` was not timed. With one sign-off configuration again, CI runs the function
 checks once, which removes the 758 s run.
+
+Release 1.3
+-----------
+
+With the ECO configuration gone, CI runs the function checks once. ``.ci/run`` on a clean copy of
+commit c7a9f1c with an empty HOME and ``CI_THREADS=4`` ended with status 0 after 648 s (10.8
+minutes). A ``signoff run --early`` of three threads ran beside it for about two minutes, so the
+machine was not idle throughout, and the per-step table above was not measured again.

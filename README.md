@@ -128,7 +128,9 @@ check with its three bad inputs. Stages rebuild only when their inputs' content 
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
 image provides, and runs the flow to placement beside the function checks (`make -j 2 ci`); the
 four-state check, the early sign-off (on the function checks' threads) and the floorplan check follow.
-CI_TIME_SENTENCE
+On a clean copy of commit c7a9f1c with an empty HOME, `.ci/run` passed in 10.8 minutes (648 s) at
+four threads (`CI_THREADS=4`), with one other sign-off run of three threads beside it for part of the
+time; the function checks now run once, on the one configuration (`runs/ci_time.rst`).
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
