@@ -31,8 +31,8 @@ Setup misses by 59.0 ps at SS in func on 48 endpoints, all on the correction tab
 frontend's read data register, and 89 SE pins of the correction table's clock gates exceed the slew
 limit (worst 406 ps against 320 ps). Both follow from the placement of the correction table, whose
 entries now lie 66.5 um apart against 40.4 um in release 1.1 (run records 029 and 031). Both stand
-in `signoff/pending` with their figures, so the run now ends SIGNOFF OPEN. `signoff run --release`
-was not run. Commits after c7a9f1c change documents, run records and `signoff/pending` only.
+in `signoff/pending` with their figures; no full sign-off run has been made with that file in place.
+`signoff run --release` was not run. Commits after c7a9f1c change documents, run records and `signoff/pending` only.
 
 Releases, each built from a clean checkout of its own commit:
 
