@@ -68,5 +68,10 @@ paths, power split, layout facts, the model's FIFO rule and the frontend unit be
 sign-off check but slack and electrical, the four planted faults among them. Not run: ``signoff run
 --release``, which cannot pass while two checks fail.
 
+Two placement trials after the run (commit c7a9f1c's flow, placement stage alone) located the
+cause in the netlist. Release 1.1's synthesized netlist from run 027, placed by this flow, gives
+entries 40.4 um apart, as in release 1.1. Release 1.3's netlist gives 66.5 um with release 1.1's spare
+mix as with the new one, which is expected, since the spares are added after global placement.
+
 What follows: the correction table must be placed by entry, or its read tree must be cut, before
 release 1.3 can close. Neither was tried in this run.
