@@ -71,7 +71,7 @@ What release 1.3 changed against release 1.2:
   group, by up to 175 ps on one table (`make view-diff` against run 027's views of release 1.2).
   They are no hand-off while sign-off fails.
 
-Release 1.3 in run 031 against release 1.2 in run 027: placed cells 74,113 against 72,586, cell area
+Release 1.3 in run 031 (commit c7a9f1c) against release 1.2 in run 027 (commit 3f04de4): placed cells 74,113 against 72,586, cell area
 10,987.2 against 10,682.7 um2, routed wire 379,808 against 346,559 um, 9 against 6 of 81 windows at
 80% of their rows at global route, setup at SS -59.0 against +13.0 ps, hold at FF +12.2 against
 +12.0 ps in both modes, power 107.39 against 106.41 mW, IR drop 1.25% on VDD in both (run record 031
@@ -88,7 +88,7 @@ Open items, each with its figure in `signoff/pending`:
   that no port accepts a transfer while the logic behind it is in reset does not say whether the
   edge counts. The bench checks READY from the first ctrl_clk edge of a reset on.
 - The two high_water cases predict the engines' pushes for one engine only.
-- What the sign-off notes for every release: paths through the five kit memories, their power and the
+- What the sign-off notes for every release (run 031 as run 027): paths through the five kit memories, their power and the
   IR drop over them are estimates (typical-only timing views derated by 10%, assumed power); the kit
   has no layout for them and no LVS deck, so LVS traces metal and vias to the cells' pins; DRC ran its
   deck on 60 of the die's 300 windows; the shift-mode hold waiver on the link's 56 first synchronizer
@@ -97,7 +97,7 @@ Open items, each with its figure in `signoff/pending`:
 Release 1.2's targets against its measured results (run 027) are in the integration notes and in run
 record 027. Release 1.3's, measured in run 031:
 
-| Target (specification) | Measured in run 031, release 1.3 |
+| Target (specification) | Measured in run 031 (commit c7a9f1c), release 1.3 |
 |---|---|
 | core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | **missed**: setup -59.0 ps at SS in func (TT +168.7 ps, FF +245.9 ps); hold +12.2 ps at FF |
 | scan shift at 100 MHz, timing | met at every corner: hold +25.2 ps at SS and +12.2 ps at FF, setup +4,492 ps at SS |
@@ -115,9 +115,10 @@ record 027. Release 1.3's, measured in run 031:
 | about 51,000 instances, FE_ENGINES 1 to 3 | 63,507 cells in sign-off's count of the synthesized netlist with FE_ENGINES = 1 |
 | 53% starting utilization, 1.3:1, die at most 29,350 um2 | 52.9% at the start on release 1.1's frozen outline, die 193.952 x 149.040 um, 1.3013:1, 28,907 um2 |
 
-The eight link restarts of the bench's restart run (`make restart-table`, table in
-`doc/parts/restart_table.rst`) release at count 2545 and land their first sample at count 5202 after
-the captured SYSREF edge, every one, so the spread is 0 cycles.
+The eight link restarts of the bench's restart run in run 031's sign-off (commit c7a9f1c) release at
+count 2545 and land their first sample at count 5202 after the captured SYSREF edge, every one, so
+the spread is 0 cycles; `scripts/restart_table.py` gives the table in `doc/parts/restart_table.rst`
+from that run's log, the same row for row as the committed one.
 
 ## Building and testing
 
