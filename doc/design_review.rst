@@ -11,8 +11,8 @@ R24 to R30 come from runs 014 to 018 and were confirmed the same way. R31 to R33
 1.0's hand-off views and layout against the requirements' hand-off, ECO and sign-off paragraphs, and
 each was confirmed on the 1.0 layout (run 021) before the fix. R34 to R41 come from the review of
 release 1.2's change to the specification (HIGH_WATER in STREAM_STATUS) by a reviewer given only the
-requirements and the changed interface specification, before its RTL was written. R42 and R43 record
-two choices made when release 1.3 took that change into its RTL and a fresh layout, each with the
+requirements and the changed interface specification, before its RTL was written. R42 to R45 record
+four choices made when release 1.3 took that change into its RTL and a fresh layout, each with the
 failing case that it avoids; no separate review was held for them.
 
 .. list-table::
@@ -399,3 +399,15 @@ failing case that it avoids; no separate review was held for them.
        of the mix and an increment or a compare of equality needs it.
      - ``make spare-cells`` on run 031's final database (the mix, ties, flops on their trees and
        chains, and reach).
+   * - R44
+     - The correction table's read select was decoded in the read cycle from the dispatch counters
+       (dispatching, frame_cycle, frame) and passed the swap-read multiplexer ahead of the 64-way
+       AND-OR tree. In run 031 that took 509 ps of the 925 ps path from dispatching into the read
+       data register, and setup at SS missed by 59.0 ps on 48 endpoints.
+     - high
+     - dispatch_slot and the swap read's one-hot select are registers, loaded one edge ahead from the
+       counters' next state, so the select starts at registers. The bus timing of table reads and
+       every cycle of the dispatch are unchanged.
+     - Two assertions in frontend (the registers equal the slot and the decoded context that the
+       counters give), checked on every cycle by the frontend unit bench for one to three engines;
+       each failed there on a planted error. Sign-off's bench on the RTL and both netlists.

@@ -51,6 +51,131 @@ if {($mode ne "func" || $setup >= 0) && $hold >= $hold_target && $slew_violation
   exit
 }
 
+# repair_design has no parasitics of its own on a routed database (EST-0027): in run 031 it found 5 of
+# the 128 pins that the extracted parasitics put over their slew limit, most of them the SE and ENA pins
+# of the correction table's split clock gates. Each net with a load over its slew limit, or a driver
+# over its capacitance limit, as the extracted parasitics give them, gets a buffer for each compact
+# group of its loads, at the group's centre.
+proc violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unparsed line of the slew report: $line"
+    }
+  }
+  set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {[llength $pins] != $expected} {
+    error "eco: [llength $pins] pins read from the slew and capacitance report, the counts give $expected"
+  }
+  return $pins
+}
+
+# the same function and threshold voltage at the next larger drive, or nothing
+proc next_drive {master_name} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master_name -> base drive suffix vt]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${base}x(\\d+)f?_ASAP7_75t_${vt}\$" [$master getName] -> other] && $other > $drive &&
+          ($best eq "" || $other < $best_drive)} {
+        set best [$master getName]
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+proc split_slew_nets {block} {
+  global gate_group_size gate_group_span dbu
+  set dbu [$block getDbUnitsPerMicron]
+  set gate_group_size 8
+  set gate_group_span 20
+  set nets {}
+  foreach pin [violating_pins] {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm_name
+    # the report prints names without the netlist's escapes
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name for the pin $pin"
+    }
+    set net [[$inst findITerm $mterm_name] getNet]
+    # a clock net is the tree's; a buffer of this repair on it would skew its registers
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "eco: $pin is on the clock net [$net getName], which is left as it is"
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffers 0
+  dict for {name net} $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set groups [compact_groups $loads]
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block $master eco_slew_$buffers]
+      set output [odb::dbNet_create $block eco_slew_net_$buffers]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $output
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+    # the driver now sees the group buffers over the net's whole span: a weak gate driving them is
+    # taken to its next drive strength (in a trial on run 031's routed layout, AO32x1 and AO21x1 gates
+    # of the table's gate enables left their group buffers at up to 363 ps)
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set driver_inst [$driver getInst]
+      set stronger [next_drive [[$driver_inst getMaster] getName]]
+      if {$stronger ne ""} {
+        $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
+        puts "eco: [$driver_inst getName] resized to $stronger"
+      }
+    }
+    puts "eco: $name split in [llength $groups] groups of its [llength $loads] loads"
+  }
+  puts "eco: [dict size $nets] nets over their slew or capacitance limit, $buffers buffers added"
+}
+
+# {{iterm x y} ...} split in halves across the longer side until each part is small and compact, as the
+# tree stage groups a clock gate's registers
+proc compact_groups {sinks} {
+  global gate_group_size gate_group_span dbu
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $gate_group_size && $width + $height <= $gate_group_span * $dbu} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]]] [compact_groups [lrange $sorted $half end]]]
+}
+
 # cells as they stand, so that only new and changed ones are moved and rerouted
 set before {}
 foreach inst [$block getInsts] {
@@ -59,7 +184,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {$slew_violations > 0} {
   puts "eco: $mode has $slew_violations pins over their slew limit"
-  repair_design -verbose
+  split_slew_nets $block
 }
 if {$mode eq "func" && $setup < 0} {
   repair_timing -setup -max_iterations 100 -verbose

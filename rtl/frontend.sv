@@ -91,12 +91,48 @@ module frontend #(
   logic [63:0] active;
 
   assign dispatch_engine = frame_cycle[3:2];
-  assign dispatch_slot = dispatching && frame_cycle[1:0] == 2'd0 && 32'(dispatch_engine) < FE_ENGINES;
   assign dispatch_carrier = 6'(frame * 5'(FE_ENGINES)) + 6'(dispatch_engine);
   assign dispatch_context = {dispatch_antenna, dispatch_carrier[4:0]};
   assign dispatch_valid = dispatch_slot && !dispatch_carrier[5] &&
                           (active[dispatch_context] || pending[dispatch_context]);
   assign dispatch_swap = pending[dispatch_context];
+
+  // the dispatch slot and the swap read's decoded context are registered from the counters' next state,
+  // so that the correction table's read select starts at registers: decoded from the counters in the
+  // read cycle, the select took 509 ps of the 925 ps path from dispatching into read_data (run 031)
+  logic       dispatching_next;
+  logic [3:0] frame_cycle_next;
+  logic [4:0] frame_next;
+  logic       antenna_next;
+  logic [4:0] carrier_next;
+  logic       slot_next;
+  logic [63:0] swap_select;
+
+  assign dispatching_next = rst_n && link_running &&
+                            (window_started ||
+                             (dispatching && !(frame_cycle == 4'(FRAME_CYCLES - 1) && frame == 5'(FRAMES - 1))));
+  assign frame_cycle_next = window_started ? 4'd0 :
+                            !dispatching ? frame_cycle :
+                            frame_cycle == 4'(FRAME_CYCLES - 1) ? 4'd0 : frame_cycle + 4'd1;
+  assign frame_next = window_started ? 5'd0 :
+                      dispatching && frame_cycle == 4'(FRAME_CYCLES - 1) ? frame + 5'd1 : frame;
+  assign antenna_next = window_started ? window_antenna : dispatch_antenna;
+  assign carrier_next = 5'(frame_next * 5'(FE_ENGINES)) + 5'(frame_cycle_next[3:2]);
+  assign slot_next = dispatching_next && frame_cycle_next[1:0] == 2'd0 && 32'(frame_cycle_next[3:2]) < FE_ENGINES;
+
+  always_ff @(posedge clk) begin
+    dispatch_slot <= slot_next;
+    if (!rst_n)
+      swap_select <= '0;
+    else if (slot_next)
+      swap_select <= 64'd1 << {antenna_next, carrier_next};
+  end
+
+  // the registers equal the slot and the decoded context as the counters give them
+  assert property (@(posedge clk) disable iff (!rst_n)
+    dispatch_slot == (dispatching && frame_cycle[1:0] == 2'd0 && 32'(dispatch_engine) < FE_ENGINES));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !dispatch_slot || swap_select == 64'd1 << dispatch_context);
 
   // swap state
   logic       strobe;
@@ -135,7 +171,7 @@ module frontend #(
     .request_index    (request_index),
     .write_data       (creq_wdata),
     .swap_read        (dispatch_slot),
-    .swap_index       (dispatch_context),
+    .swap_select      (swap_select),
     .hop_data         (hop_data),
     .correction_data  (correction_data)
   );

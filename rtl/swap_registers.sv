@@ -7,7 +7,7 @@ module swap_registers (
   input  logic [5:0]  request_index,
   input  logic [31:0] write_data,
   input  logic        swap_read,
-  input  logic [5:0]  swap_index,
+  input  logic [63:0] swap_select,
   output logic [7:0]  hop_data,
   output logic [31:0] correction_data
 );
@@ -59,14 +59,11 @@ module swap_registers (
     assign correction[index] = value;
   end
 
-  // read as an and-or tree on a decoded index; both indices are decoded ahead, because swap_read
-  // comes late in the cycle
+  // read as an and-or tree on a decoded index; the swap read's select comes decoded from registers
   logic [63:0] request_select;
-  logic [63:0] swap_select;
   logic [63:0] read_select;
 
   assign request_select = 64'd1 << request_index;
-  assign swap_select = 64'd1 << swap_index;
   assign read_select = swap_read ? swap_select : request_select;
 
   always_comb begin

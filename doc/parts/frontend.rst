@@ -238,6 +238,13 @@ loop inputs             the loop start
 The CORDIC angle and the second output's position follow stage A, which holds for a whole step,
 and the CORDIC ring works on every cycle, so these registers load on every cycle without a gate.
 The FIFO head and the table read ports are AND-OR trees on a decoded pointer or index.
+The table read port's select chooses between the register request's decoded index and the swap
+read's. The swap read's side comes from registers: dispatch_slot and a one-hot swap_select are
+loaded one edge ahead from the next state of the dispatch counters, so that the select does not
+pass the counters' compare and decode in the read cycle. Two assertions in frontend hold the
+registers equal to the slot and the decoded context as the counters give them. The unit bench
+(built with Verilator's --assert) checks them on every cycle for one to three engines; each was seen
+to fail there once on a planted error in the next-state terms.
 
 Verification
 ------------
