@@ -411,3 +411,16 @@ failing case that it avoids; no separate review was held for them.
      - Two assertions in frontend (the registers equal the slot and the decoded context that the
        counters give), checked on every cycle by the frontend unit bench for one to three engines;
        each failed there on a planted error. Sign-off's bench on the RTL and both netlists.
+   * - R45
+     - The ECO stage repaired slew with repair_design, which has no parasitics of its own on a
+       routed database (EST-0027) and worked from wire-load models: in run 031 it found 5 of the 128
+       pins that the extracted parasitics put over their slew limit, and sign-off failed on 89 SE pins
+       of the correction table's split clock gates, up to 406 ps against 320 ps.
+     - high
+     - The ECO stage reads the slew and capacitance violators from the extracted parasitics, gives
+       each such net a BUFx4 for every compact group of its loads (at most 8 loads within 20 um),
+       takes a weak driver to its next drive strength, and reroutes the touched nets. The parsed list
+       must match the violation counts, or the stage stops.
+     - A trial of the stage on run 031's routed layout in scan_shift: 128 pins over before, 16 after
+       (the group buffers of two gate-enable nets, behind AO32x1 and AO21x1 gates, which led to the
+       driver resizing). Run 032's ECO stage: 27 pins over in func before, none after.

@@ -36,6 +36,7 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 029_table_spread            a5cc7fb        global route    -111.0  -463.8  +14.9    0         stopped
 030_outline_moved           5f915aa        final layout    -43.7   -229.9  +12.4    0         16,656
 031_release_1_3_not_closed  c7a9f1c        final layout    -59.0   -993.5  +12.2    0         16,698
+032_registered_read_select  5787ab3        ECO layout      +16.1   0       +11.7    0         16,709
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -73,3 +74,5 @@ stopped at placement and run 029 at global route (their rows give those stages).
 and signed off on a die one reserved-track step narrower than the frozen outline, and run 031 on the
 frozen outline; their rows are sign-off's, with hold at FF, and both failed on setup and on clock-gate
 SE slew in the correction table.
+Run 032 ran commit 5787ab3's flow in the working build as far as the ECO stage; its row is the flow's
+own timing after the ECO stage (hold is scan_shift's), not sign-off's.
