@@ -409,8 +409,9 @@ failing case that it avoids; no separate review was held for them.
        counters' next state, so the select starts at registers. The bus timing of table reads and
        every cycle of the dispatch are unchanged.
      - Two assertions in frontend (the registers equal the slot and the decoded context that the
-       counters give), checked on every cycle by the frontend unit bench for one to three engines;
-       each failed there on a planted error. Sign-off's bench on the RTL and both netlists.
+       counters give), checked on every cycle by the frontend unit bench for one to three engines
+       and by sign-off's bench on the RTL; each failed in the unit bench on a planted error.
+       Sign-off's bench on the RTL and both netlists.
    * - R45
      - The ECO stage repaired slew with repair_design, which has no parasitics of its own on a
        routed database (EST-0027) and worked from wire-load models: in run 031 it found 5 of the 128

@@ -326,7 +326,13 @@ together.
 
 The frontend's unit testbench runs with ``make frontend-bench`` (one, two and three engines). Its stall check reads HIGH_WATER 64 with OVERFLOW, and its restarting
 write, made while the FIFO is still full, reads 0x00800000. It passes for all three engine counts
-in about 25 s, most of it the three Verilator builds.
+in about 25 s, most of it the three Verilator builds. It is built with Verilator's --assert, so the
+frontend's concurrent assertions hold on every cycle of it: the two that hold the registered dispatch
+slot and swap-read select equal to what the dispatch counters give (design review R44) were each
+seen to fail there once, on a copy with the antenna's next value left out and on one with the slot
+taken from the current dispatching, and pass on the RTL. Verilator 5.046 evaluates them without
+--assert as well (the first of those copies fails the same way in a build without it), so sign-off's
+bench checks them in each of its runs on the RTL, where they pass.
 
 R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
 assertion in the sample path checks the latency of every sample, and the restart run checks that

@@ -242,9 +242,9 @@ The table read port's select chooses between the register request's decoded inde
 read's. The swap read's side comes from registers: dispatch_slot and a one-hot swap_select are
 loaded one edge ahead from the next state of the dispatch counters, so that the select does not
 pass the counters' compare and decode in the read cycle. Two assertions in frontend hold the
-registers equal to the slot and the decoded context as the counters give them. The unit bench
-(built with Verilator's --assert) checks them on every cycle for one to three engines; each was seen
-to fail there once on a planted error in the next-state terms.
+registers equal to the slot and the decoded context as the counters give them. The unit bench checks
+them on every cycle for one to three engines, and sign-off's bench in each of its runs on the RTL;
+each was seen to fail in the unit bench once on a planted error in the next-state terms.
 
 Verification
 ------------
