@@ -6,11 +6,57 @@ block in ASAP7 with its own supply pins, clock trees and scan chains. These note
 needs to place, supply, clock and time the two instances. The ports and registers are specified in
 the interface document, and the behaviour in the specification.
 
-These notes serve release 1.2, the last signed-off release, built from commit 3f04de4 with the
-commands that the README's table of releases gives. Release 1.3, which the head of the repository
-builds, takes HIGH_WATER into the RTL on a fresh layout with the same outline, pins, supply straps and
-LEF abstract, but it is not signed off (run 031 missed setup by 59.0 ps), so none of its figures
-replaces those below. The make targets named eco1-* below exist only up to commit 3f04de4.
+Two releases are signed off for integration. Release 1.2 (commit 3f04de4) is release 1.1's layout
+with HIGH_WATER added in metal alone, for the parts already made. Release 1.3 (commit 39a81f3, run
+034) takes HIGH_WATER into the RTL on a fresh layout with the same outline, pins, supply straps and
+LEF abstract, as the base of the next tape-out. The sections after "Release 1.3" give release 1.2's
+figures; that section gives each figure of release 1.3 that differs, and what stays. The make
+targets named eco1-* below exist only up to commit 3f04de4.
+
+Release 1.3
+-----------
+
+Release 1.3 is built from a clean checkout of commit 39a81f3 with ``make signoff NUM_CORES=12`` and
+``make signoff-release NUM_CORES=12``, both of which end in SIGNOFF PASS in run 034 (run record
+"Release 1.3: make signoff from an empty build gives SIGNOFF PASS"). Its function is release 1.2's:
+STREAM_STATUS carries HIGH_WATER in bits 23:17 with the same read timing.
+
+What stays as below: the die, core and outline, the reserved M7 tracks, the pins and their spans,
+the supply straps (``make layout-facts`` on run 034's final database gives each of them as below),
+the clock frequencies, the port budgets, the resets and the scan protocol. The LEF abstract is the
+same as release 1.2's line for line (``make view-diff``). What differs:
+
+- Timing views. Every port group's arcs differ from release 1.2's, since the cells under the ports
+  were placed anew: by up to 175.2 ps on the slot_strobe and sync_n clock-to-output transition
+  tables and up to 174.3 ps on the s_axil_awaddr constraint tables (``build/views/view_diff.txt``).
+  A top timed with release 1.2's views must be timed again with release 1.3's.
+- Worst functional slack: +17.7 ps for setup at SS (m_axis_tready to the output FIFO's fill) and
+  +12.2 ps for hold at FF; scan_shift hold at FF +11.7 ps and at SS +25.0 ps. Hold stays above +10
+  ps in both modes, so the 4 to 6 ps that flat timing at a top takes is left.
+- Clock trees, from ``make clock-report`` on run 034's extracted layout (mean, largest insertion and
+  skew, in ps):
+
+  ===========  ======  ===================  ===================
+  Clock        Sinks   SS                   FF
+  ===========  ======  ===================  ===================
+  core_clk     10,592  269.0, 292.7, 39.4   175.9, 194.2, 31.1
+  ctrl_clk     98      274.6, 306.6, 35.6   170.3, 179.6, 12.2
+  lane_clk_0   251     162.2, 177.0, 19.0   94.5, 98.1, 6.9
+  lane_clk_1   251     162.8, 179.6, 22.6   95.7, 101.1, 9.8
+  lane_clk_2   251     161.4, 176.6, 20.9   94.4, 98.5, 8.2
+  lane_clk_3   251     159.7, 170.1, 15.3   93.4, 96.6, 6.9
+  scan_clk     11,694  268.9, 312.8, 59.5   174.9, 194.2, 37.1
+  ===========  ======  ===================  ===================
+
+  The port registers lie within 12.6 ps (core_clk) and 3.6 ps (ctrl_clk) of their clock's mean at SS.
+- Supply: the drop from the M9 pins is 1.25% on VDD (8.76 mV) and 1.05% on VSS (7.37 mV) at 106.9 mW
+  (estimate, sign-off's IR check), as in release 1.2.
+- Scan: eight chains of 1,459 flops each (11,672 with the spare flops), so a full load takes 1,459
+  shift cycles (14.59 us); the scan-shift check passes on all eight.
+- Spare cells: 90 islands of 1,350 cells (1.65% of the cell area, every row point within 13.1 um).
+  Each island has two scan flops, two NAND2, two NOR2, two inverters, two OAI22, two AO22, one XNOR2
+  and one BUFx2, and no AOI22: release 1.2's change used the only OAI22 of 14 islands and the only
+  AO22 of 6, and no AOI22.
 
 Release 1.2 is release 1.1's layout with HIGH_WATER added in metal alone, and the
 outline, pins, supplies, clock trees, scan chains and spare islands are the same in both releases.

@@ -37,6 +37,8 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 030_outline_moved           5f915aa        final layout    -43.7   -229.9  +12.4    0         16,656
 031_release_1_3_not_closed  c7a9f1c        final layout    -59.0   -993.5  +12.2    0         16,698
 032_registered_read_select  5787ab3        ECO layout      +16.1   0       +11.7    0         16,709
+033_pending_rows_stale      5787ab3        final layout    +17.7   0       +11.7    0         16,709
+034_release_1_3             39a81f3        final layout    +17.7   0       +11.7    0         16,709
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -76,3 +78,8 @@ frozen outline; their rows are sign-off's, with hold at FF, and both failed on s
 SE slew in the correction table.
 Run 032 ran commit 5787ab3's flow in the working build as far as the ECO stage; its row is the flow's
 own timing after the ECO stage (hold is scan_shift's), not sign-off's.
+Run 033 built commit 5787ab3 from an empty build; every check met its limit, and sign-off failed
+only on the two pending rows that had nothing left under them. Run 034 is release 1.3: commit
+39a81f3 without those rows, built from an empty build, where ``make signoff`` and ``signoff run
+--release`` both ended SIGNOFF PASS; its layout and figures equal run 033's, and ``signoff.csv`` is
+the file that its ``signoff run --record`` wrote.

@@ -82,3 +82,8 @@ With the ECO configuration gone, CI runs the function checks once. ``.ci/run`` o
 commit c7a9f1c with an empty HOME and ``CI_THREADS=4`` ended with status 0 after 648 s (10.8
 minutes). A ``signoff run --early`` of three threads ran beside it for about two minutes, so the
 machine was not idle throughout, and the per-step table above was not measured again.
+
+``.ci/run`` on a clean copy of commit 39a81f3 (release 1.3's RTL freeze at 5787ab3) with an empty
+HOME and ``CI_THREADS=3`` ended with status 0 after 945 s (15.8 minutes), beside the layout and
+sign-off of run 034 on twelve threads for all of that time. The per-step table was not measured
+again, and no run of this commit on an idle machine was made.

@@ -9,30 +9,25 @@ four asynchronous lane clocks closed into the core clock.
 
 ![Routed block, M2 to M7; the kit memories, which have no layout, are the empty rectangles](runs/layout.png)
 
-The picture is the GDS of release 1.2 from run 026 (M2 to M7 drawn, west edge left), drawn by
+The picture is the GDS of release 1.3 from run 034 (M2 to M7 drawn, west edge left), drawn by
 `scripts/layout_picture.py`; `runs/spares.png` shows release 1.1's placement by subsystem with the
 spare-cell islands in magenta (run 024), `runs/eco_spares.png` the spares that release 1.2 joined in
 black (run 026), and `runs/placed.png` the placement of run 003.
 
 ## Status
 
-The head builds **release 1.3**, release 1.2's function taken into the RTL: STREAM_STATUS carries
-HIGH_WATER in bits 23:17, the largest fill of the output FIFO since the core reset or the last write
-of 1 to OVERFLOW (interface specification, "Output stream"), on a fresh layout with release 1.1's
-outline, pins, grid, floorplan and flow. **Release 1.3 is not signed off.** The last signed-off
-release is 1.2 (commit 3f04de4, run 027), whose figures stand in the integration notes.
+The head builds **release 1.3**, release 1.2's function taken into the RTL on a fresh layout:
+STREAM_STATUS carries HIGH_WATER in bits 23:17, the largest fill of the output FIFO since the core
+reset or the last write of 1 to OVERFLOW (interface specification, "Output stream"), with release
+1.1's outline, pins, grid, floorplan and flow. **Release 1.3 is signed off** at commit 39a81f3
+(RTL freeze at 5787ab3) in run 034: `make signoff NUM_CORES=12` on a clean checkout from an empty
+build, then `make signoff-release NUM_CORES=12` on the same build:
 
-Run 031 ran `make signoff NUM_CORES=12` on a clean checkout of commit c7a9f1c from an empty build.
-Every stage ran to the GDS, every own check passed and failed on its bad inputs, and sign-off ended
+    SIGNOFF PASS julgoldite_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record   (make signoff)
+    SIGNOFF PASS julgoldite_ddc: 30 passed; not applicable: frozen, antenna, rebuilt, levels           (signoff run --release)
 
-    SIGNOFF FAIL julgoldite_ddc (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, record
-
-Setup misses by 59.0 ps at SS in func on 48 endpoints, all on the correction table's read into the
-frontend's read data register, and 89 SE pins of the correction table's clock gates exceed the slew
-limit (worst 406 ps against 320 ps). Both follow from the placement of the correction table, whose
-entries now lie 66.5 um apart against 40.4 um in release 1.1 (run records 029 and 031). Both stand
-in `signoff/pending` with their figures; no full sign-off run has been made with that file in place.
-`signoff run --release` was not run. Commits after c7a9f1c change documents, run records and `signoff/pending` only.
+Every own check passed and failed on its bad inputs. Figures below are run 034's unless they name
+another run; commits after 39a81f3 change documents and run records only.
 
 Releases, each built from a clean checkout of its own commit:
 
@@ -41,46 +36,50 @@ Releases, each built from a clean checkout of its own commit:
 | 1.0 | 957efb9 | `make signoff NUM_CORES=14`, then `signoff run signoff/julgoldite_ddc.toml --release --out build/signoff/release` | `signoff/julgoldite_ddc.toml` | 021, SIGNOFF PASS |
 | 1.1 | d5e8d87 | `make signoff NUM_CORES=12`, then `signoff run signoff/julgoldite_ddc.toml --release --out build/signoff/release` | `signoff/julgoldite_ddc.toml` | 024, SIGNOFF PASS |
 | 1.2 | 3f04de4 | `make signoff NUM_CORES=12` (release 1.1's layout, then the metal-only ECO `eco/high_water.tcl` with the patch `eco/high_water.patch`), then `make -j 2 signoff-release NUM_CORES=6` | `signoff/julgoldite_ddc_eco1.toml` (release 1.1's on the same build: `signoff/julgoldite_ddc.toml`) | 027, SIGNOFF PASS on both |
-| 1.3 | c7a9f1c | `make signoff NUM_CORES=12`, then `make signoff-release` | `signoff/julgoldite_ddc.toml` | 031, SIGNOFF FAIL (slack, electrical) |
+| 1.3 | 39a81f3 | `make signoff NUM_CORES=12`, then `make signoff-release NUM_CORES=12` | `signoff/julgoldite_ddc.toml` | 034, SIGNOFF PASS |
 
 Release 1.2's ECO script, patch, configuration and make rules are in commit 3f04de4 and the commits
 before it back to 10f6e0c; `runs/` keeps the records of runs 025 to 027. `runs/signoff.csv` is the
-file that run 031's `signoff run --record` wrote: its rows named julgoldite_ddc are release 1.3's,
+file that run 034's `signoff run --record` wrote: its rows named julgoldite_ddc are release 1.3's,
 and those named julgoldite_ddc_eco1 are release 1.2's from run 027.
 
 What release 1.3 changed against release 1.2:
 
-- RTL freeze moves to commit c7a9f1c. HIGH_WATER, its model (`model/stream.py`) and its bench cases
+- RTL freeze moves to commit 5787ab3. HIGH_WATER, its model (`model/stream.py`) and its bench cases
   are ordinary sources. The mark joins the read answer behind the frontend's read data register,
   gated by a select register of its own, so that a read returns it as it is after the answering
   edge, as the specification's bus timing states, and the correction table's read paths into that
   register gain no input (design review R42). The paths into and out of the new logic keep at least
-  +156.3 ps of setup at SS and +15.7 ps of hold at FF in run 031 (`make register-paths`).
-- The output FIFO forms both next fills ahead of m_axis_tready (run 028), and the table read
-  decodes both indices ahead of the swap-read cycle (run 029); both keep the function.
-- The tree and global-route stages repair setup once more after legalizing their repairs (run 029).
-  The floorplan keeps release 1.1's outline, which the netlist would otherwise narrow by one
-  reserved-track step (run 030), and the floorplan check holds die and core to it.
+  +290.7 ps of setup at SS and +16.0 ps of hold at FF (`make register-paths`).
+- The correction table's read select starts at registers: dispatch_slot and the swap read's one-hot
+  select load one edge ahead from the dispatch counters' next state, with two assertions that hold
+  them equal to what the counters give (R44). In run 031, without it, the select's decode took 509
+  ps of the path into the read data register and setup missed by 59.0 ps. The output FIFO forms both
+  next fills ahead of m_axis_tready (run 028). Both keep the function.
+- The ECO stage repairs slew from the extracted parasitics: each net over a slew or capacitance
+  limit gets a buffer for each compact group of its loads (R45), since repair_design on a routed
+  database has none and found 5 of the 128 pins over in run 031. The tree and global-route stages repair
+  setup once more after legalizing their repairs (run 029). The floorplan keeps release 1.1's
+  outline, which the netlist would otherwise narrow by one reserved-track step (run 030), and the
+  floorplan check holds die and core to it.
 - Spare islands: two OAI22 and two AO22 and no AOI22, because release 1.2's change used the only
   OAI22 of 14 islands and the only AO22 of 6 while no AOI22 was used (design review R43). 90 islands
-  of 1,350 cells, 1.63% of the cell area, every row point within 13.2 um (run 031).
+  of 1,350 cells, 1.65% of the cell area, every row point within 13.1 um.
 - The four planted faults of the high-water logic are patches of the sign-off configuration and each
-  fails the bench (run 031).
-- Views: run 031 built release 1.3's views with the LEF check and the Liberty compare, both passing.
-  Its LEF abstract equals release 1.2's line for line, and its timing views differ on every port
-  group, by up to 175 ps on one table (`make view-diff` against run 027's views of release 1.2).
-  They are no hand-off while sign-off fails.
+  fails the bench.
+- Views: the LEF check and the Liberty compare pass. The LEF abstract equals release 1.2's line for
+  line; the timing views differ on every port group, by up to 175.2 ps on one table (`make
+  view-diff` against run 027's views of release 1.2), since the cells under the ports were placed
+  anew. The integration notes give release 1.3's figures where they differ from release 1.2's.
 
-Release 1.3 in run 031 (commit c7a9f1c) against release 1.2 in run 027 (commit 3f04de4): placed cells 74,113 against 72,586, cell area
-10,987.2 against 10,682.7 um2, routed wire 379,808 against 346,559 um, 9 against 6 of 81 windows at
-80% of their rows at global route, setup at SS -59.0 against +13.0 ps, hold at FF +12.2 against
-+12.0 ps in both modes, power 107.39 against 106.41 mW, IR drop 1.25% on VDD in both (run record 031
-gives the full table).
+Release 1.3 against release 1.2 (run 027): placed cells 73,736 against 72,586, cell area 10,873.6
+against 10,682.7 um2, routed wire 354,224 against 346,559 um, 7 against 6 of 81 windows at 80% of
+their rows at global route, setup at SS +17.7 against +13.0 ps, hold at FF +12.2 and +11.7 against
++12.0 and +12.0 ps (func, scan_shift), power 106.92 against 106.41 mW, IR drop 1.25% on VDD in both
+(run record 034 gives the full table and the worst paths of each mode).
 
 Open items, each with its figure in `signoff/pending`:
 
-- Setup and clock-gate SE slew of release 1.3, as above. The correction table must be placed by
-  entry, or its read tree cut, before release 1.3 can close; neither has been tried.
 - Sign-off's mutant draw does not land in the high-water logic; the four planted faults stand in.
 - In the ctrl reset sweep, a ctrl reset asserted in the half core cycle before a ctrl_clk edge finds
   AWREADY and WREADY still high, and the master completes its write handshake at that edge, the
@@ -88,37 +87,37 @@ Open items, each with its figure in `signoff/pending`:
   that no port accepts a transfer while the logic behind it is in reset does not say whether the
   edge counts. The bench checks READY from the first ctrl_clk edge of a reset on.
 - The two high_water cases predict the engines' pushes for one engine only.
-- What the sign-off notes for every release (run 031 as run 027): paths through the five kit memories, their power and the
-  IR drop over them are estimates (typical-only timing views derated by 10%, assumed power); the kit
-  has no layout for them and no LVS deck, so LVS traces metal and vias to the cells' pins; DRC ran its
-  deck on 60 of the die's 300 windows; the shift-mode hold waiver on the link's 56 first synchronizer
-  stages rests on the scan-shift check; equivalence holds with scan_en at 0.
+- What the sign-off notes for every release (run 034 as run 027): paths through the five kit
+  memories, their power and the IR drop over them are estimates (typical-only timing views derated
+  by 10%, assumed power); the kit has no layout for them and no LVS deck, so LVS traces metal and
+  vias to the cells' pins; DRC ran its deck on 60 of the die's 300 windows; the shift-mode hold
+  waiver on the link's 56 first synchronizer stages rests on the scan-shift check; equivalence holds
+  with scan_en at 0.
 
-Release 1.2's targets against its measured results (run 027) are in the integration notes and in run
-record 027. Release 1.3's, measured in run 031:
+Release 1.3's targets against its measured results:
 
-| Target (specification) | Measured in run 031 (commit c7a9f1c), release 1.3 |
+| Target (specification) | Measured in run 034 (commit 39a81f3), release 1.3 |
 |---|---|
-| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | **missed**: setup -59.0 ps at SS in func (TT +168.7 ps, FF +245.9 ps); hold +12.2 ps at FF |
-| scan shift at 100 MHz, timing | met at every corner: hold +25.2 ps at SS and +12.2 ps at FF, setup +4,492 ps at SS |
+| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met: setup +17.7 ps at SS in func (TT +160.6 ps, FF +241.2 ps); hold +12.2 ps at FF |
+| scan shift at 100 MHz, timing | met at every corner: hold +25.0 ps at SS and +11.7 ps at FF, setup +4,491 ps at SS |
 | scan shift through every chain | 8 chains shift random, all-0 and all-1 patterns at 100 MHz (`make scan-shift`) |
 | Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | PASS on all 8 buses at SS, extracted (`make gray-bus`) |
-| insertion delay 350 ps, skew 80 ps per domain | core_clk 314.6 ps and 66.2 ps at SS, ctrl_clk 323.7 ps and 32.3 ps (`make clock-report`); sign-off's clock check passes |
-| port registers within 30 ps of their mean | 17.7 ps at most at SS (`make clock-report`) |
-| SLVT at most 28% of cells | 17.4% of 74,113 cells (`make slvt-share`) |
-| static IR drop 3% per rail | 1.25% on VDD (8.76 mV) at 107.4 mW (`signoff run`) |
-| slew limit 320 ps | **missed**: 89 clock-gate SE pins over at SS, worst 406 ps |
+| insertion delay 350 ps, skew 80 ps per domain | core_clk 292.7 ps and 39.4 ps at SS, ctrl_clk 306.6 ps and 35.6 ps (`make clock-report`); sign-off's clock check passes |
+| port registers within 30 ps of their mean | 12.6 ps at most at SS (`make clock-report`) |
+| SLVT at most 28% of cells | 15.0% of 73,736 cells (`make slvt-share`) |
+| static IR drop 3% per rail | 1.25% on VDD (8.76 mV) and 1.05% on VSS at 106.9 mW (`signoff run`) |
+| slew limit 320 ps | met: 0 pins over at every corner in both modes, worst 313 ps at SS (`signoff run`) |
 | routing on M1 to M7, every reserved M7 track empty | 0 violations, 0 shorts and opens (`signoff run`); no wire on a reserved track (`make check-routed`) |
 | DRC and LVS | 0 DRC markers in the 60 of 300 windows that the deck ran on, LVS passes (`signoff run`) |
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) |
-| about 51,000 instances, FE_ENGINES 1 to 3 | 63,507 cells in sign-off's count of the synthesized netlist with FE_ENGINES = 1 |
+| about 51,000 instances, FE_ENGINES 1 to 3 | 64,138 cells in sign-off's count of the synthesized netlist with FE_ENGINES = 1 |
 | 53% starting utilization, 1.3:1, die at most 29,350 um2 | 52.9% at the start on release 1.1's frozen outline, die 193.952 x 149.040 um, 1.3013:1, 28,907 um2 |
 
-The eight link restarts of the bench's restart run in run 031's sign-off (commit c7a9f1c) release at
-count 2545 and land their first sample at count 5202 after the captured SYSREF edge, every one, so
-the spread is 0 cycles; `scripts/restart_table.py` gives the table in `doc/parts/restart_table.rst`
-from that run's log, the same row for row as the committed one.
+The eight link restarts of the bench's restart run in run 034's sign-off release at count 2545 and
+land their first sample at count 5202 after the captured SYSREF edge, every one, so the spread is 0
+cycles; `scripts/restart_table.py` gives the table in `doc/parts/restart_table.rst` from that run's
+log, the same row for row as the committed one.
 
 ## Building and testing
 
@@ -129,9 +128,9 @@ check with its three bad inputs. Stages rebuild only when their inputs' content 
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
 image provides, and runs the flow to placement beside the function checks (`make -j 2 ci`); the
 four-state check, the early sign-off (on the function checks' threads) and the floorplan check follow.
-On a clean copy of commit c7a9f1c with an empty HOME, `.ci/run` passed in 10.8 minutes (648 s) at
-four threads (`CI_THREADS=4`), with one other sign-off run of three threads beside it for part of the
-time; the function checks now run once, on the one configuration (`runs/ci_time.rst`).
+On a clean copy of commit 39a81f3 with an empty HOME, `.ci/run` passed in 15.8 minutes (945 s) at
+three threads (`CI_THREADS=3`), beside run 034's layout and sign-off on twelve threads; the function
+checks run once, on the one configuration (`runs/ci_time.rst`).
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
