@@ -58,8 +58,8 @@ What release 1.3 changed against release 1.2:
   next fills ahead of m_axis_tready (run 028). Both keep the function.
 - The ECO stage repairs slew from the extracted parasitics: each net over a slew or capacitance
   limit gets a buffer for each compact group of its loads (R45), since repair_design on a routed
-  database has none and found 5 of the 128 pins over in run 031. The tree and global-route stages repair
-  setup once more after legalizing their repairs (run 029). The floorplan keeps release 1.1's
+  database has none and found 5 of the 128 pins over in run 031. The tree and global-route stages
+  repair setup once more after legalizing their repairs (run 029). The floorplan keeps release 1.1's
   outline, which the netlist would otherwise narrow by one reserved-track step (run 030), and the
   floorplan check holds die and core to it.
 - Spare islands: two OAI22 and two AO22 and no AOI22, because release 1.2's change used the only
