@@ -100,3 +100,12 @@ die's 300 windows; equivalence and gate simulation compare with scan_en at 0; sc
 paths were not searched for crossings. Sign-off's mutant draw has no mutant in the high-water logic
 (the four planted faults stand in), and the ctrl reset sweep and the two high_water cases stay as
 ``signoff/pending`` lists them.
+
+Weaknesses found by reading the change after the run, not mended at the release commit because each
+mend changes the RTL or the flow and needs a new run:
+
+- frontend.sv forms the dispatch counters' next state twice, in the counters' own always blocks and
+  in the ``*_next`` terms that load dispatch_slot and swap_select. The two assertions check that the
+  pair agrees on every cycle of both benches; the counters could load from the ``*_next`` terms.
+- flow/eco.tcl carries a copy of flow/cts.tcl's ``compact_groups`` procedure, with its own group size
+  and span; the two could share one procedure.
