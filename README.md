@@ -50,49 +50,56 @@ What release 1.3 changed against release 1.2:
   gated by a select register of its own, so that a read returns it as it is after the answering
   edge, as the specification's bus timing states, and the correction table's read paths into that
   register gain no input (design review R42). The paths into and out of the new logic keep at least
-  +290.7 ps of setup at SS and +16.0 ps of hold at FF (`make register-paths`).
+  +290.7 ps of setup at SS and +16.0 ps of hold at FF (`make register-paths`, run 034, commit
+  39a81f3).
 - The correction table's read select starts at registers: dispatch_slot and the swap read's one-hot
   select load one edge ahead from the dispatch counters' next state, with two assertions that hold
-  them equal to what the counters give (R44). In run 031, without it, the select's decode took 509
-  ps of the path into the read data register and setup missed by 59.0 ps. The output FIFO forms both
-  next fills ahead of m_axis_tready (run 028). Both keep the function.
+  them equal to what the counters give (R44). In run 031 (commit c7a9f1c), without it, the select's
+  decode took 509 ps of the path into the read data register and setup missed by 59.0 ps. The output
+  FIFO forms both next fills ahead of m_axis_tready (run 028). Both keep the function.
 - The ECO stage repairs slew from the extracted parasitics: each net over a slew or capacitance
   limit gets a buffer for each compact group of its loads (R45), since repair_design on a routed
-  database has none and found 5 of the 128 pins over in run 031. The tree and global-route stages
-  repair setup once more after legalizing their repairs (run 029). The floorplan keeps release 1.1's
-  outline, which the netlist would otherwise narrow by one reserved-track step (run 030), and the
-  floorplan check holds die and core to it.
+  database has none and found 5 of the 128 pins over in run 031 (commit c7a9f1c). The tree and
+  global-route stages repair setup once more after legalizing their repairs (run 029). The floorplan
+  keeps release 1.1's outline, which the netlist would otherwise narrow by one reserved-track step
+  (run 030), and the floorplan check holds die and core to it.
 - Spare islands: two OAI22 and two AO22 and no AOI22, because release 1.2's change used the only
   OAI22 of 14 islands and the only AO22 of 6 while no AOI22 was used (design review R43). 90 islands
-  of 1,350 cells, 1.65% of the cell area, every row point within 13.1 um.
+  of 1,350 cells, 1.65% of the cell area, every row point within 13.1 um (`make spare-cells`, run
+  034, commit 39a81f3).
 - The four planted faults of the high-water logic are patches of the sign-off configuration and each
-  fails the bench.
-- Views: the LEF check and the Liberty compare pass. The LEF abstract equals release 1.2's line for
-  line; the timing views differ on every port group, by up to 175.2 ps on one table (`make
-  view-diff` against run 027's views of release 1.2), since the cells under the ports were placed
-  anew. The integration notes give release 1.3's figures where they differ from release 1.2's.
+  fails the bench (run 034, commit 39a81f3).
+- Views (run 034, commit 39a81f3): the LEF check and the Liberty compare pass. The LEF abstract
+  equals release 1.2's line for line; the timing views differ on every port group, by up to 175.2 ps
+  on one table (`make view-diff` against run 027's views of release 1.2), since the cells under the
+  ports were placed anew. The integration notes give release 1.3's figures where they differ from
+  release 1.2's.
 
-Release 1.3 against release 1.2 (run 027): placed cells 73,736 against 72,586, cell area 10,873.6
-against 10,682.7 um2, routed wire 354,224 against 346,559 um, 7 against 6 of 81 windows at 80% of
-their rows at global route, setup at SS +17.7 against +13.0 ps, hold at FF +12.2 and +11.7 against
-+12.0 and +12.0 ps (func, scan_shift), power 106.92 against 106.41 mW, IR drop 1.25% on VDD in both
-(run record 034 gives the full table and the worst paths of each mode).
+Release 1.3 in run 034 (commit 39a81f3) against release 1.2 in run 027 (commit 3f04de4): placed
+cells 73,736 against 72,586, cell area 10,873.6 against 10,682.7 um2, routed wire 354,224 against
+346,559 um, 7 against 6 of 81 windows at 80% of their rows at global route, setup at SS +17.7
+against +13.0 ps, hold at FF +12.2 and +11.7 against +12.0 and +12.0 ps (func, scan_shift), power
+106.92 against 106.41 mW, IR drop 1.25% on VDD in both (run record 034 gives the full table and the
+worst paths of each mode).
 
 Open items, each with its figure in `signoff/pending`:
 
-- Sign-off's mutant draw does not land in the high-water logic; the four planted faults stand in.
+- Sign-off's mutant draw does not land in the high-water logic: 0 of its 50 mutants (runs 033 and
+  034, commits 5787ab3 and 39a81f3, which drew the same 50); the four planted faults stand in.
 - In the ctrl reset sweep, a ctrl reset asserted in the half core cycle before a ctrl_clk edge finds
   AWREADY and WREADY still high, and the master completes its write handshake at that edge, the
   reset's first. The specification holds the READY outputs low from that edge, and the requirement
   that no port accepts a transfer while the logic behind it is in reset does not say whether the
-  edge counts. The bench checks READY from the first ctrl_clk edge of a reset on.
-- The two high_water cases predict the engines' pushes for one engine only.
-- What the sign-off notes for every release (run 034 as run 027): paths through the five kit
-  memories, their power and the IR drop over them are estimates (typical-only timing views derated
-  by 10%, assumed power); the kit has no layout for them and no LVS deck, so LVS traces metal and
-  vias to the cells' pins; DRC ran its deck on 60 of the die's 300 windows; the shift-mode hold
-  waiver on the link's 56 first synchronizer stages rests on the scan-shift check; equivalence holds
-  with scan_en at 0.
+  edge counts. It happens in 2 of the sweep's 9 trials (k = 7 and 8; runs 033 and 034, the same
+  log). The bench checks READY from the first ctrl_clk edge of a reset on.
+- The two high_water cases predict the engines' pushes for one engine only (FE_ENGINES = 1, commit
+  5787ab3's bench, unchanged at 39a81f3).
+- What the sign-off notes for every release (run 034 at commit 39a81f3, as run 027): paths through
+  the five kit memories, their power and the IR drop over them are estimates (typical-only timing
+  views derated by 10%, assumed power); the kit has no layout for them and no LVS deck, so LVS
+  traces metal and vias to the cells' pins; DRC ran its deck on 60 of the die's 300 windows; the
+  shift-mode hold waiver on the link's 56 first synchronizer stages rests on the scan-shift check;
+  equivalence holds with scan_en at 0.
 
 Release 1.3's targets against its measured results:
 
