@@ -179,7 +179,7 @@ $(SCAN_DB): $(BUILD_DIR)/scan/inputs
 	@test -s $@
 
 $(BUILD_DIR)/cts/inputs: $(SCAN_DB) FORCE
-	$(call record_inputs,$@,$(SCAN_DB) $(STAGE_TCL) flow/clocks.tcl flow/scan_order.tcl flow/cts.tcl flow/shift_hold.tcl \
+	$(call record_inputs,$@,$(SCAN_DB) $(STAGE_TCL) flow/clocks.tcl flow/groups.tcl flow/scan_order.tcl flow/cts.tcl flow/shift_hold.tcl \
 		$(FLOW_SDC) constraints/scan_shift.sdc,$(TOOLS))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs
@@ -206,7 +206,7 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs
 
 # the last timing misses of the routed layout, repaired by a round in each mode and routed again
 $(BUILD_DIR)/eco/inputs: $(ROUTE_DB) FORCE
-	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/eco.tcl flow/extract_spef.tcl $(FLOW_SDC) constraints/scan_shift.sdc,$(TOOLS) $(DROUTE_END_ITER))
+	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/groups.tcl flow/eco.tcl flow/extract_spef.tcl $(FLOW_SDC) constraints/scan_shift.sdc,$(TOOLS) $(DROUTE_END_ITER))
 
 $(ECO_DB): $(BUILD_DIR)/eco/inputs
 	$(STAGE_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_MODE=func ECO_INPUT=$(abspath $(ROUTE_DB)) ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/func.odb) \

@@ -89,6 +89,65 @@ The two modes are func (test_mode = 0, scan_en = 0) and scan_shift (test_mode = 
 scan_shift, a clock mux in front of ctrl_clk and each lane clock selects core_clk, the reset
 synchronizers pass their ports straight through, and the eight scan chains shift at 100 MHz.
 
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+The kit's memory views charge 1.345 pJ on each edge of each clock pin, whatever the memory's enables:
+2.86 mW for a pin on core_clk at 1062.5 MHz. Release 1.3 ran every memory clock pin on core_clk
+ungated, and the memories' own power was 35.9 mW of the 106.92 mW of sign-off's power run (run 034).
+From release 1.4, seven of the eleven core_clk memory pins run behind a clock gate (the ICG of the
+clock-gate wrapper, test enable scan_en) that opens only in the cycles in which the memory may be
+accessed. The gate is the memory's alone, so the memory sees an edge exactly in the cycles in which
+the gate's enable was 1 at the rising edge. The memory's own enables stay as they were, so every
+access, and every cycle without one, does what it did in release 1.3: a memory without a clock edge
+holds its read data, as it does with its enable low.
+
+======================  =================  ===================================================  ==========  ==========
+Memory clock pin        Gate               Enable, and when it is known                         Duty        Saving
+======================  =================  ===================================================  ==========  ==========
+elastic buffer read     one a lane, in eb  read window = read_prefetch or at_release or tick,    3.8%        4 x 2.75
+(rclk) x 4                                 all three registers of the release unit, so known    (ren_in)    mW
+                                           at the clock edge. A superset of the read enable:
+                                           the release decision can assert it only in the
+                                           at_release cycle. One enable for all four gates.
+history (clk) x 2       one each, in       write enable or read enable of that history:         37.0%,      2 x 1.80
+                        history            hist_wr_en (a register) or the MAC's issue for that   36.7%       mW
+                                           antenna (two registers and an AND); the memory's
+                                           own enable
+context (clk)           one, in            dispatch_valid or an engine's write cycle: the       4.1%        2.74 mW
+                        context_store      dispatch slot and the context's two state bits
+                                           (registers and a 64-way select), and the engines'
+                                           step registers; the memory's own enable
+======================  =================  ===================================================  ==========  ==========
+
+Duties are those of the memories' enables in sign-off's power run of release 1.3 (run 034), and each
+saving is 2.86 mW times the share of cycles that the gate keeps closed: 17.3 mW in all, for a goal of
+95.0 mW against 106.92 mW. Each gate adds an ICG's own clock power of a few microwatts.
+
+Not gated, with the reason:
+
+- The coefficient RAM (enable 69.2% of the cycles, about 0.9 mW to gain) and the two FFT banks (read
+  35.5% and write 38.9%, about 3.6 mW a bank) stay on the ungated tree in this release. The FFT bank's
+  butterfly path runs from one port's read data to the other port's write, both of the same memory,
+  and gating both pins puts two gates' skew on the block's busiest memory path; the three memories
+  above reach the goal without it.
+- The registers: no register gate changes. 45% of the flops sit behind no gate (run 027's report of
+  release 1.2, which run 034 repeats), mostly in the engines' datapaths and the link's lanes.
+
+The elastic buffers' read enable carries the release decision, the AND of the four head markers (read
+data of the buffers) and the four ready flags, whose path from the buffers' read ports back to their
+enables is one core cycle along the west edge. The read window does not wait for that decision, so the
+gates add nothing to the path, and the four gates take the same enable net, so all four buffers and
+all four Gray read pointers (registers on the ungated tree) advance on the same edge. In scan_shift
+the test enable holds every gate open, so the memories are clocked in each shift cycle as in release
+1.3. A core reset clears the registers that make all three enables, so the gates stay closed through
+it; a ctrl or lane reset alone changes no enable but through the core logic that it already stops
+(a lane reset restarts the link, which clears the read window). The flow places each gate at its
+memory's clock pin and hangs it on the register tree where release 1.3 put the pin's own clock buffer,
+so the pin's insertion delay stays within the domain's skew and the gate's enable arrives a full
+cycle ahead of it. Assertions hold the read window over every elastic-buffer read; the context store
+and the histories gate on the memory's own enable.
+
 Subsystems and their boundaries
 ===============================
 

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/clocks.tcl
+source $::env(FLOW_DIR)/groups.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/cts
 file mkdir $reports
@@ -36,20 +37,10 @@ set gate_group_size 24
 set gate_group_span 25
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 
-# {{iterm x y} ...} split in halves across the longer side until each part is small and compact
-proc compact_groups {sinks} {
-  global gate_group_size gate_group_span dbu
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $gate_group_size && $width + $height <= $gate_group_span * $dbu} {
-    return [list $sinks]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]]] [compact_groups [lrange $sorted $half end]]]
-}
+# a memory's clock gate drives that memory's one clock pin: it is not copied, it sits at the pin as an
+# ICGx4, and it is hung on the register tree after it is built, as the ungated memory pins' buffers are
+set memory_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set memory_gates {}
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -67,8 +58,17 @@ foreach gate $gates {
       lappend sinks [list $iterm $x $y]
     }
   }
+  if {[llength $sinks] == 1 && [[[[lindex $sinks 0 0] getInst] getMaster] isBlock]} {
+    lassign [lindex $sinks 0] iterm x y
+    $gate swapMaster $memory_gate_master
+    $gate setLocation [expr {round($x) - [$memory_gate_master getWidth] / 2}] \
+      [expr {round($y) - [$memory_gate_master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    lappend memory_gates $gate
+    continue
+  }
   set index 0
-  foreach group [compact_groups $sinks] {
+  foreach group [compact_groups $sinks $gate_group_size $gate_group_span] {
     if {$index == 0} {
       set copy $gate
     } else {
@@ -93,24 +93,40 @@ foreach gate $gates {
     incr index
   }
 }
-puts "cts: [llength $gates] clock gates, $gate_copies copies added"
+puts "cts: [llength $gates] clock gates, [llength $memory_gates] of them at a memory's clock pin, $gate_copies copies added"
 detailed_placement
 estimate_parasitics -placement
 
 # the tree builder would give the macros a tree of their own, clocked well ahead of the registers,
-# so their clock pins are taken off and hung on the register tree afterwards
+# so their clock pins are taken off and hung on the register tree afterwards; where a memory gate
+# drives the pin, the gate's clock input is taken off instead, and the gate hung in the buffer's place.
+# Each entry: the macro's pin, the pin taken off, and the net that it was on.
 set macro_clocks {}
 foreach inst [get_cells -hierarchical *] {
   if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
     if {[sta::is_clock $pin]} {
       set iterm [sta::sta_to_db_pin $pin]
-      lappend macro_clocks [list $iterm [$iterm getNet]]
+      set hung $iterm
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [lsearch -exact $memory_gates [$driver getInst]] >= 0} {
+        set hung [[$driver getInst] findITerm CLK]
+      }
+      lappend macro_clocks [list $iterm $hung [$hung getNet]]
     }
   }
 }
+set gated_pins 0
 foreach entry $macro_clocks {
-  [lindex $entry 0] disconnect
+  if {[lindex $entry 0] ne [lindex $entry 1]} {
+    incr gated_pins
+  }
+}
+if {$gated_pins != [llength $memory_gates]} {
+  error "cts: [llength $memory_gates] memory gates, but $gated_pins macro clock pins behind one"
+}
+foreach entry $macro_clocks {
+  [lindex $entry 1] disconnect
 }
 
 # clock muxes: in shift their test inputs take core_clk from the port, so they leave the core_clk tree, whose
@@ -172,9 +188,10 @@ proc leaf_nets {net} {
 
 set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set macro_buffers {}
+set hung_gates 0
 foreach entry $macro_clocks {
-  lassign $entry iterm net
-  lassign [$iterm getAvgXY] found x y
+  lassign $entry iterm hung net
+  lassign [$hung getAvgXY] found x y
   set best ""
   foreach leaf [leaf_nets $net] {
     lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
@@ -189,6 +206,14 @@ foreach entry $macro_clocks {
     set parent [[$leaf_buffer findITerm A] getNet]
   } else {
     set parent $best
+  }
+  if {$hung ne $iterm} {
+    $hung connect $parent
+    incr hung_gates
+    puts [format "cts: %s/%s behind the gate %s on %s, beside %s's buffer, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [[$hung getInst] getName] [$parent getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+    continue
   }
   set key [list [[$iterm getInst] getName] [$parent getName]]
   if {![dict exists $macro_buffers $key]} {
@@ -207,6 +232,8 @@ foreach entry $macro_clocks {
     [[$iterm getMTerm] getName] [[dict get $macro_buffers $key] getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
+
+puts "cts: $hung_gates memory gates hung on the register tree, [dict size $macro_buffers] memory clock buffers"
 
 # a clock port's driver would otherwise pull the wire to the root buffers, so each port drives one
 # large buffer beside its pin instead

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/groups.tcl
 set build $::env(FLOW_BUILD)
 set mode $::env(ECO_MODE)
 set reports $build/eco/$mode
@@ -94,10 +95,6 @@ proc next_drive {master_name} {
 }
 
 proc split_slew_nets {block} {
-  global gate_group_size gate_group_span dbu
-  set dbu [$block getDbUnitsPerMicron]
-  set gate_group_size 8
-  set gate_group_span 20
   set nets {}
   foreach pin [violating_pins] {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm_name
@@ -127,7 +124,7 @@ proc split_slew_nets {block} {
         lappend loads [list $iterm $x $y]
       }
     }
-    set groups [compact_groups $loads]
+    set groups [compact_groups $loads 8 20]
     foreach group $groups {
       set buffer [odb::dbInst_create $block $master eco_slew_$buffers]
       set output [odb::dbNet_create $block eco_slew_net_$buffers]
@@ -158,22 +155,6 @@ proc split_slew_nets {block} {
     puts "eco: $name split in [llength $groups] groups of its [llength $loads] loads"
   }
   puts "eco: [dict size $nets] nets over their slew or capacitance limit, $buffers buffers added"
-}
-
-# {{iterm x y} ...} split in halves across the longer side until each part is small and compact, as the
-# tree stage groups a clock gate's registers
-proc compact_groups {sinks} {
-  global gate_group_size gate_group_span dbu
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $gate_group_size && $width + $height <= $gate_group_span * $dbu} {
-    return [list $sinks]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]]] [compact_groups [lrange $sorted $half end]]]
 }
 
 # cells as they stand, so that only new and changed ones are moved and rerouted

@@ -36,9 +36,23 @@ module context_store #(
     end
   end
 
+  // The memory charges its clock pin on every edge whatever its enable, so its clock runs only in the
+  // cycles of a step's read or write, about 5% of them
+  logic memory_enable;
+  logic memory_clk;
+
+  assign memory_enable = read_valid || any_write;
+
+  clock_gate u_memory_gate (
+    .clk         (clk),
+    .enable      (memory_enable),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
   mem_context u_memory (
-    .clk          (clk),
-    .enable       (read_valid || any_write),
+    .clk          (memory_clk),
+    .enable       (memory_enable),
     .write_enable (any_write),
     .address      (selected_address),
     .write_data   ({61'd0, selected_data}),

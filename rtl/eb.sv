@@ -9,6 +9,8 @@ module eb (
   input  logic        read_restart,
   input  logic        read_prefetch,
   input  logic        read_advance,
+  input  logic        read_window,
+  input  logic        scan_en,
   output logic [45:0] read_word,
   output logic [5:0]  read_fill
 );
@@ -116,12 +118,28 @@ module eb (
   assign read_address = read_prefetch ? read_count[4:0] : next_count[4:0];
   assign read_enable  = read_prefetch || read_advance;
 
+  // The read port's clock runs only in the cycles of the read window, a registered superset of the
+  // read enable that the release unit gives without the release decision. The memory charges its
+  // clock pin on every edge whatever the enable, so the gate saves that power on the cycles between
+  // lane words; the release decision stays on the enable pin alone.
+  logic read_memory_clk;
+
+  clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (read_window),
+    .test_enable (scan_en),
+    .gated_clk   (read_memory_clk)
+  );
+
+  // the window covers every read; a read outside it would be lost
+  assert property (@(posedge read_clk) !read_enable || read_window);
+
   mem_eb u_buffer (
     .write_clk     (write_clk),
     .write_enable  (write_enable),
     .write_address (write_count[4:0]),
     .write_data    (write_data),
-    .read_clk      (read_clk),
+    .read_clk      (read_memory_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_word)

@@ -30,10 +30,10 @@ module filter_bank (
   output logic [31:0]  bin_rd_data
 );
 
-  // no clock gates here, so scan_en has no load; the bridge has decoded the region already
-  logic [19:0] unused_inputs;
+  // the bridge has decoded the region already
+  logic [18:0] unused_inputs;
 
-  assign unused_inputs = {scan_en, creq_addr[15:12], creq_wdata[31:17]};
+  assign unused_inputs = {creq_addr[15:12], creq_wdata[31:17]};
 
   // hop schedule and windows
   logic       hop_start;
@@ -68,6 +68,7 @@ module filter_bank (
 
   history u_history_0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (hist_wr_en),
     .write_address (hist_wr_addr),
     .write_data    (hist_wr_data_0),
@@ -78,6 +79,7 @@ module filter_bank (
 
   history u_history_1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (hist_wr_en),
     .write_address (hist_wr_addr),
     .write_data    (hist_wr_data_1),

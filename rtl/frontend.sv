@@ -51,34 +51,37 @@ module frontend #(
   logic       window_started;
   logic       window_antenna;
 
+  // the counters' next state, formed once: the counters load it, and the dispatch slot and the swap
+  // read's decoded context below are registered from it
+  logic       dispatching_next;
+  logic [3:0] frame_cycle_next;
+  logic [4:0] frame_next;
+  logic       antenna_next;
+  logic       frame_last;
+
+  assign frame_last = frame_cycle == 4'(FRAME_CYCLES - 1) && frame == 5'(FRAMES - 1);
+  assign dispatching_next = rst_n && link_running && (window_started || (dispatching && !frame_last));
+  assign frame_cycle_next = window_started ? 4'd0 :
+                            !dispatching ? frame_cycle :
+                            frame_cycle == 4'(FRAME_CYCLES - 1) ? 4'd0 : frame_cycle + 4'd1;
+  assign frame_next = window_started ? 5'd0 :
+                      dispatching && frame_cycle == 4'(FRAME_CYCLES - 1) ? frame + 5'd1 : frame;
+  assign antenna_next = window_started ? window_antenna : dispatch_antenna;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !link_running) begin
       window_started <= 1'b0;
-      dispatching <= 1'b0;
     end else begin
       window_started <= window_start != 2'b00;
-      if (window_started) begin
-        dispatching <= 1'b1;
-      end else if (dispatching && frame_cycle == 4'(FRAME_CYCLES - 1) && frame == 5'(FRAMES - 1)) begin
-        dispatching <= 1'b0;
-      end
     end
+    dispatching <= dispatching_next;
   end
 
   always_ff @(posedge clk) begin
     window_antenna <= window_start[1];
-    if (window_started) begin
-      dispatch_antenna <= window_antenna;
-      frame_cycle <= '0;
-      frame <= '0;
-    end else if (dispatching) begin
-      if (frame_cycle == 4'(FRAME_CYCLES - 1)) begin
-        frame_cycle <= '0;
-        frame <= frame + 5'd1;
-      end else begin
-        frame_cycle <= frame_cycle + 4'd1;
-      end
-    end
+    dispatch_antenna <= antenna_next;
+    frame_cycle <= frame_cycle_next;
+    frame <= frame_next;
   end
 
   logic       dispatch_slot;
@@ -100,23 +103,10 @@ module frontend #(
   // the dispatch slot and the swap read's decoded context are registered from the counters' next state,
   // so that the correction table's read select starts at registers: decoded from the counters in the
   // read cycle, the select took 509 ps of the 925 ps path from dispatching into read_data (run 031)
-  logic       dispatching_next;
-  logic [3:0] frame_cycle_next;
-  logic [4:0] frame_next;
-  logic       antenna_next;
   logic [4:0] carrier_next;
   logic       slot_next;
   logic [63:0] swap_select;
 
-  assign dispatching_next = rst_n && link_running &&
-                            (window_started ||
-                             (dispatching && !(frame_cycle == 4'(FRAME_CYCLES - 1) && frame == 5'(FRAMES - 1))));
-  assign frame_cycle_next = window_started ? 4'd0 :
-                            !dispatching ? frame_cycle :
-                            frame_cycle == 4'(FRAME_CYCLES - 1) ? 4'd0 : frame_cycle + 4'd1;
-  assign frame_next = window_started ? 5'd0 :
-                      dispatching && frame_cycle == 4'(FRAME_CYCLES - 1) ? frame + 5'd1 : frame;
-  assign antenna_next = window_started ? window_antenna : dispatch_antenna;
   assign carrier_next = 5'(frame_next * 5'(FE_ENGINES)) + 5'(frame_cycle_next[3:2]);
   assign slot_next = dispatching_next && frame_cycle_next[1:0] == 2'd0 && 32'(frame_cycle_next[3:2]) < FE_ENGINES;
 

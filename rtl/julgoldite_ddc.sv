@@ -210,6 +210,7 @@ module julgoldite_ddc #(
   link u_link (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_sync_n),
+    .scan_en           (scan_en),
     .lane_clk          (lane_clk_int),
     .lane_rst_n        (lane_rst_sync_n),
     .lane_rst_seen_n   (lane_rst_seen_by_core_n),

@@ -1,6 +1,7 @@
 module link (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   lane_clk,
   input  logic [3:0]   lane_rst_n,
   input  logic [3:0]   lane_rst_seen_n,
@@ -46,6 +47,7 @@ module link (
   logic             read_advance;
   logic             read_capture;
   logic             read_cadence;
+  logic             read_window;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     lane_rx u_lane_rx (
@@ -70,6 +72,8 @@ module link (
       .read_restart  (read_restart),
       .read_prefetch (read_prefetch),
       .read_advance  (read_advance),
+      .read_window   (read_window),
+      .scan_en       (scan_en),
       .read_word     (read_word[lane]),
       .read_fill     (buffer_fill[lane])
     );
@@ -112,6 +116,7 @@ module link (
     .read_advance       (read_advance),
     .read_capture       (read_capture),
     .read_cadence       (read_cadence),
+    .read_window        (read_window),
     .link_running       (link_running),
     .lanes_in_cgs       (lanes_in_cgs),
     .waiting_for_sysref (waiting_for_sysref),

@@ -17,6 +17,7 @@ module link_release (
   output logic            read_advance,
   output logic            read_capture,
   output logic            read_cadence,
+  output logic            read_window,
   output logic            link_running,
   output logic [3:0]      lanes_in_cgs,
   output logic            waiting_for_sysref,
@@ -240,6 +241,10 @@ module link_release (
   assign read_advance     = release_decision || tick;
   assign read_capture     = at_release || tick;
   assign read_cadence     = tick;
+
+  // every cycle in which the buffers may be read, from registers only: the release decision can
+  // assert the read only in the at_release cycle, so the buffers' clock gate never waits for it
+  assign read_window      = read_prefetch || at_release || tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

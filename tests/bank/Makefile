@@ -4,8 +4,9 @@ BUILD ?= $(ROOT)/build/bank
 
 SOURCES := $(addprefix $(ROOT)/rtl/, filter_bank.sv bank_schedule.sv history.sv coef_store.sv bank_mac.sv \
              bank_multiplier.sv fft.sv fft_butterfly.sv twiddle_rom.sv fft_bank.sv bank_readout.sv \
-             mem_history.sv mem_coef.sv mem_fft.sv) \
-           $(addprefix $(ROOT)/macros/, fakeram_256x128.v fakeram7_256x34.v fakeregfile_128x64.v)
+             mem_history.sv mem_coef.sv mem_fft.sv clock_gate.sv) \
+           $(addprefix $(ROOT)/macros/, fakeram_256x128.v fakeram7_256x34.v fakeregfile_128x64.v) \
+           $(ROOT)/tests/frontend/ICGx1_ASAP7_75t_R.sv
 
 run: $(BUILD)/obj/Vbank_tb $(BUILD)/cases/bins_0.hex
 	$(BUILD)/obj/Vbank_tb +cases=$(BUILD)/cases

@@ -108,6 +108,7 @@ module link_tb;
   link dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_sync_n),
+    .scan_en         (1'b0),
     .lane_clk        (lane_clk),
     .lane_rst_n      (lane_rst_sync_n),
     .lane_rst_seen_n (lane_rst_seen_n),
