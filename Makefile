@@ -385,6 +385,16 @@ register-paths: $(PATH_DB)
 	done
 	@cat $(PATH_REPORT)
 
+# the same for the memory clock gates: paths into each gate's enable, and into and out of the gated memories
+GATE_PATH_REPORT ?= $(BUILD_DIR)/final/gate_paths.txt
+
+.PHONY: gate-paths
+
+gate-paths: $(PATH_DB)
+	$(MAKE) --no-print-directory register-paths PATH_REPORT=$(GATE_PATH_REPORT) \
+		PATH_REGISTERS='u_link.g_lane*.u_eb.u_buffer.u_macro u_filter_bank.u_history_?.u_memory.u_macro u_frontend.u_context_store.u_memory.u_macro' \
+		PATH_ENDPOINTS='u_link.g_lane*.u_eb.u_read_gate.u_icg, u_filter_bank.u_history_?.u_memory_gate.u_icg, u_frontend.u_context_store.u_memory_gate.u_icg'
+
 # sign-off's power figures split by kind, module and clock gate, from a sign-off run's power folder and
 # workload activity (POWER_SIGNOFF) on its database (POWER_DB); a report for the run records. It must fail
 # when the instances' power and the assumed memory power do not add up to sign-off's total.

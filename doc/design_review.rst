@@ -13,7 +13,14 @@ each was confirmed on the 1.0 layout (run 021) before the fix. R34 to R41 come f
 release 1.2's change to the specification (HIGH_WATER in STREAM_STATUS) by a reviewer given only the
 requirements and the changed interface specification, before its RTL was written. R42 to R45 record
 four choices made when release 1.3 took that change into its RTL and a fresh layout, each with the
-failing case that it avoids; no separate review was held for them.
+failing case that it avoids; no separate review was held for them. R46 to R57 come from release 1.4's
+memory clock gates. R46 to R48 record choices of the plan and of its first layout. R49 to R57 come from
+a review of the plan, the RTL change and the first tree-stage database by a reviewer who had no part
+in the plan, asked to break the release decision, scan shift, each reset, the memories' timing, the first
+access after a gate opens and hold. The reviewer ran the three unit benches, the four-state check, a
+planted fault and small timing netlists of the gate cells, and queried the tree-stage databases of the
+first layout (run 035) and of release 1.3 (run 034); the top-level bench, gate-level and scan-shift
+simulation and sign-off were not part of the review.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +432,127 @@ failing case that it avoids; no separate review was held for them.
      - A trial of the stage on run 031's routed layout in scan_shift: 128 pins over before, 16 after
        (the group buffers of two gate-enable nets, behind AO32x1 and AO21x1 gates, which led to the
        driver resizing). Run 032's ECO stage: 27 pins over in func before, none after.
+
+   * - R46
+     - The elastic buffers' read enable carries the release decision, the AND of the four head markers
+       (the buffers' own read data) and the four ready flags, a one-cycle path along the west edge. A
+       clock gate that took the read enable as its enable would put the gate's setup, one tree level
+       ahead of the memory pin, on that path, and the four gates would open on a late signal.
+     - high
+     - The gates take a read window, the OR of three registers of the release unit (read_prefetch,
+       at_release, tick), which holds every read: the decision can assert a read only in the at_release
+       cycle. The read enable pin keeps the decision, so no gate enable lies on the path. All four gates
+       take the one window net.
+     - An assertion in eb (every read inside the window), checked in the link unit bench and sign-off's
+       bench on the RTL; it failed in the link unit bench at 4,272 ns with at_release taken out of the
+       window. Paths into the gates' enables in the release run's record.
+   * - R47
+     - The memory pins were taken off the clock net before the tree was built and hung on a buffer beside
+       the nearest leaf afterwards. Behind a gate the pin's net starts at the gate, which the tree builder
+       would treat as a tree of its own, built ahead of the registers, and the flow's leaf search would
+       find no register on it.
+     - medium
+     - The flow takes the gate's clock input off instead and hangs the gate itself where the pin's
+       buffer would go, on the parent of the nearest leaf, at the memory's pin. A gate with one macro
+       pin behind it is not copied, and the count of such gates must equal the count of gated macro
+       pins, or the stage stops.
+     - Run 035's tree stage (7 gates at a memory pin, 7 hung); the macro pins' latencies in the clock
+       tables of each stage.
+   * - R48
+     - Run 035's first tree put the level-5 buffer of the south-west corner's 13 leaves 63 um east of all
+       of them, on its H-tree point. Its registers and the lane-3 buffer's gate arrived up to 60 ps after
+       the register mean, and core_clk's skew at SS was 85.6 ps at the tree stage and 80.6 ps at global
+       route, over the 80 ps limit.
+     - high
+     - After the tree is built, a tree buffer more than 35 um from the centre of its loads is moved to
+       that centre. On run 035's tree this moved five buffers and brought the skew at SS to 57.7 ps with
+       the mean insertion unchanged (284.5 ps).
+     - The clock tables of the tree stage and global route (``make clock-report``) and sign-off's clock
+       figures.
+   * - R49
+     - The flow sized each memory gate as an ICGx4. Into a 25 fF memory clock pin an ICGx4 takes 96.8 ps
+       with a 75.8 ps slew at SS on the lane-3 buffer's path (a BUFx12 there took 45.3 and 33.4 ps), so
+       the seven gated pins clocked 4 to 44 ps later than in release 1.3, the four read pins spread over
+       30 ps instead of 10.6 ps, and the release path lost 26 ps. At TT the slew left about 13 ps to the
+       60 ps clock-pin limit before any wire.
+     - medium
+     - The memory gates are ICGx8DC (the same function), which drove the pin in 30.2 ps with a 37.3 ps
+       slew at SS in a small timing netlist. The specification states the gates' effect on the release
+       path as a shift of the pin's insertion delay, not as none.
+     - Small timing netlists of ICGx4, ICGx8DC and BUFx12 into 26 fF at SS, TT and FF. The macro pins'
+       latencies in the clock tables, sign-off's clock-pin slew, and the release path's slack in the
+       release run's record.
+   * - R50
+     - The context RAM's gate enable is the memory's own enable, which passes the 64-way select of the
+       contexts' state bits. Its check now sits at the gate's clock input, ahead of the gated pin, so
+       its slack at SS fell from +161.5 ps at the memory pin (run 034, sign-off) to +75.4 ps at the
+       gate (run 035, tree stage with the ICGx4).
+     - low
+     - None in this release. If routing takes the margin, the enable can be registered one cycle
+       ahead, as the dispatch slot is.
+     - The gate's enable check in sign-off's setup items and the paths into the gates' enables in the
+       release run's record.
+   * - R51
+     - The gated memory pins clock later than the registers that drive their address, data and enable
+       pins, so hold at those inputs tightens. At run 035's tree stage the hold cells in front of
+       history 1 went from 77 to 127 pins, and all hold cells from 4,437 to 4,520.
+     - low
+     - None beyond R49, which brings the pins back to about release 1.3's insertion delay. Hold repair
+       covers the rest.
+     - Hold at FF in sign-off (at least +10 ps), and the hold-cell count in the release run's record.
+   * - R52
+     - In scan_shift, scan_en holds the gates' test enable at 1, and the timing analysis passes no clock
+       edge through a gate whose test enable is constant, so the seven gated pins are no longer timed in
+       sign-off's scan_shift view (release 1.3 timed them through their buffers).
+     - low
+     - No function hazard: the gates are open in shift, the memories are clocked in every shift cycle,
+       and their read data reach only flop D pins that scan_en deselects and gate enables that the test
+       enable overrides. The flow's shift hold repair leaves scan_en free and still repairs hold at these
+       pins. The specification states it.
+     - A small timing netlist with SE held at 1 (no path through the gate). The flow's shift hold log.
+       Scan-shift simulation through every chain was not run for this.
+   * - R53
+     - A read outside the read window would be lost, and the four read ports must advance on one edge.
+     - none
+     - The window is the OR of the three registers from which every read is formed, and a lane reset
+       or a failed release clears all three on one edge, so the window cannot close with a read
+       pending. The four gates take one enable net and stayed four instances in the netlist.
+     - The eb assertion (R46) and the link unit bench.
+   * - R54
+     - A core, ctrl or lane reset, alone or in mid-traffic, could leave a gate open or closed wrongly,
+       and before the first reset the enables are unknown.
+     - none
+     - Every register behind the seven enables is cleared by the core reset (at_release, read_prefetch,
+       tick, hist_wr_en, the MAC's active, dispatch_slot through its next state, the engines' step
+       registers), so the gates close from the first edge in reset. A lane reset restarts the link: a
+       tick already registered still reads with the window open, and the three registers clear at the
+       next edge. The ctrl reset drives none of the enables. Before the first reset an unknown enable
+       gives an unknown gated clock, on which the memory models do nothing, as with release 1.3's
+       unknown memory enable.
+     - The four-state check (11 passed). The top-level bench's reset cases at RTL and on both netlists
+       in sign-off.
+   * - R55
+     - After a long closed period the first access comes on the first gated edge, and a consumer might
+       have relied on the memory being clocked while its enable was low.
+     - none
+     - Each memory holds its read data while its enable is low, and the same with its clock stopped. The
+       history and context gates open exactly on the memory's enable. The consumers sample the read data
+       only after an access (the context fan-out register, the MAC pipeline) or hold the buffers' head
+       word, which is unchanged. The memories' views give a minimum period and no minimum activity.
+     - The three unit benches, and sign-off's bench at RTL and on both netlists.
+   * - R56
+     - The specification counted eleven core_clk memory pins; each FFT bank has both ports on core_clk,
+       so there are twelve.
+     - low
+     - The count is corrected; the power figures already used two pins a bank.
+     - Run 035's clock tables (12 macro pins on core_clk).
+   * - R57
+     - The planned saving rests on the kit's memory views charging each clock edge, and on sign-off
+       taking the clock pins' activity from the workload.
+     - none
+     - 1.345 pJ an edge at 1062.5 MHz is 2.86 mW a pin. Sign-off's power run takes every pin's activity,
+       clock pins included, from the gate-level workload, and the assumed memory power (48.0 mW) does
+       not change, so the saving comes from the 35.9 mW of the memories' own power. The window differs
+       from the buffers' read enable only in the at_release cycle.
+     - The power estimate at global route with the workload's activity (run 035) and sign-off's power in
+       the release run.

@@ -95,7 +95,7 @@ Memory clock gates
 The kit's memory views charge 1.345 pJ on each edge of each clock pin, whatever the memory's enables:
 2.86 mW for a pin on core_clk at 1062.5 MHz. Release 1.3 ran every memory clock pin on core_clk
 ungated, and the memories' own power was 35.9 mW of the 106.92 mW of sign-off's power run (run 034).
-From release 1.4, seven of the eleven core_clk memory pins run behind a clock gate (the ICG of the
+From release 1.4, seven of the twelve core_clk memory pins run behind a clock gate (the ICG of the
 clock-gate wrapper, test enable scan_en) that opens only in the cycles in which the memory may be
 accessed. The gate is the memory's alone, so the memory sees an edge exactly in the cycles in which
 the gate's enable was 1 at the rising edge. The memory's own enables stay as they were, so every
@@ -136,17 +136,25 @@ Not gated, with the reason:
 
 The elastic buffers' read enable carries the release decision, the AND of the four head markers (read
 data of the buffers) and the four ready flags, whose path from the buffers' read ports back to their
-enables is one core cycle along the west edge. The read window does not wait for that decision, so the
-gates add nothing to the path, and the four gates take the same enable net, so all four buffers and
-all four Gray read pointers (registers on the ungated tree) advance on the same edge. In scan_shift
+enables is one core cycle along the west edge. The read window does not wait for that decision, so no gate
+enable lies on the path. The path still starts at a gated pin, so its slack moves with that pin's
+insertion delay. The four gates take the same enable net, and all four buffers and all four Gray read
+pointers (registers on the ungated tree) advance on the same edge. In scan_shift
 the test enable holds every gate open, so the memories are clocked in each shift cycle as in release
 1.3. A core reset clears the registers that make all three enables, so the gates stay closed through
 it; a ctrl or lane reset alone changes no enable but through the core logic that it already stops
 (a lane reset restarts the link, which clears the read window). The flow places each gate at its
-memory's clock pin and hangs it on the register tree where release 1.3 put the pin's own clock buffer,
-so the pin's insertion delay stays within the domain's skew and the gate's enable arrives a full
-cycle ahead of it. Assertions hold the read window over every elastic-buffer read; the context store
+memory's clock pin as an ICGx8DC, which drives the pin as fast as the BUFx12 that release 1.3 put
+there, and hangs it on the register tree where that buffer was. The pin's insertion delay therefore
+stays near release 1.3's, and the gate's enable is checked at the gate's clock input, one gate delay
+ahead of the pin. An assertion holds the read window over every elastic-buffer read. The context store
 and the histories gate on the memory's own enable.
+
+In scan_shift, scan_en holds each gate's test enable at 1, and the timing analysis passes no clock edge
+through a gate whose test enable is a constant, so the seven gated memory pins are not timed in that
+mode's sign-off view. Their contents and read data are don't-care in shift, because the read data reach
+only flop D pins (which scan_en deselects) and gate enables (which the test enable overrides). The
+flow's shift hold repair leaves scan_en free and so still repairs hold at these pins.
 
 Subsystems and their boundaries
 ===============================

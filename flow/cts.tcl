@@ -37,9 +37,10 @@ set gate_group_size 24
 set gate_group_span 25
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 
-# a memory's clock gate drives that memory's one clock pin: it is not copied, it sits at the pin as an
-# ICGx4, and it is hung on the register tree after it is built, as the ungated memory pins' buffers are
-set memory_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+# A memory's clock gate drives that memory's one clock pin. It is not copied, it sits at the pin, and it
+# is hung on the register tree after the tree is built, as the ungated pins' buffers are. It is an
+# ICGx8DC, as fast into the 25 fF pin as those BUFx12s: an ICGx4 took 97 ps with a 76 ps slew at SS there.
+set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set memory_gates {}
 
 set gates {}
@@ -158,6 +159,33 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL
   -sink_clustering_enable -macro_clustering_size 12 -macro_clustering_max_diameter 30 \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 report_cts -out_file $reports/tree.txt
+
+# The tree builder keeps its upper buffers on the points of its H-tree, even where all of a buffer's
+# loads lie to one side: in run 035 the buffer of the south-west corner's 13 leaves sat 63 um east of
+# them, and its registers arrived 40 ps after the rest. A tree buffer more than 35 um from the centre
+# of its loads is moved to that centre.
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} continue
+  set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$inst getLocation] x y
+  if {abs($centre_x - $x) + abs($centre_y - $y) > 35 * $dbu} {
+    $inst setLocation $centre_x $centre_y
+    incr moved_buffers
+  }
+}
+puts "cts: $moved_buffers tree buffers moved to the centre of their loads"
 
 # each macro clock pin gets a buffer of its own beside it, a sibling of the leaf buffer of its own tree
 # that is nearest. A register file's clock pin is 25 fF, as much as 50 flops: hung on that leaf directly,

@@ -1,7 +1,7 @@
 # Worst setup at SS and hold at FF of the paths into and out of each register group that PATH_REGISTERS
-# names (patterns of instance names), and of the paths into the registers of PATH_ENDPOINTS taken as
-# one group, on a layout with its SPEF, one corner a session (PATH_CORNER), in the mode of FLOW_SDC; a
-# report for the run records. Fails when a pattern matches no register or a group has no path.
+# names (patterns of instance names), and of the paths into each PATH_ENDPOINTS group, on a layout with
+# its SPEF, one corner a session (PATH_CORNER), in the mode of FLOW_SDC; a report for the run records.
+# Fails when a pattern matches no register or a group has no path.
 source $::env(FLOW_DIR)/kit.tcl
 read_db $::env(FLOW_DB)
 set corner $::env(PATH_CORNER)
@@ -17,8 +17,11 @@ set groups {}
 foreach pattern $::env(PATH_REGISTERS) {
   lappend groups [list $pattern to] [list $pattern from]
 }
+# PATH_ENDPOINTS may hold several groups, separated by commas
 if {[info exists ::env(PATH_ENDPOINTS)] && $::env(PATH_ENDPOINTS) ne ""} {
-  lappend groups [list $::env(PATH_ENDPOINTS) to]
+  foreach endpoints [split $::env(PATH_ENDPOINTS) ,] {
+    lappend groups [list [string trim $endpoints] to]
+  }
 }
 
 puts [format "%-4s %-5s %-4s %7s  %s" corner check side slack "startpoint -> endpoint (group)"]

@@ -86,6 +86,11 @@ modes = ["scan_shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# release 1.4's power recovery, on sign-off's power run as release 1.3 was judged
+[[goal]]
+figure = "power_mw"
+max = 95.0
+
 # deliberate test bugs in the output FIFO's status fields, which only the high_water run's cases catch
 [[fault]]
 name = "high_water_clear_ignored"
