@@ -465,8 +465,10 @@ simulation and sign-off were not part of the review.
        route, over the 80 ps limit.
      - high
      - After the tree is built, a tree buffer more than 35 um from the centre of its loads is moved to
-       that centre. On run 035's tree this moved five buffers and brought the skew at SS to 57.7 ps with
-       the mean insertion unchanged (284.5 ps).
+       that centre. Tried on run 035's first tree, this moved five buffers and brought the skew at SS to
+       57.7 ps with the mean insertion unchanged (284.5 ps). Run 035's tree stage rebuilt with it (and
+       with R49's gates) gives 61.2 ps at the tree stage and 62.2 ps at global route, largest insertion
+       325.2 ps.
      - The clock tables of the tree stage and global route (``make clock-report``) and sign-off's clock
        figures.
    * - R49
