@@ -403,6 +403,27 @@ POWER_DB         ?= $(FINAL_DB)
 POWER_REPORT_DIR ?= $(BUILD_DIR)/power_report
 POWER_REPORT      = python3 scripts/power_report.py
 
+# power of a placed or globally routed database (ESTIMATE_DB) with the workload's activity, for judging a
+# layout before detailed routing. Sign-off's power item runs the workload on that database's netlist and
+# then stops at extraction, since nothing is routed; its activity file is read at TT on placement
+# parasitics. It must fail without the activity.
+ESTIMATE_DB  ?= $(GROUTE_DB)
+ESTIMATE_DIR  = $(BUILD_DIR)/signoff/estimate
+POWER_ESTIMATE = $(STAGE_ENV) FLOW_DB=$(abspath $(ESTIMATE_DB)) POWER_LIMITS=signoff/$(TOP).limits.toml \
+	$(OPENROAD) scripts/power_estimate.tcl
+
+.PHONY: power-estimate power-estimate-fault
+
+power-estimate: $(ESTIMATE_DB)
+	sed 's#^odb = .*#odb = "$(ESTIMATE_DB)"#' signoff/$(TOP).toml > $(BUILD_DIR)/estimate.toml
+	$(SIGNOFF) run $(BUILD_DIR)/estimate.toml --only power -j $(NUM_CORES) --out $(ESTIMATE_DIR) > $(BUILD_DIR)/estimate.log || true
+	test -s $(ESTIMATE_DIR)/activity/activity.tcl
+	POWER_ACTIVITY=$(abspath $(ESTIMATE_DIR))/activity/activity.tcl $(POWER_ESTIMATE) | grep '^power_estimate: ' \
+		| tee $(BUILD_DIR)/power_estimate.txt
+
+power-estimate-fault: $(ESTIMATE_DB)
+	$(call must_fail,POWER_ACTIVITY=/dev/null $(POWER_ESTIMATE) > /dev/null,power-estimate without the workload's activity)
+
 # outline, pin spans and supply straps of a layout database, for the integration notes
 LAYOUT_FACTS_DB  ?= $(FINAL_DB)
 LAYOUT_FACTS_OUT ?= $(BUILD_DIR)/final/layout_facts.txt

@@ -39,6 +39,7 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 032_registered_read_select  5787ab3        ECO layout      +16.1   0       +11.7    0         16,709
 033_pending_rows_stale      5787ab3        final layout    +17.7   0       +11.7    0         16,709
 034_release_1_3             39a81f3        final layout    +17.7   0       +11.7    0         16,709
+035_memory_clock_gates      5c1cefa        global route    +0.3    0       +16.0    0         16,676
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -83,3 +84,5 @@ only on the two pending rows that had nothing left under them. Run 034 is releas
 39a81f3 without those rows, built from an empty build, where ``make signoff`` and ``signoff run
 --release`` both ended SIGNOFF PASS; its layout and figures equal run 033's, and ``signoff.csv`` is
 the file that its ``signoff run --record`` wrote.
+Run 035 took release 1.4's memory clock gates (RTL of commit ef8e67d, flow of 5c1cefa) in the working
+build to global route; its row is the flow's own timing there, and its power is an estimate.
