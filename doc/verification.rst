@@ -334,6 +334,15 @@ taken from the current dispatching, and pass on the RTL. Verilator 5.046 evaluat
 --assert as well (the first of those copies fails the same way in a build without it), so sign-off's
 bench checks them in each of its runs on the RTL, where they pass.
 
+Release 1.4's memory clock gates keep the function, so the testbench and its cases are unchanged, and
+every run's log from sign-off's bench on the RTL equals release 1.3's line for line apart from the
+simulator's own timing lines (run 035). The unit testbenches run with the gates and the kit's ICG
+behaviour of tests/frontend: the link bench (tests/link) through its eleven link starts, the filter
+bank bench (``make -C tests/bank``) and the frontend bench for one to three engines. The assertion in
+eb that every buffer read falls inside the read window (design review R46) holds on every cycle of
+the link bench and of sign-off's bench, and it failed in the link bench at 4,272 ns on a copy of the
+release unit with at_release taken out of the window.
+
 R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
 assertion in the sample path checks the latency of every sample, and the restart run checks that
 FIRST_DATA_AT minus RELEASE_AT never changes.

@@ -14,7 +14,8 @@ Module          Function
 =============== ================================================================================
 filter_bank     subsystem top, FFT bank port wiring
 bank_schedule   data word count, hop boundaries, hop parity, read-out windows
-history         one antenna's 256x128 sample history, sample writes ahead of MAC reads
+history         one antenna's 256x128 sample history, sample writes ahead of MAC reads, clock gated
+                on its own enable from release 1.4
 coef_store      256x34 coefficient RAM with its address and read data stages, register accesses
 bank_mac        tap sequencer and the pipelined 17x16 multiply-accumulate of both components
 bank_multiplier 17x16 product in carry-save form (Wallace tree), used by the MAC and the butterfly

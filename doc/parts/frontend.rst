@@ -226,6 +226,7 @@ FIFO entry n            a push accepted while the write pointer is n
 FIFO output register    the head is taken (FIFO not empty and the output register free or accepted)
 HOP_TABLE, CORRECTION   a write of that entry, or rst_n low, which writes zero into every entry
 context fan-out         the cycle after a context read
+context RAM clock       a context read or an engine's write, the RAM's own enable (from release 1.4)
 dispatch registers      a step dispatched (swap values and context number)
 engine stages           the step cycle at which the stage loads (stage A, bin sample, stages 1 to 4,
                         the last output at the cycle set by the output count, the output before

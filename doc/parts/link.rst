@@ -92,6 +92,10 @@ word from all four buffers and advances all four read pointers at one edge. Ever
 decision is a register or a read port, and its loads are the read enables, the pointer registers
 and three flags. The sample path and the registers see the outcome one cycle later.
 
+From release 1.4 each buffer's read port is clocked through a clock gate whose enable is the read
+window, the OR of the release cycle's flag, the prefetch flag and the cadence tick. The window holds
+every read and needs no part of the decision, so all four gates open on one registered signal.
+
 After the release a fractional accumulator reads all four buffers together, 41 or 42 cycles apart
 (10625/256 on average). Read k after the release (k = 0 is the /R/ word) falls at count
 RELEASE_COUNT + 41k + floor(129k / 256). Before every read the fill of each buffer must lie between
