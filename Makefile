@@ -204,7 +204,8 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs
 		2>&1 | tee $(BUILD_DIR)/route/check_floorplan.txt
 	mv $(BUILD_DIR)/route/$(TOP).unchecked.odb $@
 
-# the last timing misses of the routed layout, repaired by a round in each mode and routed again
+# the last timing misses of the routed layout, repaired by a round in each mode and a setup round at the
+# slow corner alone, and routed again
 $(BUILD_DIR)/eco/inputs: $(ROUTE_DB) FORCE
 	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/groups.tcl flow/eco.tcl flow/extract_spef.tcl $(FLOW_SDC) constraints/scan_shift.sdc,$(TOOLS) $(DROUTE_END_ITER))
 
@@ -212,7 +213,9 @@ $(ECO_DB): $(BUILD_DIR)/eco/inputs
 	$(STAGE_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_MODE=func ECO_INPUT=$(abspath $(ROUTE_DB)) ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/func.odb) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/func_log.txt
 	$(STAGE_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_MODE=scan_shift ECO_INPUT=$(abspath $(BUILD_DIR)/eco/func.odb) \
-		ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/$(TOP).unchecked.odb) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/shift_log.txt
+		ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/shift.odb) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/shift_log.txt
+	$(STAGE_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_MODE=setup ECO_INPUT=$(abspath $(BUILD_DIR)/eco/shift.odb) \
+		ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/$(TOP).unchecked.odb) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/setup_log.txt
 	$(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR)/eco/$(TOP).unchecked.odb) $(OPENROAD) scripts/check_floorplan.tcl \
 		2>&1 | tee $(BUILD_DIR)/eco/check_floorplan.txt
 	mv $(BUILD_DIR)/eco/$(TOP).unchecked.odb $@

@@ -14,7 +14,7 @@ release 1.2's change to the specification (HIGH_WATER in STREAM_STATUS) by a rev
 requirements and the changed interface specification, before its RTL was written. R42 to R45 record
 four choices made when release 1.3 took that change into its RTL and a fresh layout, each with the
 failing case that it avoids; no separate review was held for them. R46 to R57 come from release 1.4's
-memory clock gates. R46 to R48 record choices of the plan and of its first layout. R49 to R57 come from
+memory clock gates. R46 to R48 and R58 record choices of the plan and of its layouts. R49 to R57 come from
 a review of the plan, the RTL change and the first tree-stage database by a reviewer who had no part
 in the plan, asked to break the release decision, scan shift, each reset, the memories' timing, the first
 access after a gate opens and hold. The reviewer ran the three unit benches, the four-state check, a
@@ -558,3 +558,16 @@ simulation and sign-off were not part of the review.
        from the buffers' read enable only in the at_release cycle.
      - The power estimate at global route with the workload's activity (run 035) and sign-off's power in
        the release run.
+   * - R58
+     - The ECO stage timed setup with both corners loaded in one session. There the AXI4-Lite input
+       budgets counted from their reference register's arrival at the fast corner (165 ps against
+       282 ps at SS), so the func round read +106.5 ps into ``s_axil_rdata[17]`` where sign-off, one
+       corner a session, read -10.8 ps, and run 036's sign-off failed setup on 22 endpoints (-127 ps
+       in all) with every other check passing.
+     - high
+     - A last ECO round times func setup with the slow corner alone, as sign-off does, repairs it,
+       legalizes and reroutes what it changed. It comes after the hold rounds and leaves hold as it
+       is.
+     - The round tried on run 036's ECO database: -10.8 ps before, one cell swapped to a faster
+       threshold, and single-corner timing at SS and FF afterwards (run record 037). Sign-off's slack
+       check in the release run.

@@ -7,10 +7,26 @@ set mode $::env(ECO_MODE)
 set reports $build/eco/$mode
 file mkdir $reports/before $reports/after
 
-# one round a mode on the routed database: func repairs setup and hold, scan_shift repairs hold
+# one round a mode on the routed database: func repairs setup and hold, scan_shift repairs hold, and
+# setup repairs setup in func with the slow corner alone. With both corners in one session, the AXI4-Lite
+# input budgets counted from their reference register's fast arrival (165 ps instead of 282 ps): in run
+# 036 the func round read +106.5 ps into s_axil_rdata[17] where sign-off, one corner a session, read
+# -10.8 ps on 22 endpoints. The setup round comes last, after the hold repairs.
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
-read_kit_timing
+if {$mode eq "setup"} {
+  source $platform/liberty_suppressions.tcl
+  suppress_message STA 1111
+  suppress_message STA 1140
+  define_corners slow
+  foreach lib [corner_libs SS] {
+    read_liberty -corner slow $lib
+  }
+  set corners {slow}
+} else {
+  read_kit_timing
+  set corners {slow fast}
+}
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,29 +38,46 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # memory and this session may write the database
 exec env FLOW_DB=$::env(ECO_INPUT) SPEF_OUT=$reports/before.spef openroad -exit -no_init -no_splash \
   -threads [sta::thread_count] $::env(FLOW_DIR)/extract_spef.tcl >@ stdout 2>@ stderr
-foreach corner {slow fast} {
+foreach corner $corners {
   read_spef -corner $corner $reports/before.spef
 }
 # the constraints are read once the extracted parasitics are in, so that at_mean_arrival picks its
 # reference registers from the routed clock arrivals, as sign-off does. Read before them, it picked
 # other registers, and the shift round read hold at FF as 10.6 ps where sign-off read 5.4 ps on the
 # AXI4-Lite inputs (run 023).
-if {$mode eq "func"} {
+if {$mode in {func setup}} {
   read_stage_constraints
 } else {
   read_sdc [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
   # as in the tree stage, scan_en is left free so that gated registers are timed
   unset_case_analysis [get_ports scan_en]
 }
-report_stage_timing $reports/before
-set setup [sta::worst_slack -max -corner slow]
-set hold [sta::worst_slack -min -corner fast]
+# the setup round has no fast corner, so its report gives setup alone and it leaves hold as it is
+proc report_round_timing {directory} {
+  global mode
+  if {$mode ne "setup"} {
+    report_stage_timing $directory
+    return
+  }
+  set file [open $directory/slack.txt w]
+  puts $file [format "setup WNS %.1f ps, TNS %.1f ps (slow alone)" [sta::worst_slack -max -corner slow] \
+    [sta::total_negative_slack -max -corner slow]]
+  close $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $directory/slack.txt
+  report_checks -path_delay max -group_path_count 20 -format end > $directory/endpoints.txt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $directory/paths.txt
+  puts [exec cat $directory/slack.txt]
+}
+
+report_round_timing $reports/before
 # hold is kept 10 ps clear for flat timing at the top
 set hold_target 10
+set setup [sta::worst_slack -max -corner slow]
+set hold [expr {$mode eq "setup" ? $hold_target : [sta::worst_slack -min -corner fast]}]
 # routing can lengthen a net past the slew limit that the global routes met: a scan connection in run
 # 023 reached 329.6 ps at the SI pin of u_link.u_sample_path.take_held against 320 ps
 set slew_violations [sta::max_slew_violation_count]
-if {($mode ne "func" || $setup >= 0) && $hold >= $hold_target && $slew_violations == 0} {
+if {($mode eq "scan_shift" || $setup >= 0) && $hold >= $hold_target && $slew_violations == 0} {
   puts "eco: $mode met, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, no slew violation; nothing changed"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   # the copy keeps the input's date, which would leave the stage older than its inputs for make
@@ -167,7 +200,7 @@ if {$slew_violations > 0} {
   puts "eco: $mode has $slew_violations pins over their slew limit"
   split_slew_nets $block
 }
-if {$mode eq "func" && $setup < 0} {
+if {$mode in {func setup} && $setup < 0} {
   repair_timing -setup -max_iterations 100 -verbose
 }
 if {$hold < $hold_target} {
@@ -216,5 +249,12 @@ detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$end_iteration
 
 # written before the extraction, which rewrites the wires in memory
 write_db $::env(ECO_OUTPUT)
-extracted_parasitics $reports/after.spef
-report_stage_timing $reports/after
+if {$mode eq "setup"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/after.spef
+  read_spef -corner slow $reports/after.spef
+} else {
+  extracted_parasitics $reports/after.spef
+}
+report_round_timing $reports/after
