@@ -41,6 +41,7 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 034_release_1_3             39a81f3        final layout    +17.7   0       +11.7    0         16,709
 035_memory_clock_gates      5c1cefa        global route    +0.3    0       +16.0    0         16,676
 036_release_setup_miss      5c1cefa        final layout    -10.8   -127.1  +12.1    0         16,677
+037_release_1_4             b7bacfd        final layout    +16.9   0       +12.1    0         16,677
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -89,3 +90,6 @@ Run 035 took release 1.4's memory clock gates (RTL of commit ef8e67d, flow of 5c
 build to global route; its row is the flow's own timing there, and its power is an estimate.
 Run 036 built commit 5c1cefa from an empty build; sign-off failed only setup, by 10.8 ps on AXI4-Lite
 input paths that the ECO stage's two-corner session read as met; its row is sign-off's.
+Run 037 is release 1.4: commit b7bacfd, with the ECO stage's slow-corner setup round, built from an
+empty build, where ``make signoff`` and ``signoff run --release`` both ended SIGNOFF PASS at 89.50 mW;
+its slack is sign-off's, and ``signoff.csv`` is the file that its ``signoff run --record`` wrote.
