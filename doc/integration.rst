@@ -6,12 +6,47 @@ block in ASAP7 with its own supply pins, clock trees and scan chains. These note
 needs to place, supply, clock and time the two instances. The ports and registers are specified in
 the interface document, and the behaviour in the specification.
 
-Two releases are signed off for integration. Release 1.2 (commit 3f04de4) is release 1.1's layout
+Three releases are signed off for integration. Release 1.2 (commit 3f04de4) is release 1.1's layout
 with HIGH_WATER added in metal alone, for the parts already made. Release 1.3 (commit 39a81f3, run
 034) takes HIGH_WATER into the RTL on a fresh layout with the same outline, pins, supply straps and
-LEF abstract, as the base of the next tape-out. The sections after "Release 1.3" give release 1.2's
-figures; that section gives each figure of release 1.3 that differs, and what stays. The make
-targets named eco1-* below exist only up to commit 3f04de4.
+LEF abstract. Release 1.4 (commit b7bacfd, run 037) is release 1.3 with memory clock gates on a fresh
+layout of the same outline, pins, straps and abstract, at 89.50 mW against 106.92 mW, as the base of
+the next tape-out. The sections after "Release 1.3" give release 1.2's figures; the two release
+sections give each figure of their release that differs, and what stays. The make targets named
+eco1-* below exist only up to commit 3f04de4.
+
+Release 1.4
+-----------
+
+Release 1.4 is built from a clean checkout of commit b7bacfd with ``make signoff NUM_CORES=12`` and
+``make signoff-release NUM_CORES=12``, both of which end in SIGNOFF PASS in run 037 (run record
+"Release 1.4: make signoff from an empty build gives SIGNOFF PASS at 89.50 mW"). Its function,
+ports and registers are release 1.3's. Seven memory clock pins run behind clock gates (specification,
+"Memory clock gates"), which lowers the block's power.
+
+What stays as in release 1.3: the die, core and outline, the reserved M7 tracks, the pins and their
+spans, the supply straps, the clock frequencies, the port budgets, the resets and the scan protocol.
+The LEF abstract is the same as release 1.3's line for line (``make view-diff`` against run 034's
+views). What differs:
+
+- Power for the top's budget: 89.50 mW on sign-off's workload at TT (release 1.3: 106.92 mW), of
+  which 48.00 mW is the memories' assumed power and 18.6 mW their Liberty power (estimates, since the
+  kit's memory views are typical only). The drop from the M9 pins is 0.80% on VDD (5.57 mV) and 1.01%
+  on VSS (7.04 mV).
+- Timing views. Every port group's arcs differ from release 1.3's, since the cells under the ports
+  were placed anew: by up to 175.1 ps at SS and 79.7 ps at FF on the sync_n clock-to-output transition
+  tables (``build/views/view_diff.txt``). A top timed with release 1.3's views must be timed again
+  with release 1.4's. The Liberty compare of the views against the block's own timing passes, with a
+  largest difference of 0.00 ps.
+- Worst functional slack: +16.9 ps for setup at SS (s_axil_arvalid into the AXI4-Lite read data
+  register, against its input budget) and +12.1 ps for hold at FF in both modes, so the 4 to 6 ps
+  that flat timing at a top takes is left.
+- Clock trees at SS, from ``make clock-report`` on run 037's extracted layout (largest insertion and
+  skew): core_clk 301.0 and 54.9 ps, ctrl_clk 295.3 and 35.7 ps, lane clocks at most 178.6 and 21.1
+  ps, scan_clk 317.4 and 71.3 ps. The port registers lie within 9.2 ps (core_clk) and 4.2 ps
+  (ctrl_clk) of their clock's mean.
+- In scan_shift the gated memory pins are clocked in every shift cycle, as before, but the block's
+  scan_shift timing views no longer time them, because the gates' test enable is held at 1.
 
 Release 1.3
 -----------
