@@ -25,9 +25,10 @@ ports and registers are release 1.3's. Seven memory clock pins run behind clock 
 "Memory clock gates"), which lowers the block's power.
 
 What stays as in release 1.3: the die, core and outline, the reserved M7 tracks, the pins and their
-spans, the supply straps, the clock frequencies, the port budgets, the resets and the scan protocol.
-The LEF abstract is the same as release 1.3's line for line (``make view-diff`` against run 034's
-views). What differs:
+spans, the supply straps (``make layout-facts`` on run 037's final database gives run 034's report
+line for line), the clock frequencies, the port budgets, the resets and the scan protocol. The LEF
+abstract is the same as release 1.3's line for line (``make view-diff`` against run 034's views).
+What differs:
 
 - Power for the top's budget: 89.50 mW on sign-off's workload at TT (release 1.3: 106.92 mW), of
   which 48.00 mW is the memories' assumed power and 18.6 mW their Liberty power (estimates, since the
