@@ -87,3 +87,15 @@ estimate at global route (89.50 mW, run 035) equals sign-off's figure here. As f
 the memories' timing and power are estimates from typical-only views and assumed power, LVS traces
 metal and vias to cell pins only, DRC ran on 60 of 300 windows, and the workload's activity has no
 glitches.
+
+Weaknesses found by reading the change after the run, not mended at the release commit because each
+mend changes the flow and needs a new run:
+
+- The ECO stage's setup round loads the slow corner with a copy of ``read_kit_timing``'s body, reports
+  with a copy of ``report_stage_timing`` without its hold lines, and extracts with a copy of
+  ``extracted_parasitics`` for one corner. The three procedures of ``flow/kit.tcl`` and
+  ``flow/timing.tcl`` could take the list of corners instead.
+- The setup round mends the two-corner session's reading of the AXI4-Lite input budgets at the last
+  stage only. The tree, global-route and earlier ECO rounds still read those inputs from the fast
+  arrival of their reference register, so their setup figures for them are optimistic and their hold
+  repair can spend setup there that sign-off does not see (the HB4 cell on s_axil_arvalid in run 036).
