@@ -87,3 +87,12 @@ machine was not idle throughout, and the per-step table above was not measured a
 HOME and ``CI_THREADS=3`` ended with status 0 after 945 s (15.8 minutes), beside the layout and
 sign-off of run 034 on twelve threads for all of that time. The per-step table was not measured
 again, and no run of this commit on an idle machine was made.
+
+Release 1.4
+-----------
+
+``.ci/run`` of commit fa708ed (release 1.4's flow and RTL of commit b7bacfd, with one more run record)
+ran on a clean clone with an empty HOME at ``CI_THREADS=4`` after run 037 had ended, and passed in
+902 seconds (15.0 minutes). The machine was otherwise idle but for ``make view-diff`` (two threads)
+and the layout picture (one thread) of run 037 in the first minutes. The early sign-off ended SIGNOFF
+PARTIAL with its five checks passed, as it must, and the floorplan check failed on its bad inputs.

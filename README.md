@@ -151,9 +151,9 @@ check with its three bad inputs. Stages rebuild only when their inputs' content 
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
 image provides, and runs the flow to placement beside the function checks (`make -j 2 ci`); the
 four-state check, the early sign-off (on the function checks' threads) and the floorplan check follow.
-On a clean copy of commit 39a81f3 with an empty HOME, `.ci/run` passed in 15.8 minutes (945 s) at
-three threads (`CI_THREADS=3`), beside run 034's layout and sign-off on twelve threads; the function
-checks run once, on the one configuration (`runs/ci_time.rst`).
+On a clean copy of commit fa708ed (release 1.4's code) with an empty HOME, `.ci/run` passed in 15.0
+minutes (902 s) at four threads (`CI_THREADS=4`), after run 037 had ended; the function checks run
+once, on the one configuration (`runs/ci_time.rst`).
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
