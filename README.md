@@ -55,8 +55,8 @@ What release 1.4 changed against release 1.3, and why:
   registers of the release unit that holds every read, so no gate waits for the release decision
   and all four open on one net (design review R46). The two histories and the context RAM take a
   gate on their own enables. The gated pins' enables were high in 3.8%, 37.0%, 36.7% and 4.1% of the
-  workload's cycles (run 034), and their memories' Liberty power fell from 35.9 to 18.6
-  mW. The coefficient RAM and the two FFT banks stay on the ungated tree, and no register gate
+  workload's cycles (run 034), and the ten memories' Liberty power fell from 35.9 to 18.6
+  mW (run 037). The coefficient RAM and the two FFT banks stay on the ungated tree, and no register gate
   changed.
 - An assertion holds every elastic-buffer read inside the read window; it failed in the link unit
   bench with at_release taken out of the window. The testbench is release 1.3's, and every log of
