@@ -569,5 +569,5 @@ simulation and sign-off were not part of the review.
        legalizes and reroutes what it changed. It comes after the hold rounds and leaves hold as it
        is.
      - The round tried on run 036's ECO database: -10.8 ps before, one cell swapped to a faster
-       threshold, and single-corner timing at SS and FF afterwards (run record 037). Sign-off's slack
+       threshold, and single-corner timing at SS and FF afterwards (run record 036). Sign-off's slack
        check in the release run.

@@ -47,7 +47,7 @@ What differs:
   ps, scan_clk 317.4 and 71.3 ps. The port registers lie within 9.2 ps (core_clk) and 4.2 ps
   (ctrl_clk) of their clock's mean.
 - In scan_shift the gated memory pins are clocked in every shift cycle, as before, but the block's
-  scan_shift timing views no longer time them, because the gates' test enable is held at 1.
+  own scan_shift timing no longer reaches them, because the gates' test enable is held at 1.
 
 Release 1.3
 -----------

@@ -98,21 +98,32 @@ Open items, each with its figure in `signoff/pending`:
   AWREADY and WREADY still high, and the master completes its write handshake at that edge, the
   reset's first. The specification holds the READY outputs low from that edge, and the requirement
   that no port accepts a transfer while the logic behind it is in reset does not say whether the
-  edge counts. It happens in 2 of the sweep's 9 trials (k = 7 and 8; run 035, the same log as run
-  034). The bench checks READY from the first ctrl_clk edge of a reset on.
-- The two high_water cases predict the engines' pushes for one engine only (FE_ENGINES = 1).
-- What the sign-off notes for every release (run 037): paths through the five kit memories, their
-  power and the IR drop over them are estimates (typical-only timing views derated by 10%, assumed
-  power); the kit has no layout for them and no LVS deck, so LVS traces metal and vias to the
-  cells' pins; DRC ran its deck on 60 of the die's 300 windows; the shift-mode hold waiver on the
-  link's 56 first synchronizer stages rests on the scan-shift check; equivalence holds with scan_en
-  at 0; the workload's activity comes from a run without cell delays, so glitch power is left out.
-- Release 1.4's own weaknesses: in scan_shift the seven gated memory pins are not timed in sign-off's
-  view (design review R52); the context RAM's gate enable passes the 64-way context select and has
-  less setup margin than the other gates (R50; +75.4 ps at the tree stage of run 035 with the first, weaker gates, and no figure from the release layout); the ECO stage's two-corner session still
-  reads the AXI4-Lite input budgets from the fast arrival, and only the last round's slow-corner
-  session corrects setup (R58), so the tree and global-route stages' setup figures for those inputs
-  are optimistic.
+  edge counts. It happens in 2 of the sweep's 9 trials (k = 7 and 8; run 035 at commit ef8e67d, the
+  same log as run 034). The bench checks READY from the first ctrl_clk edge of a reset on.
+- The two high_water cases predict the engines' pushes for one engine only (FE_ENGINES = 1, the
+  bench of commit ef8e67d, unchanged at b7bacfd).
+
+Open but in no `signoff/pending` row, since no check fails under them (a pending row with nothing
+failing under it fails sign-off):
+
+- Not run on release 1.4's layout: `make gate-paths` and `make register-paths`, so the paths into the
+  memory gates' enables have no figure from run 037. The context RAM's gate enable passes the 64-way
+  context select and had the least margin, +75.4 ps at SS at run 035's tree stage with the first,
+  weaker gates (design review R50).
+- In scan_shift the seven gated memory pins are not timed in sign-off's view, because the gates' test
+  enable is held at 1 there (R52); the gates are open in shift and the memories' data are don't-care.
+- The ECO stage's two-corner session reads the AXI4-Lite input budgets from their reference
+  register's fast arrival, and only the last, slow-corner setup round corrects it (R58), so the tree
+  and global-route stages' setup figures for those inputs are optimistic (run 036, commit 5c1cefa:
+  +106.5 ps in the flow against -10.8 ps in sign-off). The setup round copies the bodies of three
+  timing procedures for its one corner (run record 037).
+- What the sign-off notes for every release (run 037, commit b7bacfd): paths through the five kit
+  memories, their power and the IR drop over them are estimates (typical-only timing views derated
+  by 10%, assumed power); the kit has no layout for them and no LVS deck, so LVS traces metal and
+  vias to the cells' pins; DRC ran its deck on 60 of the die's 300 windows; the shift-mode hold
+  waiver on the link's 56 first synchronizer stages rests on the scan-shift check; equivalence holds
+  with scan_en at 0; the workload's activity comes from a run without cell delays, so glitch power is
+  left out.
 
 Release 1.4's targets against its measured results:
 
