@@ -121,7 +121,29 @@ check-floorplan-fault: $(FAULT_DB) $(TALL_DIE_DB)
 	fi
 
 ci-flow: place
-	$(MAKE) --no-print-directory early check-floorplan check-floorplan-fault
+	$(MAKE) --no-print-directory early check-floorplan check-floorplan-fault constraints-lint constraints-lint-fault
+
+# the constraints of both modes: no constraint that matches nothing, no unconstrained endpoint, a clock
+# edge at every register and memory clock pin, and every clock on some register; on the placement, and on
+# the final layout with the built tree. It must fail on release 1.4's shift constraints, which held
+# scan_en at the port, so that the clock gates passed no edge in shift, and on the functional constraints
+# with test_mode held at 1, where the clock muxes leave ctrl_clk and the lane clocks on no register.
+LINT = $(STAGE_ENV) $(OPENROAD) scripts/constraints_lint.tcl
+LINT_FAULT_SDC = tests/faults/scan_shift_port_held.sdc
+LINT_MUX_FAULT_SDC = $(BUILD_DIR)/faults/func_test_mode_held_high.sdc
+
+.PHONY: constraints-lint constraints-lint-fault constraints-lint-final
+
+constraints-lint: $(PLACE_DB)
+	FLOW_DB=$(abspath $(PLACE_DB)) LINT_SDC=$(abspath constraints/func.sdc) $(LINT)
+	FLOW_DB=$(abspath $(PLACE_DB)) LINT_SDC=$(abspath constraints/scan_shift.sdc) $(LINT)
+
+constraints-lint-fault: $(PLACE_DB)
+	$(call must_fail,env FLOW_DB=$(abspath $(PLACE_DB)) LINT_SDC=$(abspath $(LINT_FAULT_SDC)) $(LINT),constraints-lint on release 1.4's shift constraints)
+	@mkdir -p $(dir $(LINT_MUX_FAULT_SDC))
+	sed 's/^set_case_analysis 0 \[get_ports test_mode\]$$/set_case_analysis 1 [get_ports test_mode]/' constraints/func.sdc > $(LINT_MUX_FAULT_SDC)
+	@! cmp -s constraints/func.sdc $(LINT_MUX_FAULT_SDC) || { echo "constraints-lint-fault: test_mode's case analysis not found in constraints/func.sdc"; exit 1; }
+	$(call must_fail,env FLOW_DB=$(abspath $(PLACE_DB)) LINT_SDC=$(abspath $(LINT_MUX_FAULT_SDC)) $(LINT),constraints-lint on the functional constraints with test_mode held at 1)
 
 # lock, design, bench, coverage and mutants on the RTL
 FUNCTION_DIR = $(BUILD_DIR)/signoff/function
@@ -180,7 +202,7 @@ $(SCAN_DB): $(BUILD_DIR)/scan/inputs
 
 $(BUILD_DIR)/cts/inputs: $(SCAN_DB) FORCE
 	$(call record_inputs,$@,$(SCAN_DB) $(STAGE_TCL) flow/clocks.tcl flow/groups.tcl flow/scan_order.tcl flow/cts.tcl flow/shift_hold.tcl \
-		$(FLOW_SDC) constraints/scan_shift.sdc,$(TOOLS))
+		$(FLOW_SDC) constraints/scan_shift.sdc constraints/scan_enable_case.tcl,$(TOOLS))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts/log.txt
@@ -204,10 +226,10 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs
 		2>&1 | tee $(BUILD_DIR)/route/check_floorplan.txt
 	mv $(BUILD_DIR)/route/$(TOP).unchecked.odb $@
 
-# the last timing misses of the routed layout, repaired by a round in each mode and a setup round at the
-# slow corner alone, and routed again
+# the last timing misses of the routed layout, repaired by a round in each mode and a last func setup
+# round after the shift round's hold cells, and routed again
 $(BUILD_DIR)/eco/inputs: $(ROUTE_DB) FORCE
-	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/groups.tcl flow/eco.tcl flow/extract_spef.tcl $(FLOW_SDC) constraints/scan_shift.sdc,$(TOOLS) $(DROUTE_END_ITER))
+	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/groups.tcl flow/eco.tcl flow/extract_spef.tcl $(FLOW_SDC) constraints/scan_shift.sdc constraints/scan_enable_case.tcl,$(TOOLS) $(DROUTE_END_ITER))
 
 $(ECO_DB): $(BUILD_DIR)/eco/inputs
 	$(STAGE_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_MODE=func ECO_INPUT=$(abspath $(ROUTE_DB)) ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/func.odb) \
@@ -285,6 +307,18 @@ scan-shift-fault:
 	$(call must_fail,scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/fault swap,scan-shift on swapped scan inputs)
 	$(call must_fail,scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/fault_enable first_stage_enable,scan-shift with a first synchronizer stage's SE from test_mode)
 
+# hold cells by endpoint group on any stage's database, a report for the run records
+HOLD_CELLS_DB ?= $(FINAL_DB)
+
+.PHONY: hold-cells
+
+hold-cells: $(HOLD_CELLS_DB)
+	$(STAGE_ENV) FLOW_DB=$(abspath $(HOLD_CELLS_DB)) $(OPENROAD) scripts/hold_cells.tcl
+
+constraints-lint-final: $(FINAL_DB)
+	FLOW_DB=$(abspath $(FINAL_DB)) LINT_SDC=$(abspath constraints/func.sdc) LINT_TREE_BUILT=1 $(LINT)
+	FLOW_DB=$(abspath $(FINAL_DB)) LINT_SDC=$(abspath constraints/scan_shift.sdc) LINT_TREE_BUILT=1 $(LINT)
+
 # Gray-bus figures per bus on the routed, extracted layout; the check must fail with a first stage moved
 # far from its bus (on the global routes) and with a spread limit of 1 ps
 GRAY_FAULT_DB = $(BUILD_DIR)/faults/gray_bus_moved.odb
@@ -308,7 +342,8 @@ gray-bus-fault: $(GRAY_FAULT_DB) $(FINAL_DB)
 SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP)
 OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-share slvt-share-fault \
               scan-shift scan-shift-fault gray-bus gray-bus-fault clock-report clock-report-fault \
-              check-floorplan check-floorplan-fault views check-lef-fault liberty-compare liberty-compare-fault \
+              check-floorplan check-floorplan-fault constraints-lint constraints-lint-fault constraints-lint-final \
+              views check-lef-fault liberty-compare liberty-compare-fault \
               spare-cells spare-cells-fault hold-paths power-report power-report-fault layout-facts \
               stream-model stream-model-fault frontend-bench
 

@@ -14,8 +14,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test inputs
 # shift mode: the clock muxes select core_clk and the reset synchronizers pass the reset ports through
 set_case_analysis 1 [get_ports test_mode]
-# shift mode: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# shift mode: every scan flop takes its scan input and every clock gate is open. scan_en is held at 1 at
+# each of its loads but the clock gates' test enables, by the query of scan_enable_case.tcl, which the
+# timing views' constraints read too. OpenSTA passes no clock edge through a clock gate whose test enable
+# is held at 1 by a constant, so held at the port it left every register and memory behind a gate without
+# scan_clk in this mode. The gates' test enables stay free: scan_en is a tester input below, and each gate
+# gets its clock gating checks on it.
+source [file join [file dirname [info script]] scan_enable_case.tcl]
 # shift mode: the scan protocol holds every reset port deasserted, and test_mode passes them straight to
 # the registers, so they carry no timed edge
 set_case_analysis 1 [get_ports {core_rst_n ctrl_rst_n lane_rst_n_*}]
@@ -36,7 +41,7 @@ source /opt/signoff/sdc.tcl
 
 # every data port is driven and sampled by the tester on scan_clk
 set outside [at_mean_arrival scan_clk]
-set tester_inputs [get_ports {scan_in* lane_data_* sysref m_axis_tready s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set tester_inputs [get_ports {scan_in* scan_en lane_data_* sysref m_axis_tready s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set tester_outputs [all_outputs]
 set_input_delay {*}$outside -min 0 $tester_inputs
 set_input_delay {*}$outside -max 3000 $tester_inputs

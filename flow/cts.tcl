@@ -363,6 +363,8 @@ estimate_parasitics -placement
 write_clock_table [clock_table] $reports/clocks_before_repair.txt
 write_db $build/cts/julgoldite_ddc.tree.odb
 
+# the reference registers picked again on the finished tree
+read_stage_constraints
 # setup at the slow corner, then hold at the fast one with a margin for routing and for flat timing
 # at the top, which reads hold inside a block 4 to 6 ps worse
 set hold_margin 16
@@ -379,6 +381,8 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+read_stage_constraints
 write_clock_table [clock_table] $reports/clocks.txt
 report_stage_timing $reports
+write_setup_critical_nets $reports/setup_critical_nets.txt
 write_db $build/cts/julgoldite_ddc.func.odb

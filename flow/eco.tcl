@@ -8,25 +8,11 @@ set reports $build/eco/$mode
 file mkdir $reports/before $reports/after
 
 # one round a mode on the routed database: func repairs setup and hold, scan_shift repairs hold, and
-# setup repairs setup in func with the slow corner alone. With both corners in one session, the AXI4-Lite
-# input budgets counted from their reference register's fast arrival (165 ps instead of 282 ps): in run
-# 036 the func round read +106.5 ps into s_axil_rdata[17] where sign-off, one corner a session, read
-# -10.8 ps on 22 endpoints. The setup round comes last, after the hold repairs.
+# setup repairs func setup once more, after the shift round's hold cells and the routing of both rounds.
+# Every round loads both corners.
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
-if {$mode eq "setup"} {
-  source $platform/liberty_suppressions.tcl
-  suppress_message STA 1111
-  suppress_message STA 1140
-  define_corners slow
-  foreach lib [corner_libs SS] {
-    read_liberty -corner slow $lib
-  }
-  set corners {slow}
-} else {
-  read_kit_timing
-  set corners {slow fast}
-}
+read_kit_timing
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -34,42 +20,34 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
 # the HB delay cells, which the platform's *xp* pattern bars, give hold repair several times a BUFx2's
 # delay for its area, so fewer cells crowd the memories' pin edges
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# the mode's constraints; read again below once the parasitics are in
+proc read_round_constraints {} {
+  global mode
+  if {$mode in {func setup}} {
+    read_stage_constraints
+  } else {
+    read_stage_constraints [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
+  }
+}
+read_round_constraints
 # the input's parasitics come from a session of its own, since the extraction rewrites the wires in
 # memory and this session may write the database
 exec env FLOW_DB=$::env(ECO_INPUT) SPEF_OUT=$reports/before.spef openroad -exit -no_init -no_splash \
   -threads [sta::thread_count] $::env(FLOW_DIR)/extract_spef.tcl >@ stdout 2>@ stderr
-foreach corner $corners {
+foreach corner $kit_corners {
   read_spef -corner $corner $reports/before.spef
 }
-# the constraints are read once the extracted parasitics are in, so that at_mean_arrival picks its
-# reference registers from the routed clock arrivals, as sign-off does. Read before them, it picked
-# other registers, and the shift round read hold at FF as 10.6 ps where sign-off read 5.4 ps on the
-# AXI4-Lite inputs (run 023).
-if {$mode in {func setup}} {
-  read_stage_constraints
-} else {
-  read_sdc [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
-  # as in the tree stage, scan_en is left free so that gated registers are timed
-  unset_case_analysis [get_ports scan_en]
+# the constraints are read again once the extracted parasitics are in, so that the port budgets count
+# from the routed clock arrivals, as sign-off's do. Read before them alone, the reference registers were
+# other ones, and the shift round read hold at FF as 10.6 ps where sign-off read 5.4 ps on the AXI4-Lite
+# inputs (run 023).
+read_round_constraints
+report_stage_timing $reports/before
+# the shift round's hold repair leaves alone what func setup needs
+set critical_nets $build/eco/func/setup_critical_nets.txt
+if {$mode eq "func"} {
+  write_setup_critical_nets $critical_nets
 }
-# the setup round has no fast corner, so its report gives setup alone and it leaves hold as it is
-proc report_round_timing {directory} {
-  global mode
-  if {$mode ne "setup"} {
-    report_stage_timing $directory
-    return
-  }
-  set file [open $directory/slack.txt w]
-  puts $file [format "setup WNS %.1f ps, TNS %.1f ps (slow alone)" [sta::worst_slack -max -corner slow] \
-    [sta::total_negative_slack -max -corner slow]]
-  close $file
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $directory/slack.txt
-  report_checks -path_delay max -group_path_count 20 -format end > $directory/endpoints.txt
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $directory/paths.txt
-  puts [exec cat $directory/slack.txt]
-}
-
-report_round_timing $reports/before
 # hold is kept 10 ps clear for flat timing at the top
 set hold_target 10
 set setup [sta::worst_slack -max -corner slow]
@@ -204,7 +182,13 @@ if {$mode in {func setup} && $setup < 0} {
   repair_timing -setup -max_iterations 100 -verbose
 }
 if {$hold < $hold_target} {
+  if {$mode eq "scan_shift"} {
+    guard_setup_critical_nets $critical_nets 1
+  }
   repair_timing -hold -hold_margin [expr {$hold_target + 2}] -verbose
+  if {$mode eq "scan_shift"} {
+    guard_setup_critical_nets $critical_nets 0
+  }
 }
 
 # new and resized cells find legal sites around the others, which stay put
@@ -249,12 +233,10 @@ detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$end_iteration
 
 # written before the extraction, which rewrites the wires in memory
 write_db $::env(ECO_OUTPUT)
-if {$mode eq "setup"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $reports/after.spef
-  read_spef -corner slow $reports/after.spef
-} else {
-  extracted_parasitics $reports/after.spef
+extracted_parasitics $reports/after.spef
+# the reference registers picked again on the new wires
+read_round_constraints
+report_stage_timing $reports/after
+if {$mode eq "func"} {
+  write_setup_critical_nets $critical_nets
 }
-report_round_timing $reports/after

@@ -51,4 +51,6 @@ set ::clock_tree_built 1
 read_stage_constraints
 source $platform/setRC.tcl
 extracted_parasitics $reports/julgoldite_ddc.spef
+# the reference registers picked again on the extracted parasitics
+read_stage_constraints
 report_stage_timing $reports

@@ -27,6 +27,8 @@ set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# the reference registers picked again on the global routes' parasitics
+read_stage_constraints
 report_stage_timing $reports/global
 
 # repair on the global routes' parasitics, then the moved cells are routed again
@@ -42,6 +44,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_stage_constraints
 
 # the moved cells' new routes can undo the setup repair, so setup and hold are repaired once more on
 # the routes of the legal placement
@@ -51,6 +54,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
+read_stage_constraints
 report_stage_timing $reports/repaired
 write_db $build/groute/julgoldite_ddc.odb
 

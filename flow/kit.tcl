@@ -35,17 +35,20 @@ proc read_kit_views {} {
   }
 }
 
-proc read_kit_timing {} {
-  global platform
+# the corners of a session: slow (SS) for setup, fast (FF) for hold; the stages load both, a session that
+# must read as sign-off reads one corner loads that one alone
+set kit_corner_libs {slow SS fast FF}
+proc read_kit_timing {{corners {slow fast}}} {
+  global platform kit_corner_libs
   source $platform/liberty_suppressions.tcl
   # the fast XOR tables carry arcs that the slow ones lack, and both corners read the same macro views
   suppress_message STA 1111
   suppress_message STA 1140
-  define_corners slow fast
-  foreach lib [corner_libs SS] {
-    read_liberty -corner slow $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs [dict get $kit_corner_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
   }
-  foreach lib [corner_libs FF] {
-    read_liberty -corner fast $lib
-  }
+  set ::kit_corners $corners
 }

@@ -10,10 +10,9 @@ file mkdir $reports
 read_db $build/cts/julgoldite_ddc.func.odb
 read_kit_timing
 set ::clock_tree_built 1
-read_sdc [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which would leave every gated
-# register untimed, so scan_en is left free here; both inputs of each scan flop are then timed
-unset_case_analysis [get_ports scan_en]
+# the shift constraints as sign-off reads them: scan_en held at its loads but the clock gates' test
+# enables, so that the registers and memories behind the gates have scan_clk
+read_stage_constraints [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -52,14 +51,19 @@ dict for {clock mux_name} $shift_feeds {
 }
 detailed_placement
 estimate_parasitics -placement
+# the reference registers picked again with the delayed feeds
+read_stage_constraints [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
 write_clock_table [clock_table] $reports/clocks.txt
 puts [format "shift_hold: hold WNS %.1f ps, TNS %.1f ps (fast)" [sta::worst_slack -min -corner fast] \
   [sta::total_negative_slack -min -corner fast]]
 
 # scan paths stay inside leaf nets, and the ECO stage repairs what routing leaves
+guard_setup_critical_nets $build/cts/setup_critical_nets.txt 1
 repair_timing -hold -hold_margin 10 -verbose
+guard_setup_critical_nets $build/cts/setup_critical_nets.txt 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+read_stage_constraints [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
 report_stage_timing $reports
 write_db $build/cts/julgoldite_ddc.odb

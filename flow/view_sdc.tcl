@@ -3,10 +3,12 @@ lassign $argv kind input_file output_file
 # model: the timing views' SDC. write_timing_model adds a port's driving cell to every arc from it and
 # a port's load to its pin capacitance, so the board's drive and load go. The views time each port from
 # the clock at its pin, so the port budgets go as well.
-# The model also holds scan_en at its loads other than the clock gates, not at the port, so that the
-# clock passes the gates in shift (see scan_enable_case.tcl).
+# The shift constraints hold scan_en at its loads other than the clock gates, not at the port, so that
+# the clock passes the gates (constraints/scan_enable_case.tcl, which they source). The model takes that
+# file's lines in place of the source line, since its SDC lies in another folder.
 # top: what the top takes over. The board, the derates and the port references to the block's own
-# registers are the block's sign-off, so they go too.
+# registers are the block's sign-off, so they go too. The top sees the block's clock gates only through
+# its views, so it holds scan_en at the block's port in place of the query.
 set dropped {{^\s*set_driving_cell\s} {^\s*set_load\s}}
 if {$kind eq "top"} {
   lappend dropped {^\s*set_timing_derate\s} {^\s*source\s+/opt/signoff/}
@@ -16,8 +18,8 @@ if {$kind eq "top"} {
   error "view_sdc: the kind is model or top, not '$kind'"
 }
 
-set scan_enable_case {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$}
-set input [open [file join [file dirname [info script]] scan_enable_case.tcl]]
+set scan_enable_case {^\s*source\s+.*scan_enable_case\.tcl.*$}
+set input [open [file join [file dirname [info script]] .. constraints scan_enable_case.tcl]]
 set scan_enable_lines [split [read -nonewline $input] \n]
 close $input
 
@@ -66,13 +68,23 @@ foreach paragraph $paragraphs {
       incr removed
       continue
     }
-    if {$kind eq "model" && [regexp $scan_enable_case $line]} {
-      lappend lines {*}$scan_enable_lines
+    if {[regexp $scan_enable_case $line]} {
+      # the query's comment goes with it
+      while {[llength $lines] && [regexp {^\s*#} [lindex $lines end]]} {
+        set lines [lrange $lines 0 end-1]
+      }
+      if {$kind eq "model"} {
+        lappend lines {*}$scan_enable_lines
+      } else {
+        lappend lines "# shift mode: every scan flop takes its scan input and every clock gate is open; the block's" \
+          "# clock gates lie inside its timing views, which were written with the gates' test enables free" \
+          "set_case_analysis 1 \[get_ports scan_en\]"
+      }
       incr replaced
       continue
     }
-    if {$kind eq "model" && [regexp {set_case_analysis\s+1\s.*scan_en} $line]} {
-      error "view_sdc: $input_file holds scan_en in a form that the model does not replace: $line"
+    if {[regexp {set_case_analysis\s+1\s.*scan_en} $line]} {
+      error "view_sdc: $input_file holds scan_en at the port, where the clock gates would pass no edge: $line"
     }
     if {$kind eq "top"} {
       incr references [regsub -all {\[at_mean_arrival ([^\]]+)\]} $line {[list -clock \1]} line]

@@ -40,11 +40,11 @@ $(VIEW_LEF): $(VIEWS_WORK)/abstract.inputs
 	$(VIEWS_ENV) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
 	@test -s $@
 
-$(VIEWS_WORK)/%.model.sdc: constraints/%.sdc flow/view_sdc.tcl flow/scan_enable_case.tcl
+$(VIEWS_WORK)/%.model.sdc: constraints/%.sdc flow/view_sdc.tcl constraints/scan_enable_case.tcl
 	@mkdir -p $(dir $@)
 	tclsh flow/view_sdc.tcl model $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc flow/view_sdc.tcl
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc flow/view_sdc.tcl constraints/scan_enable_case.tcl
 	@mkdir -p $(dir $@)
 	tclsh flow/view_sdc.tcl top $< $@
 
@@ -128,7 +128,7 @@ liberty-compare-fault:
 	$(call liberty_fault,missing_view,--only func_ss --early func_ss=$(FUNC_SS_VIEW)_missing.lib,FAIL early view of func at SS .* is missing)
 	$(call liberty_fault,shift_view,--only func_ss --early func_ss=$(SHIFT_SS_VIEW)_early.lib --late func_ss=$(SHIFT_SS_VIEW)_late.lib,^func SS s_axil_wdata\[0\] ctrl_clk setup rise: block)
 	$(call liberty_fault,latest_path_early,--only func_ss --early func_ss=$(FUNC_SS_VIEW)_late.lib,^func SS m_axis_tvalid core_clk early rise: view)
-	$(call liberty_fault,scan_enable_at_port,--only scan_shift_ss --sdc scan_shift=$(abspath constraints/scan_shift.sdc),^scan_shift SS m_axis_tdata\[0\] scan_clk late: the block does not time it)
+	$(call liberty_fault,scan_enable_at_port,--only scan_shift_ss --sdc scan_shift=$(abspath tests/faults/scan_shift_port_held.sdc),^scan_shift SS m_axis_tdata\[0\] scan_clk late: the block does not time it)
 
 # every arc and the abstract against another release's views (VIEWS_BEFORE, a views folder); it must
 # fail on a functional view set against a scan-shift one

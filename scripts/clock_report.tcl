@@ -17,11 +17,6 @@ if {[catch {read_db $database} message]} {
 read_kit_timing
 set ::clock_tree_built 1
 read_stage_constraints
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, so in shift scan_en is left free
-# and the gated registers keep their arrivals
-if {[string match *scan_shift* $::env(FLOW_SDC)]} {
-  unset_case_analysis [get_ports scan_en]
-}
 source $platform/setRC.tcl
 
 # extracted once routed, else estimated from the global routes or the placement

@@ -206,8 +206,19 @@ Exceptions
 ~~~~~~~~~~
 
 In func, test_mode and scan_en are held at 0, so the clock muxes pass the functional clocks. In
-scan_shift both are 1, scan_clk reaches every register through the muxes, and the reset synchronizers
-pass the reset ports straight through, so the tester drives them like any other input.
+scan_shift test_mode is held at 1, scan_clk reaches every register through the muxes, and the reset
+synchronizers pass the reset ports straight through, so the tester drives them like any other input.
+
+In scan_shift, scan_en is held at 1 at every load except the clock gates' test enables
+(constraints/scan_enable_case.tcl, sourced by scan_shift.sdc and taken into the timing views'
+constraints). OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 by a
+constant. Release 1.4 held scan_en at the port, which left every register and memory behind a gate
+without scan_clk in this mode. With the test enables free, scan_clk passes each gate, scan_en is a
+tester input on scan_clk like the other data inputs, and each gate has its clock gating checks on it.
+Every scan flop's SE is still held at 1. The kit's scan flop keeps a hold check on D that does not
+depend on SE, so D paths are timed for hold in this mode too. That hold is no requirement of the shift
+cycles, but it is the only place where hold is timed with every register on scan_clk through the test
+clock muxes, as in the capture cycle, so it is kept. Only the first synchronizer stages are waived.
 
 Every crossing between a lane clock and core_clk ends on the first stage (sync_stage1) of a
 synchronizer in the link: the Gray write pointers and CGS flags toward core_clk, and the Gray read
@@ -217,6 +228,36 @@ paths, so a crossing that does not end on a synchronizer shows up as a failing p
 unrelated clocks. The reset ports are asserted asynchronously and released through the reset
 synchronizers; their paths are bounded to 470 ps in the same way, with an input delay of zero on
 core_clk as the reference for the bound.
+
+Corners and port budgets in the stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads each mode one corner a session, and at_mean_arrival gives each port budget the
+register whose clock arrival lies nearest the clock's mean at that corner. The stages load the slow
+and fast corners in one session, so that setup repair sees hold and hold repair sees setup. There
+at_mean_arrival picks one register for both corners, the one nearest the mean at both, and OpenSTA
+counts each corner's budget from that register's arrival at that corner. On run 038's tree and
+routed databases, setup at SS and hold at FF in such a session lay within 1.1 ps of one-corner
+sessions on every port, also after a hold cell was inserted in the session, and setup at FF within
+5.6 ps (m_axis_tready, where the two sessions pick different registers).
+
+The register is picked when the constraints are read, on the parasitics present then. So each stage
+reads its constraints before its parasitics and again after them, and again whenever its clock nets'
+parasitics change. The tree stage does so after the ctrl_clk delay buffers and before its report, the
+shift hold stage after its feed buffers, global routing after each estimate from the global routes,
+each ECO round after extraction and again after its reroute, and the final stage after extraction.
+Release 1.4's global routing read them once, before any parasitics, and on run 038's tree database
+that order put the stream's setup 4.7 ps below the reading after the estimated parasitics. Each
+stage's ``slack.txt`` lists the worst setup at SS and hold at FF of each port group and the reference
+registers with their arrivals at both corners.
+
+Hold repair in scan_shift cannot see func setup. In run 036 the ECO's shift round put a 112.7 ps hold
+cell on s_axil_arvalid to bring the shift hold of s_axil_arready to 10 ps. The cell also lay on the
+func paths into s_axil_rdata, whose setup at SS fell from +106.5 to -10.8 ps. The func session before
+each shift repair (the tree stage, and the ECO's func round) therefore lists every net whose driver
+has less than 120 ps of setup slack at SS, about the delay of that HB4 at SS with margin for
+rerouting, and the shift session marks them dont_touch while it repairs hold. The ECO's last round
+times func setup once more, with both corners, after the shift round and both reroutes.
 
 Placement
 ---------

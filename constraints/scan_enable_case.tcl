@@ -27,4 +27,5 @@ while {[llength $scan_enable_nets]} {
 if {!$scan_enable_gates || ![llength $scan_enable_loads]} {
   error "scan_en reaches $scan_enable_gates clock gates and [llength $scan_enable_loads] other pins"
 }
+# shift mode: every scan flop takes its scan input, every other load of scan_en holds its shift value
 set_case_analysis 1 $scan_enable_loads
