@@ -307,6 +307,21 @@ scan-shift-fault:
 	$(call must_fail,scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/fault swap,scan-shift on swapped scan inputs)
 	$(call must_fail,scripts/scan_shift.sh $(SCAN_SHIFT_INPUT) $(SCAN_SHIFT_DIR)/fault_enable first_stage_enable,scan-shift with a first synchronizer stage's SE from test_mode)
 
+# setup at SS and hold at FF of each port group on the final layout in func: as the stages read it (both
+# corners, the final SPEF), in one-corner sessions on sign-off's parasitics, and from sign-off's own slack
+# lines; a report for the run records, after make signoff
+PORT_GROUPS_REPORT ?= $(BUILD_DIR)/final/port_groups.txt
+PORT_GROUPS = $(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) $(OPENROAD) scripts/port_groups.tcl
+
+.PHONY: port-groups
+
+port-groups: $(FINAL_DB)
+	$(PORT_GROUPS) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) PORT_CORNERS='slow fast' 2>&1 | grep -v '^\[' > $(PORT_GROUPS_REPORT)
+	$(PORT_GROUPS) FLOW_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/SS.spef) PORT_CORNERS=slow 2>&1 | grep -v '^\[' >> $(PORT_GROUPS_REPORT)
+	$(PORT_GROUPS) FLOW_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/FF.spef) PORT_CORNERS=fast 2>&1 | grep -v '^\[' >> $(PORT_GROUPS_REPORT)
+	python3 scripts/signoff_port_groups.py $(SIGNOFF_DIR)/timing/func >> $(PORT_GROUPS_REPORT)
+	@cat $(PORT_GROUPS_REPORT)
+
 # hold cells by endpoint group on any stage's database, a report for the run records
 HOLD_CELLS_DB ?= $(FINAL_DB)
 

@@ -20,7 +20,12 @@ in the plan, asked to break the release decision, scan shift, each reset, the me
 access after a gate opens and hold. The reviewer ran the three unit benches, the four-state check, a
 planted fault and small timing netlists of the gate cells, and queried the tree-stage databases of the
 first layout (run 035) and of release 1.3 (run 034); the top-level bench, gate-level and scan-shift
-simulation and sign-off were not part of the review.
+simulation and sign-off were not part of the review. R59 to R67 come from release 1.5's plan for the
+stages' timing and the shift constraints. A reviewer who had no part in the plan tried to break it with
+read-only timing sessions on run 038's databases (release 1.4 rebuilt) and the first tree stage of the
+new flow; R59 to R64 and R66 are its findings, R65 comes from reading sign-off's own shift timing of run
+038, and R67 records what the review found sound. Sign-off, the scan-shift simulation and the Liberty
+compare were not part of that review.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +515,7 @@ simulation and sign-off were not part of the review.
      - No function hazard: the gates are open in shift, the memories are clocked in every shift cycle,
        and their read data reach only flop D pins that scan_en deselects and gate enables that the test
        enable overrides. The flow's shift hold repair leaves scan_en free and still repairs hold at these
-       pins. The specification states it.
+       pins. The specification states it. R65 shows that the failing case was wrong for sign-off.
      - A small timing netlist with SE held at 1 (no path through the gate). The flow's shift hold log.
        Scan-shift simulation through every chain was not run for this.
    * - R53
@@ -567,7 +572,96 @@ simulation and sign-off were not part of the review.
      - high
      - A last ECO round times func setup with the slow corner alone, as sign-off does, repairs it,
        legalizes and reroutes what it changed. It comes after the hold rounds and leaves hold as it
-       is.
+       is. R60 shows that the cause was another one.
      - The round tried on run 036's ECO database: -10.8 ps before, one cell swapped to a faster
        threshold, and single-corner timing at SS and FF afterwards (run record 036). Sign-off's slack
        check in the release run.
+   * - R59
+     - The plan's first form set every budget with a reference register as a plain delay in the
+       stages' two-corner sessions, -min from the fast corner's arrival. Hold at SS then read 60 to
+       99 ps too low on every input (AXI4-Lite inputs -80.6 ps against +18.5 ps in a one-corner
+       session, on the new flow's tree database), and repair_timing, which takes no corner, repaired
+       it. In the first tree stage of the new flow the AXI4-Lite inputs ended at +47.4 ps of hold at
+       FF, s_axil_arvalid's setup at SS fell from +117.1 to +24.1 ps under a 117.5 ps HB4, and the
+       shift hold stage added 128 hold cells on lane inputs.
+     - high
+     - The plain delays were dropped before any layout was routed. The stages keep the reference
+       registers, which OpenSTA times at each corner from that corner's arrival.
+     - The reviewer's two- and one-corner sessions on run 038's tree, global-route and routed
+       databases. Run 039's tree stage (no such hold cells) and its stage reports per port group.
+   * - R60
+     - The cause given for run 036's miss (R58) did not hold. A two-corner session with the reference
+       registers reads s_axil_arvalid's setup at SS as +106.5 ps against +106.3 ps with one corner,
+       from the same register at 282.2 ps. The miss came from the ECO's shift round: it found
+       s_axil_arready's D pin at 8.4 ps of hold at FF in shift and put hold8532, an HB4 of 112.7 ps,
+       on s_axil_arvalid, which also feeds the func paths into s_axil_rdata. The shift session does
+       not time func, so it could not see the setup that it spent.
+     - high
+     - The func session before each shift repair (the tree stage and the ECO's func round) lists the
+       nets whose driver has less than 120 ps of func setup slack at SS, and the shift session holds
+       them dont_touch while it repairs hold. The ECO's last round times func setup once more with
+       both corners.
+     - Run 038's shift round log and a one-corner SS session on its result (-10.84 ps, hold8532 at
+       112.73 ps, the same as run 036). Run 039's shift rounds and last setup round (run record 039).
+   * - R61
+     - In scan_shift the kit's scan flop keeps a hold check on D that does not depend on SE, so shift
+       hold repair delays functional input paths. Both of the repairs above end on D pins.
+     - medium
+     - None. With every register on scan_clk through the test clock muxes, this is the only mode in
+       which hold is timed as in the capture cycle, when scan_en is low, so the check stays; R60's
+       guard keeps its repairs off func-critical nets. The specification no longer says that the
+       shift paths are the scan paths alone.
+     - Sign-off's hold in scan_shift, and the shift rounds' repair logs in run 039.
+   * - R62
+     - The top form of the shift constraints holds scan_en at the block's port. A top that times the
+       block flat with it would again leave 6,344 register and 7 memory clock pins without scan_clk
+       in OpenSTA with the kit's views.
+     - medium
+     - The integration notes state that a top timing the block flat in shift must hold scan_en at the
+       block's loads but the gates' test enables, with the block's query. A top that uses the timing
+       views is unaffected.
+     - The constraints lint on release 1.4's shift constraints (the same holding at the port).
+   * - R63
+     - The constraints lint passed functional constraints with test_mode held at 1, which put core_clk
+       on every register and left ctrl_clk and the lane clocks on none.
+     - low
+     - The lint also fails when a clock of the mode reaches no register or memory clock pin.
+     - ``make constraints-lint-fault``, which now fails on those constraints as well.
+   * - R64
+     - The model form of the shift constraints kept the comment on scan_en as a tester input, whose
+       delays the model drops, and view_sdc stopped with a file error on constraints outside
+       ``constraints/``.
+     - low
+     - The query's comment goes with the source line in both forms, and view_sdc reads the query from
+       ``constraints/``. On release 1.4's shift constraints it now stops with its own message.
+     - view_sdc run on both files.
+   * - R65
+     - Design review R52 and run record 024 disagreed on whether sign-off times the registers behind
+       clock gates in scan_shift. Sign-off's shift timing of run 038, with release 1.4's constraints,
+       clocks all 11,694 register clock pins on scan_clk at SS and FF, and times every memory's data
+       pins in shift as in func (52 hold checks at each elastic buffer, 138 at each history, 203 at
+       the context RAM). It reads its own copy of the kit's sequential library, in which the clock
+       gates' clock arc has no condition. The flow's sessions and the constraints lint, with the kit's
+       library, found 6,344 register and 7 memory clock pins without scan_clk under the same
+       constraints. R52's failing case was therefore wrong for sign-off, and run record 024 was right.
+     - low
+     - The shift constraints hold scan_en at its loads but the gates' test enables, so sign-off, the
+       flow and the timing views read the same clocks. R52 and the specification are corrected.
+     - The constraints lint (placement and final database, both modes) and sign-off's scan_shift timing
+       of run 039.
+   * - R66
+     - The plan's figures for two-corner against one-corner sessions (within 1.6 ps on every check)
+       and for the order of constraints and extracted parasitics (18 ps) did not reproduce. Setup at
+       FF differed by 5.6 ps (m_axis_tready), and with extracted parasitics the order changed nothing.
+     - low
+     - The specification gives the figures that were measured, and the 18 ps, which came from placement
+       estimates read before the constraints, is left out.
+     - The reviewer's comparison sessions.
+   * - R67
+     - Whether scan_shift with the new constraints leaves anything untimed or fails: the gates' clock
+       gating checks on scan_en and the registers behind the gates.
+     - none
+     - None needed. Nothing becomes untimed. On release 1.4's tree database hold at FF in shift is
+       +14.9 ps with no violation. The 808 gating checks on SE have a worst hold of +143.6 ps at FF and
+       a worst setup of +5,154 ps at SS with scan_en's 0 to 3,000 ps tester budget.
+     - The reviewer's shift sessions; sign-off's scan_shift timing of run 039.

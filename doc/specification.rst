@@ -150,11 +150,12 @@ stays near release 1.3's, and the gate's enable is checked at the gate's clock i
 ahead of the pin. An assertion holds the read window over every elastic-buffer read. The context store
 and the histories gate on the memory's own enable.
 
-In scan_shift, scan_en holds each gate's test enable at 1, and the timing analysis passes no clock edge
-through a gate whose test enable is a constant, so the seven gated memory pins are not timed in that
-mode's sign-off view. Their contents and read data are don't-care in shift, because the read data reach
-only flop D pins (which scan_en deselects) and gate enables (which the test enable overrides). The
-flow's shift hold repair leaves scan_en free and so still repairs hold at these pins.
+In scan_shift, scan_en holds each gate's test enable at 1, so the gates are open and the seven gated
+memory pins are clocked in every shift cycle. Their contents and read data are don't-care in shift,
+because the read data reach only flop D pins (which scan_en deselects) and gate enables (which the test
+enable overrides). The shift constraints hold scan_en at its other loads and leave the gates' test
+enables free, so every timing view of the mode clocks these pins and the registers behind the register
+gates (implementation, "Exceptions").
 
 Subsystems and their boundaries
 ===============================

@@ -26,12 +26,12 @@ proc endpoint_group {iterm} {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     set kind memory
+  } elseif {$pin eq "SI"} {
+    set kind "scan input"
   } elseif {[string match *sync_stage1* $name]} {
     set kind "first synchronizer stage"
   } elseif {[string match ICG* $master]} {
     set kind "clock gate enable"
-  } elseif {$pin eq "SI"} {
-    set kind "scan input"
   } elseif {[string match SDF* $master] || [string match DFF* $master]} {
     set kind "flop data"
   } else {

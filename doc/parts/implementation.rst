@@ -28,7 +28,8 @@ place
 early                       ``signoff run --early`` on the placed database
 check-floorplan             holds the placed design and the settings to the floorplan targets
 check-floorplan-fault       shows that check-floorplan fails on a bad setting and a bad placement
-ci-flow                     place, then early, check-floorplan and check-floorplan-fault
+ci-flow                     place, then early, check-floorplan, check-floorplan-fault,
+                            constraints-lint and constraints-lint-fault
 ==========================  =================================================================
 
 BUILD_DIR moves the build, FE_ENGINES sets the engine count and NUM_CORES the threads of each tool.
@@ -367,10 +368,10 @@ those inputs as plain loads of core_clk and hung the ctrl mux's on a leaf behind
 buffers, so in run 011 the ctrl registers were clocked about 450 ps after the core registers in
 shift. The muxes' test inputs are therefore taken off the core_clk net before the tree is built, and
 each gets a feed of its own from the core_clk root buffer, BUFx12 repeaters every 40 um along x and
-then y. flow/shift_hold.tcl then times the tree in shift (scan_shift.sdc, with scan_en left free,
-because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1). It adds
+then y. flow/shift_hold.tcl then times the tree in shift with scan_shift.sdc as it stands. It adds
 BUFx4 delay buffers at each mux's test input until the mean arrival of that mux's registers is within
-15 ps of core_clk's registers at the slow corner, and repairs hold in shift with a margin of 5 ps. The
+15 ps of core_clk's registers at the slow corner, and repairs hold in shift with a margin of 10 ps,
+holding the nets that func setup needs untouched (see "Corners and port budgets in the stages"). The
 functional mode is repaired again at global route, whose buffers only add delay to the shift paths.
 
 With the tree built, flow/scan_order.tcl walks each chain segment between lockup latches again,
@@ -409,9 +410,11 @@ ECO
 ---
 
 flow/eco.tcl repairs the routed database in one round for each mode, func first and then
-scan_shift. Each round extracts parasitics and, where the mode misses (setup or hold in func, hold
-in shift), opens incremental global routing, runs repair_timing, and legalizes the new and resized
-cells with every other cell locked in place. The wires of every net that touches a new or changed
+scan_shift, and a last round of func setup. Each round loads both corners, extracts parasitics and,
+where the mode misses (setup or hold in func, hold in shift, setup in the last round), opens
+incremental global routing, runs repair_timing, and legalizes the new and resized cells with every
+other cell locked in place. The shift round holds the nets that the func round listed as setup
+critical untouched. The wires of every net that touches a new or changed
 cell are removed, global routing closes the increment, and the detailed router routes them again.
 A mode that meets its timing leaves the database as it is. The result is kept only when the
 floorplan check passes on it.
@@ -447,7 +450,11 @@ GDS             Makefile (KLayout)      the final DEF                           
 
 ``make scan``, ``make cts``, ``make groute``, ``make route``, ``make eco`` and ``make finish`` build a stage and the stages before it,
 ``make clock-report`` measures the final clock trees, and ``make clean-layout`` removes these
-stages' builds.
+stages' builds. Two reports serve the run records: ``make hold-cells HOLD_CELLS_DB=...`` counts the hold
+cells of any stage's database by the unit and kind of the endpoints in their fan-out (memory pin, scan
+input, flop data, first synchronizer stage), and ``make port-groups`` gives each port group's setup at
+SS and hold at FF on the final layout as the stages read it, in one-corner sessions on sign-off's
+parasitics, and from sign-off's own slack lines.
 
 Own checks on the layout
 ------------------------
@@ -458,6 +465,10 @@ what it does not measure, and each has a target that must see it fail on a bad i
 =============================  ==============================================================  ==============================================
 Target                         Check                                                           Bad input that must fail
 =============================  ==============================================================  ==============================================
+constraints-lint               both modes' constraints on the placement: nothing unmatched,    release 1.4's shift constraints; the functional
+                               no unconstrained endpoint, a clock at every register's active   constraints with test_mode held at 1
+                               edge and memory clock pin, every clock on some register
+                               (constraints-lint-final: the same on the final layout)
 check-routed                   floorplan targets and no wire on a reserved M7 track            a wire added on a reserved track
 scan-shift                     random, all-0 and all-1 patterns through all eight chains at    scan inputs of flops in two chains swapped
                                100 MHz in test mode, in Verilator with the cells' Liberty
