@@ -128,7 +128,7 @@ ci-flow: place
 # the final layout with the built tree. It must fail on release 1.4's shift constraints, which held
 # scan_en at the port, so that the clock gates passed no edge in shift, and on the functional constraints
 # with test_mode held at 1, where the clock muxes leave ctrl_clk and the lane clocks on no register.
-LINT = $(STAGE_ENV) $(OPENROAD) scripts/constraints_lint.tcl
+LINT = $(STAGE_ENV) openroad -exit -no_init -no_splash -threads $(EARLY_JOBS) scripts/constraints_lint.tcl
 LINT_FAULT_SDC = tests/faults/scan_shift_port_held.sdc
 LINT_MUX_FAULT_SDC = $(BUILD_DIR)/faults/func_test_mode_held_high.sdc
 
@@ -226,8 +226,9 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs
 		2>&1 | tee $(BUILD_DIR)/route/check_floorplan.txt
 	mv $(BUILD_DIR)/route/$(TOP).unchecked.odb $@
 
-# the last timing misses of the routed layout, repaired by a round in each mode and a last func setup
-# round after the shift round's hold cells, and routed again
+# the last timing misses of the routed layout, repaired by a round in each mode and routed again. A last
+# func setup round follows only where the shift round changed the layout: that round can't see func setup,
+# and in run 036 its hold cell cost 117 ps of it.
 $(BUILD_DIR)/eco/inputs: $(ROUTE_DB) FORCE
 	$(call record_inputs,$@,$(ROUTE_DB) $(STAGE_TCL) flow/groups.tcl flow/eco.tcl flow/extract_spef.tcl $(FLOW_SDC) constraints/scan_shift.sdc constraints/scan_enable_case.tcl,$(TOOLS) $(DROUTE_END_ITER))
 
@@ -236,8 +237,13 @@ $(ECO_DB): $(BUILD_DIR)/eco/inputs
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/func_log.txt
 	$(STAGE_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_MODE=scan_shift ECO_INPUT=$(abspath $(BUILD_DIR)/eco/func.odb) \
 		ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/shift.odb) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/shift_log.txt
-	$(STAGE_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_MODE=setup ECO_INPUT=$(abspath $(BUILD_DIR)/eco/shift.odb) \
-		ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/$(TOP).unchecked.odb) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/setup_log.txt
+	if cmp -s $(BUILD_DIR)/eco/func.odb $(BUILD_DIR)/eco/shift.odb; then \
+		echo "eco: the shift round changed nothing, so the setup round is not run" | tee $(BUILD_DIR)/eco/setup_log.txt; \
+		cp $(BUILD_DIR)/eco/shift.odb $(BUILD_DIR)/eco/$(TOP).unchecked.odb; \
+	else \
+		$(STAGE_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_MODE=setup ECO_INPUT=$(abspath $(BUILD_DIR)/eco/shift.odb) \
+			ECO_OUTPUT=$(abspath $(BUILD_DIR)/eco/$(TOP).unchecked.odb) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/setup_log.txt; \
+	fi
 	$(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR)/eco/$(TOP).unchecked.odb) $(OPENROAD) scripts/check_floorplan.tcl \
 		2>&1 | tee $(BUILD_DIR)/eco/check_floorplan.txt
 	mv $(BUILD_DIR)/eco/$(TOP).unchecked.odb $@

@@ -257,8 +257,10 @@ cell on s_axil_arvalid to bring the shift hold of s_axil_arready to 10 ps. The c
 func paths into s_axil_rdata, whose setup at SS fell from +106.5 to -10.8 ps. The func session before
 each shift repair (the tree stage, and the ECO's func round) therefore lists every net whose driver
 has less than 120 ps of setup slack at SS, about the delay of that HB4 at SS with margin for
-rerouting, and the shift session marks them dont_touch while it repairs hold. The ECO's last round
-times func setup once more, with both corners, after the shift round and both reroutes.
+rerouting, and the shift session marks them dont_touch while it repairs hold. Where the ECO's shift
+round changes the layout, a last round times func setup once more with both corners and repairs it.
+In run 039 the shift round met its hold target unchanged and that round found func setup met and
+changed nothing, so it now runs only after a shift round that changed something.
 
 Placement
 ---------
@@ -410,8 +412,9 @@ ECO
 ---
 
 flow/eco.tcl repairs the routed database in one round for each mode, func first and then
-scan_shift, and a last round of func setup. Each round loads both corners, extracts parasitics and,
-where the mode misses (setup or hold in func, hold in shift, setup in the last round), opens
+scan_shift, and a last round of func setup where the shift round changed the layout. Each round loads
+both corners, extracts parasitics and, where the mode misses (setup or hold in func, hold in shift,
+setup in the last round), opens
 incremental global routing, runs repair_timing, and legalizes the new and resized cells with every
 other cell locked in place. The shift round holds the nets that the func round listed as setup
 critical untouched. The wires of every net that touches a new or changed
