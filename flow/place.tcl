@@ -96,6 +96,14 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
 source $::env(FLOW_DIR)/spares.tcl
+# buffer_ports skips inputs held by case analysis, and scan_en switches in scan_shift, where only the
+# clock gates' test enables are left free of its case analysis; the buffer takes every load, the spare
+# flops' too
+set scan_enable_port [[$block findBTerm scan_en] getBBox]
+insert_buffer -net [get_nets scan_en] -buffer_cell BUFx4_ASAP7_75t_L \
+  -location [list [expr {min(max([$scan_enable_port xMin], [$core xMin]), [$core xMax]) / double($dbu)}] \
+    [expr {min(max([$scan_enable_port yMin], [$core yMin]), [$core yMax]) / double($dbu)}]] \
+  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 estimate_parasitics -placement
 
 # repair_design skips nets held by case analysis, so scan_en (one load on every scan flop) and test_mode
