@@ -48,8 +48,10 @@ set critical_nets $build/eco/func/setup_critical_nets.txt
 if {$mode eq "func"} {
   write_setup_critical_nets $critical_nets
 }
-# hold is kept 10 ps clear for flat timing at the top
-set hold_target 10
+# hold is kept 10 ps clear for flat timing at the top, and 2 ps more for the register that a session with
+# both corners picks as a budget's reference, which can differ from sign-off's at FF: in run 039 the
+# shift round read s_axil_arready's hold as 10.2 ps and sign-off read 9.1 ps
+set hold_target 12
 set setup [sta::worst_slack -max -corner slow]
 set hold [expr {$mode eq "setup" ? $hold_target : [sta::worst_slack -min -corner fast]}]
 # routing can lengthen a net past the slew limit that the global routes met: a scan connection in run
