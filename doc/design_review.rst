@@ -25,7 +25,8 @@ stages' timing and the shift constraints. A reviewer who had no part in the plan
 read-only timing sessions on run 038's databases (release 1.4 rebuilt) and the first tree stage of the
 new flow; R59 to R64 and R66 are its findings, R65 comes from reading sign-off's own shift timing of run
 038, and R67 records what the review found sound. Sign-off, the scan-shift simulation and the Liberty
-compare were not part of that review.
+compare were not part of that review. R68 and R69 come from sign-off's reading of run 039, the first
+full run of release 1.5's flow.
 
 .. list-table::
    :header-rows: 1
@@ -665,3 +666,21 @@ compare were not part of that review.
        +14.9 ps with no violation. The 808 gating checks on SE have a worst hold of +143.6 ps at FF and
        a worst setup of +5,154 ps at SS with scan_en's 0 to 3,000 ps tester budget.
      - The reviewer's shift sessions; sign-off's scan_shift timing of run 039.
+   * - R68
+     - A session with both corners picks one reference register for a port budget, nearest the mean at
+       both corners, and sign-off picks one at each corner. In run 039 the ECO's shift round read
+       s_axil_arready's hold in shift as +10.2 ps, met its 10 ps target and changed nothing, and
+       sign-off read +9.1 ps from another register (162.2 ps at FF).
+     - medium
+     - The ECO rounds repair hold below 12 ps, to 14 ps, so the 10 ps kept for a top holds with 2 ps for
+       the difference. The cause, one register for both corners, is not removed.
+     - Run 042: the shift round read +13.5 ps and sign-off +13.3 ps; every port group lay within 1.4 ps
+       of sign-off's (``make port-groups``).
+   * - R69
+     - With scan_en free at the clock gates in scan_shift, scan_en switches, and sign-off wants a buffer
+       or pad behind every switching port. Placement's buffer_ports skips inputs held by case analysis,
+       so in run 039 scan_en's loads hung on the port's net and the electrical check failed.
+     - high
+     - Placement inserts a BUFx4 behind scan_en after the spare cells, which takes every load of the
+       port's net.
+     - Sign-off's port_buffers item in run 042.

@@ -15,6 +15,45 @@ the next tape-out. The sections after "Release 1.3" give release 1.2's figures; 
 sections give each figure of their release that differs, and what stays. The make targets named
 eco1-* below exist only up to commit 3f04de4.
 
+Release 1.5
+-----------
+
+Release 1.5 is built from a clean checkout of commit 4ff614a with ``make signoff NUM_CORES=12`` and
+``make signoff-release NUM_CORES=12``, both of which end in SIGNOFF PASS in run 042 (run record "Release 1.5"). Its RTL, function,
+ports, registers, outline, pins, grid and floorplan are release 1.4's. The flow's stage timing and the
+shift constraints changed (implementation, "Corners and port budgets in the stages" and "Exceptions").
+
+What differs for a top:
+
+- Shift constraints. ``julgoldite_ddc_scan_shift.sdc`` now gives scan_en a tester input budget on
+  scan_clk (0 to 3,000 ps), as the other data inputs have, and holds it at 1 by case analysis at the
+  port as before. The block's own shift timing and its timing views hold scan_en at its loads but the
+  clock gates' test enables, so every register and memory is on scan_clk and the 808 gates' clock gating
+  checks time scan_en inside the block. A top that times the block flat in shift must do the same with
+  the block's query (``constraints/scan_enable_case.tcl`` on the block's scan_en net): held at the
+  block's port, OpenSTA with the kit's library leaves 6,344 register and 7 memory clock pins of the
+  block without scan_clk (design review R62).
+- scan_en has a BUFx4 at its port, like every other input, so its pin capacitance in the views is a
+  buffer's.
+- Timing views. The LEF abstract is release 1.4's line for line (5,432 lines), and every port group's
+  arcs differ, since the layout was placed anew (``make view-diff`` against run 038's rebuild of
+  release 1.4's views). In func the largest change is s_axil_arvalid's hold constraint, +105.1 ps at
+  SS and +46.3 ps at FF, since the hold cell that release 1.4 put on that input is gone. In scan_shift
+  scan_en's setup constraint grew by up to 293.7 ps at SS and 367.9 ps at FF, now that the port has a buffer ahead of its
+  tree, and its pin capacitance fell by 4.6 fF at SS and 5.2 fF at FF, to one buffer's input. A top
+  timed with release 1.4's views must be timed again with release 1.5's.
+- Worst slack: +27.0 ps for setup at SS in func, on a path inside the core; +14.0 ps for hold at FF
+  in func and +13.3 ps in scan_shift (s_axil_arvalid into s_axil_arready), so the 4 to 6 ps that flat
+  timing at a top takes is left. The AXI4-Lite inputs keep +106.9 ps of setup at SS (release 1.4:
+  +16.9 ps, behind a hold cell that release 1.4's shift repair put on s_axil_arvalid).
+- Power for the top's budget: 89.49 mW on sign-off's workload at TT (release 1.4: 89.50 mW), of
+  which 48.00 mW is the memories' assumed power. The drop from the M9 pins is 0.80% on VDD (5.57 mV)
+  and 1.00% on VSS (7.03 mV).
+
+Release 1.4's integration note that the block's own scan_shift timing no longer reached the gated
+memory pins was wrong for sign-off: sign-off's shift timing of release 1.4 (run 038) clocked every
+register and memory pin (design review R65).
+
 Release 1.4
 -----------
 
@@ -47,7 +86,8 @@ What differs:
   ps, scan_clk 317.4 and 71.3 ps. The port registers lie within 9.2 ps (core_clk) and 4.2 ps
   (ctrl_clk) of their clock's mean.
 - In scan_shift the gated memory pins are clocked in every shift cycle, as before, but the block's
-  own scan_shift timing no longer reaches them, because the gates' test enable is held at 1.
+  own scan_shift timing no longer reaches them, because the gates' test enable is held at 1. (This
+  was wrong for sign-off, which clocked them; see release 1.5.)
 
 Release 1.3
 -----------

@@ -42,6 +42,9 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 035_memory_clock_gates      5c1cefa        global route    +0.3    0       +16.0    0         16,676
 036_release_setup_miss      5c1cefa        final layout    -10.8   -127.1  +12.1    0         16,677
 037_release_1_4             b7bacfd        final layout    +16.9   0       +12.1    0         16,677
+038_release_1_4_rebuilt     b7bacfd        final layout    +16.9   0       +12.1    0         16,677
+039_stage_timing_first_run  6ba3a73        final layout    +32.8   0       +9.1     0         16,677
+042_release_1_5             4ff614a        final layout    +27.0   0       +13.3    0         16,574
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -93,3 +96,10 @@ input paths that the ECO stage's two-corner session read as met; its row is sign
 Run 037 is release 1.4: commit b7bacfd, with the ECO stage's slow-corner setup round, built from an
 empty build, where ``make signoff`` and ``signoff run --release`` both ended SIGNOFF PASS at 89.50 mW;
 its slack is sign-off's, and ``signoff.csv`` is the file that its ``signoff run --record`` wrote.
+Run 038 rebuilt release 1.4 (commit b7bacfd) on a new machine at eight threads and gave run 037's
+sign-off figures to the last digit; its databases were then read to find how the stages and sign-off
+time the ports and the shift clocks. Run 039 built release 1.5's first flow (commit 6ba3a73) from an
+empty build; sign-off failed only on scan_en's missing port buffer, and hold in scan_shift read 9.1 ps.
+Runs 040 and 041 (commits f51b141 and 1a28795) were stopped at placement once the next fault was known.
+Run 042 is release 1.5: commit 4ff614a from an empty build; its slack is sign-off's, and
+``signoff.csv`` is the file that its ``signoff run --record`` wrote.

@@ -414,10 +414,12 @@ ECO
 flow/eco.tcl repairs the routed database in one round for each mode, func first and then
 scan_shift, and a last round of func setup where the shift round changed the layout. Each round loads
 both corners, extracts parasitics and, where the mode misses (setup or hold in func, hold in shift,
-setup in the last round), opens
-incremental global routing, runs repair_timing, and legalizes the new and resized cells with every
-other cell locked in place. The shift round holds the nets that the func round listed as setup
-critical untouched. The wires of every net that touches a new or changed
+setup in the last round), opens incremental global routing, runs repair_timing, and legalizes the
+new and resized cells with every other cell locked in place. Hold is repaired below 12 ps, to 14 ps:
+10 ps stay for flat timing at a top, and 2 ps cover the reference register that a two-corner session
+picks, which at FF can differ from sign-off's (run 039: 10.2 ps in the flow, 9.1 ps in sign-off). The
+shift round holds the nets that the func round listed as setup critical untouched. The wires of every
+net that touches a new or changed
 cell are removed, global routing closes the increment, and the detailed router routes them again.
 A mode that meets its timing leaves the database as it is. The result is kept only when the
 floorplan check passes on it.
