@@ -96,3 +96,15 @@ ran on a clean clone with an empty HOME at ``CI_THREADS=4`` after run 037 had en
 902 seconds (15.0 minutes). The machine was otherwise idle but for ``make view-diff`` (two threads)
 and the layout picture (one thread) of run 037 in the first minutes. The early sign-off ended SIGNOFF
 PARTIAL with its five checks passed, as it must, and the floorplan check failed on its bad inputs.
+
+Release 1.5
+-----------
+
+``.ci/run`` of commit 2f90df0 (release 1.5's flow of commit 4ff614a, with its records) ran on a clean
+clone with an empty HOME at ``CI_THREADS=4`` on an otherwise idle machine, after run 042 had ended,
+and passed in 894 seconds (14.9 minutes). It now also runs the constraints lint of both modes on the
+placed database and its two failing cases (release 1.4's shift constraints, and the functional
+constraints with test_mode held at 1), four OpenROAD sessions on the function checks' three threads
+after the early sign-off. The early sign-off ended SIGNOFF PARTIAL with its five checks passed, as it
+must, and the floorplan check and the constraints lint failed on their bad inputs. The per-step table
+was not measured again.

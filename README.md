@@ -172,9 +172,9 @@ installs the Debian and Python packages that the checks use, checks the tools th
 image provides, and runs the flow to placement beside the function checks (`make -j 2 ci`); the
 four-state check, the early sign-off and the constraints lint (on the function checks' threads) and
 the floorplan check follow.
-On a clean copy of commit fa708ed (release 1.4's code) with an empty HOME, `.ci/run` passed in 15.0
-minutes (902 s) at four threads (`CI_THREADS=4`), after run 037 had ended; the function checks run
-once, on the one configuration (`runs/ci_time.rst`).
+On a clean copy of commit 2f90df0 (release 1.5's code) with an empty HOME, `.ci/run` passed in 14.9
+minutes (894 s) at four threads (`CI_THREADS=4`) on an otherwise idle machine, after run 042 had ended;
+the function checks run once, on the one configuration (`runs/ci_time.rst`).
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
