@@ -104,7 +104,7 @@ Release 1.5
 clone with an empty HOME at ``CI_THREADS=4`` on an otherwise idle machine, after run 042 had ended,
 and passed in 894 seconds (14.9 minutes). It now also runs the constraints lint of both modes on the
 placed database and its two failing cases (release 1.4's shift constraints, and the functional
-constraints with test_mode held at 1), four OpenROAD sessions on the function checks' three threads
-after the early sign-off. The early sign-off ended SIGNOFF PARTIAL with its five checks passed, as it
+constraints with test_mode held at 1), four OpenROAD sessions on three threads each, which ran beside
+the early sign-off once the function checks were done. The early sign-off ended SIGNOFF PARTIAL with its five checks passed, as it
 must, and the floorplan check and the constraints lint failed on their bad inputs. The per-step table
 was not measured again.
