@@ -42,7 +42,8 @@ What differs for a top:
   scan_en's setup constraint grew by up to 293.7 ps at SS and 367.9 ps at FF, now that the port has a buffer ahead of its
   tree, and its pin capacitance fell by 4.6 fF at SS and 5.2 fF at FF, to one buffer's input. A top
   timed with release 1.4's views must be timed again with release 1.5's.
-- Worst slack: +27.0 ps for setup at SS in func, on a path inside the core; +14.0 ps for hold at FF
+- Worst slack: +27.0 ps for setup at SS in func, into the enable of a register gate of the frontend's
+  correction table; +14.0 ps for hold at FF
   in func and +13.3 ps in scan_shift (s_axil_arvalid into s_axil_arready), so the 4 to 6 ps that flat
   timing at a top takes is left. The AXI4-Lite inputs keep +106.9 ps of setup at SS (release 1.4:
   +16.9 ps, behind a hold cell that release 1.4's shift repair put on s_axil_arvalid).

@@ -47,8 +47,13 @@ The tree stage's shift hold repair held 7,054 nets with less than 120 ps of func
 no hold miss in shift. The ECO's func round added 22 hold cells (27 endpoints under 12 ps), and the
 shift round read +13.5 ps and changed nothing, so the last setup round did not run. In run 038 the
 shift round's hold cell on s_axil_arvalid took the AXI4-Lite inputs' setup from +106.5 to -10.8 ps and
-the setup round repaired it to +16.9 ps; here those inputs keep +106.9 ps, and the worst setup is an
-internal core_clk path at +27.0 ps.
+the setup round repaired it to +16.9 ps; here those inputs keep +106.9 ps.
+
+Worst paths in sign-off: func setup at SS +27.0 ps, ``u_frontend.pending[21]`` into the enable of a
+copy of the correction table's register gate (``g_correction[59].u_gate.u_icg_4/ENA``); func hold at FF
++14.0 ps, ``u_filter_bank.u_fft.pending_data[7]`` into FFT bank 1's memory; scan_shift hold at FF
++13.3 ps, s_axil_arvalid into ``u_regs.u_axil_slave.s_axil_arready``'s D pin; scan_shift setup at SS
++4,486.8 ps.
 
 Every port group of the final layout, as the flow's final stage reads it and as sign-off's slack lines
 give it (``make port-groups``; sign-off's column takes each endpoint's worst path):
