@@ -124,6 +124,11 @@ failing under it fails sign-off):
 - A top that times the block flat in scan_shift must hold scan_en at the block's loads but the clock
   gates' test enables, with the block's query; the top form of the shift constraints holds it at the
   port, which suits a top that uses the timing views (R62, integration notes).
+- The worst slew is 317.2 ps against the 320 ps limit, at the enable of a copy of the correction
+  table's register gate at SS (run 042).
+- Weaknesses found by reading the change, not mended: the port groups are listed twice
+  (`flow/timing.tcl` and `scripts/signoff_port_groups.py`), and the constraints lint prints every one
+  of the 7,730 unconstrained endpoints of its bad input.
 - What the sign-off notes for every release (run 042, commit 4ff614a): paths through the five kit
   memories, their power and the IR drop over them are estimates (typical-only timing views derated
   by 10%, assumed power); the kit has no layout for them and no LVS deck, so LVS traces metal and
