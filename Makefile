@@ -317,14 +317,14 @@ scan-shift-fault:
 # corners, the final SPEF), in one-corner sessions on sign-off's parasitics, and from sign-off's own slack
 # lines; a report for the run records, after make signoff
 PORT_GROUPS_REPORT ?= $(BUILD_DIR)/final/port_groups.txt
-PORT_GROUPS = $(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB)) $(OPENROAD) scripts/port_groups.tcl
+PORT_GROUPS = $(STAGE_ENV) FLOW_DB=$(abspath $(FINAL_DB))
 
 .PHONY: port-groups
 
 port-groups: $(FINAL_DB)
-	$(PORT_GROUPS) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) PORT_CORNERS='slow fast' 2>&1 | grep -v '^\[' > $(PORT_GROUPS_REPORT)
-	$(PORT_GROUPS) FLOW_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/SS.spef) PORT_CORNERS=slow 2>&1 | grep -v '^\[' >> $(PORT_GROUPS_REPORT)
-	$(PORT_GROUPS) FLOW_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/FF.spef) PORT_CORNERS=fast 2>&1 | grep -v '^\[' >> $(PORT_GROUPS_REPORT)
+	$(PORT_GROUPS) FLOW_SPEF=$(abspath $(BUILD_DIR)/final/$(TOP).spef) PORT_CORNERS='slow fast' $(OPENROAD) scripts/port_groups.tcl 2>&1 | grep -v '^\[' > $(PORT_GROUPS_REPORT)
+	$(PORT_GROUPS) FLOW_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/SS.spef) PORT_CORNERS=slow $(OPENROAD) scripts/port_groups.tcl 2>&1 | grep -v '^\[' >> $(PORT_GROUPS_REPORT)
+	$(PORT_GROUPS) FLOW_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/FF.spef) PORT_CORNERS=fast $(OPENROAD) scripts/port_groups.tcl 2>&1 | grep -v '^\[' >> $(PORT_GROUPS_REPORT)
 	python3 scripts/signoff_port_groups.py $(SIGNOFF_DIR)/timing/func >> $(PORT_GROUPS_REPORT)
 	@cat $(PORT_GROUPS_REPORT)
 

@@ -675,7 +675,7 @@ full run of release 1.5's flow.
      - The ECO rounds repair hold below 12 ps, to 14 ps, so the 10 ps kept for a top holds with 2 ps for
        the difference. The cause, one register for both corners, is not removed.
      - Run 042: the shift round read +13.5 ps and sign-off +13.3 ps; every port group lay within 1.4 ps
-       of sign-off's (``make port-groups``).
+       of sign-off's (the sessions of ``make port-groups``, run by hand; run record 042).
    * - R69
      - With scan_en free at the clock gates in scan_shift, scan_en switches, and sign-off wants a buffer
        or pad behind every switching port. Placement's buffer_ports skips inputs held by case analysis,

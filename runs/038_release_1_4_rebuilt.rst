@@ -20,21 +20,21 @@ them) and with one corner (as sign-off reads them), with the constraints read af
 The figures are ``scripts/port_groups.tcl`` and the comparison scripts of the design review (R59, R60):
 
 =================  ================  ================  ===================================
-Port group         Two corners       One corner        Sign-off's slack lines (``make
-                   setup / hold      setup / hold      port-groups``), final layout
+Port group         Two corners       One corner        Sign-off's slack lines,
+                   setup / hold      setup / hold      final layout
 =================  ================  ================  ===================================
-AXI4-Lite inputs   +17.1 / +26.4     +16.9 / n.r.      +16.9 / +26.4
-AXI4-Lite outputs  +693.3 / +42.1    +693.5 / n.r.     +693.5 / +42.1
-stream             +36.9 / +38.3     +36.6 / n.r.      +36.6 / +37.3
-slot_strobe        +314.0 / +69.5    +314.3 / n.r.     +314.3 / +70.5
-sysref             +294.3 / +31.9    +294.1 / n.r.     +294.1 / +30.9
-sync_n             +286.4 / +80.7    +286.7 / n.r.     +286.7 / +81.8
-lanes              +23,976 / +35.6   +23,976 / n.r.    +23,976 / +35.9
+AXI4-Lite inputs   +17.1 / +26.4     +16.9 / +26.4      +16.9 / +26.4
+AXI4-Lite outputs  +693.3 / +42.1    +693.5 / +42.1     +693.5 / +42.1
+stream             +36.9 / +38.3     +36.6 / +37.3      +36.6 / +37.3
+slot_strobe        +314.0 / +69.5    +314.3 / +70.5     +314.3 / +70.5
+sysref             +294.3 / +31.9    +294.1 / +30.9     +294.1 / +30.9
+sync_n             +286.4 / +80.7    +286.7 / +81.8     +286.7 / +81.8
+lanes              +23,976 / +35.6   +23,976 / +35.9    +23,976 / +35.9
 =================  ================  ================  ===================================
 
 Two corners: the final database with the final SPEF read for each corner. One corner: the slow
-corner alone with sign-off's SS parasitics; the fast-corner session of this table was not finished
-before the record was written (n.r.). Sign-off's column takes, for each endpoint, the worst path that
+corner alone with sign-off's SS parasitics for setup, the fast corner alone with its FF parasitics
+for hold. Sign-off's column takes, for each endpoint, the worst path that
 sign-off lists, so a group whose paths are nowhere an endpoint's worst would read none. On the tree,
 global-route and routed databases the two- and one-corner sessions agreed the same way, within 1.1 ps
 on setup at SS and hold at FF, and within 5.6 ps on setup at FF (design review R66). With its
@@ -113,5 +113,6 @@ FFT bank 0's 125, the elastic buffers' 50 to 56 each, the coefficient RAM's 44 a
 flop data cells are the frontend engine's 311, the AXI4-Lite slave's 100 and 40 on each lane's
 receiver. The three others end on cells that are neither flops, clock gates nor memories.
 
-Not checked in this run: the own checks and the release bars, the one-corner FF session of the port
-table, and the port groups in scan_shift beyond sign-off's slack lines.
+Not checked in this run: the own checks and the release bars, and the port groups in scan_shift beyond
+sign-off's slack lines. The sign-off column of the port table was read from sign-off's slack lines by
+``scripts/signoff_port_groups.py``, not through ``make port-groups``, which was added later.

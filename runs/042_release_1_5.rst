@@ -56,7 +56,11 @@ copy of the correction table's register gate (``g_correction[59].u_gate.u_icg_4/
 +4,486.8 ps.
 
 Every port group of the final layout, as the flow's final stage reads it and as sign-off's slack lines
-give it (``make port-groups``; sign-off's column takes each endpoint's worst path):
+give it (sign-off's column takes each endpoint's worst path). These are the three kinds of session of
+``make port-groups``, run by hand on run 042's build after the run: the target as committed at 4ff614a
+put its variables after the script's name and stopped at once, and was mended in a later commit. The
+flow's column equals the final stage's own ``slack.txt``, and one-corner sessions on sign-off's SS and
+FF parasitics give sign-off's column to the tenth of a ps:
 
 =================  =========================  =========================  ==========
 Port group         Flow, final: setup / hold  Sign-off: setup / hold     Largest

@@ -9,7 +9,7 @@ four asynchronous lane clocks closed into the core clock.
 
 ![Routed block, M2 to M7; the kit memories, which have no layout, are the empty rectangles](runs/layout.png)
 
-The picture is the GDS of release 1.4 from run 037 (M2 to M7 drawn, west edge left), drawn by
+The picture is the GDS of release 1.5 from run 042, commit 4ff614a (M2 to M7 drawn, west edge left), drawn by
 `scripts/layout_picture.py`; `runs/spares.png` shows release 1.1's placement by subsystem with the
 spare-cell islands in magenta (run 024), `runs/eco_spares.png` the spares that release 1.2 joined in
 black (run 026), and `runs/placed.png` the placement of run 003.
@@ -50,10 +50,10 @@ What release 1.5 changed against release 1.4, and why (no RTL change; the RTL fr
 
 - Stage timing. Release 1.4's records held that a session with both corners counts a port budget
   from its reference register's fast arrival at the slow corner too, and release 1.4 answered that
-  with a last ECO round at the slow corner alone (design review R58). Run 038 rebuilt release 1.4 and
+  with a last ECO round at the slow corner alone (design review R58). Run 038 rebuilt release 1.4 (commit b7bacfd) and
   showed otherwise: with their reference registers, two-corner sessions read every port group's setup
   at SS and hold at FF within 1.1 ps of one-corner sessions, and s_axil_arvalid's setup at SS as
-  +106.5 ps against +106.3 ps. Run 036's 10.8 ps miss came from the ECO's shift round, whose hold cell
+  +106.5 ps against +106.3 ps. Run 036's 10.8 ps miss (commit 5c1cefa) came from the ECO's shift round, whose hold cell
   for s_axil_arready's D pin in shift (112.7 ps at SS) sat on s_axil_arvalid and cost the func paths
   into s_axil_rdata their setup; the shift session cannot see func setup (R60). The fix is at that
   cause: the func session before each shift repair lists the nets with less than 120 ps of func setup
@@ -63,19 +63,21 @@ What release 1.5 changed against release 1.4, and why (no RTL change; the RTL fr
   registers are picked on them as sign-off picks its own, and each stage's slack.txt gives the worst
   setup at SS and hold at FF of each port group and the reference registers with their arrivals at
   both corners. A first attempt that set the budgets as plain delays for each corner made hold at SS
-  60 to 99 ps pessimistic and was dropped before routing (R59).
+  60 to 99 ps pessimistic on the new flow's first tree stage and on run 038's databases (commit b7bacfd),
+  and was dropped before routing (R59).
 - One set of timing procedures: `read_kit_timing` takes the list of corners, and the extraction and
   the stage report follow the corners loaded; the ECO's setup round no longer copies them.
 - The ECO's hold target is 12 ps, 2 ps above the 10 ps kept for the top, since a two-corner session
-  can pick another reference register than sign-off's at FF (run 039: 10.2 ps in the flow, 9.1 ps in
+  can pick another reference register than sign-off's at FF (run 039, commit 6ba3a73: 10.2 ps in the flow, 9.1 ps in
   sign-off on s_axil_arready in shift).
 - Shift constraints. `constraints/scan_shift.sdc` holds scan_en at 1 at its loads but the clock
   gates' test enables, by `constraints/scan_enable_case.tcl`, which the timing views' constraints take
   in too (one file). OpenSTA with the kit's library passes no clock edge through a gate whose test
   enable is held at 1, and release 1.4's constraints, which held the port, left 6,344 register and 7
-  memory clock pins without scan_clk in the flow's sessions, which therefore freed scan_en. Sign-off
+  memory clock pins without scan_clk in the flow's sessions (run 038 placement, commit b7bacfd), which
+  therefore freed scan_en. Sign-off
   reads its own copy of the sequential library without that arc condition and clocked every pin in
-  run 038, so design review R52 was wrong and run record 024 right (R65). scan_en is now a tester
+  run 038 (commit b7bacfd), so design review R52 was wrong and run record 024 right (R65). scan_en is now a tester
   input in shift, the 808 gates' clock gating checks time it, and placement buffers it at its port, as
   sign-off wants of every switching port.
 - `make constraints-lint` (in CI through placement) reads both modes' constraints and fails on a
@@ -84,7 +86,7 @@ What release 1.5 changed against release 1.4, and why (no RTL change; the RTL fr
   and on the functional constraints with test_mode held at 1.
 - Reports: `make hold-cells` (hold cells by endpoint group), `make port-groups` (port groups as the
   stages read them, in one-corner sessions, and from sign-off's slack lines), and `make gate-paths` and
-  `make register-paths` on release 1.4's and release 1.5's layouts.
+  `make register-paths` on release 1.4's and release 1.5's layouts (runs 038 and 042).
 
 Release 1.5 in run 042 (commit 4ff614a) against release 1.4 in run 037 (commit b7bacfd): power 89.49
 against 89.50 mW, placed cells 72,964 against 73,373, cell area 10,738.5 against 10,841.6 um2, routed
@@ -112,10 +114,10 @@ Open but in no `signoff/pending` row, since no check fails under them (a pending
 failing under it fails sign-off):
 
 - The guard that keeps the shift sessions' hold repair off func-critical nets has not yet steered a
-  repair: in run 042 neither the tree stage's shift session (7,054 nets held) nor the ECO's shift
+  repair: in run 042 (commit 4ff614a) neither the tree stage's shift session (7,054 nets held) nor the ECO's shift
   round (+13.5 ps) had a hold miss to repair, so the last func setup round did not run either.
 - A session with both corners picks one reference register for each port budget, where sign-off picks
-  one at each corner. The stages' port-group figures lay within 1.4 ps of sign-off's in run 042, and
+  one at each corner. The stages' port-group figures lay within 1.4 ps of sign-off's in run 042 (commit 4ff614a), and
   the design review found up to 5.6 ps on setup at FF (R66). The ECO's hold target carries 2 ps for it
   rather than removing the cause.
 - Hold into scan flops' D pins is timed in scan_shift, where scan_en deselects them, because that mode
@@ -125,7 +127,7 @@ failing under it fails sign-off):
   gates' test enables, with the block's query; the top form of the shift constraints holds it at the
   port, which suits a top that uses the timing views (R62, integration notes).
 - The worst slew is 317.2 ps against the 320 ps limit, at the enable of a copy of the correction
-  table's register gate at SS (run 042).
+  table's register gate at SS (run 042, commit 4ff614a).
 - Weaknesses found by reading the change, not mended: the port groups are listed twice
   (`flow/timing.tcl` and `scripts/signoff_port_groups.py`), and the constraints lint prints every one
   of the 7,730 unconstrained endpoints of its bad input.
@@ -145,7 +147,7 @@ Release 1.5's targets against its measured results:
 | core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met: setup +27.0 ps at SS in func; hold +14.0 ps at FF |
 | scan shift at 100 MHz, timing | met at every corner: hold +13.3 ps at FF, setup +4,487 ps at SS |
 | every register and memory clock pin on its clock, both modes | sign-off clocks all 11,694 register clock pins on scan_clk in scan_shift and on their own clocks in func, and times every memory's pins alike in both; the flow reads the same: 11,694 register and 16 memory clock pins, none without a clock at its active edge, in both modes on the final layout (`make constraints-lint-final`), where release 1.4's shift constraints leave 6,344 and 7 without one |
-| the flow's port-group figures within 2 ps of sign-off's | within 1.4 ps on every group, setup at SS and hold at FF (`make port-groups`, run record 042) |
+| the flow's port-group figures within 2 ps of sign-off's | within 1.4 ps on every group, setup at SS and hold at FF (the sessions of `make port-groups`, run by hand on run 042's build, commit 4ff614a; run record 042) |
 | scan shift through every chain | 8 chains shift random, all-0 and all-1 patterns at 100 MHz (`make scan-shift`) |
 | Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | PASS on all 8 buses at SS, extracted (`make gray-bus`) |
 | insertion delay 350 ps, skew 80 ps per domain, memory pins counted | core_clk 309.4 ps and 67.1 ps at SS, ctrl_clk 297.0 and 35.1 ps, scan_clk 316.1 and 73.7 ps (`make clock-report`); sign-off's clock check passes |
