@@ -166,7 +166,8 @@ module lane_rx (
   state_t     state_next;
   logic [1:0] octet_shift;
 
-  assign word_bad  = (state == SYNCHRONIZED) ? !all_k : any_error;
+  // while SYNC~ is low, words of an ILAS sent before a restart can still arrive, so only errors count
+  assign word_bad  = ((state == SYNCHRONIZED) && sync_n_lane) ? !all_k : any_error;
   assign sync_lost = word_bad && (bad_words == 3'd3);
 
   always_comb begin
@@ -178,7 +179,7 @@ module lane_rx (
         end
       end
       SYNCHRONIZED: begin
-        if (ilas_start) begin
+        if (ilas_start && sync_n_lane) begin
           state_next = RUN;
         end else if (sync_lost) begin
           state_next = SEARCH;
@@ -211,7 +212,7 @@ module lane_rx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       octet_shift <= 2'd0;
-    end else if ((state == SYNCHRONIZED) && ilas_start) begin
+    end else if ((state == SYNCHRONIZED) && ilas_start && sync_n_lane) begin
       octet_shift <= ilas_position;
     end
   end

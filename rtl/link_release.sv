@@ -30,8 +30,9 @@ module link_release (
   output logic [3:0]      fill_error
 );
 
-  // restart to arming, so that every lane has seen SYNC~ and reset its write pointer
-  localparam logic [8:0]  GUARD_LAST      = 9'd511;
+  // restart to arming, long enough for every word that the transmitter sent before it saw SYNC~
+  // low to reach the lanes, so that no ILAS of an abandoned start meets a released SYNC~
+  localparam logic [10:0] GUARD_LAST      = 11'd1535;
   localparam logic [9:0]  MULTIFRAME_LAST = 10'd663;
   localparam logic [3:0]  FILL_READY_LOW  = 4'd3;
   localparam logic [5:0]  FILL_READY_HIGH = 6'd28;
@@ -96,7 +97,7 @@ module link_release (
   assign capture = (state == ARMED) && all_ok && sysref_rise;
 
   // link state
-  logic [8:0] guard;
+  logic [10:0] guard;
   logic       release_done;
 
   always_comb begin
@@ -130,11 +131,11 @@ module link_release (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= RESTART;
-      guard <= 9'd0;
+      guard <= 11'd0;
     end else begin
       state <= state_next;
       if (state_next == RESTART) begin
-        guard <= ((state == RESTART) && !restart) ? guard + 9'd1 : 9'd0;
+        guard <= ((state == RESTART) && !restart) ? guard + 11'd1 : 11'd0;
       end
     end
   end
@@ -159,10 +160,7 @@ module link_release (
   // local multiframe count, 664 cycles and one of 665 in every 16
   logic [9:0] multiframe_cycle;
   logic [3:0] multiframe_phase;
-  logic [3:0] multiframe_index;
   logic       multiframe_end;
-  logic [3:0] sync_multiframe_held;
-  logic [9:0] sync_offset_held;
 
   assign multiframe_end = (multiframe_cycle == MULTIFRAME_LAST + 10'(multiframe_phase == 4'd15));
 
@@ -170,46 +168,45 @@ module link_release (
     if (!rst_n) begin
       multiframe_cycle <= 10'd0;
       multiframe_phase <= 4'd0;
-      multiframe_index <= 4'd0;
     end else if (capture) begin
       multiframe_cycle <= 10'd1;
       multiframe_phase <= 4'd0;
-      multiframe_index <= 4'd0;
     end else if (active) begin
       if (multiframe_end) begin
         multiframe_cycle <= 10'd0;
         multiframe_phase <= multiframe_phase + 4'd1;
-        if (multiframe_index != 4'd15) begin
-          multiframe_index <= multiframe_index + 4'd1;
-        end
       end else begin
         multiframe_cycle <= multiframe_cycle + 10'd1;
       end
     end
   end
 
+  // SYNC~ point, floor(N x 10625/16) + OFFSET, which is 664 N + OFFSET for N below 16
+  logic [13:0] sync_point;
+  logic [13:0] sync_target;
+
+  assign sync_point = 14'(sync_multiframe) * 14'd664 + 14'(sync_offset);
+
   // settings in force from the captured edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sync_multiframe_held <= 4'd0;
-      sync_offset_held     <= 10'd0;
-      release_target       <= 16'd0;
+      sync_target    <= 14'd0;
+      release_target <= 16'd0;
     end else if (capture) begin
-      sync_multiframe_held <= sync_multiframe;
-      sync_offset_held     <= sync_offset;
-      release_target       <= release_count - 16'd2;
+      sync_target    <= sync_point;
+      release_target <= release_count - 16'd2;
     end
   end
 
-  // SYNC~
-  logic sync_point;
-
-  assign sync_point = (multiframe_index > sync_multiframe_held) || ((multiframe_index == sync_multiframe_held) && (multiframe_cycle >= sync_offset_held));
-
+  // SYNC~, high from count sync_point + 1; a point of zero rises with the capture itself
   always_ff @(posedge clk) begin
-    if (!rst_n || restart || !active) begin
+    if (!rst_n || restart) begin
       sync_n <= 1'b0;
-    end else if (sync_point) begin
+    end else if (capture) begin
+      sync_n <= (sync_point == 14'd0);
+    end else if (!active) begin
+      sync_n <= 1'b0;
+    end else if (count >= 16'(sync_target)) begin
       sync_n <= 1'b1;
     end
   end
