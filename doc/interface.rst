@@ -143,7 +143,7 @@ Address            Register             Access  Reset           Function
 0x0008             LINK_STATUS          RO/W1C  0x00000000      link state and sticky errors
 0x0010             SYNC_POINT           RW      0x014C0001      SYNC~ release point
 0x0014             RELEASE_COUNT        RW      0x000009F1      count of the release (2545)
-0x0018             RELEASE_AT           RO      0x00000000      count of the last release
+0x0018             RELEASE_AT           RO      0x00000000      count of the last successful release
 0x001C             FIRST_DATA_AT        RO      0x00000000      count of the last first data write into history
 0x0100             SLOT_LENGTH          RW      0x00000BB8      slot length (3000)
 0x0104             SLOT_ADJUST          WO      \-              moves the next slot boundary
@@ -160,7 +160,8 @@ address in 0x0004 to 0x1FFF, and 0x0001 to 0x0003 and 0x2000 to 0xFFFF, is unmap
 Link registers
 ~~~~~~~~~~~~~~
 
-A read of LINK_CONTROL or a write to a read-only link register completes with OKAY and no effect.
+A read of LINK_CONTROL or a write to a read-only link register completes with OKAY and no effect. A
+read of LINK_CONTROL returns zero.
 
 ================  ======  =============  ======  =================================================================
 Register          Bits    Field          Access  Meaning
@@ -180,7 +181,7 @@ LINK_STATUS       23:20   FILL_ERROR     W1C     lane n's fill was outside 2 to 
 SYNC_POINT        3:0     MULTIFRAME     RW      multiframe N of the SYNC~ release, reset 1
 SYNC_POINT        25:16   OFFSET         RW      cycles into multiframe N, reset 332
 RELEASE_COUNT     15:0    COUNT          RW      count of the release, reset 2545
-RELEASE_AT        15:0    COUNT          RO      count of the last release
+RELEASE_AT        15:0    COUNT          RO      count of the last successful release
 FIRST_DATA_AT     15:0    COUNT          RO      count at which the first data sample of the last start was written into history
 ================  ======  =============  ======  =================================================================
 
@@ -227,7 +228,8 @@ every SLOT_ADJUST move written before its strobe. A LENGTH write applies from th
 the boundary after that strobe lies the new length later. A SLOT_ADJUST write moves the next boundary
 whose strobe has not yet pulsed, and every later one, by 13 x SAMPLES + THIRTEENTHS. A write before
 the first data sample after a release has no effect, because that sample sets the first boundary
-afresh.
+afresh. The first boundary after a release is boundary 1, placed by the LENGTH in force at data
+sample 0. Boundary 0 swaps nothing.
 
 At the swap of context x at its switch bin, the engine takes BIN from HOP_TABLE of its carrier and the
 three corrections from CORRECTION[x]. The frequency integral starts from FREQUENCY and the gain from

@@ -94,10 +94,12 @@ and shifting, so ties round up.
 
 Derotation. The CORDIC angle is bits 19:4 of the negated phase (2^16 is one turn). If the angle
 lies in the second or third quadrant, the bin sample is negated and the angle moved by half a turn.
+Angles 16384 to 49151 are folded, and the negation is exact (17 bits).
 I and Q enter as 20-bit values with two guard bits, and 15 rotations follow with the angle steps
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1 (units of pi/32768). The
 rotations run on five pipeline stages closed into a ring. Stage k performs rotations k, k + 5 and
-k + 10 on three laps, so a sample occupies the ring for 15 cycles. A new sample enters every
+k + 10 on three laps, so a sample occupies the ring for 15 cycles. Each rotation turns by the sign of
+the residual angle, a residual of zero counting as positive. A new sample enters every
 12 cycles, and because 12 is not a multiple of five, two samples never meet in one stage. The rotated
 values are rounded by three bits and saturated to 16 bits, so the derotated sample y is the bin
 sample rotated by minus the phase and scaled by K/2 = 0.8234, where K is the CORDIC gain. The
@@ -141,7 +143,8 @@ it, each reduced to bits 15:4: e = Q(k) I(k-1) - I(k) Q(k-1) (25 bits). Chapter 
 decision-directed phase detector for QPSK; for GMSK a cross-product frequency detector is used
 instead and drives the NCO frequency. The PI loop filter of section 4.2.4 gives
 integral = saturate20(integral + round(e, 14 bits)) and
-phase = phase + integral + round(e, 10 bits), modulo 2^20. A step without output keeps the gain and
+phase = phase + integral + round(e, 10 bits), modulo 2^20, with the integral as updated in the same
+step. A step without output keeps the gain and
 the integral and still advances the phase by the integral. With the AGC at its target, one unit of
 e is about 0.33 Hz of frequency error, so the integrator moves the NCO by 1.16 x 2^-14 of the error
 each step. The data modulation of GMSK puts much larger self-noise on the cross product than the

@@ -25,7 +25,8 @@ SEARCH          Follows the comma phase. A word of four error-free /K/ enters SY
 SYNCHRONIZED    Reports CGS. A word with /R/ after zero to three /K/ starts the ILAS and enters RUN.
                 Four consecutive words that are not four /K/ return to SEARCH.
 RUN             Reports CGS and writes one buffer word for each lane word. SYNC~ low, a word of four
-                /K/, or four consecutive words with an error return to SEARCH.
+                /K/, or four consecutive words with a code or disparity error (a position error
+                does not count) return to SEARCH.
 ==============  ===================================================================================
 
 The octet that held /R/ becomes octet 0 of every later word, so the first word written is the /R/
@@ -42,7 +43,8 @@ places, and any other one is a position error.
 Phase           Allowed control characters
 ==============  ===================================================================================
 ILAS            /R/ in octet 0 of word 0 of each multiframe, /Q/ in octet 1 of word 0 of multiframe
-                1, and /A/ in octet 3 of word 15, which is required
+                1, and /A/ in octet 3 of word 15, which is required and its absence is a position
+                error
 Data            /F/ in octet 1, /F/ in octet 3 of words 0 to 14, /A/ in octet 3 of word 15
 ==============  ===================================================================================
 
