@@ -362,6 +362,11 @@ cycles before and 839 cycles after the block's boundary N + 1 (count 1328 by def
 1036 cycles that holds a lane skew of up to one multiframe. The specification's section "Release
 count" derives these bounds and the RELEASE_COUNT for another SYNC~ point or transmitter latency.
 
+A restart may come at any point of a start, also while an ILAS is on its way to the lanes. The link
+arms 1536 cycles after it, by which time every word sent before the transmitter saw SYNC~ low has
+reached the lanes, provided that the transmitter acts on SYNC~ low within the same d cycles as on its
+rise. One SYSREF pulse after WAIT_SYSREF then starts the link.
+
 Gray pointer buses
 ------------------
 

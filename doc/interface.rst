@@ -186,12 +186,11 @@ FIRST_DATA_AT     15:0    COUNT          RO      count at which the first data s
 ================  ======  =============  ======  =================================================================
 
 A restart (by LINK_CONTROL, a core reset, a lane reset, a loss of CGS or a release error) drives
-sync_n low, stops the reads and ends link_running. The link arms 512 cycles later and captures the
+sync_n low, stops the reads and ends link_running. The link arms 1536 cycles later and captures the
 first SYSREF edge that arrives while every lane reports CGS. sync_n rises at count
 floor(N x 10625/16) + OFFSET + 1 (997 by default), and the release happens at count COUNT of
 RELEASE_COUNT. A write to SYNC_POINT or RELEASE_COUNT takes effect at the next captured edge. An
-OFFSET of 664 or more moves the point into the next multiframe, and the multiframe index saturates
-at 15. RELEASE_COUNT must leave the first data write, 2657 cycles after the release, below count
+OFFSET of 664 or more places the point in a later multiframe. RELEASE_COUNT must leave the first data write, 2657 cycles after the release, below count
 65536, where the count saturates. RELEASE_AT and FIRST_DATA_AT therefore read the same after every
 start with the same settings.
 
@@ -311,7 +310,7 @@ outcome depends on an order, the order is stated or stated to be free.
        then completes.
    * - SYSREF edge against the link state
      - The first edge while the link is armed and every lane reports CGS is captured. An edge during
-       the 512-cycle guard, or while a lane is not in CGS, is ignored. Later edges restart nothing
+       the 1536-cycle guard, or while a lane is not in CGS, is ignored. Later edges restart nothing
        and only set SYSREF_PHASE if they are more than one cycle off the multiframe grid.
 
 .. list-table::
@@ -356,7 +355,7 @@ outcome depends on an order, the order is stated or stated to be free.
      - m_axis_tvalid falls with the reset itself, and the samples in the FIFO are lost. m_axis_tready
        is ignored. After the reset, m_axis_tvalid stays low until the first swap after the next release.
    * - SYSREF in the first cycles after the reset
-     - Ignored until the link arms, 512 cycles after the reset ends.
+     - Ignored until the link arms, 1536 cycles after the reset ends.
 
 The synchronized core reset asserts as soon as core_rst_n falls and is deasserted on the second rising
 edge of core_clk after core_rst_n rises. These outcomes hold for a core reset of any length, including
@@ -374,5 +373,5 @@ one shorter than a ctrl_clk cycle that the ctrl domain never sees.
      - The link restarts, so no new samples are produced, and the samples already in the FIFO leave
        as usual.
    * - the first cycle after the reset ends
-     - Register accesses are answered as usual. The link arms 512 cycles after the core sees the end
+     - Register accesses are answered as usual. The link arms 1536 cycles after the core sees the end
        of the reset, which it does two or three core_clk edges after lane_rst_n_N rises.

@@ -334,7 +334,7 @@ outcomes are detailed in the interface document's section "Requests that meet".
        transmitter returns to CGS and every lane to SEARCH. m_axis_tvalid falls with the reset itself
        and the output FIFO is emptied. A core-register access taken during the reset, or in flight
        when it starts, completes with SLVERR.
-     - The link arms 512 cycles after the reset ends and waits for CGS on all lanes and a SYSREF edge.
+     - The link arms 1536 cycles after the reset ends and waits for CGS on all lanes and a SYSREF edge.
        The coefficients are kept, but the hop table and corrections are zero and SLOT_LENGTH is 3000
        again, so software must write them before the first boundary after the release.
    * - ctrl_rst_n
@@ -351,7 +351,7 @@ outcomes are detailed in the interface document's section "Requests that meet".
        link_running falls, the filter bank and the engines drop their work in flight, pending swaps
        are cancelled and every context becomes inactive. Samples already in the output FIFO still
        leave, and register accesses are answered as usual.
-     - The link arms 512 cycles after the core sees the reset end. lane_clk_N must run again before
+     - The link arms 1536 cycles after the core sees the reset end. lane_clk_N must run again before
        the reset ends, so that the lane's own registers take the reset within that guard. Every
        context swaps at the first slot boundary after the next release.
 

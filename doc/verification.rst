@@ -432,7 +432,7 @@ show it. Each killed mutant was run on the check's mutated netlist with that mut
        zero, and the second edge can load from it only w3_imag and w1_imag (through the imaginary
        clock gate), w0_real and w0_imag (through the w0 gate) and the ring's operand with its chain
        and round. The engine takes the farrow output only in the cycles of a step (step_at, which
-       the reset clears), and the next step starts at the earliest 512 cycles later, when the link
+       the reset clears), and the next step starts at the earliest 1536 cycles later, when the link
        runs again. That step loads each of these registers before it reads it: w3 and w1 at start
        and the cycle after, w0 at sequence_step[10] ahead of the last Horner step, and all four ring
        slots with its four chain entries, so nothing of the stray sequence is left.
@@ -463,7 +463,7 @@ show it. Each killed mutant was run on the check's mutated netlist with that mut
        and write branch pairs into the FFT bank of the pass that was cut off. The counters are
        cleared by the next start. The bank is read only by a transform after mac_done and by the
        frontend in a window opened by fft_done, both cleared by the stop, and the first pass of that
-       antenna after the restart, at the earliest 512 cycles later, writes all 128 words before its
+       antenna after the restart, at the earliest 1536 cycles later, writes all 128 words before its
        done, so no transform reads a stray word.
    * - frame_0_replaced of lane 2 without '!in_ilas' (stuck at 1, seed 2)
      - No port differs under any lane input that the interface defines. The signal then differs only

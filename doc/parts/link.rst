@@ -22,8 +22,10 @@ to the other running disparity as a disparity error. Both mark the octet as in e
 State           Behaviour
 ==============  ===================================================================================
 SEARCH          Follows the comma phase. A word of four error-free /K/ enters SYNCHRONIZED.
-SYNCHRONIZED    Reports CGS. A word with /R/ after zero to three /K/ starts the ILAS and enters RUN.
-                Four consecutive words that are not four /K/ return to SEARCH.
+SYNCHRONIZED    Reports CGS. With SYNC~ high, a word with /R/ after zero to three /K/ starts the ILAS
+                and enters RUN, and four consecutive words that are not four /K/ return to SEARCH.
+                With SYNC~ low, /R/ starts nothing and only four consecutive words with a code or
+                disparity error return to SEARCH.
 RUN             Reports CGS and writes one buffer word for each lane word. SYNC~ low, a word of four
                 /K/, or four consecutive words with a code or disparity error (a position error
                 does not count) return to SEARCH.
@@ -77,15 +79,19 @@ Release
 -------
 
 SYSREF is sampled on core_clk, and its rising edge is found from the sampled value and the one
-before it. The link arms the capture at each restart, after a guard of 512 cycles that lets every
-lane see SYNC~ low and clear its write pointer. The first rising edge that arrives while every lane
-reports CGS is captured. It starts the count, the local multiframe count (664 cycles, and 665 for
+before it. The link arms the capture at each restart, after a guard of 1536 cycles that lets every
+lane see SYNC~ low and clear its write pointer, and lets every word that the transmitter sent before
+it saw SYNC~ low reach the lanes (section "Restart and resets"). The first rising edge that arrives
+while every lane reports CGS is captured. It starts the count, the local multiframe count (664 cycles, and 665 for
 one multiframe in every 16, so that boundary k falls at floor(k x 10625/16)) and latches SYNC_POINT
 and RELEASE_COUNT for this start. Later edges restart nothing. An edge more than one cycle from a
 multiframe boundary sets SYSREF_PHASE.
 
-SYNC~ is driven high from count floor(N x 10625/16) + offset + 1 (997 with the defaults), so that
-it reaches the transmitter in the middle of a multiframe and the ILAS starts at boundary N + 1.
+SYNC~ is driven high from count floor(N x 10625/16) + OFFSET + 1 (997 with the defaults), so that
+it reaches the transmitter in the middle of a multiframe and the ILAS starts at boundary N + 1. The
+point is latched at the capture as 664 N + OFFSET (equal to floor(N x 10625/16) + OFFSET for N up to
+15) and compared with the count, so every N and OFFSET gives its exact count. A point of zero raises
+SYNC~ at count 1, at the edge after the captured one.
 
 At count RELEASE_COUNT the release decision is the AND of the four first-word markers on the read
 ports, the four ready flags and a registered flag that marks the release cycle. A lane is ready
@@ -157,6 +163,15 @@ drives SYNC~ low, stops the reads, drops link_running, resets the read pointers 
 and holds the link in the guard while any cause persists. The link then arms the capture and waits
 for CGS on all lanes and a SYSREF edge. LINK_STATUS bit 4 shows that it waits for the edge, so an
 SoC that sends one SYSREF pulse for each restart can send it then.
+
+The words that the transmitter sent before it saw SYNC~ low, an ILAS among them, still arrive after
+the restart. With the bounds of the section "Release count" (/R/ at most 839 cycles after boundary
+N + 1 and b at least d - 331), the lane delay is at most 1170 - d. The transmitter decides on SYNC~
+low d cycles after sync_n falls, so the last such word reaches a lane at most 1170 cycles after the
+fall. The lane acts on it at most three lane words later, and the guard of 1536 cycles ends before
+SYNC~ of the next start can reach a lane. A lane in SYNCHRONIZED lets such words pass without losing
+CGS, because it starts an ILAS only with SYNC~ high. A lane in RUN at the restart returns to SEARCH
+and finds CGS again on the /K/ that follow the old words.
 
 ==========================  =========================================================================
 Event                       Effect
