@@ -539,8 +539,10 @@ slvt-share:
 slvt-share-fault:
 	$(call must_fail,FLOW_DB=$(abspath $(SLVT_DB)) SLVT_LIMIT_PCT=5 $(OPENROAD) scripts/slvt_share.tcl,slvt-share with a 5% limit)
 
-# clock figures of a layout database; the check must fail on a late leaf and on a database it can't read
+# clock figures of a layout database, memory clock pins counted; the check must fail on a late leaf, on
+# a late memory clock pin and on a database it can't read
 CLOCK_FAULT_DB  = $(BUILD_DIR)/faults/late_leaf.odb
+MEMORY_FAULT_DB = $(BUILD_DIR)/faults/late_memory.odb
 
 .PHONY: clock-report-fault
 
@@ -548,8 +550,13 @@ $(CLOCK_FAULT_DB): $(CLOCK_DB) tests/faults/late_leaf.tcl
 	mkdir -p $(BUILD_DIR)/faults
 	$(STAGE_ENV) FLOW_DB=$(abspath $(CLOCK_DB)) FAULT_DB=$(abspath $@) $(OPENROAD) tests/faults/late_leaf.tcl > $(BUILD_DIR)/faults/late_leaf.log
 
-clock-report-fault: $(CLOCK_FAULT_DB)
+$(MEMORY_FAULT_DB): $(CLOCK_DB) tests/faults/late_memory.tcl
+	mkdir -p $(BUILD_DIR)/faults
+	$(STAGE_ENV) FLOW_DB=$(abspath $(CLOCK_DB)) FAULT_DB=$(abspath $@) $(OPENROAD) tests/faults/late_memory.tcl > $(BUILD_DIR)/faults/late_memory.log
+
+clock-report-fault: $(CLOCK_FAULT_DB) $(MEMORY_FAULT_DB)
 	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(CLOCK_FAULT_DB)) CLOCK_REPORT=$(abspath $(BUILD_DIR))/faults/late_leaf.clocks.txt $(OPENROAD) scripts/clock_report.tcl,clock-report with six buffers on a leaf)
+	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(MEMORY_FAULT_DB)) CLOCK_REPORT=$(abspath $(BUILD_DIR))/faults/late_memory.clocks.txt $(OPENROAD) scripts/clock_report.tcl,clock-report with six buffers ahead of a memory clock pin)
 	$(call must_fail,env $(STAGE_ENV) FLOW_DB=$(abspath $(BUILD_DIR))/faults/missing.odb $(OPENROAD) scripts/clock_report.tcl,clock-report on a missing database)
 
 include flow/views.mk

@@ -65,8 +65,9 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# one row a clock and corner: registers, mean and largest latency, skew, and the port registers' groups
-# by edge, each as its mean offset from the clock's mean and its worst register's
+# one row a clock and corner: sinks, mean register latency, largest latency and skew over registers and
+# macro clock pins together, and the port registers' groups by edge, each as its mean offset from the
+# registers' mean and its worst register's
 proc clock_table {} {
   set registers [register_latencies]
   set macros [macro_latencies]
@@ -90,12 +91,15 @@ proc clock_table {} {
         format "%s %d %+.0f" $side [llength $offsets] [mean $offsets]
       }]
       set macro_text {}
+      set sinks $values
       if {[dict exists $macros $clock]} {
-        set offsets [lmap {pin corners} [dict get $macros $clock] { expr {[dict get $corners $corner] - $average} }]
+        set macro_values [lmap {pin corners} [dict get $macros $clock] { dict get $corners $corner }]
+        set offsets [lmap value $macro_values { expr {$value - $average} }]
         set macro_text [format "%d macro pins %+.0f to %+.0f" [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        lappend sinks {*}$macro_values
       }
-      lappend rows [list $clock $corner [llength $values] $average [tcl::mathfunc::max {*}$values] \
-        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $worst [join $group_text ", "] $macro_text]
+      lappend rows [list $clock $corner [llength $sinks] $average [tcl::mathfunc::max {*}$sinks] \
+        [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}] $worst [join $group_text ", "] $macro_text]
     }
   }
   return $rows
@@ -103,7 +107,7 @@ proc clock_table {} {
 
 proc write_clock_table {rows file_name} {
   set file [open $file_name w]
-  puts $file [format "%-12s %-6s %6s %8s %8s %8s %8s  %s" clock corner sinks "mean ps" "max ps" "skew ps" "port ps" "port groups (edge, registers, mean offset ps); macros"]
+  puts $file [format "%-12s %-6s %6s %8s %8s %8s %8s  %s" clock corner sinks "mean ps" "max ps" "skew ps" "port ps" "port groups (edge, registers, mean offset ps); macro pins' offsets from the mean"]
   foreach row $rows {
     lassign $row clock corner sinks average largest skew worst groups macros
     puts $file [format "%-12s %-6s %6d %8.1f %8.1f %8.1f %8.1f  %s%s" $clock $corner $sinks $average $largest $skew $worst $groups \

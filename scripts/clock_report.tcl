@@ -52,7 +52,7 @@ foreach clock [all_clocks] {
 
 foreach row $rows {
   lassign $row clock corner sinks average largest skew worst
-  puts [format "clock_report: %-10s %-4s insertion %5.1f ps, skew %5.1f ps, port registers within %4.1f ps of the mean" \
+  puts [format "clock_report: %-10s %-4s insertion %5.1f ps, skew %5.1f ps (registers and memory clock pins), port registers within %4.1f ps of the mean" \
     $clock $corner $largest $skew $worst]
   foreach {figure value limit} [list insertion $largest $insertion_limit skew $skew $skew_limit "port register spread" $worst $port_limit] {
     if {$value > $limit} {
