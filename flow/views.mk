@@ -1,6 +1,10 @@
 # hand-off views of the final layout in build/final, written to build/views
 VIEWS_BUILD   ?= $(BUILD_DIR)
-VIEWS_RELEASE ?= 1.3
+# the release that this checkout builds, from the one-line file RELEASE
+VIEWS_RELEASE ?= $(strip $(file < RELEASE))
+ifeq ($(VIEWS_RELEASE),)
+$(error RELEASE is missing or empty, so the views can't name their release)
+endif
 VIEWS_ENV     = $(STAGE_ENV) FLOW_BUILD=$(abspath $(VIEWS_BUILD))
 VIEWS_DIR     = $(VIEWS_BUILD)/views
 VIEWS_WORK    = $(VIEWS_DIR)/work
