@@ -166,7 +166,7 @@ restart-table-fault:
 # the flow to placement beside the function checks; the four-state, early sign-off and floorplan checks
 # then take the function checks' threads, so that the flow never waits for one
 ci: place function
-	$(MAKE) --no-print-directory four-state four-state-fault ci-flow
+	$(MAKE) --no-print-directory four-state four-state-fault link-bench link-bench-fault ci-flow
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(EARLY_DIR)
@@ -366,7 +366,7 @@ OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-s
               check-floorplan check-floorplan-fault constraints-lint constraints-lint-fault constraints-lint-final \
               views check-lef-fault liberty-compare liberty-compare-fault \
               spare-cells spare-cells-fault hold-paths power-report power-report-fault layout-facts \
-              stream-model stream-model-fault frontend-bench
+              stream-model stream-model-fault frontend-bench link-bench link-bench-fault
 
 .PHONY: signoff signoff-run signoff-release own-checks
 
@@ -381,6 +381,36 @@ signoff-release: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_CORES) --release --out $(BUILD_DIR)/signoff/release
 
 own-checks: $(OWN_CHECKS)
+
+# the link's unit bench; it must fail on copies of the RTL with release 1.5's guard of 512 cycles and
+# with release 1.5's lane receiver, which takes /R/ and counts words other than /K/ whatever SYNC~ is
+LINK_BENCH_DIR  = $(BUILD_DIR)/tests/link
+LINK_GUARD_DIR  = $(BUILD_DIR)/faults/link_guard_512
+LINK_LANE_DIR   = $(BUILD_DIR)/faults/link_lane_without_sync
+LINK_GUARD_EDIT = s/GUARD_LAST      = 11'd1535;/GUARD_LAST      = 11'd511;/
+LINK_LANE_EDIT  = s/if (ilas_start \&\& sync_n_lane) begin/if (ilas_start) begin/; \
+                  s/((state == SYNCHRONIZED) \&\& sync_n_lane) ? !all_k/(state == SYNCHRONIZED) ? !all_k/
+
+.PHONY: link-bench link-bench-fault
+
+link-bench:
+	$(MAKE) --no-print-directory -C tests/link BUILD=$(abspath $(LINK_BENCH_DIR)) > /dev/null
+	@grep "^FIGURE\|^BENCH" $(LINK_BENCH_DIR)/link.log
+
+# $(1) folder, $(2) file, $(3) sed edit, $(4) edits expected, $(5) name
+define link_fault
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/
+	sed -i "$(3)" $(1)/rtl/$(2)
+	@test "$$(diff rtl/$(2) $(1)/rtl/$(2) | grep -c '^>')" = $(4) || { echo "$(5): the edit did not apply"; exit 1; }
+	$(MAKE) --no-print-directory -C tests/link RTL=$(abspath $(1))/rtl BUILD=$(abspath $(1)) $(abspath $(1))/obj/Vlink_tb
+	$(call must_fail,$(1)/obj/Vlink_tb > $(1)/link.log 2>&1; grep -q "^BENCH PASS" $(1)/link.log,$(5))
+endef
+
+link-bench-fault:
+	$(call link_fault,$(LINK_GUARD_DIR),link_release.sv,$(LINK_GUARD_EDIT),1,link bench with a guard of 512 cycles)
+	$(call link_fault,$(LINK_LANE_DIR),lane_rx.sv,$(LINK_LANE_EDIT),2,link bench with a lane that ignores SYNC~ in SYNCHRONIZED)
 
 # the reference model's output FIFO rule against its worked cases; it must fail with the high-water
 # mark taken after the edge

@@ -193,11 +193,23 @@ Verification
 The unit bench in tests/link drives the link with a JESD204B transmitter model (CGS, ILAS and data
 with character replacement, SYNC~ seen three octets late) over four deserializer models with their
 own lane-clock phase and skew. It first checks every decoder output against the bench's encoder for
-all 268 characters in both disparities and every other code group. It then starts the link eleven
-times: after reset, by register with one lane a full multiframe late, with the transmitter's
+all 268 characters in both disparities and every other code group. Its first cases start the link
+eleven times: after reset, by register with one lane a full multiframe late, with the transmitter's
 boundary 120 cycles early and late, with periodic SYSREF, after a lane reset with the lane clock
 stopped and with it running, after a core reset in mid-traffic, after a release error, and twice at
 random phases. Each start checks the 256 clearing writes, 96 data words of both antennas against
 the test pattern, RELEASE_AT, FIRST_DATA_AT and the first data write's cycle. The bench also checks
 a request in the first cycle after core reset, an unmapped address, SYSREF_PHASE and the sticky
 bits.
+
+Further cases measure the SYNC~ rise from count 0 for 13 points (N 0 with OFFSET 0, 1, 2, 663, 664,
+665 and 1023, N 1 with OFFSET 332 and 861, N 2 with 1000, N 14 with 700 and N 15 with 935 and 1023),
+check that WAIT_SYSREF rises 1536 to 1544 cycles after a restart and that an edge inside the guard is
+ignored, and restart the link while the ILAS of the start before is on its way to the lanes. The
+transmitter then decides on SYNC~ 15 or 75 cycles after the sync_n register, /R/ reaches the lanes
+about 603 or 779 cycles after boundary N + 1, and the restart comes 330 + d, 455 + d or 580 + d
+cycles after SYNC~ rose. It is made by LINK_CONTROL with one SYSREF pulse (12 cases), by a core reset
+(6) and by LINK_CONTROL with periodic SYSREF (6). Each case requires one start on the one pulse, no
+CGS drop on any lane from the restart on, and no sticky bit. The bench runs with ``make link-bench``
+in 61 link starts, and ``make link-bench-fault`` shows it failing on copies of the RTL with a guard of
+512 cycles and with a lane that takes /R/ and counts words other than /K/ whatever SYNC~ is.

@@ -24,6 +24,11 @@ module link_tb;
 
   localparam int DEFAULT_RELEASE_COUNT = 2545;
   localparam int FIRST_DATA_OFFSET     = 2657;
+  localparam int DEFAULT_SYNC_POINT    = 32'h014C_0001;
+  localparam int DEFAULT_SYNC_COUNT    = 997;
+  localparam int DEFAULT_ILAS_BOUNDARY = 1328;
+  localparam int GUARD_CYCLES          = 1536;
+  localparam int CGS_MARGIN            = 1500;
 
   int failures = 0;
 
@@ -306,12 +311,35 @@ module link_tb;
   // transmitter: CGS while SYNC~ is low, ILAS from the next multiframe boundary, then data
   typedef enum {TX_CGS, TX_ILAS, TX_DATA} tx_state_t;
 
+  // SYNC~ at the transmitter, sampled three octets late unless a delay in fs is set
+  longint tx_sync_delay = -1;
+  longint sync_change_time [$];
+  logic   sync_change_value [$];
+
+  always @(sync_n) begin
+    sync_change_time.push_back($time);
+    sync_change_value.push_back(sync_n);
+  end
+
+  function automatic logic sync_n_before(input longint delay);
+    longint seen_at;
+    seen_at = longint'($time) - delay;
+    for (int index = sync_change_time.size() - 1; index >= 0; index--) begin
+      if (sync_change_time[index] <= seen_at) begin
+        return sync_change_value[index];
+      end
+    end
+    return 1'b0;
+  endfunction
+
   tx_state_t  tx_state = TX_CGS;
   logic [9:0] code_groups [4][OCTETS];
   logic       tx_disparity [4];
   int         tx_octet = 0;
   int         tx_position = 0;
   logic [SYNC_DELAY-1:0] tx_sync_history = '0;
+  longint     tx_ilas_time = 0;
+  longint     tx_cgs_time = 0;
 
   function automatic void tx_character(input int lane, output logic [7:0] octet, output logic control);
     int multiframe;
@@ -360,13 +388,17 @@ module link_tb;
       logic       control;
       logic [9:0] code;
       logic       after;
-      synced          = tx_sync_history[SYNC_DELAY-1];
+      synced          = (tx_sync_delay < 0) ? tx_sync_history[SYNC_DELAY-1] : sync_n_before(tx_sync_delay);
       tx_sync_history = {tx_sync_history[SYNC_DELAY-2:0], sync_n};
       if (!synced) begin
+        if (tx_state != TX_CGS) begin
+          tx_cgs_time = $time;
+        end
         tx_state = TX_CGS;
       end else if (tx_state == TX_CGS && tx_octet % 64 == 0) begin
-        tx_state    = TX_ILAS;
-        tx_position = 0;
+        tx_state     = TX_ILAS;
+        tx_position  = 0;
+        tx_ilas_time = $time;
       end else if (tx_state == TX_ILAS && tx_position == 256) begin
         tx_state    = TX_DATA;
         tx_position = 0;
@@ -400,10 +432,32 @@ module link_tb;
     end
   end
 
+  // cycle count, SYSREF edges and SYNC~ rises at the ports
+  longint core_cycle = 0;
+  longint sysref_edge_cycle = -1;
+  longint sysref_edge_time = 0;
+  longint sync_rise_cycle = -1;
+  longint request_cycle = 0;
+  logic   sysref_before_edge = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (sysref && !sysref_before_edge) begin
+      sysref_edge_cycle = core_cycle;
+      sysref_edge_time  = $time;
+    end
+    sysref_before_edge = sysref;
+  end
+
+  always @(posedge sync_n) begin
+    sync_rise_cycle = core_cycle;
+  end
+
   // register requests
   task automatic register_access(input logic write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] read_data, output logic error);
     int waited;
     @(negedge core_clk);
+    request_cycle = core_cycle + 1;
     creq_valid = 1'b1;
     creq_write = write;
     creq_addr  = address;
@@ -470,18 +524,18 @@ module link_tb;
     end
   end
 
-  task automatic sysref_when_waiting();
+  // arming waits for the guard and for CGS on every lane
+  task automatic sysref_when_waiting(input int multiframes_ahead = 2);
     logic [31:0] status;
-    int          polls;
-    polls = 0;
+    longint      deadline;
+    deadline = core_cycle + GUARD_CYCLES + CGS_MARGIN;
     do begin
       register_read(LINK_STATUS, status);
-      polls++;
-    end while (!status[4] && polls < 400);
+    end while (!status[4] && core_cycle < deadline);
     if (!status[4]) begin
       fail("link never waited for SYSREF");
     end
-    sysref_pulse_before(next_boundary(2, 1));
+    sysref_pulse_before(next_boundary(multiframes_ahead, 1));
   endtask
 
   // history monitor
@@ -597,9 +651,242 @@ module link_tb;
     return longint'($urandom_range(0, 1000)) * MULTIFRAME / 1000;
   endfunction
 
+  // lane CGS, starts and stops while a case is watched
+  bit         watching = 1'b0;
+  int         cgs_drops = 0;
+  longint     cgs_drop_time = 0;
+  logic [3:0] cgs_drop_lanes = 4'd0;
+  int         starts_seen = 0;
+  int         stops_seen = 0;
+
+  always @(negedge core_clk) begin
+    if (watching && dut.lane_cgs != 4'hF) begin
+      if (cgs_drops == 0) begin
+        cgs_drop_time = $time;
+      end
+      cgs_drop_lanes |= ~dut.lane_cgs;
+      cgs_drops++;
+    end
+  end
+
+  always @(posedge link_running) begin
+    if (watching) begin
+      starts_seen++;
+    end
+  end
+
+  always @(negedge link_running) begin
+    if (watching) begin
+      stops_seen++;
+    end
+  end
+
+  task automatic watch_start();
+    cgs_drops      = 0;
+    cgs_drop_lanes = 4'd0;
+    starts_seen    = 0;
+    stops_seen     = 0;
+    watching       = 1'b1;
+  endtask
+
+  task automatic wait_sync_rise(input longint limit);
+    while (sync_rise_cycle < 0 && core_cycle < limit) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // SYNC~ rise counted from the bench's own count 0, the first edge that samples SYSREF high
+  task automatic sync_point_case(input int multiframe, input int offset);
+    string  name;
+    int     expected;
+    longint restart_cycle;
+    name     = $sformatf("sync point N %0d offset %0d", multiframe, offset);
+    expected = (multiframe * 10625) / 16 + offset + 1;
+    register_write(SYNC_POINT, (32'(offset) << 16) | 32'(multiframe));
+    sync_rise_cycle = -1;
+    register_write(LINK_CONTROL, 32'd1);
+    restart_cycle = request_cycle;
+    sysref_when_waiting();
+    if (sysref_edge_cycle < restart_cycle) begin
+      fail($sformatf("%s: no SYSREF edge after the restart", name));
+      return;
+    end
+    wait_sync_rise(sysref_edge_cycle + expected + 700);
+    if (sync_rise_cycle < 0) begin
+      fail($sformatf("%s: sync_n still low at count %0d, expected to rise at count %0d", name, core_cycle - sysref_edge_cycle, expected));
+    end else if (sync_rise_cycle - sysref_edge_cycle != expected) begin
+      fail($sformatf("%s: sync_n rose at count %0d, expected %0d", name, sync_rise_cycle - sysref_edge_cycle, expected));
+    end else begin
+      $display("%s: sync_n rose at count %0d", name, expected);
+    end
+  endtask
+
+  // guard from a restart to arming, with a SYSREF edge inside it
+  task automatic guard_case();
+    logic [31:0] status;
+    longint      restart_cycle;
+    longint      deadline;
+    longint      first_waiting;
+    first_waiting = -1;
+    register_write(LINK_CONTROL, 32'd1);
+    restart_cycle = request_cycle;
+    while (core_cycle < restart_cycle + GUARD_CYCLES - 140) begin
+      register_read(LINK_STATUS, status);
+      if (status[4] && first_waiting < 0) begin
+        first_waiting = request_cycle - restart_cycle;
+      end
+    end
+    if (status[3:0] != 4'hF) begin
+      fail($sformatf("guard: scenario, lanes %b not in CGS before the SYSREF edge", status[3:0]));
+    end
+
+    sync_rise_cycle = -1;
+    @(negedge core_clk);
+    sysref = 1'b1;
+    repeat (4) @(negedge core_clk);
+    sysref = 1'b0;
+
+    deadline = sysref_edge_cycle + 1100;
+    while (core_cycle < deadline) begin
+      register_read(LINK_STATUS, status);
+      if (status[4] && first_waiting < 0) begin
+        first_waiting = request_cycle - restart_cycle;
+      end
+    end
+    if (first_waiting < GUARD_CYCLES || first_waiting > GUARD_CYCLES + 8) begin
+      fail($sformatf("guard: WAIT_SYSREF first read 1 at %0d cycles after the restart", first_waiting));
+    end
+    if (sync_rise_cycle >= 0) begin
+      fail($sformatf("guard: the SYSREF edge %0d cycles after the restart was captured", sysref_edge_cycle - restart_cycle));
+    end else begin
+      $display("guard: WAIT_SYSREF first read 1 at %0d cycles after the restart, the edge at %0d ignored", first_waiting, sysref_edge_cycle - restart_cycle);
+    end
+    sysref_when_waiting();
+    expect_link("start after the guard", DEFAULT_RELEASE_COUNT);
+  endtask
+
+  // a restart while the ILAS of the start before it is still on its way to the lanes
+  typedef enum {BY_REGISTER, BY_CORE_RESET} restart_cause_t;
+
+  task automatic stale_ilas_case(input restart_cause_t cause, input bit periodic, input int sync_delay, input int arrival, input int restart_after);
+    string  name;
+    string  cause_name;
+    string  sysref_name;
+    longint lane_delay;
+    longint rise_cycle;
+    longint rise_time;
+    longint boundary_time;
+    longint restart_cycle;
+    longint restart_time;
+    longint ilas_time;
+    longint abort_time;
+    longint arrival_time;
+    int     arrival_seen;
+
+    cause_name  = (cause == BY_REGISTER) ? "LINK_CONTROL" : "core reset";
+    sysref_name = periodic ? "periodic SYSREF" : "one SYSREF pulse";
+    name        = $sformatf("stale ILAS, %s, %s, d %0d, restart %0d after SYNC~, /R/ %0d after boundary 2", cause_name, sysref_name,
+                            sync_delay, restart_after, arrival);
+
+    // transmitter and lanes for this case, settled by one start
+    beta            = 0;
+    tx_sync_delay   = longint'(sync_delay) * CYCLE;
+    lane_delay      = longint'(arrival) * CYCLE - PHY_LATENCY;
+    sysref_periodic = periodic;
+    set_skews(lane_delay, lane_delay, lane_delay, lane_delay);
+    register_write(LINK_CONTROL, 32'd1);
+    if (!periodic) begin
+      sysref_when_waiting();
+    end
+    expect_link({name, ", settling start"}, DEFAULT_RELEASE_COUNT);
+    clear_status();
+
+    // the start that is abandoned
+    sync_rise_cycle = -1;
+    register_write(LINK_CONTROL, 32'd1);
+    if (!periodic) begin
+      sysref_when_waiting(1);
+    end
+    wait_sync_rise(core_cycle + 20000);
+    if (sync_rise_cycle < 0) begin
+      fail($sformatf("%s: sync_n never rose", name));
+      return;
+    end
+    rise_cycle    = sync_rise_cycle;
+    rise_time     = sysref_edge_time + (rise_cycle - sysref_edge_cycle) * CYCLE;
+    boundary_time = sysref_edge_time + longint'(DEFAULT_ILAS_BOUNDARY) * CYCLE;
+    if (rise_cycle - sysref_edge_cycle != DEFAULT_SYNC_COUNT) begin
+      fail($sformatf("%s: sync_n rose at count %0d", name, rise_cycle - sysref_edge_cycle));
+    end
+
+    // restart at the chosen cycle after the rise
+    watch_start();
+    if (cause == BY_REGISTER) begin
+      while (core_cycle < rise_cycle + restart_after - 2) begin
+        @(negedge core_clk);
+      end
+      register_write(LINK_CONTROL, 32'd1);
+      restart_cycle = request_cycle;
+    end else begin
+      while (core_cycle < rise_cycle + restart_after - 1) begin
+        @(negedge core_clk);
+      end
+      core_rst_n    = 1'b0;
+      restart_cycle = core_cycle + 1;
+    end
+    restart_time = rise_time + (restart_cycle - rise_cycle) * CYCLE;
+    if (cause == BY_CORE_RESET) begin
+      #(100_000_000);
+      core_rst_n = 1'b1;
+      wait (core_rst_sync_n);
+    end
+    while (core_cycle < restart_cycle + sync_delay + 60) begin
+      @(negedge core_clk);
+    end
+
+    // an ILAS was sent but had reached no lane at the restart
+    ilas_time    = tx_ilas_time;
+    abort_time   = tx_cgs_time;
+    arrival_time = ilas_time + PHY_LATENCY + lane_delay;
+    arrival_seen = int'((arrival_time - boundary_time) / CYCLE);
+    $display("%s: SYNC~ rose at count %0d, restart %0d cycles later, %0d ILAS octets sent, /R/ at the lanes %0d cycles after boundary 2 and %0d after the restart",
+             name, rise_cycle - sysref_edge_cycle, restart_cycle - rise_cycle, (abort_time - ilas_time) / OCTET_PERIOD, arrival_seen,
+             (arrival_time - restart_time) / CYCLE);
+    if (restart_cycle - rise_cycle != restart_after || ilas_time < rise_time || abort_time <= ilas_time || abort_time < restart_time ||
+        arrival_time <= restart_time || arrival_seen < 600 || arrival_seen > 780) begin
+      fail($sformatf("%s: scenario not as intended", name));
+    end
+
+    // the next start, on one SYSREF pulse at the next boundary or the periodic SYSREF
+    if (!periodic) begin
+      sysref_when_waiting(1);
+    end
+    expect_link(name, DEFAULT_RELEASE_COUNT);
+    if (periodic) begin
+      #(17 * MULTIFRAME);
+    end
+    watching = 1'b0;
+
+    if (starts_seen != 1 || stops_seen != 0 || !link_running) begin
+      fail($sformatf("%s: %0d starts and %0d stops after the restart, running %b", name, starts_seen, stops_seen, link_running));
+    end
+    if (cgs_drops != 0) begin
+      string lanes;
+      lanes = "";
+      for (int lane = 0; lane < 4; lane++) begin
+        if (cgs_drop_lanes[lane]) begin
+          lanes = {lanes, $sformatf(" %0d", lane)};
+        end
+      end
+      fail($sformatf("%s: CGS dropped %0d cycles after the restart, for %0d cycles, on lanes%s", name, (cgs_drop_time - restart_time) / CYCLE,
+                     cgs_drops, lanes));
+    end
+    expect_status(name, 32'h00FF_1F7F, 32'h0000_006F);
+  endtask
+
   // watchdog
   initial begin
-    #(64'd400_000_000_000);
+    #(64'd2_400_000_000_000);
     fail("watchdog");
     $finish;
   end
@@ -609,6 +896,11 @@ module link_tb;
     logic        error;
     int          spread_release;
     int          spread_first;
+    int          sync_points [][2] = '{'{1, 861}, '{0, 1023}, '{2, 1000}, '{14, 700}, '{15, 935}, '{0, 0}, '{0, 665}, '{15, 1023},
+                                       '{0, 1}, '{0, 2}, '{0, 663}, '{0, 664}, '{1, 332}};
+    int          sync_delays [] = '{15, 75};
+    int          restart_points [] = '{330, 455, 580};
+    int          arrivals [] = '{603, 779};
     void'($urandom(7));
 
     check_decoder();
@@ -735,6 +1027,39 @@ module link_tb;
     #(100_000_000);
     expect_status("SYSREF out of phase", 32'h0000_0440, 32'h0000_0440);
     beta = 0;
+
+    // guard from a restart to arming
+    guard_case();
+
+    // SYNC~ point for every multiframe and offset, no release wanted
+    register_write(RELEASE_COUNT, 32'd62000);
+    foreach (sync_points[index]) begin
+      sync_point_case(sync_points[index][0], sync_points[index][1]);
+    end
+    register_write(SYNC_POINT, 32'(DEFAULT_SYNC_POINT));
+    register_write(RELEASE_COUNT, 32'(DEFAULT_RELEASE_COUNT));
+    register_write(LINK_CONTROL, 32'd1);
+    sysref_when_waiting();
+    expect_link("start after the sync point cases", DEFAULT_RELEASE_COUNT);
+
+    // restart while an ILAS is on its way, across the window of restart points
+    foreach (sync_delays[delay]) begin
+      foreach (restart_points[point]) begin
+        foreach (arrivals[arrival]) begin
+          stale_ilas_case(BY_REGISTER, 1'b0, sync_delays[delay], arrivals[arrival], restart_points[point] + sync_delays[delay]);
+        end
+      end
+    end
+    foreach (sync_delays[delay]) begin
+      foreach (restart_points[point]) begin
+        stale_ilas_case(BY_CORE_RESET, 1'b0, sync_delays[delay], arrivals[(delay + point) % 2], restart_points[point] + sync_delays[delay]);
+      end
+    end
+    foreach (sync_delays[delay]) begin
+      foreach (restart_points[point]) begin
+        stale_ilas_case(BY_REGISTER, 1'b1, sync_delays[delay], arrivals[(delay + point + 1) % 2], restart_points[point] + sync_delays[delay]);
+      end
+    end
 
     spread_release = release_offsets.max()[0] - release_offsets.min()[0];
     spread_first   = first_data_offsets.max()[0] - first_data_offsets.min()[0];
