@@ -26,7 +26,9 @@ read-only timing sessions on run 038's databases (release 1.4 rebuilt) and the f
 new flow; R59 to R64 and R66 are its findings, R65 comes from reading sign-off's own shift timing of run
 038, and R67 records what the review found sound. Sign-off, the scan-shift simulation and the Liberty
 compare were not part of that review. R68 and R69 come from sign-off's reading of run 039, the first
-full run of release 1.5's flow.
+full run of release 1.5's flow. R70 to R74 are faults of release 1.5 found by reading it against the
+interface and the requirements, each worked through on the link's unit bench or on release 1.5's
+outputs before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -684,3 +686,44 @@ full run of release 1.5's flow.
      - Placement inserts a BUFx4 behind scan_en after the spare cells, which takes every load of the
        port's net.
      - Sign-off's port_buffers item in run 042.
+   * - R70
+     - The SYNC~ point was found in the local multiframe count, as index N and cycle OFFSET. The cycle
+       never exceeds 664, so every OFFSET from 665 to 1023 gave the first cycle of multiframe N + 1
+       (N 1 with OFFSET 861 rose at count 1329 for 1526), at N 15 SYNC~ never rose and the link never
+       started, and a point of zero rose at count 2 for 1.
+     - high
+     - The point is latched at the capture as 664 N + OFFSET and compared with the count, and a point
+       of zero rises with the capture.
+     - 13 points of the link bench, which fail on release 1.5's RTL; run 044.
+   * - R71
+     - A restart while an ILAS is on its way to the lanes: the 512-cycle guard ended before the words
+       sent before the transmitter saw SYNC~ low had arrived, and a lane in SYNCHRONIZED took the old
+       /R/, entered RUN and left it at once. CGS dropped after WAIT_SYSREF, so a one-pulse SYSREF was
+       lost and the link never started, and a periodic one cost a second restart and set CGS_LOST.
+     - high
+     - The guard is 1536 cycles, above the 1170 cycles after which the last old word has reached a lane
+       by the link section's bounds. A lane in SYNCHRONIZED starts an ILAS only with SYNC~ high, and
+       while SYNC~ is low it counts only code and disparity errors. A weakness left, found by reasoning
+       and not run: a transmitter that never sees SYNC~ low (a broken line) now leaves its lanes in
+       CGS while the link is armed, so the link captures and then loses CGS by the rule for SYNC~
+       high, where it used to wait unarmed.
+     - 24 restart cases of the link bench (LINK_CONTROL with one pulse and with periodic SYSREF, core
+       reset) and the guard case, which fail on release 1.5's RTL; ``make link-bench-fault``; run 044.
+   * - R72
+     - The clock check judged insertion and skew on the register clock pins alone and printed the 16
+       memory clock pins apart with no limit, although the target counts them.
+     - medium
+     - The check takes the largest latency and the skew over registers and memory clock pins together.
+     - Its failing case with six buffers ahead of a history memory's clock pin (run 043's tree
+       database); run 044.
+   * - R73
+     - The views' manifest named releases 1.4 and 1.5 release 1.3, from a fixed default in the views'
+       make rules.
+     - low
+     - The label comes from the one-line file RELEASE of the checkout, and make stops without it.
+     - The manifest of run 044.
+   * - R74
+     - The only per-bus Gray-bus table was release 1.2's (run 027); later releases gave a pass alone.
+     - low
+     - The integration notes give the table of the release's own extracted layout.
+     - ``make gray-bus`` in run 044.
