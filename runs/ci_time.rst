@@ -108,3 +108,13 @@ constraints with test_mode held at 1), four OpenROAD sessions on three threads e
 the early sign-off once the function checks were done. The early sign-off ended SIGNOFF PARTIAL with its five checks passed, as it
 must, and the floorplan check and the constraints lint failed on their bad inputs. The per-step table
 was not measured again.
+
+Release 1.6
+-----------
+
+``.ci/run`` of commit 0b5a21f (release 1.6's flow and RTL) ran on a clean clone with an empty HOME at
+``CI_THREADS=3`` beside the layout stages of run 044 on twelve threads, and passed in 883 seconds
+(14.7 minutes). It now also builds and runs the link's unit bench (61 link starts) and the bench's two
+failing cases, three Verilator builds of four threads each, after the four-state check. The early
+sign-off ended SIGNOFF PARTIAL with its five checks passed, as it must. The per-step table was not
+measured again, and the time on an idle machine at four threads was not measured.
