@@ -187,6 +187,43 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $moved_buffers tree buffers moved to the centre of their loads"
 
+# The tree builder can put a few far registers on a leaf whose other loads lie elsewhere: with ctrl_clk's
+# 98 sinks, the two ctrl reset synchronizer stages hung 93 um from their leaf buffer and had a 64.8 ps
+# clock slew at TT after routing (run 044, limit 60 ps). Registers more than 40 um from their leaf
+# buffer get a buffer of their own at their centre, a sibling of that leaf buffer.
+set far_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set far_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  lassign [$inst getLocation] leaf_x leaf_y
+  set far {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > 40 * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+  set xs [lmap iterm $far { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $far { lindex [$iterm getAvgXY] 2 }]
+  set buffer [odb::dbInst_create $block $far_master clkbuf_far_$far_buffers]
+  set output [odb::dbNet_create $block clknet_far_$far_buffers]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $far {
+    $iterm connect $output
+  }
+  puts "cts: [llength $far] registers of [$inst getName] more than 40 um away moved to [$output getName]"
+  incr far_buffers
+}
+puts "cts: $far_buffers buffers for far registers"
+
 # each macro clock pin gets a buffer of its own beside it, a sibling of the leaf buffer of its own tree
 # that is nearest. A register file's clock pin is 25 fF, as much as 50 flops: hung on that leaf directly,
 # bank 0's two pins and 17 um of wire gave its 13 flops a slew of 64.7 ps at TT after routing (run 014,
