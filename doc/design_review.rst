@@ -694,7 +694,7 @@ outputs before the fix.
      - high
      - The point is latched at the capture as 664 N + OFFSET and compared with the count, and a point
        of zero rises with the capture.
-     - 13 points of the link bench, which fail on release 1.5's RTL; run 044.
+     - 13 points of the link bench, which fail on release 1.5's RTL; run 045.
    * - R71
      - A restart while an ILAS is on its way to the lanes: the 512-cycle guard ended before the words
        sent before the transmitter saw SYNC~ low had arrived, and a lane in SYNCHRONIZED took the old
@@ -708,22 +708,22 @@ outputs before the fix.
        CGS while the link is armed, so the link captures and then loses CGS by the rule for SYNC~
        high, where it used to wait unarmed.
      - 24 restart cases of the link bench (LINK_CONTROL with one pulse and with periodic SYSREF, core
-       reset) and the guard case, which fail on release 1.5's RTL; ``make link-bench-fault``; run 044.
+       reset) and the guard case, which fail on release 1.5's RTL; ``make link-bench-fault``; run 045.
    * - R72
      - The clock check judged insertion and skew on the register clock pins alone and printed the 16
        memory clock pins apart with no limit, although the target counts them.
      - medium
      - The check takes the largest latency and the skew over registers and memory clock pins together.
      - Its failing case with six buffers ahead of a history memory's clock pin (run 043's tree
-       database); run 044.
+       database); run 045.
    * - R73
      - The views' manifest named releases 1.4 and 1.5 release 1.3, from a fixed default in the views'
        make rules.
      - low
      - The label comes from the one-line file RELEASE of the checkout, and make stops without it.
-     - The manifest of run 044.
+     - The manifest of run 045.
    * - R74
      - The only per-bus Gray-bus table was release 1.2's (run 027); later releases gave a pass alone.
      - low
      - The integration notes give the table of the release's own extracted layout.
-     - ``make gray-bus`` in run 044.
+     - ``make gray-bus`` in run 045.
