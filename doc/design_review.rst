@@ -26,7 +26,7 @@ read-only timing sessions on run 038's databases (release 1.4 rebuilt) and the f
 new flow; R59 to R64 and R66 are its findings, R65 comes from reading sign-off's own shift timing of run
 038, and R67 records what the review found sound. Sign-off, the scan-shift simulation and the Liberty
 compare were not part of that review. R68 and R69 come from sign-off's reading of run 039, the first
-full run of release 1.5's flow. R70 to R74 are faults of release 1.5 found by reading it against the
+full run of release 1.5's flow. R75 comes from sign-off's reading of run 044. R70 to R74 are faults of release 1.5 found by reading it against the
 interface and the requirements, each worked through on the link's unit bench or on release 1.5's
 outputs before the fix.
 
@@ -727,3 +727,11 @@ outputs before the fix.
      - low
      - The integration notes give the table of the release's own extracted layout.
      - ``make gray-bus`` in run 045.
+   * - R75
+     - The tree builder put the two ctrl reset synchronizer stages on a ctrl_clk leaf 93 um from its
+       buffer, and their clock pins had 64.8 ps of slew at TT (limit 60 ps). The flow loads SS and FF
+       only and did not see it.
+     - high
+     - Registers more than 40 um from their leaf buffer get a sibling buffer of their own at their
+       centre after the tree is built.
+     - Sign-off's clock slew items of run 045.
