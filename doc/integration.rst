@@ -6,14 +6,47 @@ block in ASAP7 with its own supply pins, clock trees and scan chains. These note
 needs to place, supply, clock and time the two instances. The ports and registers are specified in
 the interface document, and the behaviour in the specification.
 
-Three releases are signed off for integration. Release 1.2 (commit 3f04de4) is release 1.1's layout
+Five releases are signed off for integration. Release 1.2 (commit 3f04de4) is release 1.1's layout
 with HIGH_WATER added in metal alone, for the parts already made. Release 1.3 (commit 39a81f3, run
 034) takes HIGH_WATER into the RTL on a fresh layout with the same outline, pins, supply straps and
 LEF abstract. Release 1.4 (commit b7bacfd, run 037) is release 1.3 with memory clock gates on a fresh
 layout of the same outline, pins, straps and abstract, at 89.50 mW against 106.92 mW, as the base of
-the next tape-out. The sections after "Release 1.3" give release 1.2's figures; the two release
-sections give each figure of their release that differs, and what stays. The make targets named
+the next tape-out. Release 1.5 (commit 4ff614a, run 042) changed the flow's stage timing and the
+shift constraints, and release 1.6 (commit bf10b2a, run 045) repairs the link's SYNC~ point and its
+start after a restart, on a fresh layout of the same outline, pins and straps. The sections after
+"Release 1.3" give release 1.2's figures, but for the Gray pointer buses, which give release 1.6's;
+each release section gives each figure of its release that differs, and what stays. The make targets named
 eco1-* below exist only up to commit 3f04de4.
+
+Release 1.6
+-----------
+
+Release 1.6 is built from a clean checkout of commit bf10b2a with ``make signoff NUM_CORES=12`` and
+``make signoff-release NUM_CORES=6``, both of which end in SIGNOFF PASS in run 045. Its ports,
+registers, outline, pins, grid and floorplan are release 1.5's. The link changed:
+
+- sync_n rises at count floor(N x 10625/16) + OFFSET + 1 for every N and OFFSET, also for OFFSET 665
+  to 1023 (release 1.5 rose at the first cycle of multiframe N + 1 there, and never with N 15) and
+  for a point of zero (count 1, where release 1.5 gave 2). A RELEASE_COUNT derived for such points
+  from the specification's section "Release count" now holds.
+- The link arms 1536 cycles after a restart (release 1.5: 512), so WAIT_SYSREF rises about 1540
+  cycles after it, and a restart while an ILAS is on its way to the lanes no longer loses the one
+  SYSREF pulse or sets CGS_LOST (section "SYSREF and SYNC~").
+
+What differs for a top:
+
+- Worst slack: +32.1 ps for setup at SS in func (m_axis_tready into the output FIFO's fill); +14.2 ps
+  for hold at FF in func and in scan_shift (the MAC's branch value into FFT bank 0's memory), so the 4
+  to 6 ps that flat timing at a top takes is left.
+- Clocks at SS with the memory clock pins counted: core_clk 299.5 ps of insertion and 49.6 ps of skew,
+  ctrl_clk 320.2 and 35.0 ps, scan_clk 320.7 and 70.7 ps. The memory pins lie 10 ps before to 14 ps
+  after core_clk's register mean. The worst clock slew at TT is 26.3 ps.
+- Timing views: written from the new layout, so every arc may differ from release 1.5's, and the manifest names release 1.6. The
+  LEF check and the Liberty compare against the block's own timing pass (largest difference
+  0.00 ps). ``make view-diff`` against release 1.5's views was not run.
+- Power for the top's budget: 89.27 mW on sign-off's workload at TT (release 1.5: 89.49 mW), of
+  which 48.00 mW is the memories' assumed power. The drop from the M9 pins is 0.80% on VDD (5.56 mV)
+  and 0.86% on VSS (6.05 mV).
 
 Release 1.5
 -----------
@@ -373,21 +406,21 @@ Gray pointer buses
 Each elastic buffer passes its write pointer from lane_clk_N to core_clk and its read pointer back in
 Gray code, six bits each. The specification bounds the delay from the launching register's clock pin
 to the first synchronizer stage to 470 ps and its spread across the bits to 120 ps. ``make gray-bus``
-measured them on release 1.2's extracted layout in run 027 with 5% OCV (``make eco1-gray-bus``, the
-same figures as release 1.1's in run 024); worst is the latest bit, spread is the
-latest late arrival less the earliest early arrival, in ps. The check judges the slow corner.
+measured them on release 1.6's routed layout with the flow's extracted parasitics and 5% OCV, in run
+045 (commit bf10b2a). Worst is the latest bit, spread is the latest late arrival less the earliest
+early arrival, in ps. The check judges the slow corner.
 
 ======================  ========================  ======================  ======================  ========================
 Bus                     Clocks                    SS: worst, spread       FF: worst, spread       Result at SS
 ======================  ========================  ======================  ======================  ========================
-lane 0 read pointer     core_clk to lane_clk_0    104.4, 30.1             52.6, 14.4              PASS
-lane 0 write pointer    lane_clk_0 to core_clk    109.8, 40.5             56.6, 20.6              PASS
-lane 1 read pointer     core_clk to lane_clk_1    103.1, 30.5             52.0, 14.6              PASS
-lane 1 write pointer    lane_clk_1 to core_clk    112.9, 43.5             58.2, 22.2              PASS
-lane 2 read pointer     core_clk to lane_clk_2    100.7, 26.6             51.0, 12.9              PASS
-lane 2 write pointer    lane_clk_2 to core_clk    111.1, 39.3             57.4, 20.2              PASS
-lane 3 read pointer     core_clk to lane_clk_3    109.5, 22.9             55.0, 11.0              PASS
-lane 3 write pointer    lane_clk_3 to core_clk    110.2, 39.7             56.7, 20.2              PASS
+lane 0 read pointer     core_clk to lane_clk_0    97.0, 24.3              49.5, 12.1              PASS
+lane 0 write pointer    lane_clk_0 to core_clk    110.4, 39.1             57.3, 20.3              PASS
+lane 1 read pointer     core_clk to lane_clk_1    101.3, 28.4             51.3, 13.9              PASS
+lane 1 write pointer    lane_clk_1 to core_clk    112.3, 40.5             57.5, 20.3              PASS
+lane 2 read pointer     core_clk to lane_clk_2    100.7, 26.5             51.1, 13.0              PASS
+lane 2 write pointer    lane_clk_2 to core_clk    114.1, 42.3             58.7, 21.6              PASS
+lane 3 read pointer     core_clk to lane_clk_3    118.3, 30.3             58.9, 13.1              PASS
+lane 3 write pointer    lane_clk_3 to core_clk    110.0, 38.0             56.9, 19.6              PASS
 ======================  ========================  ======================  ======================  ========================
 
 Every bus passes. In run 014 the write pointers of lanes 2 and 3 spread over 132.0 and 137.9 ps,

@@ -343,6 +343,11 @@ eb that every buffer read falls inside the read window (design review R46) holds
 the link bench and of sign-off's bench, and it failed in the link bench at 4,272 ns on a copy of the
 release unit with at_release taken out of the window.
 
+From release 1.6 the link bench runs with ``make link-bench`` in CI and among the own checks, in 61
+link starts: the SYNC~ point at 13 points, the guard, and 24 restarts while an ILAS is on its way to
+the lanes (the link section, "Verification"). ``make link-bench-fault`` fails it on copies of the RTL
+with release 1.5's 512-cycle guard and with release 1.5's lane receiver.
+
 R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
 assertion in the sample path checks the latency of every sample, and the restart run checks that
 FIRST_DATA_AT minus RELEASE_AT never changes.

@@ -45,6 +45,9 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 038_release_1_4_rebuilt     b7bacfd        final layout    +16.9   0       +12.1    0         16,677
 039_stage_timing_first_run  6ba3a73        final layout    +32.8   0       +9.1     0         16,677
 042_release_1_5             4ff614a        final layout    +27.0   0       +13.3    0         16,574
+043_link_mend_first_run     ffd2531        ECO layout      +30.8   0       +13.6    0         16,515
+044_release_1_6_clock_slew  0b5a21f        final layout    +31.8   0       +13.6    0         16,518
+045_release_1_6             bf10b2a        final layout    +32.1   0       +14.2    0         16,520
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -101,5 +104,7 @@ sign-off figures to the last digit; its databases were then read to find how the
 time the ports and the shift clocks. Run 039 built release 1.5's first flow (commit 6ba3a73) from an
 empty build; sign-off failed only on scan_en's missing port buffer, and hold in scan_shift read 9.1 ps.
 Runs 040 and 041 (commits f51b141 and 1a28795) were stopped at placement once the next fault was known.
-Run 042 is release 1.5: commit 4ff614a from an empty build; its slack is sign-off's, and
-``signoff.csv`` is the file that its ``signoff run --record`` wrote.
+Run 042 is release 1.5: commit 4ff614a from an empty build; its slack is sign-off's. Run 043's
+slack is the ECO func round's own, where it was stopped, and its area global route's. Runs 044 and 045
+give sign-off's slack; run 044 failed sign-off's clock slew at TT, and run 045 is release 1.6, whose
+``signoff run --record`` wrote ``signoff.csv``.

@@ -1,19 +1,19 @@
 name,figure,value
 julgoldite_ddc,bench_carriers_per_antenna,32
 julgoldite_ddc,bench_release_spread_cycles,0
-julgoldite_ddc,cell_area_um2,10738.5
+julgoldite_ddc,cell_area_um2,10684.2
 julgoldite_ddc,core_area_um2,26405
 julgoldite_ddc,die_area_um2,28906.6
 julgoldite_ddc,excepted_endpoints,232
 julgoldite_ddc,exceptions,14
-julgoldite_ddc,hold_slack_ns,0.013343
+julgoldite_ddc,hold_slack_ns,0.014181
 julgoldite_ddc,max_delays_ns,0.47
 julgoldite_ddc,period_ns,0.941176
-julgoldite_ddc,power_mw,89.4919
-julgoldite_ddc,setup_slack_ns,0.026974
-julgoldite_ddc,synth_cells,63983
-julgoldite_ddc,timed_endpoints,50747
-julgoldite_ddc,wire_length_um,345892
+julgoldite_ddc,power_mw,89.2652
+julgoldite_ddc,setup_slack_ns,0.032114
+julgoldite_ddc,synth_cells,63992
+julgoldite_ddc,timed_endpoints,50574
+julgoldite_ddc,wire_length_um,343565
 julgoldite_ddc_eco1,bench_carriers_per_antenna,32
 julgoldite_ddc_eco1,bench_release_spread_cycles,0
 julgoldite_ddc_eco1,cell_area_um2,10682.7

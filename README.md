@@ -9,25 +9,26 @@ four asynchronous lane clocks closed into the core clock.
 
 ![Routed block, M2 to M7; the kit memories, which have no layout, are the empty rectangles](runs/layout.png)
 
-The picture is the GDS of release 1.5 from run 042, commit 4ff614a (M2 to M7 drawn, west edge left), drawn by
+The picture is the GDS of release 1.6 from run 045, commit bf10b2a (M2 to M7 drawn, west edge left), drawn by
 `scripts/layout_picture.py`; `runs/spares.png` shows release 1.1's placement by subsystem with the
 spare-cell islands in magenta (run 024), `runs/eco_spares.png` the spares that release 1.2 joined in
 black (run 026), and `runs/placed.png` the placement of run 003.
 
 ## Status
 
-The head builds **release 1.5**: release 1.4's design (RTL freeze at ef8e67d, testbench, outline,
-pins, grid and floorplan) with the flow's stage timing and the scan-shift constraints brought to what
-sign-off times. **Release 1.5 is signed off** at commit 4ff614a in run 042: `make signoff
-NUM_CORES=12` on a clean checkout from an empty build, then `make signoff-release NUM_CORES=12` on the
-same build:
+The head builds **release 1.6** (`RELEASE`): release 1.5's design with the link's SYNC~ point and its
+start after a restart repaired in the RTL, on a new layout of the same outline, pins, grid and
+floorplan. **Release 1.6 is signed off** at commit bf10b2a in run 045: `make signoff NUM_CORES=12` on
+a clean checkout from an empty build, then `make signoff-release NUM_CORES=6` on the same build,
+started once `make signoff`'s sign-off run had ended:
 
     SIGNOFF PASS julgoldite_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record   (make signoff)
     SIGNOFF PASS julgoldite_ddc: 30 passed; not applicable: frozen, antenna, rebuilt, levels           (signoff run --release)
 
-The power of sign-off's workload run is 89.49 mW (release 1.4: 89.50 mW), within the goal of 95.0 mW
-that `signoff/julgoldite_ddc.toml` sets on `power_mw`. Every own check passed and failed on its bad inputs. Figures below are run 042's unless
-they name another run; commits after 4ff614a change documents and run records only.
+The power of sign-off's workload run is 89.27 mW (release 1.5: 89.49 mW), within the goal of 95.0 mW
+that `signoff/julgoldite_ddc.toml` sets on `power_mw`. Every own check passed and failed on its bad
+inputs. Figures below are run 045's (commit bf10b2a) unless they name another run; commits after
+bf10b2a change documents and run records only.
 
 Releases, each built from a clean checkout of its own commit:
 
@@ -39,68 +40,59 @@ Releases, each built from a clean checkout of its own commit:
 | 1.3 | 39a81f3 | `make signoff NUM_CORES=12`, then `make signoff-release NUM_CORES=12` | `signoff/julgoldite_ddc.toml` | 034, SIGNOFF PASS |
 | 1.4 | b7bacfd | `make signoff NUM_CORES=12`, then `make signoff-release NUM_CORES=12` | `signoff/julgoldite_ddc.toml` (with the goal `power_mw` at most 95.0) | 037, SIGNOFF PASS |
 | 1.5 | 4ff614a | `make signoff NUM_CORES=12`, then `make signoff-release NUM_CORES=12` | `signoff/julgoldite_ddc.toml` (with the goal `power_mw` at most 95.0) | 042, SIGNOFF PASS |
+| 1.6 | bf10b2a | `make signoff NUM_CORES=12`, then `make signoff-release NUM_CORES=6` | `signoff/julgoldite_ddc.toml` (with the goal `power_mw` at most 95.0) | 045, SIGNOFF PASS |
 
 Release 1.2's ECO script, patch, configuration and make rules are in commit 3f04de4 and the commits
 before it back to 10f6e0c; `runs/` keeps the records of runs 025 to 027. `runs/signoff.csv` is the
-file that run 042's `signoff run --record` wrote: its rows named julgoldite_ddc are release 1.5's,
+file that run 045's `signoff run --record` wrote: its rows named julgoldite_ddc are release 1.6's,
 and those named julgoldite_ddc_eco1 are release 1.2's from run 027. Release 1.4 rebuilds from b7bacfd
 to the last digit of its sign-off figures (run 038, on another machine and at eight threads).
 
-What release 1.5 changed against release 1.4, and why (no RTL change; the RTL freeze stays at ef8e67d):
+What release 1.6 changed against release 1.5, and why:
 
-- Stage timing. Release 1.4's records held that a session with both corners counts a port budget
-  from its reference register's fast arrival at the slow corner too, and release 1.4 answered that
-  with a last ECO round at the slow corner alone (design review R58). Run 038 rebuilt release 1.4 (commit b7bacfd) and
-  showed otherwise: with their reference registers, two-corner sessions read every port group's setup
-  at SS and hold at FF within 1.1 ps of one-corner sessions, and s_axil_arvalid's setup at SS as
-  +106.5 ps against +106.3 ps. Run 036's 10.8 ps miss (commit 5c1cefa) came from the ECO's shift round, whose hold cell
-  for s_axil_arready's D pin in shift (112.7 ps at SS) sat on s_axil_arvalid and cost the func paths
-  into s_axil_rdata their setup; the shift session cannot see func setup (R60). The fix is at that
-  cause: the func session before each shift repair lists the nets with less than 120 ps of func setup
-  at SS, and the shift session holds them dont_touch while it repairs hold. A last func setup round
-  now runs only where the shift round changed the layout, with both corners.
-- Each stage reads its constraints again once its parasitics are in, so that the budgets' reference
-  registers are picked on them as sign-off picks its own, and each stage's slack.txt gives the worst
-  setup at SS and hold at FF of each port group and the reference registers with their arrivals at
-  both corners. A first attempt that set the budgets as plain delays for each corner made hold at SS
-  60 to 99 ps pessimistic on the new flow's first tree stage and on run 038's databases (commit b7bacfd),
-  and was dropped before routing (R59).
-- One set of timing procedures: `read_kit_timing` takes the list of corners, and the extraction and
-  the stage report follow the corners loaded; the ECO's setup round no longer copies them.
-- The ECO's hold target is 12 ps, 2 ps above the 10 ps kept for the top, since a two-corner session
-  can pick another reference register than sign-off's at FF (run 039, commit 6ba3a73: 10.2 ps in the flow, 9.1 ps in
-  sign-off on s_axil_arready in shift).
-- Shift constraints. `constraints/scan_shift.sdc` holds scan_en at 1 at its loads but the clock
-  gates' test enables, by `constraints/scan_enable_case.tcl`, which the timing views' constraints take
-  in too (one file). OpenSTA with the kit's library passes no clock edge through a gate whose test
-  enable is held at 1, and release 1.4's constraints, which held the port, left 6,344 register and 7
-  memory clock pins without scan_clk in the flow's sessions (run 038 placement, commit b7bacfd), which
-  therefore freed scan_en. Sign-off
-  reads its own copy of the sequential library without that arc condition and clocked every pin in
-  run 038 (commit b7bacfd), so design review R52 was wrong and run record 024 right (R65). scan_en is now a tester
-  input in shift, the 808 gates' clock gating checks time it, and placement buffers it at its port, as
-  sign-off wants of every switching port.
-- `make constraints-lint` (in CI through placement) reads both modes' constraints and fails on a
-  constraint that matches nothing, an unconstrained endpoint, a register or memory clock pin without a
-  clock at its active edge, or a clock that reaches nothing. It fails on release 1.4's shift constraints
-  and on the functional constraints with test_mode held at 1.
-- Reports: `make hold-cells` (hold cells by endpoint group), `make port-groups` (port groups as the
-  stages read them, in one-corner sessions, and from sign-off's slack lines), and `make gate-paths` and
-  `make register-paths` on release 1.4's and release 1.5's layouts (runs 038 and 042).
+- SYNC~ point (link release unit). Release 1.5 found the point in its local multiframe count, as
+  multiframe N and cycle OFFSET. The cycle never passes 664, so every OFFSET from 665 to 1023 raised
+  SYNC~ at the first cycle of multiframe N + 1 (N 1 with OFFSET 861: count 1329 for 1526), with N 15
+  SYNC~ never rose and the link never started, and a point of zero rose at count 2 for 1. The point is
+  now latched at the capture as 664 N + OFFSET, which equals floor(N x 10625/16) + OFFSET for every N
+  up to 15, and compared with the count; a point of zero rises with the capture (design review R70).
+- A restart while an ILAS is on its way to the lanes. Release 1.5's 512-cycle guard ended before the
+  words that the transmitter had sent before it saw SYNC~ low reached the lanes, and a lane in
+  SYNCHRONIZED took such an old /R/, entered RUN and fell back to SEARCH at once. CGS dropped after
+  WAIT_SYSREF, so a one-pulse SYSREF was lost and the link never started (LINK_STATUS 0x0000121F), and
+  a periodic one cost a second restart and set CGS_LOST. The guard is now 1536 cycles (the last old
+  word reaches a lane within 1170 cycles by the link section's bounds), and a lane in SYNCHRONIZED
+  starts an ILAS only with SYNC~ high; while SYNC~ is low it counts only code and disparity errors
+  (R71). The specification's lane table and guard paragraph say so.
+- The clock check (`make clock-report`) holds the 16 memory clock pins to the same insertion and skew
+  limits as the registers, and fails on a new case with six buffers ahead of a history memory's clock
+  pin (R72).
+- The views' manifest names the release from the one-line file `RELEASE` (1.6), where releases 1.4
+  and 1.5 were named 1.3 (R73).
+- The link's unit bench (`make link-bench`, in CI and the own checks) measures the SYNC~ point at 13
+  points and restarts the link 24 times while an ILAS is on its way, and `make link-bench-fault` fails
+  it on release 1.5's guard and on release 1.5's lane receiver.
+- Six points that the documents left open are settled as the RTL behaves, with no RTL change.
 
-Release 1.5 in run 042 (commit 4ff614a) against release 1.4 in run 037 (commit b7bacfd): power 89.49
-against 89.50 mW, placed cells 72,964 against 73,373, cell area 10,738.5 against 10,841.6 um2, routed
-wire 345,892 against 347,660 um, setup at SS +27.0 against +16.9 ps, hold at FF +14.0 and +13.3
-against +12.1 and +12.1 ps (func, scan_shift), core_clk at SS 309.4 ps of insertion and 67.1 ps of
-skew against 301.0 and 54.9 ps, IR drop 0.80% against 0.80% on VDD; run record 042 gives the full
-table, the stages against sign-off for each port group, the hold cells by endpoint group and the
-paths of the memory gates. The layout was placed anew, since scan_en's port buffer changed the scan_en
-tree that placement builds.
+Run 044 (commit 0b5a21f), the first release 1.6 candidate, failed sign-off's clock slew at TT: the
+tree put the two ctrl reset synchronizer stages on a ctrl_clk leaf 93 um from its buffer (64.8 ps
+against 60 ps). The tree stage now gives registers more than 40 um from their leaf buffer a sibling
+buffer at their centre (commit bf10b2a, design review R75, run record 044). Release 1.5's changes, why
+they were made and its figures are in run record 042 and the integration notes, "Release 1.5".
+
+Release 1.6 in run 045 (commit bf10b2a) against release 1.5 in run 042 (commit 4ff614a): power 89.27
+against 89.49 mW, placed cells 72,696 against 72,964, cell area 10,684.2 against 10,738.5 um2, routed
+wire 343,565 against 345,892 um, setup at SS +32.1 against +27.0 ps, hold at FF +14.2 and +14.2 against
++14.0 and +13.3 ps (func, scan_shift), core_clk at SS 299.5 ps of insertion and 49.6 ps of skew with
+the memory clock pins counted, IR drop 0.80% against 0.80% on VDD. The worst clock slew at TT is
+26.3 ps (limit 60 ps) and the worst data slew 311.3 ps (limit 320 ps, release 1.5: 317.2 ps).
 
 Open items, each with its figure in `signoff/pending`:
 
 - Sign-off's mutant draw does not land in the high-water logic: 0 of its 50 mutants (run 035,
-  commit ef8e67d, which drew run 034's 50 but one); the four planted faults stand in.
+  commit ef8e67d, which drew run 034's 50 but one, and again 0 in run 045); the four planted faults
+  stand in. Run 045's three surviving mutants are the three that the verification plan shows to
+  change no port.
 - In the ctrl reset sweep, a ctrl reset asserted in the half core cycle before a ctrl_clk edge finds
   AWREADY and WREADY still high, and the master completes its write handshake at that edge, the
   reset's first. The specification holds the READY outputs low from that edge, and the requirement
@@ -108,30 +100,40 @@ Open items, each with its figure in `signoff/pending`:
   edge counts. It happens in 2 of the sweep's 9 trials (k = 7 and 8; run 035 at commit ef8e67d, the
   same log as run 034). The bench checks READY from the first ctrl_clk edge of a reset on.
 - The two high_water cases predict the engines' pushes for one engine only (FE_ENGINES = 1, the
-  bench of commit ef8e67d, unchanged at 4ff614a).
+  bench of commit ef8e67d, unchanged at bf10b2a).
 
 Open but in no `signoff/pending` row, since no check fails under them (a pending row with nothing
 failing under it fails sign-off):
 
+- The lane receiver takes /R/ only once its synchronized SYNC~ is high, and its data pipeline and its
+  SYNC~ synchronizer both take two lane clocks. A transmitter that starts its ILAS at the very edge
+  of the documented window, with almost no delay between SYNC~ and its decision, therefore relies on
+  the synchronizer resolving in its first stage. This was found by reasoning; the bench's shortest d
+  is 15 cycles, and shorter delays with SYNC_POINT values other than the default were not run.
+- With SYNC~ low a lane in SYNCHRONIZED reports CGS for any error-free stream. A transmitter that never
+  sees SYNC~ low (a broken line) therefore lets the link arm and capture, and the link then loses CGS
+  by the rule for SYNC~ high, where release 1.5 waited unarmed (R71). Found by reasoning, not run.
+- The guard's bound of 1170 cycles assumes that the transmitter acts on SYNC~ low within the same d
+  cycles as on its rise (integration notes, "SYSREF and SYNC~").
 - The guard that keeps the shift sessions' hold repair off func-critical nets has not yet steered a
-  repair: in run 042 (commit 4ff614a) neither the tree stage's shift session (7,054 nets held) nor the ECO's shift
-  round (+13.5 ps) had a hold miss to repair, so the last func setup round did not run either.
+  repair: in run 045 the tree stage's shift session held 5,223 nets and found hold at +10.0 ps, and the
+  ECO's shift round read +14.2 ps and changed nothing, so the last func setup round did not run.
 - A session with both corners picks one reference register for each port budget, where sign-off picks
-  one at each corner. The stages' port-group figures lay within 1.4 ps of sign-off's in run 042 (commit 4ff614a), and
-  the design review found up to 5.6 ps on setup at FF (R66). The ECO's hold target carries 2 ps for it
-  rather than removing the cause.
+  one at each corner. The ECO's hold target carries 2 ps for it rather than removing the cause (R66,
+  R68).
 - Hold into scan flops' D pins is timed in scan_shift, where scan_en deselects them, because that mode
   is the only one that times hold with the test clocking of the capture cycle (R61); the shift hold
   repair can therefore add delay on functional inputs.
 - A top that times the block flat in scan_shift must hold scan_en at the block's loads but the clock
   gates' test enables, with the block's query; the top form of the shift constraints holds it at the
   port, which suits a top that uses the timing views (R62, integration notes).
-- The worst slew is 317.2 ps against the 320 ps limit, at the enable of a copy of the correction
-  table's register gate at SS (run 042, commit 4ff614a).
-- Weaknesses found by reading the change, not mended: the port groups are listed twice
-  (`flow/timing.tcl` and `scripts/signoff_port_groups.py`), and the constraints lint prints every one
-  of the 7,730 unconstrained endpoints of its bad input.
-- What the sign-off notes for every release (run 042, commit 4ff614a): paths through the five kit
+- The Gray-bus figures use the flow's extraction of the final layout, not sign-off's.
+- Not run for release 1.6: `make view-diff` against release 1.5's views, `make port-groups`,
+  `make hold-cells`, `make gate-paths` and `make register-paths`.
+- Weaknesses found by reading, not mended: the port groups are listed twice (`flow/timing.tcl` and
+  `scripts/signoff_port_groups.py`), and the constraints lint prints every one of the 7,730
+  unconstrained endpoints of its bad input.
+- What the sign-off notes for every release (run 045, commit bf10b2a): paths through the five kit
   memories, their power and the IR drop over them are estimates (typical-only timing views derated
   by 10%, assumed power); the kit has no layout for them and no LVS deck, so LVS traces metal and
   vias to the cells' pins; DRC ran its deck on 60 of the die's 300 windows; the shift-mode hold
@@ -139,49 +141,52 @@ failing under it fails sign-off):
   with scan_en at 0; the workload's activity comes from a run without cell delays, so glitch power is
   left out.
 
-Release 1.5's targets against its measured results:
+Release 1.6's targets against its measured results:
 
-| Target (specification and project goal) | Measured in run 042 (commit 4ff614a), release 1.5 |
+| Target (specification and project goal) | Measured in run 045 (commit bf10b2a), release 1.6 |
 |---|---|
-| power of sign-off's workload run at most 95.0 mW (goal on `power_mw`) | 89.49 mW at TT in func (`signoff run`, goal passes) |
-| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met: setup +27.0 ps at SS in func; hold +14.0 ps at FF |
-| scan shift at 100 MHz, timing | met at every corner: hold +13.3 ps at FF, setup +4,487 ps at SS |
-| every register and memory clock pin on its clock, both modes | sign-off clocks all 11,694 register clock pins on scan_clk in scan_shift and on their own clocks in func, and times every memory's pins alike in both; the flow reads the same: 11,694 register and 16 memory clock pins, none without a clock at its active edge, in both modes on the final layout (`make constraints-lint-final`), where release 1.4's shift constraints leave 6,344 and 7 without one |
-| the flow's port-group figures within 2 ps of sign-off's | within 1.4 ps on every group, setup at SS and hold at FF (the sessions of `make port-groups`, run by hand on run 042's build, commit 4ff614a; run record 042) |
+| power of sign-off's workload run at most 95.0 mW (goal on `power_mw`) | 89.27 mW at TT in func (`signoff run`, goal passes) |
+| core_clk 1062.5 MHz at SS with 5% OCV and 3% uncertainty, all corners | met: setup +32.1 ps at SS in func (m_axis_tready into the output FIFO's fill); hold +14.2 ps at FF |
+| scan shift at 100 MHz, timing | met at every corner: hold +14.2 ps at FF, setup +4,483 ps at SS |
+| every register and memory clock pin on its clock, both modes | 11,692 register and 16 memory clock pins, none without a clock at its active edge, in both modes on the final layout (`make constraints-lint-final`); sign-off's clock trees list 11,702 clock pins in each mode |
+| SYNC~ at count floor(N x 10625/16) + OFFSET + 1 for every N and OFFSET | exact at the 13 points of the link bench, count 1 to 10,984 (`make link-bench`) |
+| one SYSREF pulse starts the link after a restart at any point of a start, CGS_LOST clear | 24 restarts while an ILAS is on its way to the lanes, by LINK_CONTROL, core reset and with periodic SYSREF, each starting once with no CGS drop and no sticky bit (`make link-bench`, 61 link starts) |
 | scan shift through every chain | 8 chains shift random, all-0 and all-1 patterns at 100 MHz (`make scan-shift`) |
-| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | PASS on all 8 buses at SS, extracted (`make gray-bus`) |
-| insertion delay 350 ps, skew 80 ps per domain, memory pins counted | core_clk 309.4 ps and 67.1 ps at SS, ctrl_clk 297.0 and 35.1 ps, scan_clk 316.1 and 73.7 ps (`make clock-report`); sign-off's clock check passes |
-| port registers within 30 ps of their mean | 17.4 ps at most at SS in func (`make clock-report`) |
-| SLVT at most 28% of cells | 16.1% of 72,964 cells (`make slvt-share`) |
-| static IR drop 3% per rail | 0.80% on VDD (5.57 mV) and 1.00% on VSS (7.03 mV) at 89.5 mW (`signoff run`) |
-| slew limit 320 ps | met: 0 pins over at every corner in both modes, worst 317.2 ps at SS on a clock gate's enable (`signoff run`) |
+| Gray buses: 470 ps launch to first synchronizer flop, 120 ps spread | PASS on all 8 buses at SS, worst 118.3 ps and spread 42.3 ps at most, extracted (`make gray-bus`; per bus in the integration notes) |
+| insertion delay 350 ps, skew 80 ps per domain, memory pins counted | core_clk 299.5 ps and 49.6 ps at SS with its 12 memory clock pins, ctrl_clk 320.2 and 35.0 ps, each lane clock at most 179.7 and 22.9 ps with its memory pin, scan_clk 320.7 and 70.7 ps with all 16 (`make clock-report`); sign-off's clock check passes |
+| port registers within 30 ps of their mean | 18.2 ps at most at SS (scan_clk; 14.3 ps on core_clk in func; `make clock-report`) |
+| clock slew 60 ps at TT | 26.3 ps at most (`signoff run`) |
+| SLVT at most 28% of cells | 16.3% of 72,696 cells (`make slvt-share`) |
+| static IR drop 3% per rail | 0.80% on VDD (5.56 mV) and 0.86% on VSS (6.05 mV) at 89.3 mW (`signoff run`) |
+| slew limit 320 ps | met: 0 pins over at every corner in both modes, worst 311.3 ps at FF on a correction-table register's D pin (`signoff run`) |
 | routing on M1 to M7, every reserved M7 track empty | 0 violations, 0 shorts and opens (`signoff run`); no wire on a reserved track (`make check-routed`) |
 | DRC and LVS | 0 DRC markers in the windows that the deck ran on, LVS passes (`signoff run`) |
 | 32 carriers per antenna | 32 (`FIGURE carriers_per_antenna`) |
 | release spread 0 cycles over eight restarts | 0 (`FIGURE release_spread_cycles`) |
-| spare-cell islands | 90 islands of 1,350 cells, 1.67% of the cell area, every row point within 13.1 um (`make spare-cells`) |
-| about 51,000 instances, FE_ENGINES 1 to 3 | 63,983 cells in sign-off's count of the synthesized netlist with FE_ENGINES = 1 |
+| spare-cell islands | 90 islands of 1,350 cells, 1.68% of the cell area, every row point within 13.0 um (`make spare-cells`) |
+| about 51,000 instances, FE_ENGINES 1 to 3 | 63,992 cells in sign-off's count of the synthesized netlist with FE_ENGINES = 1 |
 | 53% starting utilization, 1.3:1, die at most 29,350 um2 | release 1.1's frozen outline, die 193.952 x 149.040 um, 1.3013:1, 28,907 um2 |
 
-The eight link restarts of the bench's restart run in run 042's sign-off release at count 2545 and
+The eight link restarts of the bench's restart run in run 045's sign-off release at count 2545 and
 land their first sample at count 5202 after the captured SYSREF edge, every one, so the spread is 0
-cycles; `scripts/restart_table.py` gives the table in `doc/parts/restart_table.rst` from that run's
-log (`scripts/restart_table.py` run by hand on run 042's restart log, since `make restart-table` reads
-the log of `make function`), the same row for row as the committed one.
+cycles; `scripts/restart_table.py`, run by hand on run 045's restart log, gives the table in
+`doc/parts/restart_table.rst` row for row.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and
-mutant checks on the RTL, the four-state reset check in Icarus and its failing case, then synthesis,
+mutant checks on the RTL, the four-state reset check in Icarus and its failing case, the link's unit
+bench and its two failing cases, then synthesis,
 floorplan, power grid and placement, the early sign-off on the placed database, the floorplan
 check with its three bad inputs, and the constraints lint of both modes with its two bad inputs. Stages rebuild only when their inputs' content changes. `.ci/run`
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
 image provides, and runs the flow to placement beside the function checks (`make -j 2 ci`); the
 four-state check, the early sign-off and the constraints lint (on the function checks' threads) and
 the floorplan check follow.
-On a clean copy of commit 2f90df0 (release 1.5's code) with an empty HOME, `.ci/run` passed in 14.9
-minutes (894 s) at four threads (`CI_THREADS=4`) on an otherwise idle machine, after run 042 had ended;
-the function checks run once, on the one configuration (`runs/ci_time.rst`).
+On a clean copy of commit 0b5a21f (release 1.6's RTL and checks, before the tree stage's fix of
+bf10b2a, which CI does not reach) with an empty HOME, `.ci/run` passed in 14.7 minutes (883 s) at three
+threads (`CI_THREADS=3`) beside run 044 on twelve threads; the function checks run once, on the one
+configuration (`runs/ci_time.rst`).
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
@@ -203,7 +208,7 @@ anything failed. `make signoff-release` then runs `signoff run --release` on the
 | `make check-routed check-routed-fault` | the floorplan check on the routed database, reserved M7 tracks included |
 | `make scan-shift scan-shift-fault` | patterns shifted through all eight chains at 100 MHz (Verilator), and the trace that every first synchronizer stage of the link takes SE from scan_en, on which the shift-mode hold waiver rests |
 | `make gray-bus gray-bus-fault` | per Gray bus, launch to first synchronizer stage and spread across bits |
-| `make clock-report clock-report-fault` | insertion delay, skew and port-register spread per clock at both corners, in func and for scan_clk in scan_shift |
+| `make clock-report clock-report-fault` | insertion delay and skew over the registers and memory clock pins, and port-register spread, per clock at both corners, in func and for scan_clk in scan_shift; it must fail with six buffers on a leaf, with six ahead of a memory clock pin and on a missing database |
 | `make views check-lef check-lef-fault` | hand-off views under `build/views/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC by mode, manifest) and the LEF check with its three bad LEFs |
 | `make liberty-compare liberty-compare-fault` | port arcs of the early and late timing views of both modes against the block's own timing with OCV at SS and FF (`build/views/liberty_comparison.txt`), and its four failing cases |
 | `make view-diff view-diff-fault` | every arc and pin capacitance of the views against another release's views (`VIEWS_BEFORE`), and the LEF abstracts (`build/views/view_diff.txt`); it must fail on a functional view paired with a scan-shift view |
@@ -220,6 +225,7 @@ anything failed. `make signoff-release` then runs `signoff run --release` on the
 | `make layout-facts` | outline, pin spans by group and supply straps of a layout database (`LAYOUT_FACTS_DB`), as the integration notes give them |
 | `make stream-model stream-model-fault` | the reference model's output FIFO rule against its worked cases, and its failing case with the high-water mark taken after the edge |
 | `make frontend-bench` | the frontend unit bench (`tests/frontend`) for one, two and three engines |
+| `make link-bench link-bench-fault` | the link unit bench (`tests/link`, 61 link starts), and the bench failing on copies of the RTL with release 1.5's 512-cycle guard and with release 1.5's lane receiver |
 
 The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
 signed off), OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
