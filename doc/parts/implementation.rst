@@ -358,6 +358,10 @@ to the leaf net of its own tree whose buffer is nearest. Clock wires are estimat
 (set_wire_rc -clock -layer M5), the root buffer is a BUFx24 and the tree buffers BUFx12, all SLVT,
 with sink clustering, and the clock gates are grouped twelve at a time within 30 um. Each clock port then drives one BUFx24 beside its pin, so that the port's driver does not
 charge the wire to the root buffers.
+Registers that the sink clustering leaves more than 40 um from their leaf buffer get a BUFx12 of
+their own at their centre, driven from the leaf buffer's input. Without it the two ctrl reset
+synchronizer stages hung 93 um from their buffer and their clock slew at TT was 64.8 ps, over the
+60 ps limit.
 
 ctrl_clk is core_clk divided by two and every path between them is timed, so its tree must arrive
 with core_clk's. Its 94 sinks give it a far shorter tree, so BUFx4 delay buffers are added on the
@@ -388,8 +392,9 @@ delays count from the mean arrival at the registers. Setup is repaired at the sl
 scripts/clock_report.tcl measures each clock at the slow and fast corners as sign-off does, midway
 between the early and late arrival at each register's active edge: the mean and largest insertion,
 the skew, and the offset of the port registers from the clock's mean, grouped by the edge of their
-ports, with the macro clock pins listed apart. It fails when a clock exceeds 350 ps of insertion,
-80 ps of skew or 30 ps of port-register offset. ``make clock-report`` runs it on the final database,
+ports. Insertion and skew count the macro clock pins with the registers, and the macros' offsets
+from the mean are listed too. It fails when a clock exceeds 350 ps of insertion, 80 ps of skew or
+30 ps of port-register offset. ``make clock-report`` runs it on the final database,
 and the clock tree stage writes the same table to build/cts/clocks.txt.
 
 Routing
