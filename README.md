@@ -132,7 +132,11 @@ failing under it fails sign-off):
   `make hold-cells`, `make gate-paths` and `make register-paths`.
 - Weaknesses found by reading, not mended: the port groups are listed twice (`flow/timing.tcl` and
   `scripts/signoff_port_groups.py`), and the constraints lint prints every one of the 7,730
-  unconstrained endpoints of its bad input.
+  unconstrained endpoints of its bad input. The tree stage's buffer for far registers repeats the
+  centring and the buffer creation of the memory clock buffers instead of sharing them. The flow loads
+  SS and FF only, so the clock slew limit of 60 ps at TT is met by the tree's construction, not checked
+  before sign-off (run 044 found the miss at sign-off). In the lane receiver the ILAS start condition
+  with SYNC~ high is written twice.
 - What the sign-off notes for every release (run 045, commit bf10b2a): paths through the five kit
   memories, their power and the IR drop over them are estimates (typical-only timing views derated
   by 10%, assumed power); the kit has no layout for them and no LVS deck, so LVS traces metal and
