@@ -394,7 +394,9 @@ LINK_LANE_EDIT  = s/if (ilas_start \&\& sync_n_lane) begin/if (ilas_start) begin
 .PHONY: link-bench link-bench-fault
 
 link-bench:
-	$(MAKE) --no-print-directory -C tests/link BUILD=$(abspath $(LINK_BENCH_DIR)) > /dev/null
+	@mkdir -p $(LINK_BENCH_DIR)
+	$(MAKE) --no-print-directory -C tests/link BUILD=$(abspath $(LINK_BENCH_DIR)) > $(LINK_BENCH_DIR)/make.log 2>&1 || \
+		{ tail -n 40 $(LINK_BENCH_DIR)/make.log; exit 1; }
 	@grep "^FIGURE\|^BENCH" $(LINK_BENCH_DIR)/link.log
 
 # $(1) folder, $(2) file, $(3) sed edit, $(4) edits expected, $(5) name

@@ -27,8 +27,10 @@ started once `make signoff`'s sign-off run had ended:
 
 The power of sign-off's workload run is 89.27 mW (release 1.5: 89.49 mW), within the goal of 95.0 mW
 that `signoff/julgoldite_ddc.toml` sets on `power_mw`. Every own check passed and failed on its bad
-inputs. Figures below are run 045's (commit bf10b2a) unless they name another run; commits after
-bf10b2a change documents and run records only.
+inputs. Figures below are run 045's (commit bf10b2a) unless they name another run. Commits after
+bf10b2a change documents, run records, the text of a `signoff/pending` row, and `make link-bench`,
+which now keeps the bench's make output in a log and prints its end when the bench fails to build or
+run, where it discarded it.
 
 Releases, each built from a clean checkout of its own commit:
 
