@@ -39,6 +39,12 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
+# link stops and core resets while the frontend engine has steps in flight, checked at the ports
+[[extra_bench]]
+top = "stop_tb"
+files = ["tb/jesd_transmitter.sv", "tb/jesd_lane.sv", "tb/axil_master.sv", "tb/stream_sink.sv", "tests/stop/stop_tb.sv"]
+plusargs = [""]
+
 # clock-domain crossings, drafted from the crossing search on the scan database of run 004
 [[crossing]]
 scheme = "synchroniser"
@@ -110,4 +116,11 @@ fails = "bench"
 [[fault]]
 name = "restart_lost_with_ctrl_reset"
 patch = "tests/faults/restart_lost_with_ctrl_reset.patch"
+fails = "bench"
+
+# a frontend engine that keeps its steps in flight through a link stop or a core reset; the stop
+# bench's stops inside a window's burst catch it
+[[fault]]
+name = "engine_steps_kept_at_stop"
+patch = "tests/faults/engine_steps_kept_at_stop.patch"
 fails = "bench"
