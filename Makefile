@@ -166,7 +166,7 @@ restart-table-fault:
 # the flow to placement beside the function checks; the four-state, early sign-off and floorplan checks
 # then take the function checks' threads, so that the flow never waits for one
 ci: place function
-	$(MAKE) --no-print-directory four-state four-state-fault link-bench link-bench-fault ci-flow
+	$(MAKE) --no-print-directory four-state four-state-fault link-bench link-bench-fault stop-bench ci-flow
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(EARLY_DIR)
@@ -366,7 +366,7 @@ OWN_CHECKS  = four-state four-state-fault check-routed check-routed-fault slvt-s
               check-floorplan check-floorplan-fault constraints-lint constraints-lint-fault constraints-lint-final \
               views check-lef-fault liberty-compare liberty-compare-fault \
               spare-cells spare-cells-fault hold-paths power-report power-report-fault layout-facts \
-              stream-model stream-model-fault frontend-bench link-bench link-bench-fault
+              stream-model stream-model-fault frontend-bench link-bench link-bench-fault stop-bench
 
 .PHONY: signoff signoff-run signoff-release own-checks
 
@@ -413,6 +413,18 @@ endef
 link-bench-fault:
 	$(call link_fault,$(LINK_GUARD_DIR),link_release.sv,$(LINK_GUARD_EDIT),1,link bench with a guard of 512 cycles)
 	$(call link_fault,$(LINK_LANE_DIR),lane_rx.sv,$(LINK_LANE_EDIT),2,link bench with a lane that ignores SYNC~ in SYNCHRONIZED)
+
+# the stop bench: stops inside a window's burst, with the engine's steps in flight; sign-off also runs
+# it as an extra bench in its coverage and mutant checks, and plants engine_steps_kept_at_stop under it
+STOP_BENCH_DIR = $(BUILD_DIR)/tests/stop
+
+.PHONY: stop-bench
+
+stop-bench:
+	@mkdir -p $(STOP_BENCH_DIR)
+	$(MAKE) --no-print-directory -C tests/stop BUILD=$(abspath $(STOP_BENCH_DIR)) > $(STOP_BENCH_DIR)/make.log 2>&1 || \
+		{ grep "^ERROR" $(STOP_BENCH_DIR)/make.log | head -n 12; tail -n 20 $(STOP_BENCH_DIR)/make.log; exit 1; }
+	@grep "^stop\|^BENCH" $(STOP_BENCH_DIR)/stop.log
 
 # the reference model's output FIFO rule against its worked cases; it must fail with the high-water
 # mark taken after the edge

@@ -119,8 +119,9 @@ patch = "tests/faults/restart_lost_with_ctrl_reset.patch"
 fails = "bench"
 
 # a frontend engine that keeps its steps in flight through a link stop or a core reset; the stop
-# bench's stops inside a window's burst catch it
+# bench's stops inside a window's burst catch it (sign-off's bench check runs the main bench alone)
 [[fault]]
 name = "engine_steps_kept_at_stop"
 patch = "tests/faults/engine_steps_kept_at_stop.patch"
-fails = "bench"
+command = "make stop-bench"
+says = "before the next release's first slot strobe"
