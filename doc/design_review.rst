@@ -28,7 +28,8 @@ new flow; R59 to R64 and R66 are its findings, R65 comes from reading sign-off's
 compare were not part of that review. R68 and R69 come from sign-off's reading of run 039, the first
 full run of release 1.5's flow. R75 comes from sign-off's reading of run 044. R70 to R74 are faults of release 1.5 found by reading it against the
 interface and the requirements, each worked through on the link's unit bench or on release 1.5's
-outputs before the fix.
+outputs before the fix. R76 is a gap of the testbench after release 1.6: a reported one-line fault in
+the frontend engine that passed every check of CI.
 
 .. list-table::
    :header-rows: 1
@@ -735,3 +736,13 @@ outputs before the fix.
      - Registers more than 40 um from their leaf buffer get a sibling buffer of their own at their
        centre after the tree is built.
      - Sign-off's clock slew items of run 045.
+   * - R76
+     - Without the clearing of the frontend engine's step pipeline at a core reset or a link stop, the
+       steps cut short finish after the next release and send stale samples, yet every run of the
+       bench passed: each of its stops falls in a gap between windows, where the engine is idle.
+     - medium
+     - A second bench (tests/stop/stop_tb.sv) stops the block six times inside a window's burst, by
+       LINK_CONTROL and by core reset, and checks that no sample leaves from the stop to the next
+       release's first slot strobe and that every context then delivers the model's samples.
+     - The stop bench passes on the RTL and fails with the fault engine_steps_kept_at_stop, which
+       sign-off's fault check plants.

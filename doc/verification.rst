@@ -5,7 +5,8 @@ The top-level testbench (tb/julgoldite_ddc_tb.sv) drives julgoldite_ddc only at 
 checks only what the ports and the registers show. It was written from the specification and the
 interface document, and its expected outputs come from the reference model, not from the RTL. It
 runs under Verilator, once for each run below, with the core clock period taken from the plusarg
-period_ns.
+period_ns. A second bench of the same top, tests/stop/stop_tb.sv, stops the block while the frontend
+engine has steps in flight (below, "Stops with steps in flight").
 
 Testbench
 ---------
@@ -294,11 +295,15 @@ edge counts. Release 1.1's bench had the stricter port check, which none of its 
 Faults and run time
 ~~~~~~~~~~~~~~~~~~~
 
-Four deliberate faults stand in the sign-off configuration as patches in tests/faults, and each must
-fail the bench.
+Five deliberate faults stand in the sign-off configuration as patches in tests/faults. The first
+four are faults of the output FIFO's status and must fail sign-off's bench check, in the run
+high_water. The fifth, engine_steps_kept_at_stop, removes the clearing of the frontend engine's step
+pipeline at a core reset or a link stop; sign-off runs ``make stop-bench`` on the patched copy as the
+fault's command, which must fail and name a sample that left before the next release's first slot
+strobe (below, "Stops with steps in flight").
 
 ============================  ====================================================  =========================================
-Fault                         Change                                                First failing check in high_water
+Fault                         Change                                                First failing check
 ============================  ====================================================  =========================================
 high_water_clear_ignored      the mark ignores the restarting write                 the restarting write in the gap reads
                                                                                     0x00020000, not 0
@@ -307,10 +312,12 @@ drop_missed_with_pop          drop = push_valid && full && !take, so the offered
                               sample vanishes uncounted when a pop meets it         pop (DROPPED 0x1D, the rule 0x1E)
 restart_lost_with_ctrl_reset  the frontend passes the clear to the FIFO only while  the ctrl reset sweep at k = 1 and 2,
                               the core sees no ctrl reset                           which read the word from before
+engine_steps_kept_at_stop     the engine's step pipeline holds its steps through a  make stop-bench (not high_water): stale
+                              core reset or a link stop instead of clearing them    samples after the first stop's release
 ============================  ====================================================  =========================================
 
-Each fault fails high_water alone. The last two pass all twelve runs of the bench without the two cases
-above. While the bench was written, nine hand-planted faults of the rule were run against it (the clear
+Each of the first four fails high_water alone. restart_lost_with_ctrl_reset and
+drop_missed_with_pop pass all twelve runs of the bench without the two cases above. While the bench was written, nine hand-planted faults of the rule were run against it (the clear
 ignored, the fill taken after the edge, a restart to 0 before the maximum, the output register counted,
 saturation at 63, no core reset, a clear on any write, the fill in place of the maximum, a reset value
 of 1). Seven failed the first version of the bench; the other two passed it and fail the final one,
@@ -347,6 +354,44 @@ From release 1.6 the link bench runs with ``make link-bench`` in CI and among th
 link starts: the SYNC~ point at 13 points, the guard, and 24 restarts while an ILAS is on its way to
 the lanes (the link section, "Verification"). ``make link-bench-fault`` fails it on copies of the RTL
 with release 1.5's 512-cycle guard and with release 1.5's lane receiver.
+
+Stops with steps in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs above stop the link only where the frontend engine is idle. All twelve runs were run on a
+copy of the RTL that printed the engine's step pipeline at every change of its reset or flush (with
+the fault below planted), and every stop found the pipeline empty: the restarts, core resets, lane
+resets and lane stops of restart, core_reset, lane_reset, lane_stopped and lane_drift, and the last
+core reset of high_water. Each stop follows the traffic or a fixed wait after a release, and so lies
+at the same place in the window grid, in a gap. An engine that keeps its steps in flight through a
+stop therefore passed all twelve runs (design review R76).
+
+A second bench of the same top, tests/stop/stop_tb.sv (module stop_tb), reuses the transmitter,
+lane, AXI4-Lite master and stream sink above, with the lanes at fixed phases, delays and bit offsets.
+``make stop-bench`` builds and runs it, in CI and among the own checks, and sign-off runs it as an
+extra bench in its coverage and mutant checks. It brings the steady case
+up with periodic SYSREF, checks its measured window against the model, and then stops the block six
+times, each a set delay after the first sample of a window's burst leaves (after at least 200
+quiet cycles): four LINK_CONTROL writes, sent 0, 17, 46 and 95 cycles after that sample, and two
+core resets, asserted 40 and 75 cycles after it. A step takes 49 cycles and a new one starts every
+12 while the burst lasts, so each stop must see a sample leave within 16 cycles before SYNC~ falls,
+or the bench fails because the stop found the engine idle. From 8 cycles after SYNC~ falls to the
+first slot strobe after the next release, no sample may leave: by the specification's reset table
+the engines drop their work in flight and every context waits for its swap. After each stop a new
+release follows (periodic SYSREF after a LINK_CONTROL write, one pulse after a core reset, with
+every register written again), and every context must deliver the model's samples of the measured
+window from its first one.
+
+On the RTL the stops see the last sample 11, 4, 9, 11, 5 and 4 cycles before SYNC~ falls, the bench
+passes in 4,509 samples, and it takes 3.0 s under Verilator 5.046. With the engine's step pipeline
+kept through a reset or a stop (the fault engine_steps_kept_at_stop) the cut steps finish after the
+release: the first stop already shows four stale samples, antenna 0 carriers 1 to 4, about 4,500
+cycles after SYNC~ fell and before the first slot strobe, the same contexts then miss their model
+samples, and the bench ends with 165 mismatches and 22 samples in a quiet time. With the stop sent
+700 cycles after a burst's first sample the idle check fails (the last sample left 339 cycles before
+SYNC~ fell; run on a copy of the bench). Sign-off's bench check runs the main bench alone, and its
+coverage and mutant checks count the stop bench except at a release, where the bars rest on the
+twelve runs above.
 
 R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
 assertion in the sample path checks the latency of every sample, and the restart run checks that

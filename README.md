@@ -181,8 +181,9 @@ cycles; `scripts/restart_table.py`, run by hand on run 045's restart log, gives 
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and
-mutant checks on the RTL, the four-state reset check in Icarus and its failing case, the link's unit
-bench and its two failing cases, then synthesis,
+mutant checks on the RTL (the coverage and mutant checks with the stop bench beside the main bench),
+the four-state reset check in Icarus and its failing case, the link's unit bench and its two failing
+cases, the stop bench, then synthesis,
 floorplan, power grid and placement, the early sign-off on the placed database, the floorplan
 check with its three bad inputs, and the constraints lint of both modes with its two bad inputs. Stages rebuild only when their inputs' content changes. `.ci/run`
 installs the Debian and Python packages that the checks use, checks the tools that only the machine
@@ -232,6 +233,7 @@ anything failed. `make signoff-release` then runs `signoff run --release` on the
 | `make stream-model stream-model-fault` | the reference model's output FIFO rule against its worked cases, and its failing case with the high-water mark taken after the edge |
 | `make frontend-bench` | the frontend unit bench (`tests/frontend`) for one, two and three engines |
 | `make link-bench link-bench-fault` | the link unit bench (`tests/link`, 61 link starts), and the bench failing on copies of the RTL with release 1.5's 512-cycle guard and with release 1.5's lane receiver |
+| `make stop-bench` | the stop bench (`tests/stop`): six stops of the block, four by LINK_CONTROL and two by core reset, each inside a window's burst with the frontend engine's steps in flight; no sample may leave from the stop to the next release's first slot strobe, and every context must then deliver the model's samples. Sign-off's fault `engine_steps_kept_at_stop` must fail it |
 
 The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
 signed off), OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
