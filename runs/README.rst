@@ -48,6 +48,7 @@ Run                         Commit         Stage           WNS ps  TNS ps  Hold 
 043_link_mend_first_run     ffd2531        ECO layout      +30.8   0       +13.6    0         16,515
 044_release_1_6_clock_slew  0b5a21f        final layout    +31.8   0       +13.6    0         16,518
 045_release_1_6             bf10b2a        final layout    +32.1   0       +14.2    0         16,520
+046_stop_bench              78b8402        final layout    +32.1   0       +14.2    0         16,520
 ==========================  =============  ==============  ======  ======  =======  ========  =====================
 
 Hold is with ideal clocks before the tree (runs 002 and 003) and with the built tree after it. Run 011's
@@ -107,4 +108,6 @@ Runs 040 and 041 (commits f51b141 and 1a28795) were stopped at placement once th
 Run 042 is release 1.5: commit 4ff614a from an empty build; its slack is sign-off's. Run 043's
 slack is the ECO func round's own, where it was stopped, and its area global route's. Runs 044 and 045
 give sign-off's slack; run 044 failed sign-off's clock slew at TT, and run 045 is release 1.6, whose
-``signoff run --record`` wrote ``signoff.csv``.
+``signoff run --record`` wrote ``signoff.csv``. Run 046 rebuilt release 1.6 with the stop bench in the
+sign-off configuration (commit 78b8402), from an empty build; its layout and sign-off figures equal
+run 045's, and its slack is sign-off's.

@@ -118,3 +118,11 @@ Release 1.6
 failing cases, three Verilator builds of four threads each, after the four-state check. The early
 sign-off ended SIGNOFF PARTIAL with its five checks passed, as it must. The per-step table was not
 measured again, and the time on an idle machine at four threads was not measured.
+
+``.ci/run`` of commit 44d35ae (release 1.6 with the stop bench) ran on a clean clone with an empty
+HOME at ``CI_THREADS=3`` beside the layout stages of run 046 on twelve threads, and passed in 1,440
+seconds (24.0 minutes). The function checks, on two threads, ended with their mutant check 1,179 s
+after they started, since sign-off runs the stop bench beside the main bench for every mutant and for
+coverage; ``make stop-bench`` follows the link bench (one Verilator build of the whole design and a
+3 s run). The
+per-step table was not measured again, and the time on an idle machine was not measured.

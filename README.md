@@ -27,10 +27,23 @@ started once `make signoff`'s sign-off run had ended:
 
 The power of sign-off's workload run is 89.27 mW (release 1.5: 89.49 mW), within the goal of 95.0 mW
 that `signoff/julgoldite_ddc.toml` sets on `power_mw`. Every own check passed and failed on its bad
-inputs. Figures below are run 045's (commit bf10b2a) unless they name another run. Commits after
-bf10b2a change documents, run records, the text of a `signoff/pending` row, and `make link-bench`,
-which now keeps the bench's make output in a log and prints its end when the bench fails to build or
-run, where it discarded it.
+inputs. Figures below are run 045's (commit bf10b2a) unless they name another run.
+
+Commits after bf10b2a change no RTL, constraint or flow file. They add the stop bench (`tests/stop`,
+`make stop-bench`, in CI and the own checks, and an extra bench of sign-off's coverage and mutant
+checks), which stops the block while the frontend engine has steps in flight, and sign-off's planted
+fault `engine_steps_kept_at_stop` (the engine's step pipeline not cleared at a core reset or a link
+stop), which must fail it; every run of the main bench passes with that fault, because each of its
+stops falls where the engine is idle (design review R76). `make link-bench` keeps the bench's make
+output in a log and prints its end when the bench fails to build or run. The rest are documents, run
+records and the text of a `signoff/pending` row. Run 046 rebuilt the head's sign-off configuration at
+commit 78b8402 from an empty build with the same two commands:
+
+    SIGNOFF PASS julgoldite_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record   (make signoff, run 046)
+    SIGNOFF PASS julgoldite_ddc: 30 passed; not applicable: frozen, antenna, rebuilt, levels           (signoff run --release, run 046)
+
+Both runs' fault checks caught all five planted faults, every own check passed and failed on its
+bad inputs, and sign-off's figures equal run 045's to the last digit (run record 046).
 
 Releases, each built from a clean checkout of its own commit:
 
@@ -130,6 +143,14 @@ failing under it fails sign-off):
   gates' test enables, with the block's query; the top form of the shift constraints holds it at the
   port, which suits a top that uses the timing views (R62, integration notes).
 - The Gray-bus figures use the flow's extraction of the final layout, not sign-off's.
+- The stop bench stops the block inside a window's burst by LINK_CONTROL (0, 17, 46 and 95 cycles
+  after the burst's first sample leaves) and by core reset (40 and 75 cycles). A lane reset, a
+  stopped lane clock or a CGS loss inside a burst, which stop the engine through the same
+  link_running, were not run. The main bench's stops all fall where the engine is idle (each of its
+  twelve runs probed on an instrumented copy of the RTL).
+- At a release, sign-off's coverage and mutant bars count the main bench alone, and its bench check
+  runs the main bench alone, so the stop bench counts there only through the fault's command
+  (`make stop-bench`).
 - Not run for release 1.6: `make view-diff` against release 1.5's views, `make port-groups`,
   `make hold-cells`, `make gate-paths` and `make register-paths`.
 - Weaknesses found by reading, not mended: the port groups are listed twice (`flow/timing.tcl` and
@@ -190,10 +211,10 @@ installs the Debian and Python packages that the checks use, checks the tools th
 image provides, and runs the flow to placement beside the function checks (`make -j 2 ci`); the
 four-state check, the early sign-off and the constraints lint (on the function checks' threads) and
 the floorplan check follow.
-On a clean copy of commit 0b5a21f (release 1.6's RTL and checks, before the tree stage's fix of
-bf10b2a, which CI does not reach) with an empty HOME, `.ci/run` passed in 14.7 minutes (883 s) at three
-threads (`CI_THREADS=3`) beside run 044 on twelve threads; the function checks run once, on the one
-configuration (`runs/ci_time.rst`).
+On a clean copy of commit 44d35ae (the stop bench in CI) with an empty HOME, `.ci/run` passed in 24.0
+minutes (1,440 s) at three threads (`CI_THREADS=3`) beside run 046 on twelve threads; its function
+checks ended 1,179 s after they started, with the stop bench run beside the main bench for every mutant
+(`runs/ci_time.rst`).
 
 `make signoff` builds every stage to the GDS, runs `signoff run` in full on the final layout, and
 then each own check with its failing case; it keeps going after a failure and exits non-zero if
