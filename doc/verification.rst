@@ -355,8 +355,12 @@ link starts: the SYNC~ point at 13 points, the guard, and 24 restarts while an I
 the lanes (the link section, "Verification"). ``make link-bench-fault`` fails it on copies of the RTL
 with release 1.5's 512-cycle guard and with release 1.5's lane receiver.
 
+R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
+assertion in the sample path checks the latency of every sample, and the restart run checks that
+FIRST_DATA_AT minus RELEASE_AT never changes.
+
 Stops with steps in flight
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+--------------------------
 
 The runs above stop the link only where the frontend engine is idle. All twelve runs were run on a
 copy of the RTL that printed the engine's step pipeline at every change of its reset or flush (with
@@ -369,33 +373,28 @@ stop therefore passed all twelve runs (design review R76).
 A second bench of the same top, tests/stop/stop_tb.sv (module stop_tb), reuses the transmitter,
 lane, AXI4-Lite master and stream sink above, with the lanes at fixed phases, delays and bit offsets.
 ``make stop-bench`` builds and runs it, in CI and among the own checks, and sign-off runs it as an
-extra bench in its coverage and mutant checks. It brings the steady case
-up with periodic SYSREF, checks its measured window against the model, and then stops the block six
-times, each a set delay after the first sample of a window's burst leaves (after at least 200
+extra bench in its coverage and mutant checks. It brings the steady case up with periodic SYSREF,
+checks its measured window against the model, and then stops the block six times, each a set delay after the first sample of a window's burst leaves (after at least 200
 quiet cycles): four LINK_CONTROL writes, sent 0, 17, 46 and 95 cycles after that sample, and two
 core resets, asserted 40 and 75 cycles after it. A step takes 49 cycles and a new one starts every
 12 while the burst lasts, so each stop must see a sample leave within 16 cycles before SYNC~ falls,
 or the bench fails because the stop found the engine idle. From 8 cycles after SYNC~ falls to the
 first slot strobe after the next release, no sample may leave: by the specification's reset table
 the engines drop their work in flight and every context waits for its swap. After each stop a new
-release follows (periodic SYSREF after a LINK_CONTROL write, one pulse after a core reset, with
-every register written again), and every context must deliver the model's samples of the measured
-window from its first one.
+release follows (periodic SYSREF after a LINK_CONTROL write; after a core reset every register is
+written again and one pulse follows), and every context must deliver the model's samples of the
+measured window from its first one.
 
 On the RTL the stops see the last sample 11, 4, 9, 11, 5 and 4 cycles before SYNC~ falls, the bench
 passes in 4,509 samples, and it takes 3.0 s under Verilator 5.046. With the engine's step pipeline
 kept through a reset or a stop (the fault engine_steps_kept_at_stop) the cut steps finish after the
 release: the first stop already shows four stale samples, antenna 0 carriers 1 to 4, about 4,500
-cycles after SYNC~ fell and before the first slot strobe, the same contexts then miss their model
-samples, and the bench ends with 165 mismatches and 22 samples in a quiet time. With the stop sent
+cycles after SYNC~ fell and before the first slot strobe, the same contexts' samples then differ
+from the model's, and the bench ends with 165 mismatches and 22 samples in a quiet time. With the stop sent
 700 cycles after a burst's first sample the idle check fails (the last sample left 339 cycles before
 SYNC~ fell; run on a copy of the bench). Sign-off's bench check runs the main bench alone, and its
 coverage and mutant checks count the stop bench except at a release, where the bars rest on the
 twelve runs above.
-
-R10 and R12 are layout items and are covered by the floorplan and clock checks. For R11 the
-assertion in the sample path checks the latency of every sample, and the restart run checks that
-FIRST_DATA_AT minus RELEASE_AT never changes.
 
 Figures
 -------
