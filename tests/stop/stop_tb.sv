@@ -353,24 +353,26 @@ module stop_tb;
     end
   endtask
 
-  // lanes at fixed phases clear of the transmitter's word clock edges, skews within a multiframe
+  // lanes at fixed phases (ns) clear of the transmitter's word clock edges, skews within a multiframe
+  localparam real LANE_PHASE [4] = '{3.1, 11.7, 25.9, 33.3};
+
   task automatic set_lanes();
     g_lane[0].u_lane.set_delay(5);
     g_lane[0].u_lane.set_bit_offset(1);
     g_lane[0].u_lane.force_disparity(1'b0);
-    g_lane[0].u_lane.shift_phase(3.1);
+    g_lane[0].u_lane.shift_phase(LANE_PHASE[0]);
     g_lane[1].u_lane.set_delay(23);
     g_lane[1].u_lane.set_bit_offset(4);
     g_lane[1].u_lane.force_disparity(1'b1);
-    g_lane[1].u_lane.shift_phase(11.7);
+    g_lane[1].u_lane.shift_phase(LANE_PHASE[1]);
     g_lane[2].u_lane.set_delay(41);
     g_lane[2].u_lane.set_bit_offset(7);
     g_lane[2].u_lane.force_disparity(1'b0);
-    g_lane[2].u_lane.shift_phase(25.9);
+    g_lane[2].u_lane.shift_phase(LANE_PHASE[2]);
     g_lane[3].u_lane.set_delay(12);
     g_lane[3].u_lane.set_bit_offset(0);
     g_lane[3].u_lane.force_disparity(1'b1);
-    g_lane[3].u_lane.shift_phase(33.3);
+    g_lane[3].u_lane.shift_phase(LANE_PHASE[3]);
   endtask
 
   task automatic wait_status(input int status_bit, input int limit, input string what);
@@ -485,10 +487,10 @@ module stop_tb;
     core_rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
     lane_rst_n = 4'b0000;
-    g_lane[0].u_lane.start_clock(3.1);
-    g_lane[1].u_lane.start_clock(11.7);
-    g_lane[2].u_lane.start_clock(25.9);
-    g_lane[3].u_lane.start_clock(33.3);
+    g_lane[0].u_lane.start_clock(LANE_PHASE[0]);
+    g_lane[1].u_lane.start_clock(LANE_PHASE[1]);
+    g_lane[2].u_lane.start_clock(LANE_PHASE[2]);
+    g_lane[3].u_lane.start_clock(LANE_PHASE[3]);
     core_wait(200);
     lane_rst_n = 4'b1111;
     core_wait(3);
