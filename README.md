@@ -43,7 +43,10 @@ commit 78b8402 from an empty build with the same two commands:
     SIGNOFF PASS julgoldite_ddc: 30 passed; not applicable: frozen, antenna, rebuilt, levels           (signoff run --release, run 046)
 
 Both runs' fault checks caught all five planted faults, every own check passed and failed on its
-bad inputs, and sign-off's figures equal run 045's to the last digit (run record 046).
+bad inputs, and sign-off's figures equal run 045's to the last digit (run record 046). The one later
+change to a checked file, commit f0d494a, writes the stop bench's four lane phases once instead of
+twice; only `make stop-bench` ran on it, with the same output as in run 046, and it still fails with
+the fault planted. Neither sign-off nor CI ran on that commit.
 
 Releases, each built from a clean checkout of its own commit:
 
